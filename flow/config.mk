@@ -70,7 +70,10 @@ export HOLD_SLACK_MARGIN = 10
 # after the tree at this size. Timing is read from the project's own reports instead.
 export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# SLVT clock buffers: with LVT ones the tree's mean SS arrival was 335 ps, and the late offset
+# groups came on top of it, against an insertion limit of 350 ps.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -86,6 +89,8 @@ export CTS_SETUP_ITERATIONS = 30
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 64
+# The first pass of detailed routing took over an hour at this size, so the router stops after
+# four passes and what is left is counted at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # finish

@@ -37,10 +37,11 @@ proc centroid {iterms} {
 
 # macro clock drivers
 # The macro clock pins load a net heavily (the 6 delay-line macros gave a 560 ps slew behind an
-# ICGx4), so every macro clock point gets a BUFx16f next to its pins. Behind a clock gate the gate
-# is moved next to the buffer, and the gate's clock pin is the point hung on the tree. Macros
-# clocked straight from the root get a buffer of their own, whose input is the point.
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# ICGx4, and 326 ps behind one BUFx16f for all twelve pins), so every macro gets a BUFx16f of
+# its own next to its pins. A clock gate that serves only macros is moved to the centroid of its
+# macros' pins and drives their buffers, and the gate's clock pin is the point hung on the tree.
+# Macros clocked straight from the root get a buffer of their own, whose input is the point.
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set clock_points {}
 set direct_index 0
 foreach inst [$block getInsts] {
@@ -94,18 +95,25 @@ foreach gate [$block getInsts] {
   lassign [centroid $loads] x y
   $gate setLocation $x $y
   replace_cell [$gate getName] ICGx2_ASAP7_75t_L
-  incr gate_index
-  set buffer [odb::dbInst_create $block $buffer_master macro_gate_buffer_$gate_index]
-  set net [odb::dbNet_create $block macro_gate_net_$gate_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $output_net
-  [$buffer findITerm Y] connect $net
+  # one buffer per macro, beside its own clock pins
+  set macro_loads [dict create]
   foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
+    dict lappend macro_loads [[$iterm getInst] getName] $iterm
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  dict for {macro iterms} $macro_loads {
+    incr gate_index
+    set buffer [odb::dbInst_create $block $buffer_master macro_gate_buffer_$gate_index]
+    set net [odb::dbNet_create $block macro_gate_net_$gate_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $output_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[centroid $iterms]
+    $buffer setPlacementStatus PLACED
+  }
   lappend clock_points [list [$gate findITerm CLK] $loads]
 }
 
