@@ -285,6 +285,7 @@ module fellfield_ecc_tb;
     longint cycle;
     int kind;
     int address;
+    int tag;
     bit junk;
   } timed_beat_t;
 
@@ -1934,7 +1935,10 @@ module fellfield_ecc_tb;
         beat_tag = random32() & 255;
         beat_data = random_beat();
       end else begin
-        tag = allocate_tag();
+        tag = timed_beats[index].tag;
+        if (tag < 0) tag = allocate_tag();
+        else if (tag_busy[tag]) fail($sformatf("testbench: timed beat with tag %h while a read holds it", tag));
+        tag_busy[tag] = 1;
         beat_tag = tag;
         beat_data = dram_read(beat_address);
         responses.push_back(expect_read(beat_kind, beat_address, tag, beat_data, next, -1));
@@ -2318,8 +2322,8 @@ module fellfield_ecc_tb;
       tick(TAG_WALK - 40);
       offer_junk_beats = 0;
       queue_write(DEFAULT_REGION_BASE - 64 + random_range(0, 31), random_beat(), random32());
-      timed_beats.push_back('{cycle: ready_cycle - 1, kind: KIND_HOST, address: random32() & 32'h1fff_ffff, junk: 1});
-      timed_beats.push_back('{cycle: ready_cycle, kind: KIND_PLAIN, address: DEFAULT_REGION_BASE + random_range(0, 4095), junk: 0});
+      timed_beats.push_back('{cycle: ready_cycle - 1, kind: KIND_HOST, address: random32() & 32'h1fff_ffff, tag: -1, junk: 1});
+      timed_beats.push_back('{cycle: ready_cycle, kind: KIND_PLAIN, address: DEFAULT_REGION_BASE + random_range(0, 4095), tag: -1, junk: 0});
     end
     wait_run(TAG_WALK + 64);
     offer_junk_beats = 0;
@@ -2856,6 +2860,7 @@ module fellfield_ecc_tb;
     slice_write_victims();
     merge_row_trials();
     write_beside_last_slot();
+    fill_tag_trials();
 
     // mixed traffic with evictions
     for (int set = 150; set < 158; set++) for (int k = 0; k < 6; k++) lines.push_back(set + 256 * k);
@@ -2959,6 +2964,50 @@ module fellfield_ecc_tb;
     host_latency_min = 2;
     host_latency_max = 10;
     read_all('{codeword(237, 0), codeword(237 + 256, 0)});
+  endtask
+
+  // The front end chooses HOST and PLAIN tags freely, so a read beat may carry the tag of an RD_FILL in
+  // flight. The first trial puts both RD_FILL tags of a fill on two read beats in a row while its data is
+  // out, the second puts the first tag on a beat just ahead of the first FILL beat. Either way the line must
+  // be filled from its own two beats.
+  task automatic fill_tag_trials();
+    int line;
+    int index;
+    int first_tag;
+    int second_tag;
+    longint data_due;
+    flush();
+    round_trip = 200;
+    for (int trial = 0; trial < 2; trial++) begin
+      line = 60 + trial;
+      queue_read(codeword(line, 5));
+      index = -1;
+      for (int k = 0; k < 1000 && index < 0; k++) begin
+        tick(1);
+        foreach (engine_reads[i]) begin
+          if (engine_reads[i].op == OP_RD_FILL && engine_reads[i].paired && engine_reads[i].address == check_base + 2 * line) index = i;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("no fill of line %0d after a miss", line));
+        return;
+      end
+      first_tag = engine_reads[index].tag;
+      second_tag = engine_reads[index].tag2;
+      data_due = engine_reads[index].accepted + round_trip;
+      if (engine_reads[index].accepted2 + round_trip - 1 > data_due) data_due = engine_reads[index].accepted2 + round_trip - 1;
+      if (trial == 0) begin
+        timed_beats.push_back('{cycle: cycle + 20, kind: KIND_PLAIN, address: codeword(line + 1, 2), tag: first_tag, junk: 0});
+        timed_beats.push_back('{cycle: cycle + 21, kind: KIND_PLAIN, address: codeword(line + 1, 3), tag: second_tag, junk: 0});
+      end else begin
+        timed_beats.push_back('{cycle: data_due - 1, kind: KIND_HOST, address: region_limit + 8 * line, tag: first_tag, junk: 0});
+      end
+      wait_idle();
+      if (!last_fill_beat.exists(line) || last_fill_beat[line] != data_due + 1)
+        fail($sformatf("testbench: the fill of line %0d did not return in cycles %0d and %0d", line, data_due, data_due + 1));
+      read_all('{codeword(line, 0), codeword(line, 7)});
+    end
+    round_trip = 120;
   endtask
 
   // write run
