@@ -156,8 +156,8 @@ Runs
 ----
 
 Each run is one entry of the testbench's plusargs. Cycles and times are
-those of the sign-off bench check on the RTL of commit c16a28b, where three
-runs share the machine at a time, and the eleven runs take 12.2 s together.
+those of the sign-off bench check on the RTL of commit 8f5413a, where three
+runs share the machine at a time, and the eleven runs take 15.1 s together.
 Every run also passes with seeds 1 to 40.
 
 .. list-table::
@@ -174,15 +174,15 @@ Every run also passes with seeds 1 to 40.
        and the marked check die, PLAIN reads, the 400 vectors through the
        engine, CE_THRESHOLD, REPORTS_LOST and RESPONSE_LOST, seven lost
        responses with the acknowledge held low
-     - 18,596
-     - 0.6
+     - 18,587
+     - 0.8
    * - ``+test=write``
      - Full and partial writes of several shapes, writes outside the region,
        more partial writes than entries under back-pressure, pulls held until
        the store pool fills, an entry reaching count 255 (the first 250
        writes merge at one per cycle), random full writes
-     - 24,188
-     - 0.7
+     - 24,097
+     - 1.2
    * - ``+test=hazard``
      - Second write in each cycle from 4 before to 20 after the merge, merge
        then newer write, full write into a partial entry (also over an
@@ -192,8 +192,8 @@ Every run also passes with seeds 1 to 40.
        hazard reads with lost responses in consecutive cycles, two dropped
        entries against two UNCORRECTABLE reads and a lost CORRECTED read at
        offsets from -3 to +3 with CE_THRESHOLD at 1
-     - 28,699
-     - 0.7
+     - 28,735
+     - 0.9
    * - ``+test=cache``
      - Miss and one fill, write allocation, full writes in each cycle from 6
        before to 3 after a FILL beat, read stream over dirty victims, five
@@ -203,51 +203,52 @@ Every run also passes with seeds 1 to 40.
        the victim of an allocating slice write (empty way, then least recent
        use) with its set's line state buffered and fetched, pairs of
        allocating slice writes on sets that differ in one bit, a full write
-       beside a fill that holds the last of the eight fill slots, random
-       traffic with evictions
-     - 48,656
-     - 1.6
+       beside a fill that holds the last of the eight fill slots, read beats
+       that carry the RD_FILL tags of a fill in flight, random traffic with
+       evictions
+     - 50,159
+     - 2.1
    * - ``+test=config``
      - Marked-die changes among streaming reads, ignored registers, FLUSH
        with traffic in flight, region barrier with dirty lines, fills and
        entries in flight, check-area move, region capped at 2^27 beats,
        empty region, a full write, a one-byte write and a read on each side
        of REGION_BASE, REGION_LIMIT and the 2^27 cap in every address bit
-     - 49,495
-     - 1.4
+     - 49,061
+     - 1.6
    * - ``+test=model``
      - The three protocol-model counterexamples as directed sequences, the
        fill against a full write's slice at offsets from -4 to +6
-     - 41,906
-     - 1.0
+     - 41,852
+     - 1.4
    * - ``+test=reset_mc``
      - FLUSH, reset and read-back, ck_mc resets of 32 and 40 cycles in
        mid-traffic with beats and pulls during reset and walk, and a write
        and a read beat in the first cycle after each walk
-     - 45,812
-     - 1.3
+     - 46,036
+     - 1.7
    * - ``+test=reset_random +verilator+rand+reset+2 +verilator+seed+7``
      - Random start state, both resets at their minimum length, then each
        alone and both together in mid-traffic
-     - 30,039
-     - 1.0
+     - 29,895
+     - 0.9
    * - ``+test=reset_report``
      - ck_safe reset in mid-traffic with the acknowledge held high across it,
        ck_safe reset in each of 16 ck_safe cycles of a report's transfer,
        ck_mc reset in each of 72 ck_mc cycles of a transfer, both together
      - 70,071
-     - 1.8
+     - 2.3
    * - ``+test=random +seed=3``
      - Mixed reads, full and partial writes, injected errors, marked-die
        changes and FLUSH with random back-pressure and pull delays
-     - 33,294
+     - 33,042
      - 1.3
    * - ``+test=workload``
      - One host codeword offered per cycle, and sustained partial writes.
        The full-write stream within lines must take at most 1.01 cycles a
        write.
-     - 19,263
-     - 0.7
+     - 19,279
+     - 1.0
 
 Figures
 -------
@@ -374,12 +375,14 @@ after the checks below it catches 28 of 30 over all modules and 18 of 20 in
 control logic (it caught 26 and 18 before them). The write-path and cache
 timing changes of 16115f1 moved lines and drew one new survivor. On commit
 7650092 the check catches 28 of 30 over all modules and 17 of 20 in control
-logic.
+logic. The RTL of commit 8f5413a is that of 7650092, and with the fill-tag
+trials of the ``cache`` run the check catches 28 of 30 over all modules and
+18 of 20 in control logic.
 
-The checks for the survivors of c16a28b were seen to fail with their mutant
-applied by hand to a copy of the RTL, and the sign-off check then counted
-those mutants as caught. Line numbers are those of the commit in which the
-mutant was drawn.
+The checks for the survivors of c16a28b and 7650092 were seen to fail with
+their mutant applied by hand to a copy of the RTL, and the sign-off check then
+counted those mutants as caught. Line numbers are those of the commit in which
+the mutant was drawn.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +413,20 @@ mutant was drawn.
      - ``cache``, merge-row trials. The second slice write goes into the
        first write's row, and reads of those codewords return UNCORRECTABLE
        where CLEAN is due.
+   * - ``fellfield_ecc.sv`` line 299 (7650092), ``rd1_kind == KIND_FILL``
+       stuck at 1 towards ``u_cache.fb_valid``
+     - ``cache``, fill-tag trials. Every read beat then reaches the cache as
+       a fill beat, and one whose front-end tag equals the tag of an RD_FILL
+       in flight is taken for that fill. Two PLAIN beats with both tags of a
+       fill install their own data as the check line, and the retried read
+       returns UNCORRECTABLE where CLEAN is due. A HOST beat with the first
+       tag one cycle ahead of the first FILL beat makes the cache discard the
+       fill, and the retried read gets RETRY until the retry limit.
 
-Five survivors remain on 7650092. One is equivalent, three change only the
-cycle of a request, and one has not been studied. Their lines on 7650092 are
-1573 (``slot_slice``), 1469 (``fill_line_state_hit``) and 966
-(``evq_line_index``).
+Four survivors remain on 8f5413a. One is equivalent and three change only
+the cycle of a request, which the specification leaves free. Each was also
+applied by hand to a copy of the RTL, and all eleven runs pass with it. The
+cycles given are those of the first request at the ports that differs.
 
 .. list-table::
    :header-rows: 1
@@ -422,46 +434,32 @@ cycle of a request, and one has not been studied. Their lines on 7650092 are
 
    * - Survivor
      - Reason
-   * - ``check_cache.sv`` line 1566 (line 1247 at fe0ce20), reset value of
-       ``slot_slice`` inverted
-     - Equivalent, argued from the code and not proved. ``slot_slice`` is
-       read only for a slot that is not free, every slot is free after a
-       reset, and each slot that leaves the free state has its slice written
-       in that same edge. The testbench traces of seven runs are the same
-       with and without the mutant.
-   * - ``check_cache.sv`` (c16a28b), bit 1 of the held-way mask of the
+   * - ``check_cache.sv`` line 1573, the value that ``slot_slice`` holds in
+       reset inverted
+     - Equivalent, argued from the code and not proved. A slot's slice is
+       read only while the slot is busy and is written in the edge at which
+       the slot leaves the free state, and the testbench traces of all eleven
+       runs are the same with and without the mutant.
+   * - ``check_cache.sv`` line 698, bit 1 of the held-way mask of the
        waiting slice write's candidate stuck at 1 where fill slot 7 holds the
-       set (``cand_victim_way``, located in the mutant check's netlist)
-     - Open, seen only in timing. When slot 7 fills way 0 of the set, the
-       waiting write finds no victim and goes through the controller, which
-       chooses way 1 as the fast path would. Only a write beside a fill in
-       the last free slot reaches it, and the ``cache`` run now has one. With
-       seeds 1 to 6 its WR_DATA leaves 5 cycles later and every check
-       passes. The stronger change, with the bit stuck for every slot and
-       either candidate, fails the slice-write victim checks of the ``cache``
-       run.
-   * - ``check_cache.sv`` line 1462 (line 1143 at fe0ce20),
-       ``fill_install && fill_line_state_hit`` stuck at 0 towards
-       ``line_state_dirty``
-     - Open, seen only in timing. The buffered line state stays dirty after
-       a fill has written the same row to the tag macro, and that identical
-       row is written back later. The extra tag write can delay a line-state
-       fetch. In the ``cache`` run one WR_CHECK pair leaves a cycle later and
-       the rest of the trace is the same, and the traces of six other runs
-       do not change. The specification does not fix that cycle.
-   * - ``check_cache.sv`` line 953 (c16a28b), the compare of ``cq_tag[3:1]``
-       with ``evq_line_index`` inverted towards ``ctl_lru_touch``
-     - Open, seen only in timing. The compare makes a residency grant wait
-       while the second RD_FILL of its own line is still in the cache's
-       request register. The top's fill lock keeps the RD_OLD behind that
-       RD_FILL either way, so the mutant moves only the cycle of the grant and
-       of the RD_OLD
-       (the first RD_OLD that differs leaves 16, 27 and 63 cycles later in
-       the ``cache``, ``write`` and ``random`` runs). The specification leaves
-       that cycle free.
-   * - ``fellfield_ecc.sv`` line 299 (7650092), ``rd1_kind == KIND_FILL``
-       stuck at 1 towards ``u_cache.fb_valid``
-     - Open, not studied yet. No check has been written for it.
+       set (``cand_victim_way``)
+     - A slice write that misses on a set whose way 0 is held by slot 7
+       loses the fast path, and the controller then takes way 1 as the fast
+       path would. Only the ``cache`` run changes, where a WR_DATA leaves 5
+       cycles later.
+   * - ``check_cache.sv`` line 1469, ``fill_install &&
+       fill_line_state_hit`` stuck at 0 towards ``line_state_dirty``
+     - The buffered line state stays dirty after a fill has written the same
+       row to the tag macro, so the identical row is written again later and
+       can delay other tag accesses. A WR_CHECK or RD_FILL pair leaves 1 to 34
+       cycles later in the ``cache``, ``decode`` and ``reset_random`` runs.
+   * - ``check_cache.sv`` line 966, the compare of ``cq_tag[3:1]`` with
+       ``evq_line_index`` inverted towards ``ctl_lru_touch``
+     - A residency grant then waits on the RD_FILL of another line instead of
+       its own, and the top's fill lock keeps the RD_OLD behind the RD_FILL
+       pair of its own line either way. An RD_OLD leaves 3 to 63 cycles later
+       in the ``cache``, ``write``, ``random``, ``reset_mc`` and
+       ``reset_random`` runs.
 
 Not covered
 -----------
