@@ -207,9 +207,11 @@ one row per codeword. Its 64 rows form one pool for entries and write-outs.
 Byte masks, addresses, counts and entry states are kept in flops. The store
 has one write port and one read port. An old-data merge has the write port
 in its cycle, and a pull has the read port, so a read-back waits for a cycle
-without a pull. Read-back data has the encoder input, so a full write or a
-write outside the region waits in a cycle in which read-back data enters the
-encoder.
+without a pull. Every write reaches the macros one cycle after its merge,
+through a register placed beside them, so the read-back of a closed entry
+starts no earlier than two cycles after its old-data merge. Read-back data
+has the encoder input, so a full write or a write outside the region waits in
+a cycle in which read-back data enters the encoder.
 
 ``fe_wr_ready`` is decoded from registers and does not depend on the
 address offered. A write is compared against the table in the cycle in which

@@ -135,6 +135,9 @@ module write_path #(
   logic [26:0]                w2_rel;
   logic                       w2_region;
   logic                       w2_full;
+  logic [PENDING_ENTRIES-1:0] w2_match_low;
+  logic [PENDING_ENTRIES-1:0] w2_match_high;
+  logic [PENDING_ENTRIES-1:0] w2_blocked;
   logic [PENDING_ENTRIES-1:0] w2_match;
   logic [PENDING_ENTRIES-1:0] w2_waits;
   logic                       w2_same;
@@ -185,7 +188,6 @@ module write_path #(
   logic               old_pending;
 
   // read-back and encoding
-  logic               readback_push;
   logic               readback_pop;
   logic [ENTRY_W-1:0] readback_head;
   logic               readback_not_empty;
@@ -240,7 +242,8 @@ module write_path #(
   // address match in the cycle of acceptance
   logic [29:0]                region_span_end;
   logic [29:0]                region_end;
-  logic [PENDING_ENTRIES-1:0] host_match;
+  logic [PENDING_ENTRIES-1:0] host_match_low;
+  logic [PENDING_ENTRIES-1:0] host_match_high;
   logic [PENDING_ENTRIES-1:0] host_blocked;
   logic                       alloc_blocked;
   logic [7:0]                 w2_base_bytes;
@@ -259,14 +262,16 @@ module write_path #(
   assign region_end = ({1'b0, region_limit} < region_span_end) ? {1'b0, region_limit} : region_span_end;
 
   for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_match
-    assign host_match[entry] = entry_live[entry] && (entry_addr[entry] == host_addr);
+    assign host_match_low[entry] = entry_live[entry] && (entry_addr[entry][13:0] == host_addr[13:0]);
+    assign host_match_high[entry] = (entry_addr[entry][28:14] == host_addr[28:14]);
     assign host_blocked[entry] = entry_closed[entry] || (entry_count[entry] >= 8'd254) || old_slot[entry] || (old_stage_valid[9] && (old_stage_entry[9] != ENTRY_W'(entry)));
   end
 
   assign alloc_blocked = !free_entry_ok_next || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
   assign bypass_waits = new_closed || old_stage_valid[9];
 
-  // the pins give the address late in the cycle, so only compares are registered from it
+  // the pins give the address late in the cycle, so only compares are registered from it, each in two
+  // halves that are joined after the register
   always_ff @(posedge clk) begin
     if (rst) begin
       w2_valid <= 1'b0;
@@ -287,14 +292,18 @@ module write_path #(
       w2_full <= &host_be;
       w2_base_bytes <= below_bytes({3'b000, host_addr}, {3'b000, region_base});
       w2_end_bytes <= below_bytes({3'b000, host_addr}, {2'b00, region_end});
-      w2_match <= host_match;
-      w2_waits <= host_match & host_blocked;
+      w2_match_low <= host_match_low;
+      w2_match_high <= host_match_high;
+      w2_blocked <= host_blocked;
       w2_same <= (w2_addr == host_addr);
       w2_same_moves <= (w2_addr == host_addr) && alloc_go && !bypass_waits;
       w2_same_waits <= (w2_addr == host_addr) && alloc_go && bypass_waits;
       w2_allocated <= entry_allocate;
     end
   end
+
+  assign w2_match = w2_match_low & w2_match_high;
+  assign w2_waits = w2_match & w2_blocked;
 
   // a write allocating in the merge stage is not in the table yet
   assign w2_hits = w2_match | (w2_same ? w2_allocated : '0);
@@ -436,6 +445,7 @@ module write_path #(
 
   write_path_store u_store (
     .clk           (clk),
+    .rst           (rst),
     .write_en      (store_write_en),
     .write_row     (store_write_row),
     .write_data    (store_write_data),
@@ -631,7 +641,21 @@ module write_path #(
   end
 
   // read-back queue of closed entries
-  assign readback_push = old_go;
+  // an entry joins the queue a cycle after its old data merges, since the store writes the row a cycle late
+  logic               readback_push;
+  logic [ENTRY_W-1:0] readback_push_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_push <= 1'b0;
+    end else begin
+      readback_push <= old_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    readback_push_entry <= old_entry;
+  end
 
   write_path_fifo #(
     .WIDTH (ENTRY_W),
@@ -640,7 +664,7 @@ module write_path #(
     .clk       (clk),
     .rst       (rst),
     .push      (readback_push),
-    .push_data (old_entry),
+    .push_data (readback_push_entry),
     .pop       (readback_pop),
     .head      (readback_head),
     .not_empty (readback_not_empty)
