@@ -212,6 +212,7 @@ module check_cache (
   logic [2:0]   lk2_slice;
   logic [3:0]   lk2_quarter;
   logic         fb2_valid;
+  logic         fb2_valid_copy;
   logic         fb2_install;
   logic         fb2_second;
   logic [2:0]   fb2_index;
@@ -222,6 +223,7 @@ module check_cache (
 
   logic         lookup_go;
   logic         fill_beat;
+  logic         fill_beat_copy;
   logic [2:0]   fill_index;
   logic         fill_read;
   logic         fill_install;
@@ -236,6 +238,9 @@ module check_cache (
 
   assign lookup_go = lk2_valid & ~walk_busy;
   assign fill_beat = fb2_valid & ~walk_busy;
+  // the fill beat flag is kept twice, and the copy feeds only the row owners and the slice write's
+  // readiness, which reach the write path in the same cycle through sw_ready
+  assign fill_beat_copy = fb2_valid_copy & ~walk_busy;
   assign fill_index = fb2_index;
   assign fill_read = fill_beat & ~fb2_second & (slot_state[fill_index] == SLOT_WAITD);
   // a second beat installs when the first beat of its slot was read in the cycle before, which is what
@@ -250,11 +255,13 @@ module check_cache (
       lk2_valid <= 1'b0;
       lk2_quarter <= '0;
       fb2_valid <= 1'b0;
+      fb2_valid_copy <= 1'b0;
       fb2_install <= 1'b0;
     end else begin
       lk2_valid <= lk_valid;
       lk2_quarter <= lk_valid ? (4'b0001 << lk_slice[2:1]) : 4'b0000;
       fb2_valid <= fb_valid & (fb_tag[7:4] == 4'b1000);
+      fb2_valid_copy <= fb_valid & (fb_tag[7:4] == 4'b1000);
       fb2_install <= fb_valid & (fb_tag[7:4] == 4'b1000) & fb_tag[0] & fill_read & (fill_index == fb_tag[3:1]);
     end
     lk2_host <= lk_host;
@@ -274,7 +281,7 @@ module check_cache (
       if (lk2_quarter[m[1:0]]) begin
         row_free[m] = 1'b0;
       end
-      if (fill_beat && fill_way == m[2]) begin
+      if (fill_beat_copy && fill_way == m[2]) begin
         row_free[m] = 1'b0;
       end
       reader_read[m] = reader_busy & (reader_way == m[2]) & reader_need[m[1:0]] & ~reader_issued[m[1:0]] & row_free[m];
@@ -632,7 +639,7 @@ module check_cache (
 
   // a row write may follow its victim read by one cycle, since the read data holds across the write
   assign merge_blocked = reader_busy & reader_need[merge_quarter] & ~reader_issued[merge_quarter] & (merge_way == reader_way) & (merge_set == reader_set);
-  assign merge_can_flush = (merge_have == 2'b11) & row_free_ctl[{merge_way, merge_quarter}] & ~merge_blocked & ~fill_beat;
+  assign merge_can_flush = (merge_have == 2'b11) & row_free_ctl[{merge_way, merge_quarter}] & ~merge_blocked & ~fill_beat_copy;
   assign merge_row_match = merge_valid & (merge_set == eval_set) & ({merge_way, merge_quarter} == {op_way, eval_slice[2:1]});
 
   // slice write stage
@@ -742,7 +749,7 @@ module check_cache (
   logic         fast_alloc;
 
   assign x_merge_ready = ~merge_valid | x_merge_match | merge_can_flush;
-  assign x_ready = x_valid & ~x_stale & x_found & ~(fetch_capture & (fetch_entry == x_entry)) & ~fill_beat & ~starve[3]
+  assign x_ready = x_valid & ~x_stale & x_found & ~(fetch_capture & (fetch_entry == x_entry)) & ~fill_beat_copy & ~starve[3]
                    & x_merge_ready;
   assign fast_hit = x_ready & x_hit;
   assign fast_alloc = x_ready & ~x_hit & x_alloc & ~x_holds_victim & (x_victim_clean | (victim_free_any & ~reader_busy));

@@ -414,7 +414,29 @@ module write_path #(
   end
 
   // the merging entry is open, so a write that hits it merges unless its count is full
-  assign old_merge_new = w2_valid && (|(w2_hits & old_slot & ~entry_at_max));
+  // the test is made a cycle ahead from the merging entry's next state, because its result selects every
+  // byte of the store write; a write taken in that cycle is compared with the entry's address directly, a
+  // held one keeps its hit, and a newly allocated entry is never the merging one
+  logic [28:0] old_addr_next;
+  logic        old_hit_low;
+  logic        old_hit_high;
+  logic        old_hit_held;
+  logic        old_from_host;
+  logic        old_w2_valid;
+  logic        old_at_max;
+
+  assign old_addr_next = entry_addr[old_stage_entry[9]];
+
+  always_ff @(posedge clk) begin
+    old_hit_low <= (old_addr_next[13:0] == host_addr[13:0]);
+    old_hit_high <= (old_addr_next[28:14] == host_addr[28:14]);
+    old_hit_held <= w2_hits[old_stage_entry[9]];
+    old_from_host <= host_ready;
+    old_w2_valid <= host_valid || (w2_valid && !w2_advance);
+    old_at_max <= entry_merge[old_stage_entry[9]] ? (entry_count[old_stage_entry[9]] == 8'd254) : entry_at_max[old_stage_entry[9]];
+  end
+
+  assign old_merge_new = old_w2_valid && (old_from_host ? (old_hit_low && old_hit_high) : old_hit_held) && !old_at_max;
   assign w2_takes = !old_go || old_merge_new;
   assign merge_bytes = w2_takes ? w2_be : 32'h0;
 
@@ -728,40 +750,71 @@ module write_path #(
 
   assign slice_entry = slice_head[ENTRY_W+63:64];
 
-  // slice write register
+  // slice write stage of two places
+  // a slice is taken into the tail place when that place is empty at the start of the cycle, and the
+  // cache's sw_ready moves only the head, because it is decided late in the cycle
+  logic [1:0]         place_valid;
+  logic [1:0]         place_write;
+  logic [ENTRY_W-1:0] place_entry [2];
+  logic [23:0]        place_line [2];
+  logic [2:0]         place_slice [2];
+  logic [63:0]        place_data [2];
+  logic               head;
+  logic               head_copy;
+  logic               tail;
   logic               stage_valid;
   logic               stage_write;
   logic [ENTRY_W-1:0] stage_entry;
   logic               stage_leave;
   logic [ENTRY_W-1:0] cache_entry;
 
+  assign stage_valid = place_valid[head];
+  assign stage_write = place_write[head];
+  assign stage_entry = place_entry[head];
   assign stage_leave = stage_valid && (!stage_write || sw_ready);
-  assign stage_free = !stage_valid || stage_leave;
+  assign stage_free = !place_valid[tail];
   assign slice_pop = slice_not_empty && stage_free;
   assign slice_direct = encode_out_valid && !slice_not_empty && stage_free;
   assign slice_take = slice_pop || slice_direct;
   assign take_entry = slice_not_empty ? slice_entry : encode_out_entry;
   assign take_slice = slice_not_empty ? slice_head[63:0] : encode_out_slice;
   assign slice_needs_write = !entry_plain[take_entry] && !entry_drop[take_entry];
-  assign sw_valid = stage_valid && stage_write;
 
+  // the head is kept twice, one copy for the line and one for the data, to halve its fanout
+  assign sw_valid = stage_valid && stage_write;
+  assign sw_line = place_line[head];
+  assign sw_slice = place_slice[head];
+  assign sw_data = place_data[head_copy];
+
+  // a take and a leave never meet on one place, since the tail place is empty and the head place is not
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
-    end else if (slice_take) begin
-      stage_valid <= 1'b1;
-    end else if (stage_leave) begin
-      stage_valid <= 1'b0;
+      place_valid <= 2'b00;
+      head <= 1'b0;
+      head_copy <= 1'b0;
+      tail <= 1'b0;
+    end else begin
+      if (slice_take) begin
+        place_valid[tail] <= 1'b1;
+        tail <= !tail;
+      end
+      if (stage_leave) begin
+        place_valid[head] <= 1'b0;
+        head <= !head;
+        head_copy <= !head_copy;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slice_take) begin
-      stage_write <= slice_needs_write;
-      stage_entry <= take_entry;
-      sw_line <= entry_rel[take_entry][26:3];
-      sw_slice <= entry_rel[take_entry][2:0];
-      sw_data <= take_slice;
+    for (int place = 0; place < 2; place++) begin
+      if (slice_take && (tail == 1'(place))) begin
+        place_write[place] <= slice_needs_write;
+        place_entry[place] <= take_entry;
+        place_line[place] <= entry_rel[take_entry][26:3];
+        place_slice[place] <= entry_rel[take_entry][2:0];
+        place_data[place] <= take_slice;
+      end
     end
     if (sw_valid && sw_ready) begin
       cache_entry <= stage_entry;
