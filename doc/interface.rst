@@ -829,6 +829,11 @@ cycles of the synchronizer that follow the release.
    * - The clock gates of the delay line and cache pass the reset to their
        registers one edge later
      - 1
+   * - The cache and the write path take the reset from registers of their
+       own, one edge after the rest of the ck_mc domain. The tag walk starts
+       from the synchronized reset itself. This row runs alongside the rows
+       below.
+     - 1
    * - Bubbles fill the read pipeline from the east registers to the
        response register. Stages without a reset, such as the
        delay-line macros, hold only bubbles after this.

@@ -1,6 +1,7 @@
 module check_cache (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_walk,
   input  logic         scan_en,
   input  logic [28:0]  check_base,
 
@@ -1417,7 +1418,7 @@ module check_cache (
   // reset walk
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_walk) begin
       walk_count <= 9'd0;
     end else if (walk_busy) begin
       walk_count <= walk_count + 9'd1;

@@ -96,6 +96,17 @@ module fellfield_ecc #(
     .rst   (rst)
   );
 
+  // the cache and the write path take the reset from registers of their own, one edge later, because rst
+  // must reach fe_wr_ready within the west-edge budget and those two units hold most of its load, and
+  // neither acts on a port until the tag walk, which starts from rst, has ended
+  logic cache_reset;
+  logic write_path_reset;
+
+  always_ff @(posedge clk) begin
+    cache_reset <= rst;
+    write_path_reset <= rst;
+  end
+
   reset_sync u_rst_safe (
     .clk   (clk_safe),
     .rst_n (rst_safe_n),
@@ -287,7 +298,8 @@ module fellfield_ecc #(
 
   check_cache u_cache (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (cache_reset),
+    .rst_walk   (rst),
     .scan_en    (scan_en),
     .check_base (check_base),
     .lk_valid   (rd1_valid && rd1_checked && !rd1_mode[1]),
@@ -349,7 +361,7 @@ module fellfield_ecc #(
     .PENDING_ENTRIES (PENDING_ENTRIES)
   ) u_write_path (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (write_path_reset),
     .region_base  (region_base),
     .region_limit (region_limit),
     .host_valid   (wr_accept && !fe_wr_cfg),
