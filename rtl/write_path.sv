@@ -750,71 +750,57 @@ module write_path #(
 
   assign slice_entry = slice_head[ENTRY_W+63:64];
 
-  // slice write stage of two places
-  // a slice is taken into the tail place when that place is empty at the start of the cycle, and the
-  // cache's sw_ready moves only the head, because it is decided late in the cycle
-  logic [1:0]         place_valid;
-  logic [1:0]         place_write;
-  logic [ENTRY_W-1:0] place_entry [2];
-  logic [23:0]        place_line [2];
-  logic [2:0]         place_slice [2];
-  logic [63:0]        place_data [2];
-  logic               head;
-  logic               head_copy;
-  logic               tail;
+  // slice write register
+  // the slice data alternates between two places and only the place that is not on offer loads, in every
+  // cycle, so that the cache's late sw_ready reaches the enables of the line and flags alone
   logic               stage_valid;
   logic               stage_write;
   logic [ENTRY_W-1:0] stage_entry;
   logic               stage_leave;
   logic [ENTRY_W-1:0] cache_entry;
+  logic [63:0]        data_place [2];
+  logic               data_head;
 
-  assign stage_valid = place_valid[head];
-  assign stage_write = place_write[head];
-  assign stage_entry = place_entry[head];
   assign stage_leave = stage_valid && (!stage_write || sw_ready);
-  assign stage_free = !place_valid[tail];
+  assign stage_free = !stage_valid || stage_leave;
   assign slice_pop = slice_not_empty && stage_free;
   assign slice_direct = encode_out_valid && !slice_not_empty && stage_free;
   assign slice_take = slice_pop || slice_direct;
   assign take_entry = slice_not_empty ? slice_entry : encode_out_entry;
   assign take_slice = slice_not_empty ? slice_head[63:0] : encode_out_slice;
   assign slice_needs_write = !entry_plain[take_entry] && !entry_drop[take_entry];
-
-  // the head is kept twice, one copy for the line and one for the data, to halve its fanout
   assign sw_valid = stage_valid && stage_write;
-  assign sw_line = place_line[head];
-  assign sw_slice = place_slice[head];
-  assign sw_data = place_data[head_copy];
+  assign sw_data = data_place[data_head];
 
-  // a take and a leave never meet on one place, since the tail place is empty and the head place is not
   always_ff @(posedge clk) begin
     if (rst) begin
-      place_valid <= 2'b00;
-      head <= 1'b0;
-      head_copy <= 1'b0;
-      tail <= 1'b0;
-    end else begin
-      if (slice_take) begin
-        place_valid[tail] <= 1'b1;
-        tail <= !tail;
-      end
-      if (stage_leave) begin
-        place_valid[head] <= 1'b0;
-        head <= !head;
-        head_copy <= !head_copy;
-      end
+      stage_valid <= 1'b0;
+    end else if (slice_take) begin
+      stage_valid <= 1'b1;
+    end else if (stage_leave) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_head <= 1'b0;
+    end else if (slice_take) begin
+      data_head <= !data_head;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int place = 0; place < 2; place++) begin
-      if (slice_take && (tail == 1'(place))) begin
-        place_write[place] <= slice_needs_write;
-        place_entry[place] <= take_entry;
-        place_line[place] <= entry_rel[take_entry][26:3];
-        place_slice[place] <= entry_rel[take_entry][2:0];
-        place_data[place] <= take_slice;
+      if (data_head != 1'(place)) begin
+        data_place[place] <= take_slice;
       end
+    end
+    if (slice_take) begin
+      stage_write <= slice_needs_write;
+      stage_entry <= take_entry;
+      sw_line <= entry_rel[take_entry][26:3];
+      sw_slice <= entry_rel[take_entry][2:0];
     end
     if (sw_valid && sw_ready) begin
       cache_entry <= stage_entry;
