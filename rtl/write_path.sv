@@ -137,9 +137,9 @@ module write_path #(
   logic                       w2_full;
   logic [PENDING_ENTRIES-1:0] w2_match_low;
   logic [PENDING_ENTRIES-1:0] w2_match_high;
-  logic [PENDING_ENTRIES-1:0] w2_blocked;
+  logic [PENDING_ENTRIES-1:0] w2_waits_high;
+  logic [PENDING_ENTRIES-1:0] w2_moves_high;
   logic [PENDING_ENTRIES-1:0] w2_match;
-  logic [PENDING_ENTRIES-1:0] w2_waits;
   logic                       w2_same;
   logic                       w2_same_moves;
   logic                       w2_same_waits;
@@ -262,8 +262,8 @@ module write_path #(
   assign region_end = ({1'b0, region_limit} < region_span_end) ? {1'b0, region_limit} : region_span_end;
 
   for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_match
-    assign host_match_low[entry] = entry_live[entry] && (entry_addr[entry][13:0] == host_addr[13:0]);
-    assign host_match_high[entry] = (entry_addr[entry][28:14] == host_addr[28:14]);
+    assign host_match_low[entry] = (entry_addr[entry][13:0] == host_addr[13:0]);
+    assign host_match_high[entry] = entry_live[entry] && (entry_addr[entry][28:14] == host_addr[28:14]);
     assign host_blocked[entry] = entry_closed[entry] || (entry_count[entry] >= 8'd254) || old_slot[entry] || (old_stage_valid[9] && (old_stage_entry[9] != ENTRY_W'(entry)));
   end
 
@@ -271,7 +271,7 @@ module write_path #(
   assign bypass_waits = new_closed || old_stage_valid[9];
 
   // the pins give the address late in the cycle, so only compares are registered from it, each in two
-  // halves that are joined after the register
+  // halves that are joined after the register, with the entry's state folded into the upper half
   always_ff @(posedge clk) begin
     if (rst) begin
       w2_valid <= 1'b0;
@@ -294,7 +294,8 @@ module write_path #(
       w2_end_bytes <= below_bytes({3'b000, host_addr}, {2'b00, region_end});
       w2_match_low <= host_match_low;
       w2_match_high <= host_match_high;
-      w2_blocked <= host_blocked;
+      w2_waits_high <= host_match_high & host_blocked;
+      w2_moves_high <= host_match_high & ~host_blocked;
       w2_same <= (w2_addr == host_addr);
       w2_same_moves <= (w2_addr == host_addr) && alloc_go && !bypass_waits;
       w2_same_waits <= (w2_addr == host_addr) && alloc_go && bypass_waits;
@@ -303,7 +304,6 @@ module write_path #(
   end
 
   assign w2_match = w2_match_low & w2_match_high;
-  assign w2_waits = w2_match & w2_blocked;
 
   // a write allocating in the merge stage is not in the table yet
   assign w2_hits = w2_match | (w2_same ? w2_allocated : '0);
@@ -326,8 +326,8 @@ module write_path #(
   end
 
   // at most one entry matches, and never along with the write allocating in the merge stage
-  assign hit_moves = (|(w2_match & ~w2_waits)) || w2_same_moves;
-  assign hit_waits = (|w2_waits) || w2_same_waits;
+  assign hit_moves = (|(w2_match_low & w2_moves_high)) || w2_same_moves;
+  assign hit_waits = (|(w2_match_low & w2_waits_high)) || w2_same_waits;
 
   always_comb begin
     if (!taken) begin
