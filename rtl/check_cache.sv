@@ -144,6 +144,7 @@ module check_cache (
   // state
 
   logic [8:0]   walk_count;
+  logic         walk_busy_copy;
 
   logic         line_state_valid [2];
   logic [7:0]   line_state_set [2];
@@ -241,7 +242,7 @@ module check_cache (
   assign fill_beat = fb2_valid & ~walk_busy;
   // the fill beat flag is kept twice, and the copy feeds only the row owners and the slice write's
   // readiness, which reach the write path in the same cycle through sw_ready
-  assign fill_beat_copy = fb2_valid_copy & ~walk_busy;
+  assign fill_beat_copy = fb2_valid_copy & ~walk_busy_copy;
   assign fill_index = fb2_index;
   assign fill_read = fill_beat & ~fb2_second & (slot_state[fill_index] == SLOT_WAITD);
   // a second beat installs when the first beat of its slot was read in the cycle before, which is what
@@ -278,7 +279,7 @@ module check_cache (
   // slice write
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      row_free[m] = ~walk_busy;
+      row_free[m] = ~walk_busy_copy;
       if (lk2_quarter[m[1:0]]) begin
         row_free[m] = 1'b0;
       end
@@ -868,7 +869,7 @@ module check_cache (
 
     case (ctl_state)
       C_IDLE: begin
-        if (walk_busy) begin
+        if (walk_busy_copy) begin
           ctl_next = C_IDLE;
         end else begin
           // a staged slice write keeps the drain from starting, so the fast path need not wait for drain_ready
@@ -1426,6 +1427,11 @@ module check_cache (
   end
 
   assign walk_busy = ~walk_count[8];
+
+  // a copy of the walk flag serves the row owners and the controller's fast path, which reach sw_ready
+  always_ff @(posedge clk) begin
+    walk_busy_copy <= rst_walk || (walk_busy && (walk_count[7:0] != 8'hff));
+  end
 
   // the line-state match of a fill beat is taken a cycle ahead, from the line state as it will be
   logic [1:0]   fill_hit_next;
