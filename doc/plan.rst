@@ -311,10 +311,10 @@ measured rate is lower still.
      -
    * - Partial writes, slice in the cache (134 / 16)
      - One every 8.4 cycles
-     - One every 9.84 cycles
+     - One every 10.17 cycles
    * - Partial writes, slice missing (136 / 16)
      - One every 8.5 cycles
-     - One every 16.07 cycles
+     - One every 16.22 cycles
    * - Store rows left for write-outs awaiting their pull (64 - 16)
      - 48
      -
@@ -421,7 +421,7 @@ at best. Full rate is not promised for them.
      - One every 1.001 cycles (same run)
    * - Full writes to random lines
      - Not full rate, one every two cycles at best
-     - One every 4.38 cycles (bench run test=write)
+     - One every 4.39 cycles (bench run test=write)
 
 Clocks and modes
 ----------------
