@@ -311,10 +311,10 @@ measured rate is lower still.
      -
    * - Partial writes, slice in the cache (134 / 16)
      - One every 8.4 cycles
-     - One every 10.17 cycles
+     - One every 10.11 cycles
    * - Partial writes, slice missing (136 / 16)
      - One every 8.5 cycles
-     - One every 16.22 cycles
+     - One every 15.65 cycles
    * - Store rows left for write-outs awaiting their pull (64 - 16)
      - 48
      -

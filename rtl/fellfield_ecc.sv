@@ -135,6 +135,7 @@ module fellfield_ecc #(
   logic        walk_busy;
   logic        engine_busy;
   logic        host_ready;
+  logic        port_ready;
   logic        wr_open;
   logic        wr_accept;
   logic        cache_drain_done;
@@ -144,7 +145,7 @@ module fellfield_ecc #(
   // anyway, and the reset tree is too deep for the west-edge budget with the accept logic behind it
   assign engine_busy = rst || walk_busy;
   assign wr_open = host_ready && !cfg_busy && !barrier_accepted && !walk_busy;
-  assign fe_wr_ready = wr_open && !rst;
+  assign fe_wr_ready = port_ready && !cfg_busy && !barrier_accepted && !walk_busy && !rst;
   assign wr_accept = fe_wr_valid && wr_open;
 
   always_ff @(posedge clk) begin
@@ -353,6 +354,7 @@ module fellfield_ecc #(
   logic [5:0]   wq_entry;
   logic         data_sent;
   logic [5:0]   sent_entry;
+  logic [5:0]   sent_row;
   logic         wp_pull_valid;
   logic [255:0] wp_pull_data;
   logic [31:0]  wp_pull_mask;
@@ -369,6 +371,7 @@ module fellfield_ecc #(
     .host_data    (fe_wr_data),
     .host_be      (fe_wr_be),
     .host_ready   (host_ready),
+    .port_ready   (port_ready),
     .rd_valid     (rd1_valid),
     .rd_kind      (rd1_kind),
     .rd_addr      (rd1_addr),
@@ -401,6 +404,7 @@ module fellfield_ecc #(
     .mrq_entry    (wq_entry),
     .data_sent    (data_sent),
     .sent_entry   (sent_entry),
+    .sent_row     (sent_row),
     .pull_valid   (wp_pull_valid),
     .pull_row     (pull1_tag[5:0]),
     .pull_data    (wp_pull_data),
@@ -467,6 +471,7 @@ module fellfield_ecc #(
 
   // an entry is released in the cycle after the front end takes its WR_DATA, because fe_mrq_ready arrives
   // too late in the cycle to address the write path's tables
+  // the row comes from the tag on the pins, which is the store row for WR_DATA
   always_ff @(posedge clk) begin
     if (rst) begin
       data_sent <= 1'b0;
@@ -474,6 +479,7 @@ module fellfield_ecc #(
       data_sent <= mrq_pop && head_data;
     end
     sent_entry <= head_entry;
+    sent_row <= fe_mrq_tag[5:0];
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module write_path #(
   input  logic [255:0] host_data,
   input  logic [31:0]  host_be,
   output logic         host_ready,
+  output logic         port_ready,
 
   input  logic         rd_valid,
   input  logic [1:0]   rd_kind,
@@ -52,6 +53,7 @@ module write_path #(
   output logic [5:0]   mrq_entry,
   input  logic         data_sent,
   input  logic [5:0]   sent_entry,
+  input  logic [5:0]   sent_row,
 
   input  logic         pull_valid,
   input  logic [5:0]   pull_row,
@@ -339,6 +341,48 @@ module write_path #(
     end
   end
 
+  // the pin's ready is decoded the same way from copies of these registers, because host_ready also
+  // enables every register of the merge stage, and its buffer tree was too slow for the west-edge budget
+  logic                       taken_copy;
+  logic                       ready_idle_copy;
+  logic                       alloc_blocked_copy;
+  logic [PENDING_ENTRIES-1:0] match_low_copy;
+  logic [PENDING_ENTRIES-1:0] moves_high_copy;
+  logic [PENDING_ENTRIES-1:0] waits_high_copy;
+  logic                       same_moves_copy;
+  logic                       same_waits_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_copy <= 1'b0;
+      ready_idle_copy <= 1'b1;
+    end else begin
+      taken_copy <= host_valid;
+      ready_idle_copy <= !w2_valid || w2_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_blocked_copy <= alloc_blocked;
+    if (host_ready) begin
+      match_low_copy <= host_match_low;
+      moves_high_copy <= host_match_high & ~host_blocked;
+      waits_high_copy <= host_match_high & host_blocked;
+      same_moves_copy <= (w2_addr == host_addr) && alloc_go && !bypass_waits;
+      same_waits_copy <= (w2_addr == host_addr) && alloc_go && bypass_waits;
+    end
+  end
+
+  always_comb begin
+    if (!taken_copy) begin
+      port_ready = ready_idle_copy;
+    end else if (alloc_blocked_copy) begin
+      port_ready = (|(match_low_copy & moves_high_copy)) || same_moves_copy;
+    end else begin
+      port_ready = !((|(match_low_copy & waits_high_copy)) || same_waits_copy);
+    end
+  end
+
   // merge or allocate
   assign w2_rel = 27'(w2_addr - region_base);
   assign w2_region = !below_merge(w2_base_bytes) && below_merge(w2_end_bytes);
@@ -574,7 +618,7 @@ module write_path #(
   end
 
   // row pool
-  assign data_row = entry_row[sent_entry[ENTRY_W-1:0]];
+  assign data_row = sent_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -823,10 +867,10 @@ module write_path #(
 
   // memory requests
   // the cache holds the last slice it took until it is in the line state, and its WR_DATA is requested
-  // no earlier than the cycle in which the slice leaves
+  // from the cycle after the slice leaves, which is decided from registers because sw_ready comes late
   logic data_ready;
 
-  assign data_ready = data_not_empty && !(sw_busy && !sw_ready && (data_entry == cache_entry));
+  assign data_ready = data_not_empty && !(sw_busy && (data_entry == cache_entry));
   assign select_data = data_ready && (!old_pending || prefer_data);
   assign request_load = (data_ready || old_pending) && (!mrq_valid || mrq_ready);
   assign data_pop = request_load && select_data;
