@@ -207,9 +207,11 @@ one row per codeword. Its 64 rows form one pool for entries and write-outs.
 Byte masks, addresses, counts and entry states are kept in flops. The store
 has one write port and one read port. An old-data merge has the write port
 in its cycle, and a pull has the read port, so a read-back waits for a cycle
-without a pull. Read-back data has the encoder input, so a full write or a
-write outside the region waits in a cycle in which read-back data enters the
-encoder.
+without a pull. Every write reaches the macros one cycle after its merge,
+through a register placed beside them, so the read-back of a closed entry
+starts no earlier than two cycles after its old-data merge. Read-back data
+has the encoder input, so a full write or a write outside the region waits in
+a cycle in which read-back data enters the encoder.
 
 ``fe_wr_ready`` is decoded from registers and does not depend on the
 address offered. A write is compared against the table in the cycle in which
@@ -309,10 +311,10 @@ measured rate is lower still.
      -
    * - Partial writes, slice in the cache (134 / 16)
      - One every 8.4 cycles
-     - One every 9.84 cycles
+     - One every 10.11 cycles
    * - Partial writes, slice missing (136 / 16)
      - One every 8.5 cycles
-     - One every 16.07 cycles
+     - One every 15.65 cycles
    * - Store rows left for write-outs awaiting their pull (64 - 16)
      - 48
      -
@@ -413,13 +415,13 @@ at best. Full rate is not promised for them.
    * - Reads of random codewords and full writes streaming line by line, 3
        to 1, one codeword offered per cycle
      - One codeword per cycle (28.8 GB/s)
-     - 28.80 GB/s (bench run test=workload)
+     - 28.85 GB/s (bench run test=workload)
    * - Full writes through resident lines
      - One per cycle
      - One every 1.001 cycles (same run)
    * - Full writes to random lines
      - Not full rate, one every two cycles at best
-     - One every 4.38 cycles (bench run test=write)
+     - One every 4.39 cycles (bench run test=write)
 
 Clocks and modes
 ----------------

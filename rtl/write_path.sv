@@ -12,6 +12,7 @@ module write_path #(
   input  logic [255:0] host_data,
   input  logic [31:0]  host_be,
   output logic         host_ready,
+  output logic         port_ready,
 
   input  logic         rd_valid,
   input  logic [1:0]   rd_kind,
@@ -52,6 +53,7 @@ module write_path #(
   output logic [5:0]   mrq_entry,
   input  logic         data_sent,
   input  logic [5:0]   sent_entry,
+  input  logic [5:0]   sent_row,
 
   input  logic         pull_valid,
   input  logic [5:0]   pull_row,
@@ -135,8 +137,11 @@ module write_path #(
   logic [26:0]                w2_rel;
   logic                       w2_region;
   logic                       w2_full;
+  logic [PENDING_ENTRIES-1:0] w2_match_low;
+  logic [PENDING_ENTRIES-1:0] w2_match_high;
+  logic [PENDING_ENTRIES-1:0] w2_waits_high;
+  logic [PENDING_ENTRIES-1:0] w2_moves_high;
   logic [PENDING_ENTRIES-1:0] w2_match;
-  logic [PENDING_ENTRIES-1:0] w2_waits;
   logic                       w2_same;
   logic                       w2_same_moves;
   logic                       w2_same_waits;
@@ -185,7 +190,6 @@ module write_path #(
   logic               old_pending;
 
   // read-back and encoding
-  logic               readback_push;
   logic               readback_pop;
   logic [ENTRY_W-1:0] readback_head;
   logic               readback_not_empty;
@@ -240,7 +244,8 @@ module write_path #(
   // address match in the cycle of acceptance
   logic [29:0]                region_span_end;
   logic [29:0]                region_end;
-  logic [PENDING_ENTRIES-1:0] host_match;
+  logic [PENDING_ENTRIES-1:0] host_match_low;
+  logic [PENDING_ENTRIES-1:0] host_match_high;
   logic [PENDING_ENTRIES-1:0] host_blocked;
   logic                       alloc_blocked;
   logic [7:0]                 w2_base_bytes;
@@ -259,14 +264,16 @@ module write_path #(
   assign region_end = ({1'b0, region_limit} < region_span_end) ? {1'b0, region_limit} : region_span_end;
 
   for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_match
-    assign host_match[entry] = entry_live[entry] && (entry_addr[entry] == host_addr);
+    assign host_match_low[entry] = (entry_addr[entry][13:0] == host_addr[13:0]);
+    assign host_match_high[entry] = entry_live[entry] && (entry_addr[entry][28:14] == host_addr[28:14]);
     assign host_blocked[entry] = entry_closed[entry] || (entry_count[entry] >= 8'd254) || old_slot[entry] || (old_stage_valid[9] && (old_stage_entry[9] != ENTRY_W'(entry)));
   end
 
   assign alloc_blocked = !free_entry_ok_next || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
   assign bypass_waits = new_closed || old_stage_valid[9];
 
-  // the pins give the address late in the cycle, so only compares are registered from it
+  // the pins give the address late in the cycle, so only compares are registered from it, each in two
+  // halves that are joined after the register, with the entry's state folded into the upper half
   always_ff @(posedge clk) begin
     if (rst) begin
       w2_valid <= 1'b0;
@@ -287,14 +294,18 @@ module write_path #(
       w2_full <= &host_be;
       w2_base_bytes <= below_bytes({3'b000, host_addr}, {3'b000, region_base});
       w2_end_bytes <= below_bytes({3'b000, host_addr}, {2'b00, region_end});
-      w2_match <= host_match;
-      w2_waits <= host_match & host_blocked;
+      w2_match_low <= host_match_low;
+      w2_match_high <= host_match_high;
+      w2_waits_high <= host_match_high & host_blocked;
+      w2_moves_high <= host_match_high & ~host_blocked;
       w2_same <= (w2_addr == host_addr);
       w2_same_moves <= (w2_addr == host_addr) && alloc_go && !bypass_waits;
       w2_same_waits <= (w2_addr == host_addr) && alloc_go && bypass_waits;
       w2_allocated <= entry_allocate;
     end
   end
+
+  assign w2_match = w2_match_low & w2_match_high;
 
   // a write allocating in the merge stage is not in the table yet
   assign w2_hits = w2_match | (w2_same ? w2_allocated : '0);
@@ -317,8 +328,8 @@ module write_path #(
   end
 
   // at most one entry matches, and never along with the write allocating in the merge stage
-  assign hit_moves = (|(w2_match & ~w2_waits)) || w2_same_moves;
-  assign hit_waits = (|w2_waits) || w2_same_waits;
+  assign hit_moves = (|(w2_match_low & w2_moves_high)) || w2_same_moves;
+  assign hit_waits = (|(w2_match_low & w2_waits_high)) || w2_same_waits;
 
   always_comb begin
     if (!taken) begin
@@ -327,6 +338,48 @@ module write_path #(
       host_ready = hit_moves;
     end else begin
       host_ready = !hit_waits;
+    end
+  end
+
+  // the pin's ready is decoded the same way from copies of these registers, because host_ready also
+  // enables every register of the merge stage, and its buffer tree was too slow for the west-edge budget
+  logic                       taken_copy;
+  logic                       ready_idle_copy;
+  logic                       alloc_blocked_copy;
+  logic [PENDING_ENTRIES-1:0] match_low_copy;
+  logic [PENDING_ENTRIES-1:0] moves_high_copy;
+  logic [PENDING_ENTRIES-1:0] waits_high_copy;
+  logic                       same_moves_copy;
+  logic                       same_waits_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_copy <= 1'b0;
+      ready_idle_copy <= 1'b1;
+    end else begin
+      taken_copy <= host_valid;
+      ready_idle_copy <= !w2_valid || w2_advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_blocked_copy <= alloc_blocked;
+    if (host_ready) begin
+      match_low_copy <= host_match_low;
+      moves_high_copy <= host_match_high & ~host_blocked;
+      waits_high_copy <= host_match_high & host_blocked;
+      same_moves_copy <= (w2_addr == host_addr) && alloc_go && !bypass_waits;
+      same_waits_copy <= (w2_addr == host_addr) && alloc_go && bypass_waits;
+    end
+  end
+
+  always_comb begin
+    if (!taken_copy) begin
+      port_ready = ready_idle_copy;
+    end else if (alloc_blocked_copy) begin
+      port_ready = (|(match_low_copy & moves_high_copy)) || same_moves_copy;
+    end else begin
+      port_ready = !((|(match_low_copy & waits_high_copy)) || same_waits_copy);
     end
   end
 
@@ -405,7 +458,29 @@ module write_path #(
   end
 
   // the merging entry is open, so a write that hits it merges unless its count is full
-  assign old_merge_new = w2_valid && (|(w2_hits & old_slot & ~entry_at_max));
+  // the test is made a cycle ahead from the merging entry's next state, because its result selects every
+  // byte of the store write; a write taken in that cycle is compared with the entry's address directly, a
+  // held one keeps its hit, and a newly allocated entry is never the merging one
+  logic [28:0] old_addr_next;
+  logic        old_hit_low;
+  logic        old_hit_high;
+  logic        old_hit_held;
+  logic        old_from_host;
+  logic        old_w2_valid;
+  logic        old_at_max;
+
+  assign old_addr_next = entry_addr[old_stage_entry[9]];
+
+  always_ff @(posedge clk) begin
+    old_hit_low <= (old_addr_next[13:0] == host_addr[13:0]);
+    old_hit_high <= (old_addr_next[28:14] == host_addr[28:14]);
+    old_hit_held <= w2_hits[old_stage_entry[9]];
+    old_from_host <= host_ready;
+    old_w2_valid <= host_valid || (w2_valid && !w2_advance);
+    old_at_max <= entry_merge[old_stage_entry[9]] ? (entry_count[old_stage_entry[9]] == 8'd254) : entry_at_max[old_stage_entry[9]];
+  end
+
+  assign old_merge_new = old_w2_valid && (old_from_host ? (old_hit_low && old_hit_high) : old_hit_held) && !old_at_max;
   assign w2_takes = !old_go || old_merge_new;
   assign merge_bytes = w2_takes ? w2_be : 32'h0;
 
@@ -436,6 +511,7 @@ module write_path #(
 
   write_path_store u_store (
     .clk           (clk),
+    .rst           (rst),
     .write_en      (store_write_en),
     .write_row     (store_write_row),
     .write_data    (store_write_data),
@@ -542,7 +618,7 @@ module write_path #(
   end
 
   // row pool
-  assign data_row = entry_row[sent_entry[ENTRY_W-1:0]];
+  assign data_row = sent_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -631,7 +707,21 @@ module write_path #(
   end
 
   // read-back queue of closed entries
-  assign readback_push = old_go;
+  // an entry joins the queue a cycle after its old data merges, since the store writes the row a cycle late
+  logic               readback_push;
+  logic [ENTRY_W-1:0] readback_push_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_push <= 1'b0;
+    end else begin
+      readback_push <= old_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    readback_push_entry <= old_entry;
+  end
 
   write_path_fifo #(
     .WIDTH (ENTRY_W),
@@ -640,7 +730,7 @@ module write_path #(
     .clk       (clk),
     .rst       (rst),
     .push      (readback_push),
-    .push_data (old_entry),
+    .push_data (readback_push_entry),
     .pop       (readback_pop),
     .head      (readback_head),
     .not_empty (readback_not_empty)
@@ -705,11 +795,15 @@ module write_path #(
   assign slice_entry = slice_head[ENTRY_W+63:64];
 
   // slice write register
+  // the slice data alternates between two places and only the place that is not on offer loads, in every
+  // cycle, so that the cache's late sw_ready reaches the enables of the line and flags alone
   logic               stage_valid;
   logic               stage_write;
   logic [ENTRY_W-1:0] stage_entry;
   logic               stage_leave;
   logic [ENTRY_W-1:0] cache_entry;
+  logic [63:0]        data_place [2];
+  logic               data_head;
 
   assign stage_leave = stage_valid && (!stage_write || sw_ready);
   assign stage_free = !stage_valid || stage_leave;
@@ -720,6 +814,7 @@ module write_path #(
   assign take_slice = slice_not_empty ? slice_head[63:0] : encode_out_slice;
   assign slice_needs_write = !entry_plain[take_entry] && !entry_drop[take_entry];
   assign sw_valid = stage_valid && stage_write;
+  assign sw_data = data_place[data_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -732,12 +827,24 @@ module write_path #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      data_head <= 1'b0;
+    end else if (slice_take) begin
+      data_head <= !data_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < 2; place++) begin
+      if (data_head != 1'(place)) begin
+        data_place[place] <= take_slice;
+      end
+    end
     if (slice_take) begin
       stage_write <= slice_needs_write;
       stage_entry <= take_entry;
       sw_line <= entry_rel[take_entry][26:3];
       sw_slice <= entry_rel[take_entry][2:0];
-      sw_data <= take_slice;
     end
     if (sw_valid && sw_ready) begin
       cache_entry <= stage_entry;
@@ -760,10 +867,10 @@ module write_path #(
 
   // memory requests
   // the cache holds the last slice it took until it is in the line state, and its WR_DATA is requested
-  // no earlier than the cycle in which the slice leaves
+  // from the cycle after the slice leaves, which is decided from registers because sw_ready comes late
   logic data_ready;
 
-  assign data_ready = data_not_empty && !(sw_busy && !sw_ready && (data_entry == cache_entry));
+  assign data_ready = data_not_empty && !(sw_busy && (data_entry == cache_entry));
   assign select_data = data_ready && (!old_pending || prefer_data);
   assign request_load = (data_ready || old_pending) && (!mrq_valid || mrq_ready);
   assign data_pop = request_load && select_data;
