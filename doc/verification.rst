@@ -377,7 +377,10 @@ timing changes of 16115f1 moved lines and drew one new survivor. On commit
 7650092 the check catches 28 of 30 over all modules and 17 of 20 in control
 logic. The RTL of commit 8f5413a is that of 7650092, and with the fill-tag
 trials of the ``cache`` run the check catches 28 of 30 over all modules and
-18 of 20 in control logic.
+18 of 20 in control logic. On the RTL of the third timing round (eb21088) it
+again catches 28 of 30 and 18 of 20, and the same four mutants survive, at
+lines 1587, 1483 and 975 of ``check_cache.sv`` and in ``cand_victim_way``.
+They were applied by hand only to the RTL of 8f5413a.
 
 The checks for the survivors of c16a28b and 7650092 were seen to fail with
 their mutant applied by hand to a copy of the RTL, and the sign-off check then

@@ -129,3 +129,85 @@ missed by 74 ps.
 The same changes brought the workload to 28.80 GB/s, partial writes to one
 every 9.84 cycles (16.07 with slice misses) and random writes to one every
 4.38 cycles, with the hit latency at 11 cycles.
+
+Third round
+-----------
+
+Runs 16 to 20 place the RTL of the third round (ab1a21f to eb21088, the
+synthesis and flow of main) in the ``rtl3`` variant. Every write now reaches
+the store macros through a register placed beside them, and the pending-address
+compares are registered in two halves. The cache and the write path take their
+reset from registers of their own, so ``rst`` no longer fans out to 964 loads
+in front of ``fe_wr_ready``. ``fe_wr_ready`` is built from copies of the ready
+registers, and the WR_DATA request is gated by registers only, so it can leave
+one cycle later than before. The old-data merge decision is taken a cycle
+early from registered state. No port cycle of the interface changed, and the
+hit latency stays 11 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Worst path
+   * - 16
+     - ab1a21f
+     - -196
+     - -1.3
+     - 27
+     - ``rst`` to ``fe_wr_ready``
+   * - 17
+     - 6799b6e
+     - -328
+     - -20.8
+     - 255
+     - two-place slice stage to the tag address and ``pin_set``
+   * - 18
+     - bb55073
+     - -76
+     - -3.8
+     - 123
+     - ``fetch_entry`` to the tag macro's ``addr_in``
+   * - 19
+     - 39de1b7
+     - -109
+     - -2.9
+     - 129
+     - ``merge_quarter`` to ``sw_line``
+   * - 20
+     - eb21088
+     - -76
+     - -2.1
+     - 102
+     - ``sw_line`` to ``u_cache.x_merge_match``
+
+The two-place slice stage of run 17 put a select in front of the cache's tag
+address and was taken out again. In run 20 the store's byte enables are gone
+from the list. The worst paths are now these:
+
+.. code-block:: text
+
+   -75.9  sw_line[0]                 -> u_cache.x_merge_match
+   -66.7  sw_line[0]                 -> u_cache.x_holds_victim
+   -52.9  fe_wr_addr[3]              -> u_write_path.match_low_copy[2]
+   -52.5  sw_busy                    -> sw_line[7]
+   -50.3  u_cache.merge_quarter[0]   -> u_cache.x_victim_tag[5]
+
+``sw_ready`` is still decoded from the cache's fast-path logic in the cycle
+in which the write path loads its slice register, and its start point moves
+from run to run (``fb2_valid``, ``walk_count``, ``merge_quarter``,
+``sw_busy``). A two-entry slice stage inside the cache, so that ``sw_ready``
+comes from a register, was not tried. The register copies of the address
+compares doubled the load on ``fe_wr_addr``, which now misses by 53 ps.
+The -55 ps target is missed by 21 ps.
+
+The bench passes on eb21088 with the workload at 28.85 GB/s, partial writes
+at one every 10.11 cycles (15.65 with slice misses) and random writes at one
+every 4.39 cycles. Synthesis gives 95,213 cells, and the 54% outline grows to
+278.64 x 185.76 um. The early sign-off run and the floorplan check pass on
+run 20's database. The early merge decision matched the old expression in
+every bench run, but the bench saw only two such hits, and a formal check of
+the two expressions did not finish, so the change rests on the bench.
