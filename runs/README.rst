@@ -140,15 +140,72 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 93,642 cells after synthesis
+   * - 15
+     - 7650092 RTL, 7be7f03 flow with a macro clock driver per pin (not kept), cts2
+     - clock tree
+     - -33
+     - \-
+     - +10
+     - \-
+     - \-
+     - \-
+   * - 16
+     - ab1a21f RTL, rtl3
+     - detailed placement
+     - -196
+     - -1.3
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 17
+     - 6799b6e RTL, rtl3
+     - detailed placement
+     - -328
+     - -20.8
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 18
+     - bb55073 RTL, rtl3
+     - detailed placement
+     - -76
+     - -3.8
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 19
+     - 39de1b7 RTL, rtl3
+     - detailed placement
+     - -109
+     - -2.9
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 20
+     - eb21088 RTL, rtl3
+     - detailed placement
+     - -76
+     - -2.1
+     - \-
+     - \-
+     - \-
+     - 95,213 cells after synthesis, die 278.64 x 185.76 um
 
 Records:
 
 - Run 1, trial synthesis and sizing: ``trial_synthesis.rst``.
-- Runs 2 to 5, placement of the sized design: ``placement.rst``. Run 13 is
-  the placed database that ``make`` now rebuilds from the committed files.
+- Runs 2 to 5, placement of the sized design: ``placement.rst``.
 - Runs 6 to 8, the registered handshakes: ``retiming.rst``.
 - Run 9, the first clock tree and global route: ``clock_tree.rst``.
 - Runs 10 and 11, the first routing pass and the clock-tree fixes:
   ``route.rst``. Their timing is read after the tree with placement
   parasitics, run 11's from the flow's own report.
 - Runs 12 and 13, the second round of RTL timing changes: ``retiming.rst``.
+- Runs 14 and 15, the first full routing pass and a second tree:
+  ``route.rst``. Their timing is the flow's own report after the tree, with
+  placement parasitics.
+- Runs 16 to 20, the third round of RTL timing changes: ``retiming.rst``.
