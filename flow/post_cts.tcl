@@ -120,9 +120,11 @@ foreach gate [$block getInsts] {
 # hang each point on the register tree
 # A point starts on the nearest tree net and climbs one level of the tree in each round while its
 # macro pins arrive later than the target. Arrivals are late SS arrivals on placement parasitics.
+# Taps come from the ungated register tree only, since a point hung in a gated subtree would put
+# its macro behind two gates.
 set taps {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && ![string match *clk_safe* [$inst getName]]} {
+  if {[string match clkbuf_*_clk_regs [$inst getName]]} {
     lappend taps $inst
   }
 }
