@@ -99,3 +99,60 @@ where one BUFx16f drives the twelve clock pins of the six delay-line macros
 along the north edge. Each macro needs its own driver there. The insertion
 delay needs a faster tree (the mean alone is 335 ps at SS), for which SLVT
 clock buffers are the next step. Run 11 went no further than the tree.
+
+Run 14
+------
+
+Run 14 takes the RTL of 7650092 (the placed database of run 13) through the
+tree, global routing and detailed routing, with the flow of 7be7f03 in the
+``base`` variant. The delay-line clock gates now drive one BUFx16f per macro,
+and the tree is built from SLVT buffers.
+
+.. code-block:: text
+
+   ck_mc ss: 12597 sinks, 12511 on the register tree, mean arrival 302.7 ps
+   ck_mc ss: insertion delay 373.0 ps (limit 350)
+   ck_mc ss: skew 68.9 ps without the offsets (limit 80)
+   ck_mc ss: 13769 tree pins, worst slew 234.2 ps at macro_gate_buffer_15/A, 164 over 60 ps
+   ck_mc ff: insertion delay 243.3 ps, skew 60.1 ps, 106 tree pins over 60 ps
+   cells 104096, SLVT 1235 (1.19%, limit 28%)
+   hold buffers 6261, 456.4 um2 of 14218.4 um2 standard-cell area (3.21%, limit 10%)
+   utilization 56.96% of 48792.8 um2 core
+
+Skew now meets its limit at both corners, and the mean arrival fell by
+32 ps. Insertion delay at SS is still 23 ps over, from the late tail of the
+register tree and the tag-compare offset (+44 ps). The macros arrive from
+83 ps before the register mean (the check rows) to 26 ps after it (two store
+macros), so the store and delay-line macros are no longer early as planned.
+The worst slew has moved from the macro pins to the wire between each
+delay-line gate and its six macro buffers, which spans the north edge
+(230 ps at the buffer inputs), and 60 ps is also passed at the root clock
+mux (66 ps at SS). The flow's repair after the tree took setup from -119 to
++0.8 ps and hold to +10 ps at both corners, with placement parasitics.
+
+Global routing ended with no overflow after 24 extra iterations (47 minutes,
+59 for the stage, 1.58 m of wire). The antenna check after it found no
+violation. The first pass of detailed routing took 60 minutes at 8 threads
+and up to 35 GB, and ended with 51,452 violations.
+
+Run 15
+------
+
+Run 15 builds the tree again on run 13's database with a driver beside every
+macro clock pin: a BUFx16f for each pin clocked from the root, and for each
+pin behind a clock gate a copy of the gate followed by a BUFx16f. The points
+may climb sixteen rounds instead of ten. It was not kept.
+
+.. code-block:: text
+
+   ck_mc ss: mean arrival 340.3 ps, insertion delay 415.6 ps, skew 118.8 ps
+   ck_mc ss: 13813 tree pins, worst slew 104.6 ps, 153 over 60 ps
+   ck_mc ff: insertion delay 272.2 ps, skew 90.2 ps, 95 tree pins over 60 ps
+
+The macro slews fell to about 70 ps, but 49 points climbed to the root
+buffer, whose net then carried them beside the whole register tree. The
+register mean rose by 38 ps and the skew by 50 ps. A first version also let a
+point start on a leaf of the delay line's own gated tree, which would have
+put a macro behind two gates; taps are now taken from the ungated register
+tree only. The macros need a trunk of their own from the root, so that their
+offsets no longer load the register tree.
