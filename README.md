@@ -19,25 +19,27 @@ macros against the north edge, and the logic in the north band.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 6e98599 |
-| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s (reads of random codewords and full writes streaming by line, 3 to 1), seed 1; the seed spread was not measured on this RTL | bench test=workload, 7650092 |
-| Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 7650092 |
-| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 9.84 cycles at 16 entries, 16.07 with slice misses; not met | bench test=workload, 7650092 |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 93,642 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 13 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | -129 ps at placement (TNS -4.9 ns, 108 endpoints); -199 ps after the tree and repair on the older RTL; not met | runs 13 and 10 |
-| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics | run 11, f940bd1 |
-| Starting utilization of a 1.5:1 outline | 54% | 54.4% at the floorplan, 272.16 x 181.44 um | run 3, floorplan check |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 424 ps largest (335 ps mean), 86 ps skew; every macro 7 to 91 ps early, offsets +50 and +55 ps; 214 tree pins over 60 ps of slew at SS; insertion and skew not met | run 11 |
-| Hold buffers | under 10% of cell area | 3.4% (6,510 buffers) | run 11 |
-| SLVT share | 28% of cells at most | 0.7% | run 11 |
+| Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 433f259 |
+| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.85 GB/s (reads of random codewords and full writes streaming by line, 3 to 1), seed 1; the seed spread was not measured on this RTL | bench test=workload, 433f259 |
+| Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
+| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.11 cycles at 16 entries, 15.65 with slice misses; not met | bench test=workload, 433f259 |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | -76 ps at placement (TNS -2.1 ns, 102 endpoints); +0.8 ps after the tree and the flow's repair on the RTL of 7650092, placement parasitics; not met | runs 20 and 14 |
+| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics | run 14, 7be7f03 |
+| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, 278.64 x 185.76 um | run 20, floorplan check |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 373 ps largest (303 ps mean), 69 ps skew; macros 83 ps early to 26 ps late, offsets +36 and +44 ps; 164 tree pins over 60 ps of slew at SS; insertion delay and slew not met | run 14, placement parasitics |
+| Hold buffers | under 10% of cell area | 3.2% (6,261 buffers) | run 14 |
+| SLVT share | 28% of cells at most | 1.2% | run 14 |
+| Global routing | no overflow | no overflow after 24 extra iterations | run 14 |
 | Static IR drop | under 3% per rail | not run | |
 
-At commit 7650092 the `signoff` coverage check gives 99.4% of lines and
-98.8% of branches, and its mutant check catches 28 of 30 mutants and 17 of 20
+At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
+98.8% of branches, and its mutant check catches 28 of 30 mutants and 18 of 20
 in control logic (`doc/verification.rst` lists the survivors). CI runs both
-on every landing. Its `rtl` check passes on the placed netlist of run 13, where synthesis
-keeps one flop per RTL register; 219 of its 40,972 compare points rest on
-20,000 random cycles rather than a proof.
+on every landing. Its `rtl` check passed on the placed netlist of run 13 (the
+RTL of 7650092), where synthesis keeps one flop per RTL register; 219 of its
+40,972 compare points rest on 20,000 random cycles rather than a proof. It
+has not been run on the current RTL.
 
 ## Status
 
@@ -50,15 +52,18 @@ the placed database), the flow through detailed placement with scan flops,
 clock gates and 16 stitched scan chains, and the crossing and structure
 entries of the sign-off configuration (both checks pass on a placed netlist).
 
-Open: setup timing at placement (-129 ps, see `runs/retiming.rst`; the worst
-paths run from `w2_same` to the store macros' byte enables), the
-partial-write rate, the cell count against the estimate of 50,000, and the
-clock tree (insertion delay and skew at SS, the slew at the delay-line macro
-clocks, see `runs/route.rst`). Routing has reached only the first pass of
-detailed routing (run 10, 49,039 violations, on the older RTL and flow), so
-there is no GDS and no whole sign-off run yet, and `signoff/pending` does not
+Open: setup timing at placement (-76 ps, see `runs/retiming.rst`; the worst
+paths run from the slice-write handshake into the cache and from
+`fe_wr_addr` into the pending-address compares), the partial-write rate, the
+cell count against the estimate of 50,000, and the clock tree (insertion
+delay at SS, slew at the delay-line gates and the root mux, store and
+delay-line macros not early, see `runs/route.rst`). Run 14 (the RTL of
+7650092) routed globally with no overflow, but its first detailed-routing
+pass took an hour and left 51,452 violations, so there is still no routed
+database, no GDS and no whole sign-off run, and `signoff/pending` does not
 exist. `make signoff` is written but has not been run through. RTL is not
-frozen. The design is not signed off.
+frozen: the third round of timing changes came after the RTL of run 14.
+The design is not signed off.
 
 ## Building and testing
 
