@@ -194,6 +194,15 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 95,213 cells after synthesis, die 278.64 x 185.76 um
+   * - 21
+     - d49400a, base, clean checkout by ``.ci/run``
+     - detailed placement
+     - -76
+     - -2.1
+     - \-
+     - \-
+     - \-
+     - 95,213 cells after synthesis, 53.9% of the core at the floorplan
 
 Records:
 
@@ -209,3 +218,6 @@ Records:
   ``route.rst``. Their timing is the flow's own report after the tree, with
   placement parasitics.
 - Runs 16 to 20, the third round of RTL timing changes: ``retiming.rst``.
+  Run 21 is the same RTL rebuilt by ``.ci/run`` from a clean checkout at 8
+  threads (run 20 used 4), with the same slack, the placed database that
+  ``make`` now rebuilds from the committed files.

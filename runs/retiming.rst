@@ -196,6 +196,12 @@ from the list. The worst paths are now these:
    -52.5  sw_busy                    -> sw_line[7]
    -50.3  u_cache.merge_quarter[0]   -> u_cache.x_victim_tag[5]
 
+Placement runs no timing repair, and these paths still carry the gates as
+synthesis sized them. On the worst one an AND3x1 drives eight loads with
+218 ps of slew, and the address compares of ``fe_wr_addr`` run through four
+BUFx2 and an OR5x1 that drives both copies (123 ps). The same repair that
+follows the tree took run 14 (the RTL of 7650092) from -119 to +0.8 ps.
+
 ``sw_ready`` is still decoded from the cache's fast-path logic in the cycle
 in which the write path loads its slice register, and its start point moves
 from run to run (``fb2_valid``, ``walk_count``, ``merge_quarter``,
