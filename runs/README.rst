@@ -203,6 +203,15 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 95,213 cells after synthesis, 53.9% of the core at the floorplan
+   * - 22
+     - d49400a RTL and place (run 21), c508d2f tree, base
+     - clock tree
+     - -6
+     - \-
+     - +10
+     - \-
+     - \-
+     - 105,700 cells, 56.4% of the core
 
 Records:
 
@@ -214,9 +223,9 @@ Records:
   ``route.rst``. Their timing is read after the tree with placement
   parasitics, run 11's from the flow's own report.
 - Runs 12 and 13, the second round of RTL timing changes: ``retiming.rst``.
-- Runs 14 and 15, the first full routing pass and a second tree:
-  ``route.rst``. Their timing is the flow's own report after the tree, with
-  placement parasitics.
+- Runs 14 and 15, the first full routing pass and a second tree, and run 22,
+  the tree on the third-round RTL: ``route.rst``. Their timing is the flow's
+  own report after the tree, with placement parasitics.
 - Runs 16 to 20, the third round of RTL timing changes: ``retiming.rst``.
   Run 21 is the same RTL rebuilt by ``.ci/run`` from a clean checkout at 8
   threads (run 20 used 4), with the same slack, the placed database that

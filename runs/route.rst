@@ -156,3 +156,29 @@ point start on a leaf of the delay line's own gated tree, which would have
 put a macro behind two gates; taps are now taken from the ungated register
 tree only. The macros need a trunk of their own from the root, so that their
 offsets no longer load the register tree.
+
+Run 22
+------
+
+Run 22 builds the tree of main on run 21's database (the third-round RTL),
+from the clean checkout of d49400a with the post-tree script of c508d2f.
+
+.. code-block:: text
+
+   ck_mc ss: 13064 sinks, 13043 on the register tree, mean arrival 339.4 ps
+   ck_mc ss: insertion delay 428.0 ps (limit 350)
+   ck_mc ss: skew 109.9 ps without the offsets (limit 80)
+   ck_mc ss: 14274 tree pins, worst slew 235.0 ps at macro_gate_buffer_21/A, 213 over 60 ps
+   ck_mc ff: insertion delay 269.9 ps, skew 88.4 ps, 103 tree pins over 60 ps
+   cells 105700, SLVT 1108 (1.05%, limit 28%)
+   hold buffers 6497, 473.6 um2 of 14485.0 um2 standard-cell area (3.27%, limit 10%)
+   utilization 56.38% of 49772.6 um2 core
+
+The flow's repair after the tree took setup from -106 to -5.7 ps (one
+endpoint, ``u_cache.lk2_quarter[1]``) and hold to +10 ps at both corners,
+with placement parasitics. The tree itself is worse than run 14's. Sixteen
+macro points climbed to the root buffer, as in run 15, and the register mean
+rose to 339 ps with 110 ps of skew. One check macro is clocked 137 ps before
+the mean, over the 120 ps offset limit, and the delay-line macros come
+66 ps after their target. The macro points need a trunk of their own before
+the tree is built again.
