@@ -25,13 +25,13 @@ and the logic in the north band.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.11 cycles at 16 entries, 15.65 with slice misses; not met | bench test=workload, 433f259 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | -76 ps at placement (TNS -2.1 ns, 102 endpoints); +0.8 ps after the tree and the flow's repair on the RTL of 7650092, placement parasitics; not met | runs 20 and 14 |
-| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics | run 14, 7be7f03 |
-| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, 278.64 x 185.76 um | run 20, floorplan check |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 373 ps largest (303 ps mean), 69 ps skew; macros 83 ps early to 26 ps late, offsets +36 and +44 ps; 164 tree pins over 60 ps of slew at SS; insertion delay and slew not met | run 14, placement parasitics |
-| Hold buffers | under 10% of cell area | 3.2% (6,261 buffers) | run 14 |
-| SLVT share | 28% of cells at most | 1.2% | run 14 |
-| Global routing | no overflow | no overflow after 24 extra iterations | run 14 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | -76 ps at placement (TNS -2.1 ns, 102 endpoints); -5.7 ps after the tree and the flow's repair, placement parasitics; not met | runs 21 and 22 |
+| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics | run 22 |
+| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, 278.64 x 185.76 um | run 21, floorplan check |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 428 ps largest (339 ps mean), 110 ps skew, one check macro 137 ps early, 213 tree pins over 60 ps of slew; not met. On the RTL of 7650092: 373 ps, 69 ps skew, 164 pins over 60 ps | runs 22 and 14, placement parasitics |
+| Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) | run 22 |
+| SLVT share | 28% of cells at most | 1.1% | run 22 |
+| Global routing | no overflow | no overflow after 24 extra iterations, on the RTL of 7650092 | run 14 |
 | Static IR drop | under 3% per rail | not run | |
 
 At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
