@@ -57,10 +57,11 @@ Open: setup timing at placement (-76 ps, see `runs/retiming.rst`; the worst
 paths run from the slice-write handshake into the cache and from
 `fe_wr_addr` into the pending-address compares), the partial-write rate, the
 cell count against the estimate of 50,000, and the clock tree (insertion
-delay at SS, slew at the delay-line gates and the root mux, store and
-delay-line macros not early, see `runs/route.rst`). Run 14 (the RTL of
-7650092) routed globally with no overflow, but its first detailed-routing
-pass took an hour and left 51,452 violations, so there is still no routed
+delay and skew at SS, slew at the delay-line gates and the root mux; macro
+clock points that climb to the root load the register tree, see
+`runs/route.rst`). Run 14 (the RTL of 7650092) routed globally with no
+overflow, but each detailed-routing pass took an hour (51,452 violations
+after the first, 11,590 after the second), so there is still no routed
 database, no GDS and no whole sign-off run, and `signoff/pending` does not
 exist. `make signoff` is written but has not been run through. RTL is not
 frozen: the third round of timing changes came after the RTL of run 14.
