@@ -37,10 +37,10 @@ and the logic in the north band.
 At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
 98.8% of branches, and its mutant check catches 28 of 30 mutants and 18 of 20
 in control logic (`doc/verification.rst` lists the survivors). CI runs both
-on every landing. Its `rtl` check passed on the placed netlist of run 13 (the
-RTL of 7650092), where synthesis keeps one flop per RTL register; 219 of its
-40,972 compare points rest on 20,000 random cycles rather than a proof. It
-has not been run on the current RTL.
+on every landing. On the placed netlist of run 21, named as the final
+netlist, its `rtl`, `equiv`, `structure`, `crossings` and `size` checks pass;
+221 of 42,370 compare points of `rtl` rest on 20,000 random cycles rather
+than a proof.
 
 ## Status
 
