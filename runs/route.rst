@@ -134,7 +134,8 @@ Global routing ended with no overflow after 24 extra iterations (47 minutes,
 59 for the stage, 1.58 m of wire). The antenna check after it found no
 violation. The first pass of detailed routing took 60 minutes at 8 threads
 and up to 35 GB, and ended with 51,452 violations. The second took 61
-minutes and up to 38 GB, and left 11,590.
+minutes and up to 38 GB, and left 11,590, and the third 48 minutes, leaving
+9,248.
 
 Run 15
 ------
