@@ -61,9 +61,9 @@ delay and skew at SS, slew at the delay-line gates and the root mux; macro
 clock points that climb to the root load the register tree, see
 `runs/route.rst`). Run 14 (the RTL of 7650092) routed globally with no
 overflow, but each detailed-routing pass took an hour (51,452 violations
-after the first, 11,590 after the second), so there is still no routed
-database, no GDS and no whole sign-off run, and `signoff/pending` does not
-exist. `make signoff` is written but has not been run through. RTL is not
+after the first, 11,590 after the second, 9,248 after the third), so there
+is still no clean routed database, no GDS and no whole sign-off run, and
+`signoff/pending` does not exist. `make signoff` is written but has not been run through. RTL is not
 frozen: the third round of timing changes came after the RTL of run 14.
 The design is not signed off.
 
