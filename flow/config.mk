@@ -90,7 +90,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The first pass of detailed routing took over an hour at this size, so the router stops after
-# four passes and what is left is counted at sign-off.
+# the pass numbered 4, its fifth, and what is left is counted at sign-off.
 export DETAILED_ROUTE_END_ITERATION = 4
 
 # finish

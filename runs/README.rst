@@ -140,6 +140,15 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 93,642 cells after synthesis
+   * - 14
+     - 7650092 RTL (run 13's placement), 7be7f03 flow, base
+     - GDS, detailed routing stopped after five passes
+     - +0.8 (after the tree)
+     - \-
+     - +10
+     - 0 edges after 24 extra iterations
+     - 13 after the fifth pass
+     - 104,096 cells, 57.0% of the core
    * - 15
      - 7650092 RTL, 7be7f03 flow with a macro clock driver per pin (not kept), cts2
      - clock tree

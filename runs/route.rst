@@ -134,8 +134,31 @@ Global routing ended with no overflow after 24 extra iterations (47 minutes,
 59 for the stage, 1.58 m of wire). The antenna check after it found no
 violation. The first pass of detailed routing took 60 minutes at 8 threads
 and up to 35 GB, and ended with 51,452 violations. The second took 61
-minutes and up to 38 GB, and left 11,590, and the third 48 minutes, leaving
-9,248.
+minutes and up to 38 GB, and left 11,590, the third 48 minutes, leaving
+9,248, and the fourth 21 minutes, leaving 302. The router stops after the
+pass numbered 4, its fifth, which left 13: six end-of-line keep-outs, four
+metal spacings (three of them against a supply rail), one end-of-line
+spacing, one cut spacing on V3 and one short on M2 between two signal nets.
+The whole step took 3 hours 28 minutes and up to 39 GB, and the antenna
+check after it found no violation.
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:_061290_ net:_069283_
+   	bbox = (175.2430, 130.5180) - (175.2800, 130.5360) on Layer M2
+   violation type: Metal Spacing
+   	srcs: net:VDD net:clknet_leaf_340_clk_regs
+   	bbox = (175.4970, 99.0730) - (175.5000, 99.1070) on Layer M3
+
+The finish stage then wrote the final database, its SPEF and the GDS
+(``6_final.gds``, 179 MB, the fakeram and fakeregfile cells left empty by
+``GDS_ALLOW_EMPTY``) in 12 minutes. ``runs/routed.png`` is the routed die,
+276.48 x 183.60 um, drawn by ``scripts/layout_picture.py`` from
+``6_final.odb``, where the filler cells cover the logic area. Cells, hold
+buffers and utilization are unchanged from the tree. No whole sign-off run
+was made on it: the RTL had moved on by then, and a run of every check needs
+a session of its own.
 
 Run 15
 ------

@@ -31,7 +31,7 @@ and the logic in the north band.
 | ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 428 ps largest (339 ps mean), 110 ps skew, one check macro 137 ps early, 213 tree pins over 60 ps of slew; not met. On the RTL of 7650092: 373 ps, 69 ps skew, 164 pins over 60 ps | runs 22 and 14, placement parasitics |
 | Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) | run 22 |
 | SLVT share | 28% of cells at most | 1.1% | run 22 |
-| Global routing | no overflow | no overflow after 24 extra iterations, on the RTL of 7650092 | run 14 |
+| Global routing | no overflow | no overflow after 24 extra iterations; 13 detailed-routing violations after five passes; on the RTL of 7650092 | run 14 |
 | Static IR drop | under 3% per rail | not run | |
 
 At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
@@ -60,10 +60,10 @@ cell count against the estimate of 50,000, and the clock tree (insertion
 delay and skew at SS, slew at the delay-line gates and the root mux; macro
 clock points that climb to the root load the register tree, see
 `runs/route.rst`). Run 14 (the RTL of 7650092) routed globally with no
-overflow, but each detailed-routing pass took an hour (51,452 violations
-after the first, 11,590 after the second, 9,248 after the third), so there
-is still no clean routed database, no GDS and no whole sign-off run, and
-`signoff/pending` does not exist. `make signoff` is written but has not been run through. RTL is not
+overflow, and detailed routing, stopped after its fifth pass, left 13
+violations (3 hours 28 minutes at 8 threads). Its final database and GDS
+were written (`runs/routed.png`), but no whole sign-off run has been made,
+and `signoff/pending` does not exist. `make signoff` is written but has not been run through. RTL is not
 frozen: the third round of timing changes came after the RTL of run 14.
 The design is not signed off.
 
