@@ -156,7 +156,21 @@ The finish stage then wrote the final database, its SPEF and the GDS
 ``GDS_ALLOW_EMPTY``) in 12 minutes. ``runs/routed.png`` is the routed die,
 276.48 x 183.60 um, drawn by ``scripts/layout_picture.py`` from
 ``6_final.odb``, where the filler cells cover the logic area. Cells, hold
-buffers and utilization are unchanged from the tree. No whole sign-off run
+buffers and utilization are unchanged from the tree. With the final SPEF
+from the flow's extraction, the clock report at SS reads worse than the
+placement estimate:
+
+.. code-block:: text
+
+   ck_mc ss: 12597 sinks, 12511 on the register tree, mean arrival 312.7 ps
+   ck_mc ss: insertion delay 416.1 ps (limit 350)
+   ck_mc ss: skew 114.0 ps without the offsets (limit 80)
+   ck_mc ss: 13769 tree pins, worst slew 252.1 ps at macro_gate_buffer_21/A, 301 over 60 ps
+
+The clock report was run at SS only, in the functional mode. Its session
+also printed a worst setup slack of -514 ps on that SPEF, against +0.8 ps in
+the flow's estimate after the tree. Those paths were not read, so it is not
+known yet whether the routing or the extraction accounts for it. No whole sign-off run
 was made on it: the RTL had moved on by then, and a run of every check needs
 a session of its own.
 
