@@ -24,7 +24,7 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(wildcard $(PROJECT_ROOT)/design.json) \
 FLOORPLAN_INPUTS := $(PROJECT_ROOT)/flow/scan_swap.tcl $(PROJECT_ROOT)/flow/outline.tcl \
   $(PROJECT_ROOT)/flow/floorplan.tcl $(PROJECT_ROOT)/flow/tapcell.tcl $(PROJECT_ROOT)/flow/pdn.tcl \
   $(PROJECT_ROOT)/flow/set_rc.tcl
-PLACE_INPUTS := $(PROJECT_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS := $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/post_resize.tcl
 CTS_INPUTS := $(PROJECT_ROOT)/flow/pre_cts.tcl $(PROJECT_ROOT)/flow/post_cts.tcl
 ROUTE_INPUTS := $(PROJECT_ROOT)/flow/set_rc.tcl
 FINISH_INPUTS := $(PROJECT_ROOT)/flow/set_rc.tcl
