@@ -1,7 +1,15 @@
-# setup repair
-# The placement stage otherwise repairs only slew and capacitance, so the worst paths would
-# reach the tree with synthesis sizing. Clocks stay ideal, as the stage leaves them.
+# legalize before repair
+# Legalization moves cells up to 50 um beside the macros, which left 41 pins over the
+# Liberty slew limit at SS when it came after the electrical repair. The repairs below
+# therefore run on legal positions, and the slew margin covers the detailed placer's
+# later moves of a few microns.
+detailed_placement
 estimate_parasitics -placement
+repair_design -slew_margin 5 -verbose
+
+# setup repair
+# The stage otherwise leaves the worst paths with synthesis sizing. Clocks stay ideal,
+# as the stage leaves them.
 repair_timing -setup -repair_tns 100 -max_buffer_percent 1 -max_utilization 60 -verbose
 report_worst_slack -max
 report_tns
