@@ -1,8 +1,7 @@
 # legalize before repair
-# Legalization moves cells up to 50 um beside the macros, which left 41 pins over the
-# Liberty slew limit at SS when it came after the electrical repair. The repairs below
-# therefore run on legal positions, and the slew margin covers the detailed placer's
-# later moves of a few microns.
+# Legalization moves cells by up to 50 um, which left 41 pins over the Liberty slew
+# limit at SS when it came after the electrical repair. The repairs below therefore run
+# on legal positions, and the slew margin covers the detailed placer's later moves.
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 5 -verbose
