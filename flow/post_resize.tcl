@@ -1,0 +1,14 @@
+# legalize before repair
+# Legalization moves cells by up to 50 um, which left 41 pins over the Liberty slew
+# limit at SS when it came after the electrical repair. The repairs below therefore run
+# on legal positions, and the slew margin covers the detailed placer's later moves.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 5 -verbose
+
+# setup repair
+# The stage otherwise leaves the worst paths with synthesis sizing. Clocks stay ideal,
+# as the stage leaves them.
+repair_timing -setup -repair_tns 100 -max_buffer_percent 1 -max_utilization 60 -verbose
+report_worst_slack -max
+report_tns
