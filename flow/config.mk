@@ -73,13 +73,23 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # SLVT clock buffers: with LVT ones the tree's mean SS arrival was 335 ps, and the late offset
 # groups came on top of it, against an insertion limit of 350 ps.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_MUX_CELL = AO21x2_ASAP7_75t_SL
+export CLOCK_FANOUT_BUFFER = BUFx24_ASAP7_75t_SL
+# The sign-off clock slew limit is 60 ps, and tree nets are split above this.
+export CLOCK_SLEW_TARGET_PS = 55
+# The insertion limit is 350 ps, and offsets stop short of this.
+export CLOCK_INSERTION_TARGET_PS = 335
+export CLOCK_OFFSET_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_OFFSET_STEP_PS = 20
+export MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
 export MACRO_CLOCK_EARLY_PS = 60
-export MACRO_CLOCK_WIRE_UM = 80
+export MACRO_CLOCK_STEP_PS = 14
+export MACRO_CLOCK_WIRE_UM = 90
+export MACRO_CLOCK_CLUSTER_UM = 40
 export CTS_SETUP_TNS_PERCENT = 5
 export CTS_SETUP_ITERATIONS = 30
 

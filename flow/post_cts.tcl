@@ -5,19 +5,10 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 
-# register tree arrival
 set block [ord::get_db_block]
-set total 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    continue
-  }
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set ::mean_arrival [expr {$total / $count}]
-puts [format "register tree: %d clock pins, mean late arrival %.1f ps" $count $::mean_arrival]
+set microns [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set slew_target $::env(CLOCK_SLEW_TARGET_PS)
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -35,13 +26,119 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# new clock buffer from input_net (or none) to the given input pins
+proc insert_clock_buffer {master name net_name input_net loads location} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block $net_name]
+  $output_net setSigType CLOCK
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $output_net
+  }
+  if {$input_net ne "NULL"} {
+    [$buffer findITerm A] connect $input_net
+  }
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc worst_slew {iterms} {
+  set worst 0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# ck_mc root mux beside its port
+# Placement left the mux 70 um from the ck_mc port, so the port's driver gave it a 62 ps
+# input slew and the mux, loaded by that wire's far end, an 89 ps output slew at SS. The
+# mux is moved beside the port, in SLVT, and drives one buffer there for the tree's root
+# buffers and one for the macro trunk.
+set port_net [$block findNet ck_mc]
+set mux [[lindex [$port_net getITerms] 0] getInst]
+set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+set root_x [$port_box xMin]
+set root_y [expr {[$port_box yMin] - 4 * $microns}]
+$mux setLocation $root_x $root_y
+replace_cell [$mux getName] $::env(CLOCK_MUX_CELL)
+set mux_net [[$mux findITerm Y] getNet]
+set root_buffer [insert_clock_buffer $clock_buffer clock_root_buffer clock_root $mux_net \
+  [input_loads $mux_net] [list $root_x [expr {$root_y - $microns}]]]
+set root_net [[$root_buffer findITerm Y] getNet]
+
+# register tree fan-out nets
+# The H-tree's last level drives 9 to 20 leaf buffers from a branch point at one side of them,
+# up to 62 um away, which left 189 leaf buffer inputs over the 60 ps clock slew limit at SS.
+# Each such driver is moved to its loads' centroid and sized up, and a net that is still over
+# the target is split between two new buffers, one for each half of its loads.
+set fanout_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [input_loads $net]
+  set buffer_loads 0
+  foreach iterm $loads {
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffer_loads
+    }
+  }
+  if {$buffer_loads > 2} {
+    [$driver getInst] setLocation {*}[centroid $loads]
+    replace_cell [[$driver getInst] getName] $::env(CLOCK_FANOUT_BUFFER)
+    lappend fanout_nets $net
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+set split_index 0
+foreach net $fanout_nets {
+  set loads [input_loads $net]
+  if {[llength $loads] < 4 || [worst_slew $loads] <= $slew_target} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_location $iterm] $axis] $iterm}]]
+  set ordered [lmap entry $ordered {lindex $entry 1}]
+  set half [expr {[llength $ordered] / 2}]
+  incr split_index
+  foreach side {0 1} part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    insert_clock_buffer $clock_buffer clkbuf_split_${split_index}_$side clknet_split_${split_index}_$side \
+      $net $part [centroid $part]
+  }
+}
+puts "register tree: $split_index fan-out nets split"
+detailed_placement
+estimate_parasitics -placement
+
 # macro clock drivers
 # The macro clock pins load a net heavily (the 6 delay-line macros gave a 560 ps slew behind an
 # ICGx4, and 326 ps behind one BUFx16f for all twelve pins), so every macro gets a BUFx16f of
 # its own next to its pins. A clock gate that serves only macros is moved to the centroid of its
-# macros' pins and drives their buffers, and the gate's clock pin is the point hung on the tree.
-# Macros clocked straight from the root get a buffer of their own, whose input is the point.
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+# macros' pins and drives their buffers, through one more BUFx16f where it serves several
+# macros (an ICGx2 alone gave 230 ps of slew on the delay line's 90 um). The gate's clock pin is
+# the point hung on the trunk. Macros clocked straight from the root get a buffer for each
+# clock pin, whose input is the point, because the store's pins lie 35 um from the nearest row.
 set clock_points {}
 set direct_index 0
 foreach inst [$block getInsts] {
@@ -63,22 +160,16 @@ foreach inst [$block getInsts] {
       lappend direct_pins $iterm
     }
   }
-  if {[llength $direct_pins] > 0} {
+  foreach iterm $direct_pins {
     incr direct_index
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$direct_index]
-    set net [odb::dbNet_create $block macro_clock_net_$direct_index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $direct_pins {
-      $iterm connect $net
-    }
-    $buffer setLocation {*}[centroid $direct_pins]
-    $buffer setPlacementStatus PLACED
-    lappend clock_points [list [$buffer findITerm A] $direct_pins]
+    set buffer [insert_clock_buffer $clock_buffer macro_clock_buffer_$direct_index macro_clock_net_$direct_index \
+      NULL [list $iterm] [pin_location $iterm]]
+    lappend clock_points [list [$buffer findITerm A] [list $iterm]]
   }
 }
 
 set gate_index 0
+set driver_index 0
 foreach gate [$block getInsts] {
   set property [odb::dbStringProperty_find $gate clock_net_CLK]
   if {$property eq "NULL"} {
@@ -86,70 +177,98 @@ foreach gate [$block getInsts] {
   }
   odb::dbProperty_destroy $property
   set output_net [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  lassign [centroid $loads] x y
-  $gate setLocation $x $y
+  set loads [input_loads $output_net]
+  $gate setLocation {*}[centroid $loads]
   replace_cell [$gate getName] ICGx2_ASAP7_75t_L
+
   # one buffer per macro, beside its own clock pins
   set macro_loads [dict create]
   foreach iterm $loads {
     dict lappend macro_loads [[$iterm getInst] getName] $iterm
   }
+  set buffer_inputs {}
   dict for {macro iterms} $macro_loads {
     incr gate_index
-    set buffer [odb::dbInst_create $block $buffer_master macro_gate_buffer_$gate_index]
-    set net [odb::dbNet_create $block macro_gate_net_$gate_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $output_net
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation {*}[centroid $iterms]
-    $buffer setPlacementStatus PLACED
+    set buffer [insert_clock_buffer $clock_buffer macro_gate_buffer_$gate_index macro_gate_net_$gate_index \
+      $output_net $iterms [centroid $iterms]]
+    lappend buffer_inputs [$buffer findITerm A]
+  }
+  if {[llength $buffer_inputs] > 1} {
+    incr driver_index
+    insert_clock_buffer $clock_buffer macro_gate_driver_$driver_index macro_gate_driver_net_$driver_index \
+      $output_net $buffer_inputs [$gate getLocation]
   }
   lappend clock_points [list [$gate findITerm CLK] $loads]
 }
 
-# hang each point on the register tree
-# A point starts on the nearest tree net and climbs one level of the tree in each round while its
-# macro pins arrive later than the target. Arrivals are late SS arrivals on placement parasitics.
-# Taps come from the ungated register tree only, since a point hung in a gated subtree would put
-# its macro behind two gates.
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_*_clk_regs [$inst getName]]} {
-    lappend taps $inst
-  }
-}
-set points {}
-foreach point $clock_points {
-  lassign $point input loads
-  lassign [pin_location $input] x y
-  set best ""
-  set best_distance 1e12
-  foreach tap $taps {
-    lassign [$tap getLocation] tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
+# macro clock trunk
+# Macro clock points hung on the register tree loaded its upper levels and its root, which
+# raised the register mean by about 40 ps. They get a trunk of their own instead, from one
+# buffer on the mux output beside the root buffer, so that the register tree's root net carries
+# none of it (chains hung along that net instead raised the register mean by 20 ps). Points
+# within MACRO_CLOCK_CLUSTER_UM of each other form a cluster, and each cluster is reached by a
+# chain of buffers that starts beside the trunk buffer, ends at the cluster's centroid and has no
+# link longer than MACRO_CLOCK_WIRE_UM. The farthest cluster's chain starts at the trunk buffer
+# itself, which saves the store one buffer, and the trunk net stays within one link.
+detailed_placement
+lassign [pin_location [$root_buffer findITerm A]] trunk_x trunk_y
+set trunk_buffer [insert_clock_buffer $clock_buffer macro_trunk_buffer macro_trunk $mux_net {} \
+  [list $trunk_x $trunk_y]]
+set trunk_net [[$trunk_buffer findITerm Y] getNet]
+set reach [expr {$::env(MACRO_CLOCK_CLUSTER_UM) * $microns}]
+set spacing [expr {$::env(MACRO_CLOCK_WIRE_UM) * $microns}]
+set clusters {}
+set remaining [lsort -integer -index 0 [lmap point $clock_points {list [lindex [pin_location [lindex $point 0]] 0] $point}]]
+set remaining [lmap entry $remaining {lindex $entry 1}]
+while {[llength $remaining] > 0} {
+  lassign [pin_location [lindex $remaining 0 0]] seed_x seed_y
+  set members {}
+  set others {}
+  foreach point $remaining {
+    lassign [pin_location [lindex $point 0]] x y
+    if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+      lappend members [lindex $point 0]
+    } else {
+      lappend others $point
     }
   }
-  $input connect [[$best getFirstOutput] getNet]
-  lappend points [list $input $loads $best]
+  set remaining $others
+  lassign [centroid $members] x y
+  lappend clusters [list [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}] $x $y $members]
 }
 
-# Macro clock points were placed at their pins' centroid, often over a macro, and the final
-# legalisation moved them up to 35 um, which left the delay-line macros with 328 ps of slew and
-# hold misses at FF. They are legalised before any arrival is read.
+set trunk_index 0
+set first 1
+foreach cluster [lsort -real -decreasing -index 0 $clusters] {
+  lassign $cluster distance end_x end_y loads
+  set links [expr {max(1, int(ceil(double($distance) / $spacing)))}]
+  set last [expr {$first ? 1 : 0}]
+  for {set stage $links} {$stage >= $last} {incr stage -1} {
+    set fraction [expr {double($stage) / $links}]
+    incr trunk_index
+    set repeater [insert_clock_buffer $clock_buffer macro_trunk_buffer_$trunk_index macro_trunk_net_$trunk_index NULL \
+      $loads [list [expr {int($trunk_x + ($end_x - $trunk_x) * $fraction)}] [expr {int($trunk_y + ($end_y - $trunk_y) * $fraction)}]]]
+    set loads [list [$repeater findITerm A]]
+  }
+  [lindex $loads 0] connect $trunk_net
+  set first 0
+}
+puts "macro clock trunk: $trunk_index buffers"
 detailed_placement
+estimate_parasitics -placement
+
+# register tree arrival
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean_arrival [expr {$total / $count}]
+puts [format "register tree: %d clock pins, mean late arrival %.1f ps" $count $mean_arrival]
 
 proc macro_arrival {loads} {
   set arrival 0
@@ -160,70 +279,39 @@ proc macro_arrival {loads} {
   return $arrival
 }
 
-# buffers whose output reaches nothing, such as repeaters left behind by a climb
-proc remove_dangling_buffers {block} {
-  set removed 1
-  while {$removed > 0} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst getFirstOutput]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set net [$output getNet]
-      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-      }
+# macro arrival targets
+# Each round puts one more delay buffer in front of every point whose macros still arrive
+# more than MACRO_CLOCK_STEP_PS, about half a delay buffer, before the target. Arrivals are late SS arrivals on placement
+# parasitics.
+set macro_target [expr {$mean_arrival - $::env(MACRO_CLOCK_EARLY_PS)}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_index 0
+set delay_counts [lrepeat [llength $clock_points] 0]
+for {set round 0} {$round < 12} {incr round} {
+  set delayed 0
+  set index 0
+  foreach point $clock_points {
+    lassign $point input loads
+    if {[macro_arrival $loads] < $macro_target - $::env(MACRO_CLOCK_STEP_PS)} {
+      incr delay_index
+      insert_clock_buffer $delay_master macro_delay_buffer_$delay_index macro_delay_net_$delay_index \
+        [$input getNet] [list $input] [pin_location $input]
+      lset delay_counts $index [expr {[lindex $delay_counts $index] + 1}]
+      incr delayed
     }
+    incr index
   }
-}
-
-# Each round reads the arrivals with the repeaters of the round before, so a point stops
-# climbing once its wire's repeaters are counted.
-set macro_target [expr {$::mean_arrival - $::env(MACRO_CLOCK_EARLY_PS)}]
-for {set round 0} {$round < 10} {incr round} {
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $::env(MACRO_CLOCK_WIRE_UM)
-  estimate_parasitics -placement
-  set moved 0
-  set next_points {}
-  foreach point $points {
-    lassign $point input loads tap
-    set arrival [macro_arrival $loads]
-    set parent_net [[$tap findITerm A] getNet]
-    set parent [$parent_net getFirstOutput]
-    if {$arrival > $macro_target + 10 && $parent ne "NULL" && [string match clkbuf_* [[$parent getInst] getName]]} {
-      $input disconnect
-      $input connect $parent_net
-      set tap [$parent getInst]
-      incr moved
-    }
-    puts [format "macro clock %s: %.1f ps against %.1f, on %s" \
-      [[[lindex $loads 0] getInst] getName] $arrival $macro_target [$tap getName]]
-    lappend next_points [list $input $loads $tap]
-  }
-  set points $next_points
-  remove_dangling_buffers $block
-  if {$moved == 0} {
+  if {$delayed == 0} {
     break
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(MACRO_CLOCK_WIRE_UM)
-estimate_parasitics -placement
-foreach point $points {
-  lassign $point input loads tap
-  puts [format "macro clock %s: %.1f ps final" [[[lindex $loads 0] getInst] getName] [macro_arrival $loads]]
+foreach point $clock_points count $delay_counts {
+  lassign $point input loads
+  puts [format "macro clock %s: %.1f ps against %.1f, %d delay buffers" \
+    [[[lindex $loads 0] getInst] getName] [macro_arrival $loads] $macro_target $count]
 }
-
-# clock tree buffers left without loads
-remove_dangling_buffers $block
-estimate_parasitics -placement
 
 # register offsets, late
 # Registers fed from a port are left out of every group, because their port budget counts from
@@ -232,7 +320,10 @@ estimate_parasitics -placement
 # Each group is moved late by whole clock buffers inserted in front of its clock pins, one leaf
 # net at a time, since the tree builder ignores set_clock_latency on pins. The number of buffers
 # splits the difference between the worst setup slack into the group and out of it, at about
-# 30 ps a buffer, and at most three.
+# CLOCK_OFFSET_STEP_PS a buffer, and at most three. It is also held to what keeps the group's
+# latest register under CLOCK_INSERTION_TARGET_PS, because the insertion limit counts offsets.
+# BUFx4 offset buffers gave the solver_q7 clock pins 76 ps of slew, so a BUFx12f is used.
+set offset_step $::env(CLOCK_OFFSET_STEP_PS)
 set offset_groups {
   tag_compare {u_cache.s3_macro_hit* u_cache.s3_macro_data* u_cache.s3_line_state_hit*}
   solver_q6 {u_decoder.u_key_solver.*_q6*}
@@ -284,9 +375,15 @@ foreach {group patterns} $offset_groups {
       }
     }
   }
-  set stages [expr {min(3, max(0, int(($slack_out - $slack_in) / 2 / 30)))}]
-  puts [format "clock offset %s: %d registers, setup slack in %.1f out %.1f, %d buffers" \
-    $group [llength $registers] $slack_in $slack_out $stages]
+  set latest 0
+  foreach register $registers {
+    set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
+    set latest [expr {max($latest, [get_property $clock_pin arrival_max_rise])}]
+  }
+  set stages [expr {min(3, max(0, int(($slack_out - $slack_in) / 2 / $offset_step)),
+    int(($::env(CLOCK_INSERTION_TARGET_PS) - $latest) / $offset_step))}]
+  puts [format "clock offset %s: %d registers, setup slack in %.1f out %.1f, latest arrival %.1f, %d buffers" \
+    $group [llength $registers] $slack_in $slack_out $latest $stages]
   if {$stages == 0} {
     continue
   }
@@ -309,7 +406,7 @@ foreach {group patterns} $offset_groups {
     set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
       incr buffer_index
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins -location $location \
+      insert_buffer -buffer_cell $::env(CLOCK_OFFSET_BUFFER) -net $net -load_pins $pins -location $location \
         -buffer_name clkoffset_buf_$buffer_index -net_name clkoffset_net_$buffer_index
       set net clkoffset_net_$buffer_index
     }
