@@ -208,8 +208,9 @@ foreach gate [$block getInsts] {
 # none of it (chains hung along that net instead raised the register mean by 20 ps). Points
 # within MACRO_CLOCK_CLUSTER_UM of each other form a cluster, and each cluster is reached by a
 # chain of buffers that starts beside the trunk buffer, ends at the cluster's centroid and has no
-# link longer than MACRO_CLOCK_WIRE_UM. The farthest cluster's chain starts at the trunk buffer
-# itself, which saves the store one buffer, and the trunk net stays within one link.
+# link longer than MACRO_CLOCK_WIRE_UM. The chains of the MACRO_CLOCK_DIRECT_CHAINS farthest
+# clusters start at the trunk buffer itself, which saves the store and the east cache rows one
+# buffer each (20 ps), and the trunk net carries no other long wire.
 detailed_placement
 lassign [pin_location [$root_buffer findITerm A]] trunk_x trunk_y
 set trunk_buffer [insert_clock_buffer $clock_buffer macro_trunk_buffer macro_trunk $mux_net {} \
@@ -238,11 +239,11 @@ while {[llength $remaining] > 0} {
 }
 
 set trunk_index 0
-set first 1
+set direct $::env(MACRO_CLOCK_DIRECT_CHAINS)
 foreach cluster [lsort -real -decreasing -index 0 $clusters] {
   lassign $cluster distance end_x end_y loads
   set links [expr {max(1, int(ceil(double($distance) / $spacing)))}]
-  set last [expr {$first ? 1 : 0}]
+  set last [expr {[incr direct -1] >= 0 ? 1 : 0}]
   for {set stage $links} {$stage >= $last} {incr stage -1} {
     set fraction [expr {double($stage) / $links}]
     incr trunk_index
@@ -251,7 +252,6 @@ foreach cluster [lsort -real -decreasing -index 0 $clusters] {
     set loads [list [$repeater findITerm A]]
   }
   [lindex $loads 0] connect $trunk_net
-  set first 0
 }
 puts "macro clock trunk: $trunk_index buffers"
 detailed_placement
