@@ -79,9 +79,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_MUX_CELL = AO21x2_ASAP7_75t_SL
 export CLOCK_FANOUT_BUFFER = BUFx24_ASAP7_75t_SL
-# The sign-off clock slew limit is 60 ps, and tree nets are split above this.
+# Register tree nets are split above this, 5 ps inside the 60 ps clock slew limit.
 export CLOCK_SLEW_TARGET_PS = 55
-# The insertion limit is 350 ps, and offsets stop short of this.
+# Offsets stop 15 ps short of the 350 ps insertion limit.
 export CLOCK_INSERTION_TARGET_PS = 335
 export CLOCK_OFFSET_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_OFFSET_STEP_PS = 20

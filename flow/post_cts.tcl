@@ -133,9 +133,9 @@ estimate_parasitics -placement
 
 # macro clock drivers
 # The macro clock pins load a net heavily (the 6 delay-line macros gave a 560 ps slew behind an
-# ICGx4, and 326 ps behind one BUFx16f for all twelve pins), so every macro gets a BUFx16f of
-# its own next to its pins. A clock gate that serves only macros is moved to the centroid of its
-# macros' pins and drives their buffers, through one more BUFx16f where it serves several
+# ICGx4, and 326 ps behind one BUFx16f for all twelve pins), so every macro gets a clock buffer
+# of its own next to its pins. A clock gate that serves only macros is moved to the centroid of
+# its macros' pins and drives their buffers, through one more buffer where it serves several
 # macros (an ICGx2 alone gave 230 ps of slew on the delay line's 90 um). The gate's clock pin is
 # the point hung on the trunk. Macros clocked straight from the root get a buffer for each
 # clock pin, whose input is the point, because the store's pins lie 35 um from the nearest row.
@@ -281,8 +281,8 @@ proc macro_arrival {loads} {
 
 # macro arrival targets
 # Each round puts one more delay buffer in front of every point whose macros still arrive
-# more than MACRO_CLOCK_STEP_PS, about half a delay buffer, before the target. Arrivals are late SS arrivals on placement
-# parasitics.
+# more than MACRO_CLOCK_STEP_PS, about half a delay buffer, before the target. Arrivals are
+# late SS arrivals on placement parasitics.
 set macro_target [expr {$mean_arrival - $::env(MACRO_CLOCK_EARLY_PS)}]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_index 0
