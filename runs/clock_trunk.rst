@@ -130,6 +130,10 @@ run 22 and on 3 in the variants.
      - 13.1
      -
 
+Registers on the ``dfi`` and ``fe`` port paths lie -14 to +20 ps from the
+mean arrival at SS in trunk3 (run 22: -22 to +19). That was read in a session
+of its own, not by the sign-off check.
+
 Open
 ----
 
@@ -141,6 +145,8 @@ matching ``wclk`` nets, and ``rclk`` is a register clock pin in the macro's
 Liberty while ``wclk`` is not. The same two quarters are the latest macros,
 33 ps early at SS instead of 60.
 
-Not run: global and detailed routing, the clock report on extracted
-parasitics, the shift mode's clock report and the sign-off checks. The skew
-schedule document was not regenerated.
+With the shift constraints the clock report stops at "no register of ck_mc
+found", because scan mode blocks ck_mc at the mux and the report walks ck_mc
+only. Not run: global and detailed routing, the clock report on extracted
+parasitics and the sign-off checks. The skew schedule document was not
+regenerated.
