@@ -114,49 +114,55 @@ proc offset_group {pin} {
 }
 
 # ck_mc arrivals
-lassign [walk_tree [get_ports ck_mc]] tree_pins sinks
-set regular {}
-set insertion 0
-set offset_arrivals [dict create]
-foreach sink $sinks {
-  lassign [pin_arrival $sink] arrival late
-  set insertion [expr {max($insertion, $late)}]
-  set group [offset_group $sink]
-  if {$group eq ""} {
-    lappend regular $arrival
-  } else {
-    dict lappend offset_arrivals $group $arrival
+# The insertion, skew and offset limits belong to ck_mc in the functional mode. A mode that
+# does not define ck_mc (shift, where ck_shift clocks both trees) is read for slew only.
+if {[llength [get_clocks -quiet ck_mc]] == 0} {
+  puts "ck_mc $corner: not defined in [file tail $sdc_file], insertion, skew and offsets not read"
+} else {
+  lassign [walk_tree [get_ports ck_mc]] tree_pins sinks
+  set regular {}
+  set insertion 0
+  set offset_arrivals [dict create]
+  foreach sink $sinks {
+    lassign [pin_arrival $sink] arrival late
+    set insertion [expr {max($insertion, $late)}]
+    set group [offset_group $sink]
+    if {$group eq ""} {
+      lappend regular $arrival
+    } else {
+      dict lappend offset_arrivals $group $arrival
+    }
   }
-}
-if {[llength $regular] == 0} {
-  puts "FAIL no register of ck_mc found"
-  exit 1
-}
-set mean [expr {[tcl::mathop::+ {*}$regular] / [llength $regular]}]
-set skew [expr {[tcl::mathfunc::max {*}$regular] - [tcl::mathfunc::min {*}$regular]}]
-puts [format "ck_mc %s: %d sinks, %d on the register tree, mean arrival %.1f ps" $corner [llength $sinks] [llength $regular] $mean]
-puts [format "ck_mc %s: insertion delay %.1f ps (limit 350)" $corner $insertion]
-puts [format "ck_mc %s: skew %.1f ps without the offsets (limit 80)" $corner $skew]
-if {$corner ne "tt" && $insertion >= 350} {
-  puts "FAIL insertion delay"
-  incr failures
-}
-if {$corner ne "tt" && $skew >= 80} {
-  puts "FAIL skew"
-  incr failures
-}
-
-# scheduled offsets
-puts [format "%-52s %6s %8s %8s %8s" group sinks offset lowest highest]
-foreach group [lsort [dict keys $offset_arrivals]] {
-  set arrivals [dict get $offset_arrivals $group]
-  set low [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
-  set high [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-  set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-  puts [format "%-52s %6d %8.1f %8.1f %8.1f" $group [llength $arrivals] $offset $low $high]
-  if {$corner ne "tt" && max(abs($low), abs($high)) >= 120} {
-    puts "FAIL offset of $group"
+  if {[llength $regular] == 0} {
+    puts "FAIL no register of ck_mc found"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$regular] / [llength $regular]}]
+  set skew [expr {[tcl::mathfunc::max {*}$regular] - [tcl::mathfunc::min {*}$regular]}]
+  puts [format "ck_mc %s: %d sinks, %d on the register tree, mean arrival %.1f ps" $corner [llength $sinks] [llength $regular] $mean]
+  puts [format "ck_mc %s: insertion delay %.1f ps (limit 350)" $corner $insertion]
+  puts [format "ck_mc %s: skew %.1f ps without the offsets (limit 80)" $corner $skew]
+  if {$corner ne "tt" && $insertion >= 350} {
+    puts "FAIL insertion delay"
     incr failures
+  }
+  if {$corner ne "tt" && $skew >= 80} {
+    puts "FAIL skew"
+    incr failures
+  }
+
+  # scheduled offsets
+  puts [format "%-52s %6s %8s %8s %8s" group sinks offset lowest highest]
+  foreach group [lsort [dict keys $offset_arrivals]] {
+    set arrivals [dict get $offset_arrivals $group]
+    set low [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+    set high [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    puts [format "%-52s %6d %8.1f %8.1f %8.1f" $group [llength $arrivals] $offset $low $high]
+    if {$corner ne "tt" && max(abs($low), abs($high)) >= 120} {
+      puts "FAIL offset of $group"
+      incr failures
+    }
   }
 }
 
@@ -164,6 +170,11 @@ foreach group [lsort [dict keys $offset_arrivals]] {
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lassign [walk_tree [get_ports [get_full_name $source]]] pins
+    if {[llength $pins] == 0} {
+      puts "FAIL no tree pin found below [get_full_name $source]"
+      incr failures
+      continue
+    }
     set worst 0
     set worst_pin ""
     set over 0
