@@ -221,6 +221,51 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 105,700 cells, 56.4% of the core
+   * - 24
+     - 7650092 RTL, 7be7f03 flow, run 14's final database, whole sign-off
+     - sign-off, stopped after 37 minutes
+     - -514 (extracted, SS)
+     - -241
+     - -24 (FF)
+     - \-
+     - 36,601 markers in 32 of 107 windows
+     - \-
+   * - 25
+     - d49400a RTL and place (run 21), 4328d4e tree, trunk2
+     - clock tree
+     - -4.5
+     - \-
+     - +10
+     - \-
+     - \-
+     - 4,186 hold buffers
+   * - 26
+     - d49400a RTL and place (run 21), b3df3e4 tree, trunk3
+     - clock tree
+     - -4.6
+     - \-
+     - +10
+     - \-
+     - \-
+     - 4,246 hold buffers
+   * - 27
+     - d49400a RTL, c3e54f4 placement, repair
+     - detailed placement
+     - +1.1
+     - 0
+     - +12 (SS)
+     - \-
+     - \-
+     - 101,829 cells, 13,931.5 standard cells, 55% of the core
+   * - 28
+     - 7993bb6, base, clean checkout by ``.ci/run``
+     - detailed placement
+     - +1.1
+     - 0
+     - +12 (SS)
+     - \-
+     - \-
+     - 53.9% of the core at the floorplan
 
 Records:
 
@@ -237,5 +282,12 @@ Records:
   own report after the tree, with placement parasitics.
 - Runs 16 to 20, the third round of RTL timing changes: ``retiming.rst``.
   Run 21 is the same RTL rebuilt by ``.ci/run`` from a clean checkout at 8
-  threads (run 20 used 4), with the same slack, the placed database that
-  ``make`` now rebuilds from the committed files.
+  threads (run 20 used 4), with the same slack.
+- Run 24, the first whole sign-off run, on run 14's final database:
+  ``signoff.rst``.
+- Runs 25 and 26, the macro clock trunk: ``clock_trunk.rst``.
+- Run 27, setup and slew repair at placement: ``place_repair.rst``. Run 28 is
+  the same flow rebuilt by ``.ci/run`` from a clean checkout of 7993bb6 at 8
+  threads, with the same slack (+1.08 ps, no failing endpoint, hold +12.4 ps,
+  no slew or capacitance miss), read by one STA session on its
+  ``3_place.odb`` and ``3_place.sdc``.

@@ -2,8 +2,8 @@ Macro clock trunk
 =================
 
 The placed database of run 22 was taken through the clock tree stage again
-with the ``post_cts.tcl`` of 4328d4e (variant ``trunk2``) and of b3df3e4
-(variant ``trunk3``). Both variants read ``scripts/clock_report.tcl`` on
+with the ``post_cts.tcl`` of 4328d4e (run 25, variant ``trunk2``) and of
+b3df3e4 (run 26, variant ``trunk3``). Both variants read ``scripts/clock_report.tcl`` on
 ``4_cts.odb`` at SS and FF with the functional constraints, on placement
 parasitics.
 

@@ -2,7 +2,7 @@ Setup repair at placement
 =========================
 
 The synthesis and floorplan of run 21 (RTL of d49400a) are placed again in the
-``repair`` variant, with 3 threads. Timing is read at SS with ideal clocks,
+``repair`` variant, with 3 threads (run 27). Timing is read at SS with ideal clocks,
 placement parasitics, 5% derates and 33 ps of setup uncertainty, one path per
 endpoint, from the written ``3_place.sdc``. The RTL is unchanged.
 
