@@ -145,8 +145,8 @@ matching ``wclk`` nets, and ``rclk`` is a register clock pin in the macro's
 Liberty while ``wclk`` is not. The same two quarters are the latest macros,
 33 ps early at SS instead of 60.
 
-With the shift constraints the clock report stops at "no register of ck_mc
-found", because scan mode blocks ck_mc at the mux and the report walks ck_mc
-only. Not run: global and detailed routing, the clock report on extracted
+With the shift constraints the clock report stopped at "no register of ck_mc
+found", because scan mode blocks ck_mc at the mux and the report walked ck_mc
+only. Since a53ded3 it reads a mode without ck_mc for clock slew only. Not run: global and detailed routing, the clock report on extracted
 parasitics and the sign-off checks. The skew schedule document was not
 regenerated.

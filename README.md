@@ -25,11 +25,11 @@ and the logic in the north band.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.11 cycles at 16 entries, 15.65 with slice misses; not met | bench test=workload, 433f259 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | -76 ps at placement (TNS -2.1 ns, 102 endpoints); -5.7 ps after the tree and the flow's repair, placement parasitics; not met | runs 21 and 22 |
-| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics | run 22 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +1.1 ps at placement (no failing endpoint, no slew miss); -4.6 ps after the tree and the flow's repair, placement parasitics; -514 ps on the extracted routed database of run 14 (2,769 endpoints), from nets that global routing detoured; not met after routing | runs 28 (7993bb6), 26 and 24 |
+| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics; -24 ps at FF over 240 endpoints on the extracted routed database of run 14; not met | runs 26 and 24 |
 | Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, 278.64 x 185.76 um | run 21, floorplan check |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 428 ps largest (339 ps mean), 110 ps skew, one check macro 137 ps early, 213 tree pins over 60 ps of slew; not met. On the RTL of 7650092: 373 ps, 69 ps skew, 164 pins over 60 ps | runs 22 and 14, placement parasitics |
-| Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) | run 22 |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 324 ps, 61 ps skew, macros 66 to 33 ps early, 2 tree pins (store `rclk`) over 60 ps of slew; at FF 227 ps, 53 ps; slew not met | run 26, placement parasitics |
+| Hold buffers | under 10% of cell area | 4,246 buffers (run 22 had 6,497, 3.3% of the standard-cell area) | run 26 |
 | SLVT share | 28% of cells at most | 1.1% | run 22 |
 | Global routing | no overflow | no overflow after 24 extra iterations; 13 detailed-routing violations after five passes; on the RTL of 7650092 | run 14 |
 | Static IR drop | under 3% per rail | not run | |
