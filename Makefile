@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/fellfield_ecc.toml
 RESULTS = build/flow/results/asap7/fellfield_ecc/$(FLOW_VARIANT)
 PLACED_ODB = $(RESULTS)/3_place.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
 
 include flow/flow.mk
 
@@ -44,18 +45,21 @@ model:
 # targets that signoff does not measure, on the final layout
 layout-checks: clock-report cell-mix
 
+# every mode and corner is read even after one fails
 clock-report: finish
+	failed=""; \
 	for sdc in func shift; do for corner in ss tt ff; do \
-	  CLOCK_DB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$$sdc.sdc \
-	    openroad -exit -no_init -threads 4 scripts/clock_report.tcl; \
-	done; done
+	  CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$$sdc.sdc \
+	    openroad -exit -no_init -threads 4 scripts/clock_report.tcl || failed="$$failed $$sdc/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "clock report failed:$$failed"; exit 1; fi
 
 cell-mix: finish
 	CELL_DB=$(FINAL_ODB) openroad -exit -no_init scripts/check_cell_mix.tcl
 
 # regenerates doc/skew_schedule.rst from the final layout
 skew-schedule: finish
-	SCHEDULE_DB=$(FINAL_ODB) openroad -exit -no_init scripts/skew_schedule.tcl
+	SCHEDULE_DB=$(FINAL_ODB) SCHEDULE_SPEF=$(FINAL_SPEF) openroad -exit -no_init scripts/skew_schedule.tcl
 
 # whole sign-off from a clean checkout
 # Every check runs even when one before it fails, and the target fails if any did.
