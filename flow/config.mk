@@ -96,9 +96,11 @@ export CTS_SETUP_TNS_PERCENT = 5
 export CTS_SETUP_ITERATIONS = 30
 
 # routing
-# Hold is repaired after the tree with a 10 ps margin, and the repair after global routing is
-# skipped because each of its incremental reroutes costs most of a global route at this size.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing detours some nets far past their bounding box, which placement parasitics do
+# not show. Slew, capacitance, setup and hold are repaired again on global-routing parasitics,
+# with one incremental reroute after each repair.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The first pass of detailed routing took over an hour at this size, so the router stops after

@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := $(PROJECT_ROOT)/flow/scan_swap.tcl $(PROJECT_ROOT)/flow/outl
   $(PROJECT_ROOT)/flow/set_rc.tcl
 PLACE_INPUTS := $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/post_resize.tcl
 CTS_INPUTS := $(PROJECT_ROOT)/flow/pre_cts.tcl $(PROJECT_ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS := $(PROJECT_ROOT)/flow/set_rc.tcl
+ROUTE_INPUTS := $(PROJECT_ROOT)/flow/pre_grt.tcl $(PROJECT_ROOT)/flow/set_rc.tcl
 FINISH_INPUTS := $(PROJECT_ROOT)/flow/set_rc.tcl
 
 # A stage runs again only when the hash of its inputs, its settings and the stage before it
