@@ -221,3 +221,44 @@ rose to 339 ps with 110 ps of skew. One check macro is clocked 137 ps before
 the mean, over the 120 ps offset limit, and the delay-line macros come
 66 ps after their target. The macro points need a trunk of their own before
 the tree is built again.
+
+Runs 29 and 30
+--------------
+
+Run 29 builds the tree of 9428ce7 (the macro trunk) on run 28's placement,
+which the placement repair of 7993bb6 gave, at 4 threads by ORFS's own
+``do-cts`` in that clean checkout. The stage took 9.3 minutes and inserted
+3,980 hold buffers. The flow's repair after it ended at +0.84 ps of setup and
++10 ps of hold, with placement parasitics. The clock report at SS on
+``4_cts.odb``:
+
+.. code-block:: text
+
+   ck_mc ss: 13064 sinks, 12743 on the register tree, mean arrival 277.9 ps
+   ck_mc ss: insertion delay 323.6 ps (limit 350)
+   ck_mc ss: skew 42.7 ps without the offsets (limit 80)
+   ck_mc ss: 14384 tree pins, worst slew 65.5 ps at u_write_path.u_store.g_quarter[1].u_sram.u_macro/rclk, 2 over 60 ps
+
+Macros come 60 to 34 ps before the mean, the store quarters 0 and 1 latest,
+and the solver and tag-compare groups 11 to 21 ps after it.
+
+Run 30 takes run 29 through global routing with the repair on global-routing
+parasitics that run 23 left out (``SKIP_INCREMENTAL_REPAIR`` 0, the worst
+10% of the failing endpoints, no last-gasp pass). Run 23's global route, read
+the same way, had shown what run 24 found after extraction:
+
+.. code-block:: text
+
+   run 23, 5_1_grt.odb   worst slack max -232.29   tns max -35644.42   slew violations 937 cap 35
+   run 30, 5_1_grt.odb   worst slack max  -17.63   tns max   -187.83   slew violations  45 cap  0
+
+The electrical repair found 328 slew and 36 capacitance misses and inserted
+628 buffers on 332 nets (9 minutes). The timing repair took setup from
+-164 ps over 317 endpoints to +0.9 ps, mostly by moving 298 cells to SLVT,
+and added 597 hold buffers (12 minutes). Each incremental reroute took under a
+minute, against the half hour that the routing comment had assumed, and the
+route ended with no overflow. The stage took 50 minutes at 4 threads. Both
+figures above come from one STA session a database at SS with the functional
+constraints and global-routing parasitics. Hold at SS read +30 ps; the fast
+corner was not read. Run 30 went no further: its detailed route needs a session of
+its own.
