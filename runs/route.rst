@@ -262,3 +262,32 @@ figures above come from one STA session a database at SS with the functional
 constraints and global-routing parasitics. Hold at SS read +30 ps; the fast
 corner was not read. Run 30 went no further: its detailed route needs a session of
 its own.
+
+Run 23
+------
+
+Run 23 takes run 22's tree (the RTL and placement of run 21, the flow of
+8d5821d) through routing to GDS, at 8 threads. Global routing ended with no
+overflow after 10 extra iterations, in 24 minutes and 1.53 m of wire, with no
+antenna violation. Detailed routing stopped after its fifth pass, as set, with
+28 violations, in 2 hours 59 minutes and up to 39 GB:
+
+.. code-block:: text
+
+   pass            1       2       3      4      5
+   violations  46,379   9,046   7,443    208     28
+
+   3 Short (two on M2 between signal nets, one on M4 against VSS)
+   6 Metal Spacing, 3 Lef58EolKeepOut, 16 Recheck (10 on M2, 15 on M3, 3 on M4)
+
+Every one of them lies between x = 175 and 177 um, beside the east edge of the
+logic that reaches down between the check macros, where run 14's short also
+was. The finish stage wrote the final database, the SPEF and the GDS
+(``6_final.gds``, 175 MB) in 9.5 minutes. ``runs/routed.png`` is this die,
+278.64 x 185.76 um, drawn by ``scripts/layout_picture.py`` from
+``6_final.odb``. No timing repair ran after the tree, so the detours of global
+routing stayed unrepaired. Read at SS on ``5_1_grt.odb`` with global-routing
+parasitics, setup was already -232 ps (TNS -35.6 ns), with 937 slew and 35
+capacitance misses (see runs 29 and 30 above for the repair that the flow now
+runs there). Run 31 in ``signoff.rst`` is the whole sign-off run on this
+database.
