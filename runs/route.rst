@@ -280,9 +280,9 @@ antenna violation. Detailed routing stopped after its fifth pass, as set, with
    3 Short (two on M2 between signal nets, one on M4 against VSS)
    6 Metal Spacing, 3 Lef58EolKeepOut, 16 Recheck (10 on M2, 15 on M3, 3 on M4)
 
-Every one of them lies between x = 175 and 177 um, beside the east edge of the
-logic that reaches down between the check macros, where run 14's short also
-was. The finish stage wrote the final database, the SPEF and the GDS
+The three shorts, the keep-outs and most of the rest lie between x = 175 and
+177 um, where run 14's short also was. The others are at x = 91, 159 and
+192 um. The finish stage wrote the final database, the SPEF and the GDS
 (``6_final.gds``, 175 MB) in 9.5 minutes. ``runs/routed.png`` is this die,
 278.64 x 185.76 um, drawn by ``scripts/layout_picture.py`` from
 ``6_final.odb``. No timing repair ran after the tree, so the detours of global
