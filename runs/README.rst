@@ -221,6 +221,15 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 105,700 cells, 56.4% of the core
+   * - 23
+     - d49400a RTL and place (run 21), run 22's tree, 8d5821d flow, base
+     - GDS, detailed routing stopped after five passes
+     - -232 (global route)
+     - -35.6
+     - +6 (SS, global route)
+     - 0 edges after 10 extra iterations
+     - 28 after the fifth pass
+     - 105,700 cells, 56.4% of the core
    * - 24
      - 7650092 RTL, 7be7f03 flow, run 14's final database, whole sign-off
      - sign-off, stopped after 37 minutes
@@ -266,6 +275,24 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 53.9% of the core at the floorplan
+   * - 29
+     - 7993bb6 RTL and place (run 28), 9428ce7 tree, base
+     - clock tree
+     - +0.8
+     - \-
+     - +10
+     - \-
+     - \-
+     - 3,980 hold buffers
+   * - 30
+     - run 29, b438282 routing settings, base
+     - global route
+     - -17.6 (global route)
+     - -0.19
+     - +30 (SS, global route)
+     - 0 edges
+     - \-
+     - 628 repair and 597 hold buffers added
 
 Records:
 
@@ -291,3 +318,7 @@ Records:
   threads, with the same slack (+1.08 ps, no failing endpoint, hold +12.4 ps,
   no slew or capacitance miss), read by one STA session on its
   ``3_place.odb`` and ``3_place.sdc``.
+- Run 23, the route of run 22's tree to GDS, and runs 29 and 30, the macro
+  trunk on the repaired placement and the repair after global routing:
+  ``route.rst``. Their global-route figures come from one STA session at SS
+  with global-routing parasitics.
