@@ -33,7 +33,11 @@ if {![info exists ::env(SCHEDULE_CORNER)]} {
   puts $out "Skew schedule"
   puts $out "============="
   puts $out ""
-  puts $out "The ck_mc tree of [file tail $::env(SCHEDULE_DB)] is read at SS and at FF with the"
+  set source [file tail $::env(SCHEDULE_DB)]
+  if {[info exists ::env(SCHEDULE_NAME)]} {
+    set source "$::env(SCHEDULE_NAME) ($source)"
+  }
+  puts $out "The ck_mc tree of $source is read at SS and at FF with the"
   puts $out "functional constraints. An offset is the mean clock arrival of a group less the mean"
   puts $out "arrival of every register outside the groups, so a negative offset is early. Slack is"
   puts $out "the worst of the paths into the group (in) and out of it (out), in ps."
