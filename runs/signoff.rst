@@ -72,3 +72,77 @@ it, across that metal. The grid's straps (M5 0.12 um, M6 0.288 um, M7
 0.544 um, M8 1.6 um) are wider than their cuts, so every cut of their arrays
 is a marker. The M4 and M5 spacing markers and the front-end markers (LIG,
 GCUT, M1) were not located.
+
+Run 31
+------
+
+Run 31 is the whole ``signoff run`` (``-D variant=route23 -j 8 --record``) on
+the final database, SPEF and GDS of run 23, from the main checkout with the
+lock compared. The RTL is that of eb21088, as frozen. It took 40 minutes. Its
+verdict was FAIL: 21 checks passed, and ``routing``, ``ir``, ``drc``,
+``lvs``, ``slack``, ``clocks`` and ``electrical`` did not. ``signoff/pending``
+did not exist yet, and every miss now stands there with its figure. The
+``record`` check wrote the run's figures to ``signoff.csv``. The lines:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, crossings, bench, coverage,
+         equiv, parasitics, corners, rtl, macros, gatesim, power, exceptions,
+         constrained, sdc, mutants, goals
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 3 shorts: VSS to _084108_, _037451_ to _084107_, _080807_ to _081230_
+   FAIL  electrical   0 of 13 items passed
+           fail slew/func/SS: 1549 pins over; worst _114282_/A 0.8178 ns (at most 0.32)
+           fail capacitance/func/SS: 45 pins over; worst _111054_/Y 39.92 fF (at most 23.04)
+           fail slew/func/FF: 126 pins over; worst _114282_/A 0.6718 ns (at most 0.32)
+           fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_in[10] ...
+   FAIL  slack        32 of 45 items passed
+           fail setup/func/SS: -0.33667 ns, u_cache.walk_count[8]$_SDFF_PP0_/QN to
+           u_cache.g_row[1].row_ram.u_macro/wd_in[124]; 1446 of 28575 endpoints miss
+           fail output_setup/func/SS: -0.032419 ns, to fe_wr_ready
+           fail hold/func/TT: -0.008299 ns; 18 of 28556 endpoints miss
+           fail hold/func/FF: -0.02156 ns; 186 of 28556 endpoints miss
+           fail removal/shift/SS: -0.059228 ns, rst_mc_n to rst$_DFF_PN1_/SETN
+           fail hold/shift/SS: -0.22878 ns, u_safety.acknowledge to
+           u_safety.u_acknowledge_sync.first_stage; 8 of 28575 endpoints miss
+           fail output_hold/shift/SS: -0.13352 ns, safe_rpt_addr[21] to scan_out[8];
+           50 of 671 endpoints miss
+   FAIL  ir           0 of 2 items passed
+           fail drop/VSS: 3.1161 % (at most 3), 21.8 mV at u_decoder.u_delay_line.g_ram[2]
+           fail drop/VDD: 3.6123 % (at most 3), 25.3 mV at u_decoder.u_delay_line.g_ram[3]
+   FAIL  clocks       11 of 13 items passed
+           fail slew/func/TT: 64.49 ps (at most 60), u_cache.s3_merge_data[4]$_DFF_P_/CLK;
+           6 of 13100 pins over
+   FAIL  routing      3 of 8 items passed
+           fail shorts: 3 shorts, on M2 at 175.230 135.351 um and 176.274 115.173 um, on M4
+           at 175.260 135.552 um; 6 M3 spacings, 3 M2 end-of-line keep-outs
+   ERROR drc          2 of 3 items passed
+           error run: klayout exited with -9: no output (window16)
+   figures: power_mw=131.99 setup_slack_ns=-0.33667 hold_slack_ns=-0.22878
+            die_area_um2=51760 core_area_um2=49773 cell_area_um2=14485 synth_cells=95194
+
+The ``drc`` run of window 16 was killed for memory while other jobs ran
+beside the sign-off run. The other 103 windows held 77,686 markers: 16,836
+V5.M6.AUX.2, 16,466 V4.M5.AUX.2, 8,033 V2.M3.AUX.2, 7,572 M4.S.5, 7,546
+V7.M8.AUX.2, 6,137 V6.M7.AUX.2, 5,766 LIG.S.4-5, 1,060 V1.S.4, 988 M5.S.5 and
+fewer of 20 other rules. ``power_grid.rst`` traces the via markers to the
+grid's wide straps and to the router's own vias, and the LIG markers to the
+kit's scan flops. The setup, slew and capacitance misses have the cause of
+run 24: run 23 ran no repair after global routing.
+
+The project's own checks ran on the same database, each from the main
+checkout: the four-state simulation passed, the scan-shift simulation passed
+(13,095 scan flops in 16 chains, one lockup latch, 947 shift cycles), and the
+clock report failed at every corner in both modes (it reads run 22's tree):
+
+.. code-block:: text
+
+   ck_mc ss: mean arrival 333.6 ps, insertion delay 450.1 ps, skew 135.1 ps, 318 tree pins over 60 ps
+   ck_mc tt: mean arrival 255.5 ps, insertion delay 349.5 ps, skew 118.9 ps, 236 tree pins over 60 ps
+   ck_mc ff: mean arrival 215.5 ps, insertion delay 296.7 ps, skew 112.5 ps, 236 tree pins over 60 ps
+   ck_shift ss: 14351 tree pins, worst slew 277.4 ps at macro_gate_buffer_21/A, 321 over 60 ps
+   cells 105700, SLVT 1108 (1.05%, limit 28%)
+   hold buffers 6497, 473.6 um2 of 14485.0 um2 standard-cell area (3.27%, limit 10%)
+   utilization 56.38% of 49772.6 um2 core
+
+``doc/skew_schedule.rst`` was generated from the same database and SPEF.
