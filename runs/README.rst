@@ -293,6 +293,24 @@ means that the stage did not produce the figure.
      - 0 edges
      - \-
      - 628 repair and 597 hold buffers added
+   * - 31
+     - d49400a RTL (eb21088), run 23's final database, whole sign-off
+     - sign-off, FAIL, 21 checks pass
+     - -337 (extracted, SS)
+     - -102
+     - -22 (FF)
+     - \-
+     - 77,686 markers in 103 of 107 windows
+     - 105,700 cells, 131.99 mW
+   * - 32
+     - 2887503 grid, run 21's placement, pdn
+     - grid only
+     - \-
+     - \-
+     - \-
+     - \-
+     - none on M2 to M9 from the grid
+     - static drop 1.30% VDD, 1.71% VSS at 150 mW
 
 Records:
 
@@ -322,3 +340,5 @@ Records:
   trunk on the repaired placement and the repair after global routing:
   ``route.rst``. Their global-route figures come from one STA session at SS
   with global-routing parasitics.
+- Run 31, the whole sign-off run on run 23: ``signoff.rst``. Run 32, the
+  power grid against the platform's DRC deck: ``power_grid.rst``.

@@ -1,18 +1,19 @@
 Power grid
 ==========
 
-The grid of ``flow/pdn.tcl`` was checked with the platform's KLayout deck
+In run 32 the grid of ``flow/pdn.tcl`` was checked, on run 21's placement
+(d49400a), with the platform's KLayout deck
 (``asap7.lydrc``, run with two threads) on GDS streamed from the DEF with the
 platform's cell layouts, and its static drop was read with
 ``analyze_power_grid``. Both were done on a copy of the placed database of the
-base variant (``3_place.odb``) whose grid was removed (``pdngen -ripup``) and
+base variant (``3_place.odb``), whose grid was removed (``pdngen -ripup``) and
 built again from the file under test. The floorplan stage was also run with
 the new file (variant ``pdn``) to see that ORFS applies it.
 
 Cause
 -----
 
-A sign-off run on the final GDS of an earlier route read 36,601 markers in 32
+Run 24, the sign-off run on run 14's GDS, read 36,601 markers in 32
 of its 107 windows. Each marker was traced to the shapes under it in the
 hierarchical GDS, and the grid's vias are told from the router's by their
 generated names.
