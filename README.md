@@ -25,47 +25,65 @@ and the logic in the north band.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.11 cycles at 16 entries, 15.65 with slice misses; not met | bench test=workload, 433f259 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +1.1 ps at placement (no failing endpoint, no slew miss); -4.6 ps after the tree and the flow's repair, placement parasitics; -514 ps on the extracted routed database of run 14 (2,769 endpoints), from nets that global routing detoured; not met after routing | runs 28 (7993bb6), 26 and 24 |
-| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree (flow report, SS and FF), placement parasitics; -24 ps at FF over 240 endpoints on the extracted routed database of run 14; not met | runs 26 and 24 |
-| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, 278.64 x 185.76 um | run 21, floorplan check |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | at SS 324 ps, 61 ps skew, macros 66 to 33 ps early, 2 tree pins (store `rclk`) over 60 ps of slew; at FF 227 ps, 53 ps; slew not met | run 26, placement parasitics |
-| Hold buffers | under 10% of cell area | 4,246 buffers (run 22 had 6,497, 3.3% of the standard-cell area) | run 26 |
-| SLVT share | 28% of cells at most | 1.1% | run 22 |
-| Global routing | no overflow | no overflow after 24 extra iterations; 13 detailed-routing violations after five passes; on the RTL of 7650092 | run 14 |
-| Static IR drop | under 3% per rail | not run | |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +1.1 ps at placement (no failing endpoint, no slew miss); -17.6 ps at global routing with the repair there; -337 ps at sign-off on run 23, routed without that repair (1,446 endpoints); not met after routing | runs 28 (7993bb6), 30 and 31 |
+| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree, +30 ps at SS at global routing; at sign-off on run 23 -22 ps at FF (186 endpoints) and -229 ps in shift mode at the safety synchronizers; not met | runs 29, 30 and 31 |
+| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, die 278.64 x 185.76 um (51,760 um2) | run 28, floorplan check |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | macro trunk: at SS 324 ps, 43 ps skew, macros 60 to 34 ps early, 2 store clock pins at 65.5 ps of slew (placement parasitics); run 23's older tree on its final SPEF: 450 ps, 135 ps skew; not met | runs 29 and 31 |
+| Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) on run 23; 3,980 after the macro-trunk tree and 597 more at global routing | runs 31, 29 and 30 |
+| SLVT share | 28% of cells at most | 1.05% | run 31 |
+| Global routing and detailed routing | no overflow; router clean | no overflow (10 extra iterations); 28 detailed-routing violations after five passes, 3 of them shorts | run 23 |
+| Static IR drop | under 3% per rail | 3.61% VDD, 3.12% VSS at the delay-line macros with the old grid; the new grid reads 1.30% and 1.71% with 150 mW spread by cell area (not sign-off's figure) | runs 31 and 32 |
+| Sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, lvs, drc, ir, slack, clocks and electrical miss, each listed in `signoff/pending` | run 31 |
 
 At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
 98.8% of branches, and its mutant check catches 28 of 30 mutants and 18 of 20
 in control logic (`doc/verification.rst` lists the survivors). CI runs both
-on every landing. On the placed netlist of run 21, named as the final
-netlist, its `rtl`, `equiv`, `structure`, `crossings` and `size` checks pass;
-221 of 42,370 compare points of `rtl` rest on 20,000 random cycles rather
-than a proof.
+on every landing.
+
+The RTL is frozen at eb21088: 95,213 cells after synthesis (95,194
+standard cells and 19 macros), 25,379.9 um2 of synthesized area, of which
+11,892.7 um2 are standard cells and 13,487.3 um2 macros. Changes since then
+are in the flow only.
 
 ## Status
 
-Closed: the specification in `doc/` (plan, interface, review table, protocol
-models, reference model, verification), the Python reference model, the two
-Murphi protocol models, the full-size RTL at `PENDING_ENTRIES` = 16, the
-self-checking testbench of eleven runs (bench, coverage and mutants pass under
-`signoff`), the constraints for both modes (`signoff run --early` passes on
-the placed database), the flow through detailed placement with scan flops,
-clock gates and 16 stitched scan chains, and the crossing and structure
-entries of the sign-off configuration (both checks pass on a placed netlist).
+In place: the specification in `doc/` (plan, interface, review table,
+protocol models, reference model, verification, skew schedule), the Python
+reference model, the two Murphi protocol models, the full-size RTL at
+`PENDING_ENTRIES` = 16, the self-checking testbench of eleven runs, the
+constraints for both modes, and the flow from RTL to GDS with scan flops,
+clock gates and 16 stitched scan chains.
 
-Open: setup timing at placement (-76 ps, see `runs/retiming.rst`; the worst
-paths run from the slice-write handshake into the cache and from
-`fe_wr_addr` into the pending-address compares), the partial-write rate, the
-cell count against the estimate of 50,000, and the clock tree (insertion
-delay and skew at SS, slew at the delay-line gates and the root mux; macro
-clock points that climb to the root load the register tree, see
-`runs/route.rst`). Run 14 (the RTL of 7650092) routed globally with no
-overflow, and detailed routing, stopped after its fifth pass, left 13
-violations (3 hours 28 minutes at 8 threads). Its final database and GDS
-were written (`runs/routed.png`), but no whole sign-off run has been made,
-and `signoff/pending` does not exist. `make signoff` is written but has not been run through. RTL is not
-frozen: the third round of timing changes came after the RTL of run 14.
-The design is not signed off.
+Run 31 is the whole `signoff` run on the routed GDS of run 23 (the RTL of
+eb21088, the flow of 8d5821d). Lock, size, placement, structure, design,
+grid, crossings, bench, coverage, equiv, rtl, gatesim, parasitics, corners,
+macros, power (131.99 mW on the workload), exceptions, constrained, sdc,
+mutants and goals pass. Routing, LVS, DRC, IR drop, slack, clock slew and the
+electrical limits do not, and each miss is a row of `signoff/pending` with
+its figure (`runs/signoff.rst`). The project's four-state and scan-shift
+simulations pass on that database, and its clock report fails in every mode
+and corner. The design is not signed off.
+
+The flow has changed since run 23, in the stages that caused its misses, and
+these changes have not yet been taken through detailed routing:
+
+- a setup and slew repair at placement (`runs/place_repair.rst`), which
+  takes placed WNS at SS from -76 ps to +1.1 ps;
+- a macro clock trunk (`runs/clock_trunk.rst`), with which the tree meets
+  its insertion, skew and offset limits at placement parasitics and leaves
+  two store clock pins over the 60 ps slew limit;
+- the repair on global-routing parasitics (`runs/route.rst`, run 30), which
+  takes the global-route estimate from -232 ps and 937 slew misses to
+  -17.6 ps and 45;
+- a power grid of single-width straps and single-cut stacks
+  (`runs/power_grid.rst`), on which the platform's DRC deck finds no grid
+  marker on M2 to M9.
+
+Still open besides: the partial-write rate, the cell count against the
+estimate of 50,000, the routing violations at x = 175 um, the shift-mode hold
+and removal misses, the DRC markers of the router's own vias and of the kit's
+scan flops, and a run of `make signoff` from a clean checkout, whose steps
+have so far been run one at a time (run 31).
 
 ## Building and testing
 
