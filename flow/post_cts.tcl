@@ -57,13 +57,14 @@ proc input_loads {net} {
   return $loads
 }
 
-proc worst_slew {iterms} {
-  set worst 0
+# largest value of a timing property over the given pins
+proc pin_maximum {iterms property} {
+  set maximum 0
   foreach iterm $iterms {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set maximum [expr {max($maximum, [get_property $pin $property])}]
   }
-  return $worst
+  return $maximum
 }
 
 # ck_mc root mux beside its port
@@ -113,7 +114,7 @@ estimate_parasitics -placement
 set split_index 0
 foreach net $fanout_nets {
   set loads [input_loads $net]
-  if {[llength $loads] < 4 || [worst_slew $loads] <= $slew_target} {
+  if {[llength $loads] < 4 || [pin_maximum $loads slew_max] <= $slew_target} {
     continue
   }
   set box [$net getTermBBox]
@@ -270,15 +271,6 @@ foreach pin [all_registers -clock_pins] {
 set mean_arrival [expr {$total / $count}]
 puts [format "register tree: %d clock pins, mean late arrival %.1f ps" $count $mean_arrival]
 
-proc macro_arrival {loads} {
-  set arrival 0
-  foreach load $loads {
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
-  }
-  return $arrival
-}
-
 # macro arrival targets
 # Each round puts one more delay buffer in front of every point whose macros still arrive
 # more than MACRO_CLOCK_STEP_PS, about half a delay buffer, before the target. Arrivals are
@@ -292,7 +284,7 @@ for {set round 0} {$round < 12} {incr round} {
   set index 0
   foreach point $clock_points {
     lassign $point input loads
-    if {[macro_arrival $loads] < $macro_target - $::env(MACRO_CLOCK_STEP_PS)} {
+    if {[pin_maximum $loads arrival_max_rise] < $macro_target - $::env(MACRO_CLOCK_STEP_PS)} {
       incr delay_index
       insert_clock_buffer $delay_master macro_delay_buffer_$delay_index macro_delay_net_$delay_index \
         [$input getNet] [list $input] [pin_location $input]
@@ -310,7 +302,7 @@ for {set round 0} {$round < 12} {incr round} {
 foreach point $clock_points count $delay_counts {
   lassign $point input loads
   puts [format "macro clock %s: %.1f ps against %.1f, %d delay buffers" \
-    [[[lindex $loads 0] getInst] getName] [macro_arrival $loads] $macro_target $count]
+    [[[lindex $loads 0] getInst] getName] [pin_maximum $loads arrival_max_rise] $macro_target $count]
 }
 
 # register offsets, late
