@@ -311,6 +311,15 @@ means that the stage did not produce the figure.
      - \-
      - none on M2 to M9 from the grid
      - static drop 1.30% VDD, 1.71% VSS at 150 mW
+   * - 33
+     - 27cd739, base, clean checkout by ``.ci/run``
+     - detailed placement
+     - +3.9
+     - 0
+     - +12 (SS)
+     - \-
+     - \-
+     - 53.9% of the core at the floorplan
 
 Records:
 
@@ -342,3 +351,6 @@ Records:
   with global-routing parasitics.
 - Run 31, the whole sign-off run on run 23: ``signoff.rst``. Run 32, the
   power grid against the platform's DRC deck: ``power_grid.rst``.
+- Run 33 is the flow of 27cd739 (the new grid) rebuilt by ``.ci/run`` from a
+  clean checkout in 21 minutes: placed WNS +3.86 ps at SS with no failing
+  endpoint, hold +12.4 ps, no slew or capacitance miss, read as run 28.

@@ -25,9 +25,9 @@ and the logic in the north band.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.11 cycles at 16 entries, 15.65 with slice misses; not met | bench test=workload, 433f259 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +1.1 ps at placement (no failing endpoint, no slew miss); -17.6 ps at global routing with the repair there; -337 ps at sign-off on run 23, routed without that repair (1,446 endpoints); not met after routing | runs 28 (7993bb6), 30 and 31 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +3.9 ps at placement (no failing endpoint, no slew miss); -17.6 ps at global routing with the repair there; -337 ps at sign-off on run 23, routed without that repair (1,446 endpoints); not met after routing | runs 33 (27cd739), 30 and 31 |
 | Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree, +30 ps at SS at global routing; at sign-off on run 23 -22 ps at FF (186 endpoints) and -229 ps in shift mode at the safety synchronizers; not met | runs 29, 30 and 31 |
-| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, die 278.64 x 185.76 um (51,760 um2) | run 28, floorplan check |
+| Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, die 278.64 x 185.76 um (51,760 um2) | run 33, floorplan check |
 | ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | macro trunk: at SS 324 ps, 43 ps skew, macros 60 to 34 ps early, 2 store clock pins at 65.5 ps of slew (placement parasitics); run 23's older tree on its final SPEF: 450 ps, 135 ps skew; not met | runs 29 and 31 |
 | Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) on run 23; 3,980 after the macro-trunk tree and 597 more at global routing | runs 31, 29 and 30 |
 | SLVT share | 28% of cells at most | 1.05% | run 31 |
@@ -68,7 +68,8 @@ The flow has changed since run 23, in the stages that caused its misses, and
 these changes have not yet been taken through detailed routing:
 
 - a setup and slew repair at placement (`runs/place_repair.rst`), which
-  takes placed WNS at SS from -76 ps to +1.1 ps;
+  takes placed WNS at SS from -76 ps to +1.1 ps (+3.9 ps with the new grid,
+  run 33);
 - a macro clock trunk (`runs/clock_trunk.rst`), with which the tree meets
   its insertion, skew and offset limits at placement parasitics and leaves
   two store clock pins over the 60 ps slew limit;
