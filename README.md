@@ -10,7 +10,7 @@ data. It is hardened flat in ASAP7 at 900 MHz (`ck_mc`, 1.111 ns) as the level
 
 ![placed die](runs/placed.png)
 
-The picture is the placed die of run 20 in [runs/README.rst](runs/README.rst),
+The picture is the placed die of run 33 (27cd739) in [runs/README.rst](runs/README.rst),
 278.64 x 185.76 um, drawn by `scripts/layout_picture.py`: the pending-store
 macros at the south-west corner, the check macros along the south edge with
 the tag macro in the middle, the delay-line macros against the north edge,
