@@ -320,6 +320,15 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 53.9% of the core at the floorplan
+   * - 34
+     - 3750cb9 tree on run 33's placement, base
+     - clock tree
+     - +2.1
+     - \-
+     - +10
+     - \-
+     - \-
+     - 3,765 hold buffers
 
 Records:
 
@@ -345,9 +354,9 @@ Records:
   threads, with the same slack (+1.08 ps, no failing endpoint, hold +12.4 ps,
   no slew or capacitance miss), read by one STA session on its
   ``3_place.odb`` and ``3_place.sdc``.
-- Run 23, the route of run 22's tree to GDS, and runs 29 and 30, the macro
-  trunk on the repaired placement and the repair after global routing:
-  ``route.rst``. Their global-route figures come from one STA session at SS
+- Run 23, the route of run 22's tree to GDS, runs 29 and 30, the macro
+  trunk on the repaired placement and the repair after global routing, and
+  run 34, the tree on the new grid's placement: ``route.rst``. Their global-route figures come from one STA session at SS
   with global-routing parasitics.
 - Run 31, the whole sign-off run on run 23: ``signoff.rst``. Run 32, the
   power grid against the platform's DRC deck: ``power_grid.rst``.

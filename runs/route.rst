@@ -291,3 +291,19 @@ parasitics, setup was already -232 ps (TNS -35.6 ns), with 937 slew and 35
 capacitance misses (see runs 29 and 30 above for the repair that the flow now
 runs there). Run 31 in ``signoff.rst`` is the whole sign-off run on this
 database.
+
+Run 34
+------
+
+Run 34 builds the tree of 3750cb9, whose post_cts.tcl differs from run 29's
+only in one shared procedure, on run 33's placement (the new grid), at 4
+threads. The flow's repair after it ended at +2.1 ps of setup and +10 ps of
+hold with placement parasitics, after 3,765 hold buffers. The clock report at
+SS:
+
+.. code-block:: text
+
+   ck_mc ss: 13064 sinks, 12743 on the register tree, mean arrival 278.2 ps
+   ck_mc ss: insertion delay 328.3 ps (limit 350)
+   ck_mc ss: skew 40.6 ps without the offsets (limit 80)
+   ck_mc ss: 14374 tree pins, worst slew 65.5 ps at u_write_path.u_store.g_quarter[1].u_sram.u_macro/rclk, 2 over 60 ps
