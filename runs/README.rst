@@ -300,7 +300,7 @@ means that the stage did not produce the figure.
      - -102
      - -22 (FF)
      - \-
-     - 77,686 markers in 103 of 107 windows
+     - 2 failing (M4.AUX.3), 77,686 deck markers in 103 windows
      - 105,700 cells, 131.99 mW
    * - 32
      - 2887503 grid, run 21's placement, pdn
