@@ -28,7 +28,7 @@ and the logic in the north band.
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +3.9 ps at placement (no failing endpoint, no slew miss); -17.6 ps at global routing with the repair there; -337 ps at sign-off on run 23, routed without that repair (1,446 endpoints); not met after routing | runs 33 (27cd739), 30 and 31 |
 | Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree, +30 ps at SS at global routing; at sign-off on run 23 -22 ps at FF (186 endpoints) and -229 ps in shift mode at the safety synchronizers; not met | runs 29, 30 and 31 |
 | Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, die 278.64 x 185.76 um (51,760 um2) | run 33, floorplan check |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | macro trunk: at SS 324 ps, 43 ps skew, macros 60 to 34 ps early, 2 store clock pins at 65.5 ps of slew (placement parasitics); run 23's older tree on its final SPEF: 450 ps, 135 ps skew; not met | runs 29 and 31 |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | macro trunk at SS: 328 ps, 41 ps skew, 2 store clock pins at 65.5 ps of slew (run 34), macros 60 to 34 ps early (run 29), placement parasitics; run 23's older tree on its final SPEF: 450 ps, 135 ps skew; slew not met | runs 34, 29 and 31 |
 | Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) on run 23; 3,980 after the macro-trunk tree and 597 more at global routing | runs 31, 29 and 30 |
 | SLVT share | 28% of cells at most | 1.05% | run 31 |
 | Global routing and detailed routing | no overflow; router clean | no overflow (10 extra iterations); 28 detailed-routing violations after five passes, 3 of them shorts | run 23 |
@@ -79,7 +79,7 @@ these changes have not yet been taken through detailed routing:
 - a power grid of single-width straps and single-cut stacks
   (`runs/power_grid.rst`), on which the platform's DRC deck finds no grid
   marker on M2 to M9 (sign-off's DRC check, which fails only rules that
-  stock blocks keep, found two markers on run 23, both at its M4 short).
+  stock blocks do not break, found two markers on run 23, both at its M4 short).
 
 Still open besides: the partial-write rate, the cell count against the
 estimate of 50,000, the routing violations at x = 175 um, the shift-mode hold
