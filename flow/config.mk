@@ -103,8 +103,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The first pass of detailed routing took over an hour at this size, so the router stops after
-# the pass numbered 4, its fifth, and what is left is counted at sign-off.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The first pass of detailed routing took about an hour at this size, and the fifth (number 4)
+# under two minutes with 28 violations left (run 23). The router stops at the pass numbered 16
+# or once none is left; what remains is counted at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # finish
