@@ -3,3 +3,33 @@
 # floorplan and tree stages read the same variables, so they are set here for this stage alone.
 set ::env(TNS_END_PERCENT) 10
 set ::env(SKIP_LAST_GASP) 1
+
+# scan input buffers
+# The scan inputs are joined to their chains after the placement stage has buffered the ports,
+# so a scan_in port that no wire repair reached meets its first scan flop with no buffer between
+# (8 of 16 in run 31). Each such port gets a buffer beside it, which is then legalized.
+set port_buffer_count 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  incr port_buffer_count
+  insert_buffer -net [$bterm getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+    -buffer_name scan_in_buffer_$port_buffer_count -net_name scan_in_buffered_$port_buffer_count
+}
+if {$port_buffer_count > 0} {
+  detailed_placement
+}
+puts "scan input buffers: $port_buffer_count"
