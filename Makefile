@@ -68,7 +68,7 @@ SIGNOFF_STEPS := four-state scan-shift clock-report cell-mix
 signoff: finish
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out build/signoff/whole || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --record --out build/signoff/whole || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:
