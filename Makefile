@@ -62,13 +62,20 @@ skew-schedule: finish
 	SCHEDULE_DB=$(FINAL_ODB) SCHEDULE_SPEF=$(FINAL_SPEF) openroad -exit -no_init scripts/skew_schedule.tcl
 
 # whole sign-off from a clean checkout
-# Every check runs even when one before it fails, and the target fails if any did.
+# The project's own steps run one after another beside the signoff run. Every check runs even
+# when one before it fails, and the target fails if any did.
 SIGNOFF_STEPS := four-state scan-shift clock-report cell-mix
 
 signoff: finish
+	mkdir -p build/signoff
+	rm -f build/signoff/steps.failed
+	( for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || echo $$step >> build/signoff/steps.failed; done ) \
+	  > build/signoff/steps.log 2>&1 & steps=$$!; \
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --record --out build/signoff/whole || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --record --out build/signoff/whole || failed=" signoff"; \
+	wait $$steps || true; \
+	cat build/signoff/steps.log; \
+	if [ -f build/signoff/steps.failed ]; then failed="$$failed $$(tr '\n' ' ' < build/signoff/steps.failed)"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 clean:

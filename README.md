@@ -101,7 +101,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
 | `make skew-schedule` | regenerates `doc/skew_schedule.rst` from the final database |
-| `make signoff` | every stage to GDS, then the four-state and scan-shift simulations, the clock report, the cell mix and the whole `signoff run`, whose figures go to `runs/signoff.csv`; it fails if any of them fails |
+| `make signoff` | every stage to GDS, then the whole `signoff run`, whose figures go to `runs/signoff.csv`, and beside it the four-state and scan-shift simulations, the clock report and the cell mix (log in `build/signoff/steps.log`); it fails if any of them fails |
 
 `build/` may be a link to a scratch folder; the flow and the checks write
 only there.
