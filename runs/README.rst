@@ -329,6 +329,24 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 3,765 hold buffers
+   * - 35
+     - 72fcdad, base, ``make finish`` in a clean checkout (stages to placement from its ``.ci/run``)
+     - GDS, detailed routing clean after six passes
+     - +0.03 (global route)
+     - 0
+     - +28 (SS, global route)
+     - 0 edges
+     - 0 after the sixth pass
+     - 104,355 cells, 56.4% of the core
+   * - 36
+     - run 35's final database, ``make signoff`` (150e696)
+     - sign-off, FAIL, 20 checks pass
+     - -62.8 (extracted, SS)
+     - -2.88
+     - -177 (shift, SS); functional met
+     - \-
+     - none judged failing in 107 windows
+     - 104,355 cells, 131.89 mW
 
 Records:
 
@@ -363,3 +381,7 @@ Records:
 - Run 33 is the flow of 27cd739 (the new grid) rebuilt by ``.ci/run`` from a
   clean checkout in 21 minutes: placed WNS +3.86 ps at SS with no failing
   endpoint, hold +12.4 ps, no slew or capacitance miss, read as run 28.
+- Run 35, run 34's tree built again and routed to GDS with the repair after
+  global routing, and run 36, ``make signoff`` on it: ``route.rst`` and ``signoff.rst``. Run 35's
+  timing comes from one STA session at SS on ``5_1_grt.odb`` with
+  global-routing parasitics, run 36's from the sign-off run.

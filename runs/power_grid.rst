@@ -256,8 +256,10 @@ Open
 The router's vias onto M6 wires still break V5.M6.AUX.2, and its short M4 and
 M5 segments break M4.S.5, M5.S.5 and M4.W.5, so a routed layout was not run
 through the deck. GCUT.AUX.1 was not found in any cell alone, and the front
-end was not run on the whole die. Routing and timing with the new
-grid were not run. It puts eight 32 nm M7 straps in every 5.4 um, against two
+end was not run on the whole die. Run 35 was routed with this grid,
+and sign-off read a static drop of 4.50% on VDD and 4.74% on VSS on it
+(run 36 in ``signoff.rst``), against the limit of 3%, so the estimate above
+does not hold. It puts eight 32 nm M7 straps in every 5.4 um, against two
 0.544 um straps in every 21.6 um, and two 24 nm M5 straps in every 2.7 um,
 against two 0.12 um straps in every 5.4 um. The drop was read with power spread
 by area, not with the workload's activity.

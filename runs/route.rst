@@ -153,8 +153,7 @@ check after it found no violation.
 
 The finish stage then wrote the final database, its SPEF and the GDS
 (``6_final.gds``, 179 MB, the fakeram and fakeregfile cells left empty by
-``GDS_ALLOW_EMPTY``) in 12 minutes. ``runs/routed.png`` is the routed die,
-276.48 x 183.60 um, drawn by ``scripts/layout_picture.py`` from
+``GDS_ALLOW_EMPTY``) in 12 minutes. Its routed die, 276.48 x 183.60 um, was drawn by ``scripts/layout_picture.py`` from
 ``6_final.odb``, where the filler cells cover the logic area. Cells, hold
 buffers and utilization are unchanged from the tree. With the final SPEF
 from the flow's extraction, the clock report at SS reads worse than the
@@ -263,6 +262,49 @@ constraints and global-routing parasitics. Hold at SS read +30 ps; the fast
 corner was not read. Run 30 went no further: its detailed route needs a session of
 its own.
 
+Run 35
+------
+
+Run 35 is the routed design that ``make finish`` builds from 72fcdad. The
+checkout is a clean clone of 13819a4, whose ``.ci/run`` built synthesis,
+floorplan and placement (run 33's figures). It was fast-forwarded to 72fcdad,
+which changes no input of those stages, so their hashes were equal and they
+were kept.
+The tree, routing and finish stages ran at 8 threads. The tree is run 34's
+again (same log figures: 3 offset buffers, 20 trunk buffers, setup +2.1 ps and
+hold +10.0 ps after the repair), so the thread count did not change it.
+
+Global routing ended with no overflow in 14 minutes (1.51 m of wire, 30 extra
+iterations allowed). The repair on global-routing parasitics then found 293
+slew and 28 capacitance misses and inserted 566 buffers on 301 nets
+(9.5 minutes). Timing repair took setup from -318 ps over 462 endpoints to
++0.03 ps, mostly by 650 Vt swaps, and inserted 497 hold buffers
+(15 minutes). Both incremental reroutes took under a minute and left no
+overflow, and antenna repair found no violation. The stage took 56 minutes.
+The scan-input step buffered 8 ports. One STA session at SS with the
+functional constraints on ``5_1_grt.odb`` and global-routing parasitics:
+
+.. code-block:: text
+
+   run 30, 5_1_grt.odb   worst slack max -17.63   tns max -187.83   slew violations 45 cap 0
+   run 35, 5_1_grt.odb   worst slack max   0.03   tns max    0.00   slew violations 32 cap 1
+                         worst slack min  28.18 (SS)
+
+Detailed routing ended clean after its sixth pass, in 3 hours 2 minutes at up
+to 40 GB (the first pass took 55 minutes):
+
+.. code-block:: text
+
+   pass            1        2       3      4     5     6
+   violations  53,967   11,748   9,402    316    11     0
+
+The router's checker and the antenna check after it found nothing. Fill, the
+final report with extraction and the flow's own IR analysis, and the GDS
+(``6_final.gds``, 185 MB) took 12 minutes. That IR analysis, with the flow's
+own sources and power, read 5.14% on VDD and 4.84% on VSS; sign-off's own
+figure is in ``signoff.rst``. ``runs/routed.png`` is this die, drawn by
+``scripts/layout_picture.py`` from ``6_final.odb``.
+
 Run 23
 ------
 
@@ -283,9 +325,8 @@ antenna violation. Detailed routing stopped after its fifth pass, as set, with
 The three shorts, the keep-outs and most of the rest lie between x = 175 and
 177 um, where run 14's short also was. The others are at x = 91, 159 and
 192 um. The finish stage wrote the final database, the SPEF and the GDS
-(``6_final.gds``, 175 MB) in 9.5 minutes. ``runs/routed.png`` is this die,
-278.64 x 185.76 um, drawn by ``scripts/layout_picture.py`` from
-``6_final.odb``. No timing repair ran after the tree, so the detours of global
+(``6_final.gds``, 175 MB) in 9.5 minutes. Its picture has since been replaced
+by run 35's. No timing repair ran after the tree, so the detours of global
 routing stayed unrepaired. Read at SS on ``5_1_grt.odb`` with global-routing
 parasitics, setup was already -232 ps (TNS -35.6 ns), with 937 slew and 35
 capacitance misses (see runs 29 and 30 above for the repair that the flow now

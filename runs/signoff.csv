@@ -6,16 +6,16 @@ fellfield_ecc,bench_partial_write_miss_interval_cycles,15.65
 fellfield_ecc,bench_random_write_interval_cycles,4.39
 fellfield_ecc,bench_read_latency_cycles,11
 fellfield_ecc,bench_throughput_gbps,28.85
-fellfield_ecc,cell_area_um2,14485
+fellfield_ecc,cell_area_um2,14472
 fellfield_ecc,core_area_um2,49772.6
 fellfield_ecc,die_area_um2,51760.2
 fellfield_ecc,excepted_endpoints,160
 fellfield_ecc,exceptions,13
-fellfield_ecc,hold_slack_ns,-0.22878
+fellfield_ecc,hold_slack_ns,-0.176802
 fellfield_ecc,max_delays_ns,1.111
 fellfield_ecc,period_ns,1.111
-fellfield_ecc,power_mw,131.995
-fellfield_ecc,setup_slack_ns,-0.336669
+fellfield_ecc,power_mw,131.89
+fellfield_ecc,setup_slack_ns,-0.062827
 fellfield_ecc,synth_cells,95194
 fellfield_ecc,timed_endpoints,58484
-fellfield_ecc,wire_length_um,1.32364e+06
+fellfield_ecc,wire_length_um,1.30912e+06

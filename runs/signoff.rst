@@ -157,3 +157,90 @@ clock report failed at every corner in both modes (it reads run 22's tree):
    utilization 56.38% of 49772.6 um2 core
 
 ``doc/skew_schedule.rst`` was generated from the same database and SPEF.
+
+Run 36
+------
+
+Run 36 is ``make signoff`` on run 35, in the clean checkout that built it
+(150e696, whose flow inputs are those of 72fcdad). Every stage hashed equal,
+so the target went straight to the whole ``signoff run`` (``-D variant=base
+-j 8 --record``, 44 minutes) and, beside it, the four-state and scan-shift
+simulations, the clock report and the cell mix. The checkout has no lock
+folder beside it, so ``lock`` was not applicable. The verdict was SIGNOFF
+FAIL with 20 checks passing. Routing, DRC, LVS and clocks failed only because
+their rows of run 31 in ``signoff/pending`` matched nothing, and those rows
+are removed. The lines that judged something:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 617 s
+           fail pending/shorts: nothing fails under the pending row fellfield_ecc:lvs:shorts
+   FAIL  electrical   1 of 14 items passed, 934 s
+           fail pending/port_buffers: nothing fails under the pending row
+           fail slew/func/SS: 665 pins over; worst _141859_/B 0.4854 ns (at most 0.32)
+           fail capacitance/func/SS: 14 pins over; worst _110151_/Y 34.43 fF (at most 23.04)
+           fail slew/func/TT: 39 pins over; fail slew/func/FF: 22 pins over
+   FAIL  slack        34 of 46 items passed, 943 s
+           fail pending/hold/func/*: nothing fails under the pending row
+           fail setup/func/SS: -0.062827 ns, u_write_path.pull_select[29] to pull3_mask[26];
+           169 of 28575 endpoints miss, by 2.876 ns in all
+           fail output_setup/func/SS: -0.021078 ns, cfg_busy to fe_wr_ready
+           fail removal/shift/SS: -0.060044 ns, rst_mc_n to u_rst_mc.stages[0]/SETN
+           fail hold/shift/SS: -0.1768 ns, u_safety.acknowledge to
+           u_safety.u_acknowledge_sync.first_stage/D; 5 of 28575 endpoints miss
+           fail output_hold/shift/SS: -0.10469 ns, safe_rpt_addr[9] to safe_rpt_addr[9];
+           50 of 671 endpoints miss
+   PASS  power        5 of 5 items passed, 1301 s
+   OPEN  ir           0 of 2 items passed, 1784 s
+           fail drop/VSS: 4.7396 % (at most 3), 33.2 mV at u_write_path.u_store.g_quarter[3]
+           fail drop/VDD: 4.5033 % (at most 3), 31.5 mV at u_decoder.u_delay_line.g_ram[4]
+   FAIL  routing      5 of 6 items passed, 2299 s
+           fail pending/*: nothing fails under the pending row fellfield_ecc:routing:*
+   FAIL  clocks       13 of 14 items passed, 2340 s
+           fail pending/slew/*: nothing fails under the pending row
+   FAIL  drc          3 of 4 items passed, 2568 s
+           fail pending/rule/M4.AUX.3: nothing fails under the pending row
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 45465 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2637 s
+   SIGNOFF FAIL fellfield_ecc (not signed off): 20 passed; failed: routing, drc, lvs,
+   slack, clocks, electrical; open: ir
+
+Against run 31, the repair after global routing took setup at SS from
+-337 ps over 1,446 endpoints to -63 ps over 169, slew misses at SS from 1,549
+to 665 and capacitance misses from 45 to 14, and closed functional hold at
+every corner. Detailed routing ended clean, so LVS finds no short and DRC no
+marker. The setup and slew misses that remain come from wires that detailed
+routing made longer than global routing had planned: the repair met its own
+estimate (+0.03 ps, 32 slew misses). The shift-mode misses are those of
+run 31 (hold -177 against -229 ps, output hold -105 against -134 ps, removal
+-60 against -59 ps), since the flow still repairs with the functional
+constraints only. IR drop rose from 3.61% and 3.12% to 4.50% and 4.74% with
+the grid of single-width straps, whose estimate of 1.30% and 1.71% in
+``power_grid.rst`` spread 150 mW by area and did not foresee it. DRC ran on
+107 of 532 windows, drawn by the command, so the other windows were not read.
+
+The project's own steps on the same database:
+
+.. code-block:: text
+
+   FOUR STATE PASS
+   scan shift: 13095 scan flops, 1 lockup latches, 947 shift cycles
+   SCAN SHIFT PASS
+   ck_mc ss: 13064 sinks, 12743 on the register tree, mean arrival 289.8 ps
+   ck_mc ss: insertion delay 353.6 ps (limit 350)
+   ck_mc ss: skew 61.3 ps without the offsets (limit 80)
+   ck_mc ss: 14374 tree pins, worst slew 165.7 ps at macro_trunk_buffer_10/A, 36 over 60 ps
+   ck_mc tt: insertion delay 284.4 ps, skew 55.4 ps, 14 tree pins over 60 ps
+   ck_mc ff: insertion delay 248.9 ps, skew 52.7 ps, 18 tree pins over 60 ps
+   ck_shift ss/tt/ff: 36, 14 and 18 tree pins over 60 ps
+   clock report failed: func/ss func/tt func/ff shift/ss shift/tt shift/ff
+   cells 104355, SLVT 1434 (1.37%, limit 28%)
+   hold buffers 4411, 321.6 um2 of 14472.0 um2 standard-cell area (2.22%, limit 10%)
+   utilization 56.36% of 49772.6 um2 core (cells 14472.0, taps 90.6, macros 13487.3 um2; limit 64%)
+
+The clock check of ``signoff`` passes, while the project's clock report,
+which reads every pin of the tree, finds the input of a macro trunk buffer at
+166 ps. The trunk's links are up to 90 um long (``MACRO_CLOCK_WIRE_UM``) and
+were sized on the M5 estimate, which the routed wires do not hold to.
+``doc/skew_schedule.rst`` is regenerated from this database.

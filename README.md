@@ -8,13 +8,13 @@ cache backed by the other rank, and merges partial writes into corrected old
 data. It is hardened flat in ASAP7 at 900 MHz (`ck_mc`, 1.111 ns) as the level
 `fellfield_ecc`, with 19 SRAM macros.
 
-![placed die](runs/placed.png)
+![routed die](runs/routed.png)
 
-The picture is the placed die of run 33 (27cd739) in [runs/README.rst](runs/README.rst),
+The picture is the routed die of run 35 (72fcdad) in [runs/README.rst](runs/README.rst),
 278.64 x 185.76 um, drawn by `scripts/layout_picture.py`: the pending-store
 macros at the south-west corner, the check macros along the south edge with
 the tag macro in the middle, the delay-line macros against the north edge,
-and the logic in the north band.
+and the logic, under its fill, in the north band.
 
 ## Targets and results
 
@@ -25,15 +25,15 @@ and the logic in the north band.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.11 cycles at 16 entries, 15.65 with slice misses; not met | bench test=workload, 433f259 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +3.9 ps at placement (no failing endpoint, no slew miss); -17.6 ps at global routing with the repair there; -337 ps at sign-off on run 23, routed without that repair (1,446 endpoints); not met after routing | runs 33 (27cd739), 30 and 31 |
-| Hold, 8 ps uncertainty | 0 ps | +10 ps after the tree, +30 ps at SS at global routing; at sign-off on run 23 -22 ps at FF (186 endpoints) and -229 ps in shift mode at the safety synchronizers; not met | runs 29, 30 and 31 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps (at placement within 5% of the period, -55 ps) | +3.9 ps at placement (no failing endpoint, no slew miss); +0.03 ps at global routing after the repair there; -62.8 ps at sign-off (169 endpoints, -2.88 ns in all); not met after routing | runs 33 (27cd739), 35 and 36 |
+| Hold, 8 ps uncertainty | 0 ps | functional mode met at every corner at sign-off; shift mode -177 ps at SS into the safety synchronizers and -105 ps at 50 outputs, and -60 ps of removal on rst_mc_n; not met | run 36 |
 | Starting utilization of a 1.5:1 outline | 54% | 53.9% at the floorplan, die 278.64 x 185.76 um (51,760 um2) | run 33, floorplan check |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | macro trunk at SS: 328 ps, 41 ps skew, 2 store clock pins at 65.5 ps of slew (run 34), macros 60 to 34 ps early (run 29), placement parasitics; run 23's older tree on its final SPEF: 450 ps, 135 ps skew; slew not met | runs 34, 29 and 31 |
-| Hold buffers | under 10% of cell area | 3.3% (6,497 buffers) on run 23; 3,980 after the macro-trunk tree and 597 more at global routing | runs 31, 29 and 30 |
-| SLVT share | 28% of cells at most | 1.05% | run 31 |
-| Global routing and detailed routing | no overflow; router clean | no overflow (10 extra iterations); 28 detailed-routing violations after five passes, 3 of them shorts | run 23 |
-| Static IR drop | under 3% per rail | 3.61% VDD, 3.12% VSS at the delay-line macros with the old grid; the new grid reads 1.30% and 1.71% with 150 mW spread by cell area (not sign-off's figure) | runs 31 and 32 |
-| Sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, lvs, drc, ir, slack, clocks and electrical miss, each listed in `signoff/pending` | run 31 |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | on the final SPEF at SS: 353.6 ps, 61.3 ps skew, offsets in `doc/skew_schedule.rst`; 36 tree pins over the 60 ps slew limit, worst 166 ps at a macro trunk buffer; insertion and slew not met | run 36 |
+| Hold buffers | under 10% of cell area | 2.22% (4,411 buffers, 321.6 of 14,472.0 um2) | run 36 |
+| SLVT share | 28% of cells at most | 1.37% (1,434 of 104,355 cells) | run 36 |
+| Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after six passes, no antenna violation | run 35 |
+| Static IR drop | under 3% per rail | 4.50% VDD at the delay-line macros, 4.74% VSS at the store macros; not met (3.61% and 3.12% with the old grid, run 31) | run 36 |
+| Sign-off | SIGNOFF PASS | FAIL: 20 checks pass; slack, electrical and ir miss, each now a row of `signoff/pending`; routing, drc, lvs and clocks failed only on their rows of run 31, which have been removed | run 36 |
 
 At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
 98.8% of branches, and its mutant check catches 28 of 30 mutants and 18 of 20
@@ -54,37 +54,38 @@ reference model, the two Murphi protocol models, the full-size RTL at
 constraints for both modes, and the flow from RTL to GDS with scan flops,
 clock gates and 16 stitched scan chains.
 
-Run 31 is the whole `signoff` run on the routed GDS of run 23 (the RTL of
-eb21088, the flow of 8d5821d). Lock, size, placement, structure, design,
-grid, crossings, bench, coverage, equiv, rtl, gatesim, parasitics, corners,
-macros, power (131.99 mW on the workload), exceptions, constrained, sdc,
-mutants and goals pass. Routing, LVS, DRC, IR drop, slack, clock slew and the
-electrical limits do not, and each miss is a row of `signoff/pending` with
-its figure (`runs/signoff.rst`). The project's four-state and scan-shift
-simulations pass on that database, and its clock report fails in every mode
-and corner. The design is not signed off.
+Run 35 is the design that `make` builds from these files, routed to GDS:
+no global-routing overflow and no detailed-routing violation after six
+passes. Run 36 is `make signoff` on it, from a clean checkout whose
+synthesis, floorplan and placement `.ci/run` had built (`runs/signoff.rst`).
+Size, placement, structure, design, crossings, grid, equiv, coverage, bench,
+parasitics, corners, rtl, macros, power (131.89 mW on the workload), gatesim,
+exceptions, constrained, sdc, mutants and goals pass. That checkout has no
+lock folder beside it, so lock was not compared there; run alone in the
+working checkout (`--only lock`), it passes. Routing, DRC (107 of the 532 windows) and LVS
+find nothing, and the clock check passes. Setup at SS, the shift-mode hold,
+output hold and removal, slew, capacitance and IR drop miss, and each is a
+row of `signoff/pending` with its figure.
+The project's four-state and scan-shift simulations pass on the final
+database. Its clock report fails in every mode and corner on tree-pin slew
+(36 pins over 60 ps at SS, at the macro clock trunk's long links) and at SS
+on insertion delay (353.6 ps), and the cell mix is within its limits. The
+design is not signed off.
 
-The flow has changed since run 23, in the stages that caused its misses, and
-these changes have not yet been taken through detailed routing:
+What is left, with its cause as far as it was read:
 
-- a setup and slew repair at placement (`runs/place_repair.rst`), which
-  takes placed WNS at SS from -76 ps to +1.1 ps (+3.9 ps with the new grid,
-  run 33);
-- a macro clock trunk (`runs/clock_trunk.rst`), with which the tree meets
-  its insertion, skew and offset limits at placement parasitics and leaves
-  two store clock pins over the 60 ps slew limit;
-- the repair on global-routing parasitics (`runs/route.rst`, run 30), which
-  takes the global-route estimate from -232 ps and 937 slew misses to
-  -17.6 ps and 45;
-- a power grid of single-width straps and single-cut stacks
-  (`runs/power_grid.rst`), on which the platform's DRC deck finds no grid
-  marker on M2 to M9 (sign-off's DRC check, which fails only rules that
-  stock blocks do not break, found two markers on run 23, both at its M4 short).
-
-Still open besides: the partial-write rate, the cell count against the
-estimate of 50,000, the routing violations at x = 175 um, the shift-mode hold
-and removal misses, and a run of `make signoff` from a clean checkout, whose steps
-have so far been run one at a time (run 31).
+- setup at SS (-62.8 ps) and 665 slew misses: the repair after global
+  routing met its own estimate (+0.03 ps, 32 slew misses), and the routed,
+  extracted wires read worse, and the flow has no repair on extracted
+  parasitics after detailed routing yet;
+- shift-mode hold, output hold and removal: the flow repairs timing with the
+  functional constraints only;
+- static IR drop of 4.5 to 4.7%: the power grid of single-width straps and
+  single-cut stacks that cleared the platform deck's grid markers has more
+  resistance than the grid before it;
+- the clock trunk's links of up to 90 um, which meet the slew limit on the
+  M5 estimate and not once routed;
+- the partial-write rate and the cell count against the estimate of 50,000.
 
 ## Building and testing
 
