@@ -347,6 +347,15 @@ means that the stage did not produce the figure.
      - \-
      - none judged failing in 107 windows
      - 104,355 cells, 131.89 mW
+   * - 37
+     - run 35's final database, whole sign-off (c7bd27c)
+     - sign-off, OPEN, 25 checks pass
+     - -62.8 (extracted, SS)
+     - -2.88
+     - -177 (shift, SS); functional met
+     - \-
+     - none judged failing
+     - as run 36
 
 Records:
 
@@ -382,6 +391,7 @@ Records:
   clean checkout in 21 minutes: placed WNS +3.86 ps at SS with no failing
   endpoint, hold +12.4 ps, no slew or capacitance miss, read as run 28.
 - Run 35, run 34's tree built again and routed to GDS with the repair after
-  global routing, and run 36, ``make signoff`` on it: ``route.rst`` and ``signoff.rst``. Run 35's
-  timing comes from one STA session at SS on ``5_1_grt.odb`` with
-  global-routing parasitics, run 36's from the sign-off run.
+  global routing, runs 36 and 37, ``make signoff`` on it and the sign-off
+  run again with its pending rows: ``route.rst`` and ``signoff.rst``. Run
+  35's timing comes from one STA session at SS on ``5_1_grt.odb`` with
+  global-routing parasitics, runs 36 and 37's from the sign-off runs.

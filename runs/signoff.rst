@@ -244,3 +244,20 @@ which reads every pin of the tree, finds the input of a macro trunk buffer at
 166 ps. The trunk's links are up to 90 um long (``MACRO_CLOCK_WIRE_UM``) and
 were sized on the M5 estimate, which the routed wires do not hold to.
 ``doc/skew_schedule.rst`` is regenerated from this database.
+
+Run 37
+------
+
+Run 37 is the whole ``signoff run`` (``-D variant=base -j 8``, 45 minutes)
+on the same database in the same checkout, at c7bd27c, with the pending rows
+that run 36 called for. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fellfield_ecc (not signed off): 25 passed; open: ir, slack,
+   electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every miss is a pending row, and the figures of the open items equal run
+36's. Lock was again not applicable in that checkout; it passes when run alone
+in the working checkout.
+

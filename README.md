@@ -33,7 +33,7 @@ and the logic, under its fill, in the north band.
 | SLVT share | 28% of cells at most | 1.37% (1,434 of 104,355 cells) | run 36 |
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after six passes, no antenna violation | run 35 |
 | Static IR drop | under 3% per rail | 4.50% VDD at the delay-line macros, 4.74% VSS at the store macros; not met (3.61% and 3.12% with the old grid, run 31) | run 36 |
-| Sign-off | SIGNOFF PASS | FAIL: 20 checks pass; slack, electrical and ir miss, each now a row of `signoff/pending`; routing, drc, lvs and clocks failed only on their rows of run 31, which have been removed | run 36 |
+| Sign-off | SIGNOFF PASS | OPEN: 25 checks pass; slack, electrical and ir miss, each a row of `signoff/pending` (run 36 failed routing, drc, lvs and clocks only on run 31's rows, since removed) | runs 36 and 37 |
 
 At commit 433f259 the `signoff` coverage check gives 99.4% of lines and
 98.8% of branches, and its mutant check catches 28 of 30 mutants and 18 of 20
@@ -66,6 +66,7 @@ working checkout (`--only lock`), it passes. Routing, DRC (107 of the 532 window
 find nothing, and the clock check passes. Setup at SS, the shift-mode hold,
 output hold and removal, slew, capacitance and IR drop miss, and each is a
 row of `signoff/pending` with its figure.
+Run 37, the same sign-off run again with those rows, ends SIGNOFF OPEN.
 The project's four-state and scan-shift simulations pass on the final
 database. Its clock report fails in every mode and corner on tree-pin slew
 (36 pins over 60 ps at SS, at the macro clock trunk's long links) and at SS
