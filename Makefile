@@ -11,13 +11,13 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 
 include flow/flow.mk
 
-.PHONY: all ci flow-checks model-test function four-state scan-shift early floorplan-check model signoff clean \
+.PHONY: all ci flow-checks model-test swap-check-test function four-state scan-shift early floorplan-check model signoff clean \
   layout-checks clock-report cell-mix skew-schedule views
 
 all: finish
 
 # checks run on every landing; the sign-off checks of the sources run beside the flow
-ci: model-test four-state function flow-checks
+ci: model-test swap-check-test four-state function flow-checks
 
 flow-checks: early floorplan-check
 
@@ -29,6 +29,10 @@ function:
 
 four-state:
 	scripts/four_state_sim.sh
+
+# the check of the eco stage's threshold-voltage swaps, on cells built from the platform's LEFs
+swap-check-test:
+	PLATFORM_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef openroad -no_splash -exit -no_init tests/cases/swap_check_test.tcl
 
 scan-shift: finish
 	python3 scripts/scan_shift_sim.py --variant $(FLOW_VARIANT)

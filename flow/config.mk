@@ -117,14 +117,20 @@ export DETAILED_ROUTE_END_ITERATION = 16
 
 # eco
 # Hold repair with the shift-mode constraints, then slew, capacitance, setup and hold repair
-# with the functional ones, on the extracted parasitics of the routed design, and an
-# incremental route of the nets that they touched. Setup is repaired at every failing
-# endpoint with a 10 ps margin, because detailed routing of the new wires and sign-off's own
-# extraction each moved slack by a few picoseconds.
+# with the functional ones, on the extracted parasitics of the routed design, then a route of
+# every signal net from its guides (flow/eco_route.tcl), extraction, and setup repair by
+# threshold-voltage swaps. Setup is repaired at every failing endpoint with a 10 ps margin.
 export RUN_SCRIPT = $(FLOW_DIR)/eco.tcl
 export RUN_LOG_NAME_STEM = 5_4_eco
 export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_ITERATIONS = 30
 export ECO_TNS_END_PERCENT = 100
+# The route of every signal net after the repair lengthened some repaired nets: 89 pins read up
+# to 19% over the slew limit (run 39). Slew and capacitance are repaired 25% inside it.
+export ECO_SLEW_MARGIN = 25
+export ECO_CAP_MARGIN = 25
+# Setup slack that the route takes back is repaired last, on the extracted routed design, by
+# threshold-voltage swaps alone (flow/eco_vt.tcl), which need no route.
+export ECO_VT_SETUP_MARGIN = 10
 
 # finish

@@ -48,6 +48,14 @@ foreach corner {slow fast} {
 }
 report_eco after
 
+# setup by threshold-voltage swaps on the extracted parasitics; no wire changes, so the
+# parasitics written above stay those of the final database
+set ::env(ECO_VT_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(ECO_VT_SPEF) $::env(ECO_SHIFT_SPEF)
+set ::env(ECO_VT_SWAPS) $::env(OBJECTS_DIR)/5_4_eco_vt_swaps.txt
+eco_session eco_vt.tcl
+eco_session eco_vt_apply.tcl
+
 set ::env(ECO_SHIFT_ODB) $::env(RESULTS_DIR)/5_route.odb
 set ::env(ECO_SHIFT_STEP) report
 eco_session eco_shift.tcl

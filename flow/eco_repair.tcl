@@ -46,7 +46,10 @@ foreach name $shift_changes {
   }
 }
 
-repair_design -verbose
+# The route that follows redoes every signal net, and in run 39 it took 89 of the pins that
+# this repair had met back over the 320 ps slew limit, by up to 19%. Slew and capacitance are
+# repaired with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent inside their limits.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
