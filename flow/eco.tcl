@@ -53,8 +53,11 @@ report_eco after
 set ::env(ECO_VT_ODB) $::env(RESULTS_DIR)/5_route.odb
 set ::env(ECO_VT_SPEF) $::env(ECO_SHIFT_SPEF)
 set ::env(ECO_VT_SWAPS) $::env(OBJECTS_DIR)/5_4_eco_vt_swaps.txt
+set ::env(ECO_VT_STEP) choose
 eco_session eco_vt.tcl
 eco_session eco_vt_apply.tcl
+set ::env(ECO_VT_STEP) report
+eco_session eco_vt.tcl
 
 set ::env(ECO_SHIFT_ODB) $::env(RESULTS_DIR)/5_route.odb
 set ::env(ECO_SHIFT_STEP) report

@@ -21,10 +21,10 @@ set before [swap_check_snapshot $block]
 set routed_before [routed_nets $block]
 set lines [split [string trim [read [open $::env(ECO_VT_SWAPS)]]] \n]
 foreach line $lines {
-  if {[llength $line] != 2} {
+  # names are read as written, since they hold escaped brackets that list parsing would drop
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
     error "eco vt apply: cannot read '$line' in [file tail $::env(ECO_VT_SWAPS)]"
   }
-  lassign $line name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

@@ -128,3 +128,83 @@ macros' west edges on M4, in the channels between the macros, so they leave
 along the channel before they turn north to the logic. This was read from the
 database and was not acted on here; a floorplan change that would shorten
 them moves the macros and reruns the whole flow.
+
+Threshold-voltage swaps after the route
+---------------------------------------
+
+The LVT and SLVT views of each ASAP7 cell have the same size, pin shapes and
+metal in the platform's LEFs; only the implant layers differ (all 212 cells
+compared). A swap between them therefore needs no legalization and no new
+wire, and the parasitics extracted from the routed database stay valid. The
+``eco`` stage now ends with such a repair on the extracted parasitics, after
+the route of every signal net: ``flow/eco_vt.tcl`` chooses the swaps with
+``repair_timing -setup -sequence vt_swap`` (10 ps margin) and writes them to
+a list, ``flow/eco_vt_apply.tcl`` makes them on the database in a session
+with no timing data and no router, and ``eco_vt.tcl`` reads the result again.
+``flow/swap_check.tcl`` stops the stage if any change is not a swap between
+views of one footprint, or if a cell moved, appeared or went; the apply
+session also stops if any routed net lost its wires.
+``tests/cases/swap_check_test.tcl`` (``make swap-check-test``, part of
+``make ci``) makes the check fail on a change of drive strength, on other
+pin shapes at the same size, on another size with the same pin shapes, and
+on a moved, an added and a removed cell. A first version of the test had no
+case with equal pin shapes and another size, so a copy of the check that
+compared pin shapes alone passed it; the case was added, and the copy then
+failed it.
+
+Trials on run 39's final database (``5_route.odb`` and its extraction
+``5_4_eco_after.spef``), at 4 threads, beside the route of run 41:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Try
+     - Result
+   * - swaps made by ``repair_timing`` in the session that writes the
+       database
+     - stopped at the first swap with a segmentation fault in
+       ``GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``
+   * - the same, with ``global_route -start_incremental`` before the repair
+       and ``-end_incremental`` after it
+     - setup -46.01 to +9.92 ps at SS, TNS -48.9 ps to 0, with 7 swaps; hold
+       unchanged (+28.92 ps at SS, +3.63 ps at FF); the check of routed nets
+       then failed: 21 nets, every net on a swapped cell, had lost their
+       wires
+   * - the same without ``-end_incremental``
+     - the same figures and the same 21 nets without wires
+   * - swaps chosen in the timing session and made by ``eco_vt_apply.tcl``
+     - 7 cells swapped (three ``BUFx2``, two ``AND4x1``, one ``BUFx3``, one
+       ``NAND2x1``), all 107,243 routed nets kept their wires
+
+The 89 slew misses of run 39 are untouched by setup swaps. The choosing
+session therefore also gives the driver of each pin over its slew limit its
+SLVT view where it is LVT. On run 39's database, choosing, making and reading
+again in three sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at SS, functional constraints
+     - Before (run 39 final)
+     - After the swaps, read again
+   * - Setup WNS, TNS
+     - -46.01 ps, -48.9 ps
+     - +9.92 ps, 0
+   * - Hold WNS at SS, FF
+     - +28.92, +3.63 ps
+     - +28.92, +3.63 ps
+   * - Slew and capacitance misses
+     - 89 and 0
+     - 39 and 0
+   * - Cells swapped
+     - \-
+     - 29: 7 for setup, 22 drivers of slew misses; 10 missing pins had no
+       LVT driver
+
+The first making session stopped on ``rd1_addr[10]$_DFF_P_``: the list holds
+names with escaped brackets, and reading its lines as Tcl lists dropped the
+escapes, so the instance was not found. Lines are now split by a pattern.
+The reading session's own figures are those of the choosing session, so the
+swaps made on the database are the ones that were timed.
