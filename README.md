@@ -118,6 +118,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | Check | Reads |
 |---|---|
 | the reference model's unit tests | `model/` |
+| the test of the eco stage's swap check (`tests/cases/swap_check_test.tcl`) | cells built from the platform's LEFs |
 | `signoff run --only lock,design,bench,coverage,mutants` | the RTL, the testbench and the locked limits |
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
@@ -129,13 +130,19 @@ Synthesis, the floorplan and global placement run beside the function checks
 of 42307bd at 8 threads, with a detailed route running beside it.
 
 The `eco` stage (`flow/eco.tcl`) runs on the routed database with the
-parasitics extracted from it, in three sessions. The first repairs
-shift-mode hold with `constraints/shift.sdc`. The second repairs slew,
-capacitance, setup (every failing endpoint, to a 10 ps margin) and functional
-hold, legalizes only the new and resized cells and updates the global route.
-The third routes every signal net again from its guides, since the router
-held more memory than the machine has when it kept the old wires (run 39,
-`runs/eco.rst`).
+parasitics extracted from it, in sessions of their own. The first repairs
+shift-mode hold with `constraints/shift.sdc`. The second repairs slew and
+capacitance (25% inside their limits), setup (every failing endpoint, to a
+10 ps margin) and functional hold, legalizes only the new and resized cells
+and updates the global route. The third routes every signal net again from
+its guides, since the router held more memory than the machine has when it
+kept the old wires (run 39, `runs/eco.rst`). The design is then extracted
+again, and the last sessions repair what that route took back without
+touching a wire: setup by threshold-voltage swaps and the drivers of slew
+misses by their SLVT view, LVT and SLVT cells having the same footprint
+(`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`). `flow/swap_check.tcl` stops the
+stage on any change that would need a route, and `make swap-check-test` (part
+of `make ci`) makes it fail on such changes.
 
 ## Hand-off views
 
