@@ -383,6 +383,15 @@ means that the stage did not produce the figure.
      - 0 edges
      - \-
      - 105,111 cells
+   * - 41
+     - c98b256, base, ``make finish`` from run 40's global route, then ``make signoff``
+     - GDS after the ``eco`` stage with swaps; sign-off FAIL (electrical, drc, ir on two stale rows), slack OPEN
+     - -1.0 (extracted, SS)
+     - -0.001
+     - +1.44 (FF), met in both modes at every corner
+     - 0 edges
+     - 0 after the eco route; 40 V7.M7.EN.1 markers
+     - 106,008 cells
 
 Records:
 
@@ -427,3 +436,6 @@ Records:
 - Run 40, the register-file grid, the clock tree changes and the repair
   margins together, judged at global routing: ``run40.rst``, with the trials
   behind them in ``power_grid_2.rst`` and ``clock_tree_2.rst``.
+- Run 41, run 40 routed to GDS with the ``eco`` stage's threshold-voltage
+  swaps after its route, and ``make signoff`` on it: ``run41.rst``; the
+  trials of the swaps on run 39's database are in ``eco.rst``.

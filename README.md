@@ -10,7 +10,7 @@ data. It is hardened flat in ASAP7 at 900 MHz (`ck_mc`, 1.111 ns) as the level
 
 ![overview of the final database](runs/overview.png)
 
-The picture is the final database of run 39, 278.64 x 185.76 um, drawn by
+The picture is the final database of run 41, 278.64 x 185.76 um, drawn by
 `scripts/overview_picture.py`: the macros in grey (the pending-store register
 files at the south-west corner, the check-line macros along the south edge
 with the tag macro in the middle, the delay-line register files against the
@@ -28,9 +28,15 @@ database by `make views` and read back, and `doc/integration.rst` and
 `doc/skew_schedule.rst` describe it. Its sign-off run ends SIGNOFF FAIL with 24 checks passing, routing, DRC and LVS among them: slack failed only on four pending rows that the `eco` stage had met, and setup at SS, electrical and IR drop are open. With those rows removed, `signoff run --only slack,electrical` on the same database gives OPEN. Each open item stands
 in `signoff/pending` with its figure and cause.
 
-Commits after ad82759 change the records and documents, and bring in the
-next flow for the grid and the clock tree (run 40), which `make` on main now
-builds; `git checkout ad82759` and `make signoff` give release 1.0 again.
+Commits after ad82759 bring in the next flow: the register-file grid and
+dense M8 and M9 mesh, the clock tree changes and repair margins of run 40, and
+threshold-voltage swaps at the end of the `eco` stage. `make` on main builds
+that design; run 41 is its route and sign-off (`runs/run41.rst`), not
+signed off either, and better than release 1.0 on setup, slew, IR drop and
+the clock tree, with one new DRC miss in the grid. `git checkout ad82759` and
+`make signoff` give release 1.0 again. `doc/integration.rst` and
+`doc/skew_schedule.rst` still describe release 1.0; views of run 41's
+database were not built.
 
 ## Targets and results
 
@@ -41,16 +47,16 @@ builds; `git checkout ad82759` and `make signoff` give release 1.0 again.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.24 cycles at 16 entries with slices resident, 16.04 with slices missing; not met | bench test=workload, 63201de |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | -46.0 ps at sign-off, 6 endpoints, -76 ps in all (-62.8 ps, 169 endpoints and -2.88 ns before the `eco` stage, run 36); +8.03 ps at global routing with the 20 ps repair margin of the next flow; not met | run 39 (ad82759), run 40 |
-| Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | run 39 |
-| Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner; the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) were repaired by the `eco` stage | run 39 |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | on the final SPEF at SS: 352.7 ps, 59.5 ps skew, offsets in `doc/skew_schedule.rst`; 33 tree pins over the 60 ps slew limit at SS, worst 168.5 ps at a macro trunk buffer; insertion and slew not met. The next flow's tree reads 332.3 ps and 13 pins over on global-routing parasitics | run 39, run 40 |
-| Slew and capacitance | within the kit's limits | 89 slew misses at SS (worst 380 ps against 320), 3 at TT, 1 at FF; 1 capacitance miss (23.9 fF against 23.04); not met | run 39 |
-| Hold buffers | under 10% of cell area | 2.53% (4,877 buffers, 368.4 of 14,534.7 um2) | run 39 |
-| SLVT share | 28% of cells at most | 1.59% (1,670 of 105,021 cells) | run 39 |
-| Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | run 39 |
-| Static IR drop | under 3% per rail | 5.54% VDD at a delay-line register file, 4.82% VSS at a store register file; not met. The next flow's grid is estimated at 1.48% and 1.24% on a placed database, not yet routed | run 39 |
-| Sign-off | SIGNOFF PASS | FAIL on four pending rows that run 39 met (removed since, and OPEN with the new rows); 24 checks pass; setup, electrical and ir open, each a row of `signoff/pending`; power 139.6 mW on the workload | run 39 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | -1.0 ps at sign-off, 1 endpoint (-36.7 ps after the `eco` stage's route, closed to -1.0 ps by its threshold-voltage swaps); release 1.0 read -46.0 ps; not met | run 41, run 39 (ad82759) |
+| Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39 and 41 |
+| Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +1.44 ps at the worst; the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) were repaired by the `eco` stage (-54.7 ps left to repair in run 41, with the two trees balanced in scan mode) | runs 39 and 41 |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | on the final SPEF at SS: 326.1 ps, 61.0 ps skew (release 1.0: 352.7 ps, its offsets in `doc/skew_schedule.rst`); 7 tree pins over the 60 ps slew limit at SS, 6 at TT and FF, worst 86.6 ps at a macro trunk buffer (release 1.0: 33, worst 168.5 ps); slew not met | run 41, run 39 |
+| Slew and capacitance | within the kit's limits | 3 slew misses at SS (worst 432.6 ps against 320), 3 at TT, 2 at FF, on two nets; no capacitance miss (release 1.0: 89 slew, 1 capacitance); slew not met | run 41, run 39 |
+| Hold buffers | under 10% of cell area | 2.34% (4,578 buffers, 343.8 of 14,679.8 um2) | run 41 |
+| SLVT share | 28% of cells at most | 1.86% (1,976 of 106,008 cells) | run 41 |
+| Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39 and 41 |
+| Static IR drop | under 3% per rail | 0.88% VDD, 0.65% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 41, run 39 |
+| Sign-off | SIGNOFF PASS | FAIL; 24 checks pass, routing and LVS among them; slack open on 1 endpoint (-1.0 ps), electrical fails on 3 slew pins, drc on 40 V7.M7.EN.1 markers at the top ends of the grid's M7 straps, ir only on its stale pending row (removed since, as was the capacitance row); power 139.8 mW on the workload | run 41 |
 | Starting utilization of a 1.5:1 outline | 54% | 53.9% by the floorplan check, die fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800) | CI of 42307bd and of 041b8f8 |
 
 The coverage check gives 99.4% of lines and 98.8% of branches, and the mutant
@@ -65,34 +71,32 @@ are in the flow and the testbench only.
 
 ## Closed and open
 
-Closed in run 39: routing and DRC (no detailed-routing violation, the DRC
-check passes), LVS, the clock check, functional hold, the shift-mode hold,
-output hold and removal that run 36 missed, the output setup of
-`fe_wr_ready`, the four-state and scan-shift simulations and the cell mix.
-The `eco` stage did it on extracted parasitics, after routing.
+Closed in run 41, the flow on main: routing (no detailed-routing violation),
+LVS, the clock check, hold in both modes at every corner (the shift-mode
+misses of run 36 included), the output setup of `fe_wr_ready`, the static IR
+drop (0.88% and 0.65%, by the register-file grid and the dense M8 and M9
+mesh), capacitance, the clock tree's insertion delay (326.1 ps) and skew,
+the four-state and scan-shift simulations and the cell mix. Release 1.0
+(run 39) had closed routing, DRC, LVS, hold and `fe_wr_ready` too.
 
 Open, each a row of `signoff/pending` with its figure and cause:
 
-- setup at SS (-46.0 ps, 6 endpoints) and 89 slew and 1 capacitance misses:
-  the `eco` stage met every limit on the parasitics before its edit, and then
-  routed every signal net again from its guides, because the router held
-  more memory than the machine has when it kept the old wires (`runs/eco.rst`);
-  a second repair round on the new parasitics is the next step;
-- the static IR drop: 5.54% on VDD and 4.82% on VSS at the register-file macros, which draw up to 10 mA each through single thin straps; the grid of the next flow addresses it and is not yet routed;
-- ck_mc insertion delay (352.7 ps) and clock slew (33 pins over 60 ps at the
-  macro clock trunk), in the project's clock report;
+- setup at SS: one endpoint at -1.0 ps. The `eco` stage routes every signal
+  net again after its repair, since the router held more memory than the
+  machine has when it kept the old wires, and that route took setup from
+  -29.3 to -36.7 ps; the threshold-voltage swaps after it, which need no
+  route, stopped at -1.0 ps (`runs/run41.rst`, `runs/eco.rst`);
+- slew: 3 pins on two nets whose drivers are SLVT already, so only a
+  stronger driver and a route would help;
+- DRC: 40 V7.M7.EN.1 markers where the grid's VSS M7 straps end at the last
+  M8 strap, new with the dense mesh; the M7 straps need to run past it, which
+  means the flow from the floorplan again;
+- clock slew: 7 tree pins over 60 ps, at the macro trunk's two longest links
+  (which global routing took onto M2 to M5 at twice their length), two store
+  macros' clock pins and two register tree buffers, in the project's clock
+  report;
 - the partial-write interval and the rate of write streams alone, from the
   bench.
-
-The flow on main after release 1.0 holds the next round for the grid and the
-clock tree, judged at placement and global routing only (run 40,
-`runs/run40.rst`): an own M5 to M7 grid over each register file and a dense
-M8 and M9 mesh (estimated drop 1.48% and 1.24%, `runs/power_grid_2.rst`), the
-clock slew limit in the constraints, the register tree's trunk held to M6
-and M7 with copied drivers instead of extra stages, the two trees balanced
-in scan mode, and a 20 ps and 20% repair margin at global routing. It has not
-been routed, so `make` on main builds a design that is not yet signed off
-beyond global routing.
 
 ## Building and testing
 
