@@ -46,14 +46,19 @@ set snapshot [swap_check_snapshot $block]
 [$block findInst u1] swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
 expect "LVT to SLVT, other drive" fail {swap_check $block $snapshot}
 
+# one extra cell of master FROM at X, swapped to master TO; the check must fail
+proc expect_swap_fails {what from to x} {
+  fresh_block
+  set inst [odb::dbInst_create $::block [$::db findMaster $from] extra]
+  $inst setLocation $x 0
+  set snapshot [swap_check_snapshot $::block]
+  $inst swapMaster [$::db findMaster $to]
+  expect $what fail {swap_check $::block $snapshot}
+  odb::dbInst_destroy $inst
+}
+
 # same size and pin names, other pin shapes
-fresh_block
-set inst [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] u5]
-$inst setLocation 3240 0
-set snapshot [swap_check_snapshot $block]
-$inst swapMaster [$db findMaster NAND2x1_ASAP7_75t_SL]
-expect "same size, other pin shapes" fail {swap_check $block $snapshot}
-odb::dbInst_destroy $inst
+expect_swap_fails "same size, other pin shapes" AND2x2_ASAP7_75t_L NAND2x1_ASAP7_75t_SL 3240
 
 # same pin shapes, other size: no such pair in the library, so two masters are made here
 set lib [odb::dbLib_create $db swap_check_lib [$db getTech] /]
@@ -67,13 +72,7 @@ foreach {name width} {TEST_NARROW 216 TEST_WIDE 432} {
   odb::dbBox_create $mpin $m1 36 36 54 234
   $master setFrozen
 }
-fresh_block
-set inst [odb::dbInst_create $block [$db findMaster TEST_NARROW] u6]
-$inst setLocation 4320 0
-set snapshot [swap_check_snapshot $block]
-$inst swapMaster [$db findMaster TEST_WIDE]
-expect "same pin shapes, other size" fail {swap_check $block $snapshot}
-odb::dbInst_destroy $inst
+expect_swap_fails "same pin shapes, other size" TEST_NARROW TEST_WIDE 4320
 
 fresh_block
 set snapshot [swap_check_snapshot $block]
