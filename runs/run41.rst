@@ -88,8 +88,13 @@ scan-shift simulations, the clock report and the cell mix beside it.
    PASS  routing      5 of 5 items passed, 2450 s
    SIGNOFF FAIL fellfield_ecc (not signed off): 24 passed; failed: ir, drc, electrical; open: slack
 
-(slew lines of the shift mode, the same pins, left out.) Figures against run
-39, the release run:
+(slew lines of the shift mode, the same pins, left out.) With the pending
+rows made to follow it (the capacitance and IR rows removed, the setup, slew
+and clock rows given run 41's figures, a row for the DRC rule added),
+``signoff run --only slack,electrical,ir,drc`` on the same database gave
+``OPEN`` for slack, electrical and drc and ``PASS`` for ir.
+
+Figures against run 39, the release run:
 
 .. list-table::
    :header-rows: 1
