@@ -136,7 +136,8 @@ export ECO_CAP_MARGIN = 25
 # threshold-voltage swaps alone (flow/eco_vt.tcl), which need no route.
 export ECO_VT_SETUP_MARGIN = 10
 # The route of every net repeated the extracted slew of nets that the repair left alone, within
-# 8% (run 42). Those still over 280 ps are split (flow/eco_repair.tcl).
+# 8% (run 42). Those still over 280 ps are split, and so are nets routed again that read over it
+# on the incremental global route's estimate (flow/eco_repair.tcl).
 export ECO_SLEW_SPLIT_PS = 280
 export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 # Links into macro clock pins are leaf nets, which the router keeps on the signal layers

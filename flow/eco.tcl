@@ -26,7 +26,6 @@ eco_session eco_route.tcl
 # timing after the edit
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 set_propagated_clock [all_clocks]
 
@@ -46,6 +45,9 @@ write_spef $::env(ECO_SHIFT_SPEF)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SHIFT_SPEF)
 }
+# constraints after the parasitics, as in flow/eco_repair.tcl
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_eco after
 
 # setup by threshold-voltage swaps on the extracted parasitics; no wire changes, so the

@@ -1,18 +1,20 @@
-# clock links after the eco repair
-# Two kinds of clock link read over the 60 ps clock slew limit in run 42 and get new guides here:
+# clock links of the eco stage
+# Two kinds of clock link read over the 60 ps clock slew limit in runs 42 and 43 and get new guides
+# in the eco repair (flow/eco_repair.tcl), which sources this file:
 # - links into clock buffers that global routing sent below CLOCK_TRUNK_LAYERS outside their pin
-#   gcells. flow/post_grt.tcl mends those with one load at the routing stage. Here only nets that
-#   this session routes again are taken, because a link whose route is kept was timed on it by the
-#   hold repair. clknet_3_4_0_clk_regs, which ran 97 um for a 38 um bounding box and gave its loads
-#   65 and 69 ps, is such a kept link;
+#   gcells. flow/post_grt.tcl mends those with one load at the routing stage. Links with more
+#   loads are chosen here before the repair (clock_link_choice), so that its setup and hold
+#   repairs time them on the placement estimate of the new guides rather than on their extracted
+#   route: clknet_3_4_0_clk_regs ran 97 um for a 38 um bounding box in run 43 and gave its loads
+#   64 and 67 ps. A link is chosen when a load reads over CLOCK_SLEW_TARGET_PS on the extracted
+#   parasitics and the comb is at most three quarters of its present guides' length;
 # - links into macro clock pins, which the router takes as leaf nets on the signal layers. The two
 #   lower store macros' rclk pins lie 35 um from the nearest row, and M3 gave them 71 and 85 ps
-#   (25 fF of pin load). MACRO_CLOCK_LINK_LAYERS, of about half that resistance, carry them. The
-#   earlier clock this gives a macro costs hold nothing: in run 42 the worst hold slack from a
-#   macro at FF was 128 ps.
+#   (25 fF of pin load, run 42). MACRO_CLOCK_LINK_LAYERS, of about half that resistance, carry
+#   them. The earlier clock this gives a macro costs hold nothing: in run 42 the worst hold slack
+#   from a macro at FF was 128 ps.
 # Each net gets a comb of guides: a row along the lower layer from the driver, a column along the
-# upper layer to each load, and a stack of guides at each pin. A link into clock buffers keeps its
-# guides unless the comb is at most three quarters of their length.
+# upper layer to each load, and a stack of guides at each pin.
 set tech [ord::get_db_tech]
 
 proc routing_level {name} {
@@ -131,19 +133,18 @@ foreach layers [list $::env(CLOCK_TRUNK_LAYERS) $::env(MACRO_CLOCK_LINK_LAYERS)]
   }
 }
 
-set trunk_links {}
-set macro_links {}
-foreach net [[ord::get_db_block] getNets] {
+# The kind of a clock net: trunk (every load a clock buffer), macro (every load a macro) or "".
+proc link_kind {net} {
   if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] != 0 || [$net isSpecial]} {
-    continue
+    return ""
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    continue
+    return ""
   }
   set buffers 0
   set blocks 0
-  set loads {}
+  set count 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} {
       continue
@@ -154,30 +155,97 @@ foreach net [[ord::get_db_block] getNets] {
     } elseif {[string match BUF* [$master getName]]} {
       incr buffers
     }
-    lappend loads $iterm
+    incr count
   }
-  set count [llength $loads]
-  if {$count > 0 && $buffers == $count && [dict exists $touched [$net getName]]} {
-    set lower $trunk_lower
-    set kind trunk_links
+  if {$count > 0 && $buffers == $count} {
+    return trunk
   } elseif {$count > 0 && $blocks == $count} {
-    set lower $link_lower
-    set kind macro_links
-  } else {
-    continue
+    return macro
   }
-
-  set from [pin_gcell $net $driver]
-  set gcells [lmap iterm $loads {pin_gcell $net $iterm}]
-  if {![astray $net [concat [list $from] $gcells] $lower]} {
-    continue
-  }
-  set specs [comb_specs $from $gcells $lower]
-  if {$kind eq "trunk_links" && [specs_length $specs] * 4 > [present_length $net] * 3} {
-    continue
-  }
-  replace_guides $net $specs
-  lappend $kind [$net getName]
+  return ""
 }
-puts "clock links given guides on $::env(CLOCK_TRUNK_LAYERS): [llength $trunk_links] ([join $trunk_links {, }])"
-puts "macro clock links given guides on $::env(MACRO_CLOCK_LINK_LAYERS): [llength $macro_links] ([join $macro_links {, }])"
+
+# The comb of a net whose guides leave the lower layer outside its pin gcells, or {}.
+proc link_comb {net lower} {
+  set driver [$net getFirstOutput]
+  set from [pin_gcell $net $driver]
+  set gcells {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend gcells [pin_gcell $net $iterm]
+    }
+  }
+  if {![astray $net [concat [list $from] $gcells] $lower]} {
+    return {}
+  }
+  return [comb_specs $from $gcells $lower]
+}
+
+proc load_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Before the repair, on the extracted parasitics: the names of the links into clock buffers whose
+# comb replaces their guides.
+proc clock_link_choice {} {
+  set chosen {}
+  foreach net [[ord::get_db_block] getNets] {
+    # nets made in this session have no guides until the incremental route
+    if {[link_kind $net] ne "trunk" || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set specs [link_comb $net $::trunk_lower]
+    if {$specs eq {} || [specs_length $specs] * 4 > [present_length $net] * 3} {
+      continue
+    }
+    set slew [load_slew $net]
+    if {$slew <= $::env(CLOCK_SLEW_TARGET_PS)} {
+      continue
+    }
+    lappend chosen [$net getName]
+    puts "clock links: [$net getName] chosen, [format %.1f $slew] ps at a load, comb [specs_length $specs] of [present_length $net] dbu of guides"
+  }
+  return $chosen
+}
+
+# After the incremental global route: the chosen links, links into clock buffers among the nets
+# routed again whose comb is at most three quarters of their new guides, and every macro link
+# that leaves MACRO_CLOCK_LINK_LAYERS get their combs.
+proc clock_link_guides {chosen touched} {
+  set trunk_links {}
+  set macro_links {}
+  foreach net [[ord::get_db_block] getNets] {
+    set kind [link_kind $net]
+    set name [$net getName]
+    if {$kind eq "trunk" && $name in $chosen} {
+      set specs [link_comb $net $::trunk_lower]
+      if {$specs eq {}} {
+        # the incremental route kept the link on the trunk layers
+        continue
+      }
+    } elseif {$kind eq "trunk" && [dict exists $touched $name]} {
+      set specs [link_comb $net $::trunk_lower]
+      if {$specs eq {} || [specs_length $specs] * 4 > [present_length $net] * 3} {
+        continue
+      }
+    } elseif {$kind eq "macro"} {
+      set specs [link_comb $net $::link_lower]
+      if {$specs eq {}} {
+        continue
+      }
+    } else {
+      continue
+    }
+    replace_guides $net $specs
+    lappend ${kind}_links $name
+  }
+  puts "clock links given guides on $::env(CLOCK_TRUNK_LAYERS): [llength $trunk_links] ([join $trunk_links {, }])"
+  puts "macro clock links given guides on $::env(MACRO_CLOCK_LINK_LAYERS): [llength $macro_links] ([join $macro_links {, }])"
+}

@@ -11,13 +11,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 load_design [file tail $::env(ECO_VT_ODB)] 5_route.sdc
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_VT_SPEF)
 }
+# The constraints follow the parasitics, so that the port budgets' reference register is chosen
+# on the wired clock tree, as at sign-off (flow/eco_repair.tcl).
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc report_vt {stage} {
