@@ -8,9 +8,9 @@ reports to the safety manager on its north edge. Its function and ports are
 specified in the Fellfield-ECC interface, and its floorplan and clocking in
 the Fellfield-ECC design plan.
 
-This is release 1.1, the final database of run 43 (commit 464e916). The block
-is not signed off. Its open misses are listed at the end, each with its
-figure. Figures below name the run that made them, and the runs are recorded
+This is release 1.2, the final database of run 44 (commit 70b8162). Its
+sign-off run ends SIGNOFF PASS. The misses that remain are two figures of the
+bench, listed at the end. Figures below name the run that made them, and the runs are recorded
 under ``runs/``. Figures that were read on a database of the build of 42307bd
 ahead of its routing say so, and ``make views`` gives their final values. Figures that rest on the SRAM macros, which have a typical-only model,
 are estimates.
@@ -72,8 +72,8 @@ placed in R0. East and west are the short edges. Signal pins are 24 nm wide
 and 84 nm deep, on M4 at the east and west edges and on M5 at the north edge.
 The south edge has no pin. Positions run along the edge, from the south for
 east and west and from the west for north, and were read from the clock-tree
-database of the build of 42307bd. The LEF view of run 43 has every pin at the
-same place.
+database of the build of 42307bd. The signal pins of the LEF view of run 44
+have the same shapes as those of release 1.0's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +155,10 @@ Below the mesh are M5 to M7 straps over the rows, M5 grids over the macros and
 M1 and M2 rails. The top level joins the block's supply at the M9 straps.
 
 Sign-off feeds each rail at every M9 strap, with no drop above the pins. On
-that basis the block's own static IR drop in run 43 is 0.88% on ``VDD``
+that basis the block's own static IR drop in run 44 is 0.88% on ``VDD``
 (6.19 mV, at a macro clock buffer beside the store RAMs) and 0.64% on ``VSS``
 (4.48 mV, beside it), against the specification's 3% per rail. The
-power behind it in run 43 is 139.8 mW at the workload's activity at TT. Of
+power behind it in run 44 is 139.8 mW at the workload's activity at TT. Of
 the 131.89 mW of run 36, the macros were an estimated 54 mW (4 mW for each
 256x128 macro and 2 mW for each other). The drop of the top's grid up to the
 M9 straps adds to these figures, so the top level's share of the supply
@@ -211,7 +211,7 @@ The port budgets of the east and west edges count from the mean clock
 arrival of the block's registers (see Port budgets), so the top level
 balances the PHY's DFI clock, and the front end's clock, against the
 ``ck_mc`` pin plus that mean. The tree figures of ck_mc, from the clock
-report of run 43 on the extracted final layout:
+report of run 44 on the extracted final layout:
 
 .. list-table::
    :header-rows: 1
@@ -222,24 +222,24 @@ report of run 43 on the extracted final layout:
      - FF
      - Limit
    * - Mean arrival at the registers
-     - 270.1 ps
-     - 185.0 ps
+     - 267.9 ps
+     - 182.9 ps
      -
    * - Insertion delay, latest sink
-     - 336.6 ps
-     - 237.7 ps
+     - 314.8 ps
+     - 217.9 ps
      - 350 ps
    * - Skew apart from scheduled offsets
-     - 62.0 ps
-     - 58.9 ps
+     - 40.6 ps
+     - 39.7 ps
      - 80 ps
 
 The arrival that each port delay counts from is written as a figure into the
 SDC view of each corner (see Timing models and constraints). On the final
-database of run 43 the register nearest the mean takes ck_mc at 248.5 to
-292.5 ps at SS and 170.3 to 200.2 ps at FF (early to late), ck_safe at 243.3
-to 276.1 ps and 155.5 to 175.5 ps, and ck_shift at 290.2 to 339.7 ps and
-193.4 to 225.0 ps. The ck_safe tree carries delay buffers behind its root mux
+database of run 44 the register nearest the mean takes ck_mc at 246.0 to
+290.4 ps at SS and 169.2 to 197.1 ps at FF (early to late), ck_safe at 243.4
+to 275.9 ps and 155.5 to 175.3 ps, and ck_shift at 288.3 to 338.1 ps and
+191.8 to 223.1 ps. The ck_safe tree carries delay buffers behind its root mux
 so that in scan mode its registers take ck_shift close to the ck_mc tree's.
 The timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` give
 the earliest and latest sink of each clock, not the mean, and carry no
@@ -248,8 +248,8 @@ derate, so a tree balanced to them misplaces the PHY's clock.
 Every input, clock pins included, was timed with a ``BUFx4_ASAP7_75t_R`` as
 its driver. The clock slew limit inside the block is 60 ps, which the
 project's clock report applies at every pin of each tree at every corner. Run
-43 finds 2 tree pins over it at SS, TT and FF (worst 67.1 ps at SS, at the
-input of the register tree buffer ``clkbuf_4_8_0_clk_regs``).
+44 finds no tree pin over it. The worst is 59.9 ps at SS, at the clock pin of
+the register ``u_cache.fill_second_beat[15]``, and 56.5 ps at FF.
 
 Port budgets
 ------------
@@ -404,7 +404,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``,
-stitched by location on the placed database. Run 43 counts 13,095 scan flops
+stitched by location on the placed database. Run 44 counts 13,095 scan flops
 and one lockup latch, and its scan-shift simulation passes through all 16
 chains. The scan report of its placement (run 42's) gives chains 0 to 5 and
 7 819 flops each and chain 6 and chains 8 to 15 818 flops each, with the lockup latch (a
@@ -421,8 +421,8 @@ every clock gate. In functional operation both are held low. Capture, with
 Open misses
 -----------
 
-Each is a row of ``signoff/pending``, from run 43, the sign-off run of the
-release database, or from the bench.
+Sign-off of run 44, the release database, passes. Two targets that the bench
+measures stay open, each a row of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +431,6 @@ release database, or from the bench.
    * - Item
      - Figure
      - Source
-   * - Slew
-     - 4 pins over 320 ps at SS, all on one net (worst 348.6 ps), none at TT
-       and FF
-     - Run 43
-   * - Clock slew
-     - 2 tree pins over 60 ps at SS, TT and FF (worst 67.1 ps at SS)
-     - Run 43, ``make clock-report``
    * - Partial writes
      - One every 10.24 cycles with slices resident and 16.04 with slices
        missing, at 16 entries, against one every 4 at 32 entries
@@ -447,10 +440,10 @@ release database, or from the bench.
        measured and not judged
      - Bench ``test=workload``, seed 1, 63201de
 
-Setup and hold in both modes at every corner, capacitance, the static IR
-drop and the ck_mc insertion delay, which release 1.0 (run 39) missed, pass
-in run 43. So do shift-mode hold, output hold and removal, and the output
-setup of ``fe_wr_ready``, which run 36 missed.
+Setup and hold in both modes at every corner, slew and capacitance, the
+static IR drop and the ck_mc insertion delay and tree slew pass in run 44.
+Two margins are thin: hold at FF is +0.31 ps into the write data of a store
+macro, and the worst clock tree pin reads 59.9 ps against 60 ps.
 
 Read-back
 ---------
@@ -472,6 +465,6 @@ SDC views of FF and of the shift mode against the netlist, the pin shapes and
 obstructions of the LEF against the GDS, and the models against each other.
 The model figures above come from the global-routing database of 42307bd
 with estimated parasitics, and were not read again on a final database.
-``make views`` ran on the final database of run 43 in 10 minutes, the skew
+``make views`` ran on the final database of run 44 in 10 minutes, the skew
 schedule included. Every read-back passed, and the SS SDC gave the block's
 own slack at the 24 port paths within 0.00 ps.

@@ -410,6 +410,15 @@ means that the stage did not produce the figure.
      - 0 edges
      - 0 after the eco route; DRC check passes
      - 106,067 cells
+   * - 44
+     - 70b8162, base, ``make finish`` (the ``eco`` and ``finish`` stages on run 42's route), then ``make signoff`` twice
+     - GDS after the ``eco`` stage; sign-off FAIL on the stale slew row, then PASS with it removed
+     - +5.2 (extracted, worst corner)
+     - 0
+     - +0.31 (FF), met in both modes at every corner
+     - 0 edges
+     - 0 after the eco route; DRC check passes
+     - 106,053 cells
 
 Records:
 
@@ -462,3 +471,7 @@ Records:
 - Run 43, the ``eco`` stage's splits of detoured nets, macro clock links on
   M4 and M5 and a copy of the trunk's root buffer, on run 42's route, to
   sign-off: ``run43.rst``.
+- Run 44, the ``eco`` stage with its constraints after the parasitics, a
+  register tree link timed and routed as a comb and splits of nets that its
+  incremental route detours, on run 42's route, to SIGNOFF PASS:
+  ``run44.rst``.

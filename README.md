@@ -10,7 +10,7 @@ data. It is hardened flat in ASAP7 at 900 MHz (`ck_mc`, 1.111 ns) as the level
 
 ![overview of the final database](runs/overview.png)
 
-The picture is the final database of run 43, 278.64 x 185.76 um, drawn by
+The picture is the final database of run 44, 278.64 x 185.76 um, drawn by
 `scripts/overview_picture.py`: the macros in grey (the pending-store register
 files at the south-west corner, the check-line macros along the south edge
 with the tag macro in the middle, the delay-line register files against the
@@ -19,19 +19,22 @@ orange, and the clock tree, dark red where a net drives clock buffers or
 macros and pink where it drives registers. The full layout of run 35 is
 `runs/routed.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the database that commit 464e916 builds, run 43: `make
-finish` and then `make signoff` (`runs/run43.rst`, with the stages before the
-`eco` stage in `runs/run42.rst`). The design is not signed off. Its sign-off
-run ends SIGNOFF OPEN with 27 checks passing, slack, routing, DRC, LVS and IR
-drop among them. Only electrical is open, on 4 slew pins of one net at SS.
-Its hand-off views were built from that database by `make views` and read
-back, and `doc/integration.rst` and `doc/skew_schedule.rst` describe it.
-Each open item stands in `signoff/pending` with its figure and cause.
+Release 1.2 is the database that commit 70b8162 builds, run 44: `make
+finish` and then `make signoff` (`runs/run44.rst`, with the stages before the
+`eco` stage in `runs/run42.rst`). Its sign-off run ends SIGNOFF PASS at
+`fellfield_ecc`, with the four-state and scan-shift simulations, the clock
+report and the cell mix passing beside it. Its hand-off views were built from
+that database by `make views` and read back, and `doc/integration.rst` and
+`doc/skew_schedule.rst` describe it. Two targets that the bench measures
+stay open as rows of `signoff/pending`, with their figures and causes: the
+partial-write interval and the rate of write streams alone.
 
-Release 1.0 (commit ad82759, run 39) was the first hand-off. Its sign-off run
-ended SIGNOFF FAIL with 24 checks passing, with setup at SS, electrical and
+Release 1.1 (commit 464e916, run 43) ended SIGNOFF OPEN on 4 slew pins of
+one net, with 2 clock tree pins over 60 ps in the clock report
+(`runs/run43.rst`). Release 1.0 (commit ad82759, run 39) was the first
+hand-off. Its sign-off run ended SIGNOFF FAIL with 24 checks passing, with setup at SS, electrical and
 IR drop open (`runs/eco.rst`, `runs/signoff.rst`). `git checkout ad82759`
 and `make signoff` give it again.
 
@@ -44,16 +47,16 @@ and `make signoff` give it again.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.24 cycles at 16 entries with slices resident, 16.04 with slices missing; not met | bench test=workload, 63201de |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +6.2 ps at sign-off, met in both modes at every corner (run 42: +9.0 ps; release 1.0 read -46.0 ps) | run 43, run 39 (ad82759) |
-| Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42 and 43 |
-| Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +1.66 ps at the worst (FF, into a store macro's write data); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 and 43, with the two trees balanced in scan mode) | runs 39 and 43 |
-| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | on the final SPEF at SS: 336.6 ps, 62.0 ps skew, offsets in `doc/skew_schedule.rst` (release 1.0: 352.7 ps); 2 tree pins over the 60 ps slew limit at SS, TT and FF, worst 67.1 ps at a register tree buffer (run 42: 5, worst 84.5 ps; release 1.0: 33, worst 168.5 ps); slew not met | run 43, run 39 |
-| Slew and capacitance | within the kit's limits | 4 slew misses at SS (worst 348.6 ps against 320), all on one net, none at TT and FF; no capacitance miss (run 42: 3 at SS on three nets, worst 331.7 ps; release 1.0: 89 slew, 1 capacitance); slew not met | run 43, run 39 |
-| Hold buffers | under 10% of cell area | 2.32% (4,571 buffers, 342.7 of 14,741.8 um2) | run 43 |
-| SLVT share | 28% of cells at most | 1.47% (1,555 of 106,067 cells) | run 43 |
-| Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42 and 43 |
-| Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 43, run 39 |
-| Sign-off | SIGNOFF PASS | OPEN; 27 checks pass, slack, routing, LVS, DRC and IR drop among them; electrical open on 4 slew pins; power 139.8 mW on the workload | run 43 |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
+| Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
+| Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
+| ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | on the final SPEF at SS: 314.8 ps, 40.6 ps skew, offsets in `doc/skew_schedule.rst` (run 43: 336.6 and 62.0 ps; release 1.0: 352.7 ps); no tree pin over the 60 ps slew limit at SS, TT or FF, worst 59.9 ps at a register's clock pin at SS (run 43: 2, worst 67.1 ps; release 1.0: 33, worst 168.5 ps); met | run 44, run 39 |
+| Slew and capacitance | within the kit's limits | no slew or capacitance miss at any corner (run 43: 4 slew misses at SS on one net, worst 348.6 ps; release 1.0: 89 slew, 1 capacitance); met | run 44, run 39 |
+| Hold buffers | under 10% of cell area | 2.32% (4,553 buffers, 341.4 of 14,741.3 um2) | run 44 |
+| SLVT share | 28% of cells at most | 1.48% (1,570 of 106,053 cells) | run 44 |
+| Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
+| Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
+| Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
 | Starting utilization of a 1.5:1 outline | 54% | 53.9% by the floorplan check, die fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800) | CI of 42307bd and of 041b8f8 |
 
 The coverage check gives 99.4% of lines and 98.8% of branches, and the mutant
@@ -68,32 +71,26 @@ are in the flow and the testbench only.
 
 ## Closed and open
 
-Closed in run 43, release 1.1: routing (no detailed-routing violation), DRC,
-LVS, the clock check, setup and hold in both modes at every corner (the
-shift-mode misses of run 36 included), the output setup of `fe_wr_ready`, the
-static IR drop (0.88% and 0.64%, by the register-file grid and the dense M8
-and M9 mesh), capacitance, slew at TT and FF, the clock tree's insertion delay
-(336.6 ps) and skew, the four-state and scan-shift simulations and the cell
-mix. Release 1.0 (run 39) had closed routing, DRC, LVS, hold and
-`fe_wr_ready` too.
+Closed in run 44, release 1.2: sign-off (SIGNOFF PASS), with every check that
+it makes passing, among them routing, DRC, LVS, setup and hold in both modes
+at every corner, slew and capacitance at every corner, and the static IR drop
+(0.88% and 0.64%); and the project's own clock report (insertion 314.8 ps,
+skew 40.6 ps, no tree pin over 60 ps), cell mix and four-state and scan-shift
+simulations. The slew row and the clock report row of run 43 closed by the
+`eco` stage of 70b8162: a net that the stage's incremental global route
+detours is split before its route, and a register tree link that global
+routing ran off the trunk layers is timed and routed as a comb on M6 and M7
+(`runs/run44.rst`).
+
+Margins that are thin: hold at FF is +0.31 ps at sign-off, into the write
+data of a store macro; the worst clock tree pin reads 59.9 ps against the
+60 ps limit.
 
 Open, each a row of `signoff/pending` with its figure and cause:
 
-- slew: 4 pins at SS, up to 8.9% over, the far loads of one flop-driven net
-  whose route after the `eco` stage's repair grew past what that repair had
-  seen. Runs 36, 39, 41, 42 and 43 each cut the count of nets, from 665 pins
-  in run 36 to one net. A patch after that route with the other wires kept
-  stopped with DRT-1231 and held 43 GB a third of the way through its first
-  pass (`runs/run43.rst`). A repair after the route therefore needs a second
-  route of every net from its guides.
-- clock slew: 2 tree pins over 60 ps in the project's clock report, worst
-  67.1 ps, the loads of a register tree link that global routing ran 97 um for
-  a 38 um bounding box. The store macros' clock links and the trunk's root
-  buffer, over in run 42, now meet the limit. The next step gives such links
-  guides on the trunk layers in the routing stage's hook, ahead of the
-  repairs that time their registers (runs 36, 39, 41, 42 and 43).
 - the partial-write interval and the rate of write streams alone, from the
-  bench.
+  bench. Both are set by the RTL, which is frozen, and no attempt on them was
+  made after the freeze.
 
 ## Building and testing
 
@@ -136,18 +133,27 @@ buffers that it took off those layers is given guides on them
 (`flow/post_grt.tcl`), which detailed routing then follows.
 
 The `eco` stage (`flow/eco.tcl`) runs on the routed database with the
-parasitics extracted from it, in sessions of their own. The first repairs
+parasitics extracted from it, in sessions of their own, each of which reads
+the constraints after the parasitics, so that the port budgets' reference
+register is chosen on the wired tree as at sign-off. The first repairs
 shift-mode hold with `constraints/shift.sdc`. The second moves the macro
-trunk's far loads to a copy of its root buffer, then repairs slew and
-capacitance (25% inside their limits). Nets still over 280 ps of extracted
-slew after that repair are split by a buffer halfway to their farthest load,
-because the repair's own estimate does not see a detour that global routing
-made. It then repairs setup (every failing endpoint, to a 10 ps margin) and
-functional hold, legalizes only the new and resized cells and updates the
-global route. Its timer reads the extracted parasitics, and a placement
-estimate for each net that it makes or changes. Links into macro clock pins
-that the router kept on the signal layers below M4 are then given guides on
-M4 and M5 (`flow/eco_guides.tcl`). The third session routes every signal net
+trunk's far loads to a copy of its root buffer. Links into clock buffers that
+global routing ran off M6 and M7 and whose loads read over 45 ps are then
+timed as a comb of guides on those layers, from their extracted wire
+capacitance scaled to the comb's length (`flow/eco_guides.tcl`). It then
+repairs slew and capacitance (25% inside their limits). Nets still over
+280 ps of extracted slew after that repair are split by a buffer halfway to
+their farthest load, because the repair's own estimate does not see a detour
+that global routing made. It then repairs setup (every failing endpoint, to a
+10 ps margin) and functional hold, legalizes only the new and resized cells
+and updates the global route. Its timer reads the extracted parasitics, and a
+placement estimate for each net that it makes or changes. The nets that the
+shift-mode session made are in neither, so they read no wire there. Nets
+routed again that read over 280 ps on the incremental global route's own
+estimate are split the same way and routed again. The chosen links, and links
+into macro clock pins that the router kept on the signal layers below M4, are
+then given their combs (M4 and M5 for the macro links). The third session
+routes every signal net
 again from its guides, since the router held more memory than the machine has
 when it kept the old wires (run 39, `runs/eco.rst`). The design is then
 extracted again, and the last sessions repair what that route took back
