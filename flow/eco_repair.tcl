@@ -97,8 +97,8 @@ report_eco before
 # route: its extracted parasitics are left out, and its wire capacitance is the extracted one
 # scaled by the comb's guide length over the old guides' length, set as a lumped load. Parasitics
 # that read_spef does not cover are not estimated: a net left out of the file read 0 fF of wire
-# (run 43's route), so the load stands in. It leaves out the comb's resistance, which puts the
-# links' loads about 3 ps early at SS (45 um on M6 and M7 into 5 fF).
+# (probe of run 42's route), so the load stands in. It leaves out the comb's resistance, so the
+# repairs see the links' loads somewhat early; by how much was not read.
 source $::env(PROJECT_ROOT)/flow/eco_guides.tcl
 set chosen_links [clock_link_choice]
 proc wire_capacitance {name} {

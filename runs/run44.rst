@@ -3,7 +3,10 @@ Run 44: eco stage constraints after the parasitics, a register tree link as a co
 
 Run 44 is ``make finish`` of 70b8162 at 8 threads on run 42's routed
 database (the stages up to the route were unchanged, and only the ``eco``
-and ``finish`` stages ran), then ``make signoff``. It carries three changes
+and ``finish`` stages ran), then ``make signoff``. The commit after the
+record changed only a comment in ``flow/eco_repair.tcl``. The ``eco`` and
+``finish`` stamps of this build were made again by the stage rule's own hash
+command for that file, so that ``make`` finds both stages unchanged. It carries three changes
 to the ``eco`` stage, aimed at the slew and clock report rows that run 43
 left open.
 

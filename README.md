@@ -124,7 +124,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 541 s on a clean clone of 5bd1500 at 8 threads, with clock report sessions beside it.
+`make finish` and `make signoff` only. `.ci/run` took 509 s on a clean clone of e1dd337 at 8 threads.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
