@@ -425,8 +425,10 @@ on. Writes and configuration packets are handled in the order taken.
      - As above
 
 Every write that is taken holds a pending entry until its WR_DATA is taken
-on fe_mrq. The entry of a partial write in the region is open from the first
-write that takes it until its old data merges, and closed from then on. The
+on fe_mrq. The pending table has ``PENDING_ENTRIES`` + 16 entries, and at
+most ``PENDING_ENTRIES`` of them are open. The entry of a partial write in the
+region is open from the first write that takes it until its old data merges,
+and closed from then on. The
 entry of a full write, or of a write outside the region, is closed from the
 start. A write is inside the engine from the cycle in which it is taken until
 its WR_DATA is taken. The cache takes the check slice of an encoded codeword
@@ -436,7 +438,8 @@ Besides resets and barriers, ``fe_wr_ready`` is low in the cycle after a
 write is taken that may have to wait for one of these, and stays low until
 the write has moved on:
 
-* no entry or no row of the pending data store is free
+* no entry, no place among the open entries, or no row of the pending data
+  store is free (the place among the open entries is tested for every write)
 * another entry's old data merges in the next cycle and has the store's
   write port
 * the codeword has a closed entry (see Requests that meet)

@@ -184,23 +184,37 @@ macros, and six macros of 46 bits carry the 276 bits of beat and descriptor.
 Write path
 ----------
 
-Every write that is taken holds a pending entry and a row of the pending
-data store until the front end takes its WR_DATA on fe_mrq. A write outside
-the region, or a write in the region with all 32 byte enables, opens its
-entry closed. It is encoded on entry (outside the region only its place in
-the encoder queue is used), its check slice is written into the cache, and
-its WR_DATA is then requested. A partial write in the region opens an entry,
-writes its bytes into the row under its byte enables, asks the cache for
-residency of its slice, and requests the old codeword with RD_OLD. When the
-slice is not in the cache, the two RD_FILL requests of the line go ahead of
-the RD_OLD. The old codeword returns on DFI, is corrected by the read
-pipeline, and is written into the same row under the inverted byte mask, so
-the store macro does the merge. The entry is then closed, and the row is
-read back, encoded, and its slice written into the cache before its WR_DATA
-is requested. A newer write to a codeword with an open entry merges into it
-in the same cycle, including the cycle of the old-data merge. A write to a
-codeword whose entry is closed waits until that entry's WR_DATA has been
-taken. The row is freed when its pull has read it.
+The pending table has ``PENDING_ENTRIES`` + 16 entries, and at most
+``PENDING_ENTRIES`` of them are open. Every write that is taken holds an
+entry and a row of the pending data store until the front end takes its
+WR_DATA on fe_mrq. A write outside the region, or a write in the region with
+all 32 byte enables, opens its entry closed. It is encoded on entry (outside
+the region only its place in the encoder queue is used), its check slice is
+written into the cache, and its WR_DATA is then requested. A partial write in
+the region opens an entry, writes its bytes into the row under its byte
+enables, asks the cache for residency of its slice, and requests the old
+codeword with RD_OLD. When the slice is not in the cache, the two RD_FILL
+requests of the line go ahead of the RD_OLD. The old codeword returns on DFI,
+is corrected by the read pipeline, and is written into the same row under the
+inverted byte mask, so the store macro does the merge. The entry is then
+closed, and its place among the open entries is free for the next partial
+write. The row is read back, encoded, and its slice written into the cache
+before its WR_DATA is requested. A newer write to a codeword with an open
+entry merges into it in the same cycle, including the cycle of the old-data
+merge. A write to a codeword whose entry is closed waits until that entry's
+WR_DATA has been taken, and a HOST beat of it is a hazard until then, because
+the closed entry stays in the address compares. The row is freed when its
+pull has read it.
+
+A closed entry keeps its address, count, row and residency, which the compares,
+the pin query and its WR_DATA request need. An open entry also needs its place
+in the request order and the old-data tracking. The table is therefore one
+array of ``PENDING_ENTRIES`` + 16 entries with a count of open entries, and
+the 16 extra entries cover the write-outs. A closed entry lives from its merge
+to its WR_DATA, about 10 cycles (read-back 2, encoding 2, slice write 2, the
+WR_DATA request 2, the front end 1 and the release 1), so the 16 extra entries
+cover one partial write every 4 cycles, and a stream of full writes at one per
+cycle, whose entries live about 7 cycles.
 
 The pending data store is four 64x64 two-port macros with a bit write mask,
 one row per codeword. Its 64 rows form one pool for entries and write-outs.
@@ -218,12 +232,15 @@ address offered. A write is compared against the table in the cycle in which
 it is taken, and the per-entry matches, the region compares and the table
 state of that cycle are registered with it as it enters the merge stage.
 When it may have to wait there (a closed entry for its codeword, a count at
-254 or more, another entry's old data in the next cycle, no free entry or
-row, or a busy encoder), ``fe_wr_ready`` is low in the following cycle and
-stays low until the write has moved on. Nothing is taken behind a waiting
-write. The address from the west pins reaches only compares and registers,
-since the input delay leaves it about 550 ps and the fan-out to the 16
-entries takes half of that.
+254 or more, another entry's old data in the next cycle, no free entry, no
+free place among the open entries, no free row, or a busy encoder),
+``fe_wr_ready`` is low in the following cycle and stays low until the write
+has moved on. The free place among the open entries is tested for every
+write, because the byte enables are not decoded before the register. Nothing
+is taken behind a waiting write. The address from the west pins reaches only
+compares and registers. The input delay leaves it about 550 ps, and the
+fan-out to the 32 entries of the hardened table takes about half of that
+(48 entries at 32).
 
 Handshakes with the cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,13 +278,25 @@ one cycle. Each handshake costs the cycles below.
    * - Residency grant (``rq_done``, ``rq_way``)
      - 1
      - The cache decides from its evaluation of the cycle before, and the
-       grant is registered
+       grant is registered. A request whose slice is valid in the line-state
+       buffer is granted in the controller's idle state, and the cache marks
+       the slice dirty as it grants it.
+   * - Line-state hint (``hint_*``)
+     - 1
+     - The set of every write allocated in the region, registered. The cache
+       fetches its line state into the buffer when the tag macro is free.
+   * - Slice write of a resident entry (``sw_resident``, ``sw_way``)
+     - 0
+     - Sent with the slice write. The entry's line is pinned and its slice
+       valid and already dirty, so the cache writes the slice without its line
+       state.
    * - Pin answer (``pin_ways``)
      - 1
      - The cache holds a granted way as pinned until the answer covers it
    * - Memory request (RD_OLD, WR_DATA)
      - 1
-     - Output register before the request arbiter
+     - Output register before the request arbiter. The RD_OLD register loads
+       in the cycle of the grant's ``rq_done``.
    * - Entry release after WR_DATA is taken
      - 1
      - ``fe_mrq_ready`` arrives too late in the cycle to address the tables
@@ -283,161 +312,106 @@ holds its entry about 10 cycles, which the 16 entries cover.
 Pending entries
 ~~~~~~~~~~~~~~~
 
-An entry of a partial write needs 3 cycles to be allocated and make its
-request, 120 cycles of round trip from the request at the west pins to the
-beat at the east pins, and 11 cycles through the decoder to the merge, 134
-cycles in all. When the slice is missing, the two RD_FILL requests go out
-just ahead of the RD_OLD, because the front end returns the engine's reads
-in request order, and the life grows to 136 cycles. One partial write every
-4 cycles would need 34 entries.
+An open entry lives from its allocation to its old-data merge, and the rate of
+partial writes is the number of open entries over that life. The cycles below
+are those of a partial write whose slice is resident, counted from its
+allocation in the merge stage (cycle a), with a front end that takes every
+request in the cycle it is offered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - a
+     - Entry allocated, the write's set registered as a line-state hint
+   * - a + 1
+     - Entry in the request ring, residency request register loads. The
+       cache reads the hinted set from the tag macro.
+   * - a + 2
+     - ``rq_valid``. The line state is in the buffer and the request is
+       evaluated against it.
+   * - a + 3
+     - Grant in the controller's idle state, slice marked dirty
+   * - a + 4
+     - ``rq_done``, RD_OLD request register loads
+   * - a + 5
+     - RD_OLD on fe_mrq, taken
+   * - a + 125
+     - OLD beat on the east pins, after the 120-cycle round trip
+   * - a + 135
+     - Old-data merge in cycle 10 of the OLD beat, entry closed
+   * - a + 136
+     - The place among the open entries is free for a new allocation
+
+An open entry therefore lives 136 cycles. The derived rates, counted in
+partial writes that each make their own RD_OLD, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Partial writes
+     - 16 entries
+     - 32 entries
+     - Specification
+   * - Slice resident, entry life 136 cycles
+     - One every 8.5 cycles
+     - One every 4.25 cycles
+     - One every 4 cycles at 32 entries
+   * - Slice missing
+     - One every 10 cycles
+     - One every 10 cycles
+     - None
+
+The specification's rate of one partial write every four cycles at 32
+entries needs an entry life of 128 cycles at most. The merge stays in cycle
+10 of the OLD beat, and a write taken within three cycles of it may still
+merge, so an entry is open at least until cycle 7 of its OLD beat. With the
+120-cycle round trip that alone is 127 cycles, and the allocation, the
+residency and the RD_OLD request need at least three more. The shortest life
+is 130 cycles and the best rate at 32 entries one every 4.06 cycles, so the
+four-cycle rate cannot be met at 32 entries with the merge as specified. The
+pipeline above gives 4.25. Writes that merge into an open entry make no
+RD_OLD, and they are not counted, since they would raise the rate without
+using an entry.
+
+With the slice missing, the residency request goes through the controller's
+slow path. It takes about ten cycles of controller time for each miss: the
+request is taken and evaluated (3 cycles), a victim is chosen and the line
+state written (3), and once both RD_FILL requests are out the request is
+taken again and granted (3 to 4). The RD_FILL pair goes out about 10 cycles
+after the allocation and the RD_OLD about 16, so an entry lives about 147
+cycles, which 16 entries cover at one partial write every 9.2 cycles. The
+controller's ten cycles per miss set the rate at both sizes. Each miss also
+brings two FILL beats, and two WR_CHECK beats when its victim is dirty, so
+fe_mrq carries up to six requests for such a partial write.
+
+The closed entries, and the rows of the store, are sized from the write-out
+after the merge. A closed entry lives about 10 cycles, from the merge to the
+release after its WR_DATA, and a row about 14, until its pull. At one partial
+write every 4.25 cycles that is 3 closed entries and 4 rows, and a stream of
+full writes at one per cycle needs about 7 closed entries and 12 rows. The 16
+extra entries and the 64 rows cover both, with the open entries added.
 
 The trial synthesis at ``PENDING_ENTRIES`` = 32 gave 106,479 cells (run
 "Trial synthesis and sizing", commit d64ed0d). The sizing rule takes the
 value within 16 to 48 whose count lies nearest 50,000, and the count falls
-with the entry count, so ``PENDING_ENTRIES`` is 16. The requirement of one
-partial write every four cycles with 32 entries cannot be met at 16 entries.
-The derived rate at 16 is one partial write every 8.4 cycles, and the
-measured rate is lower still.
+with the entry count, so ``PENDING_ENTRIES`` is 16.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 16 38
-
-   * - Figure
-     - Derived
-     - Measured (bench run test=workload, seed 1, commit 63201de)
-   * - ``PENDING_ENTRIES``
-     - 16
-     -
-   * - Partial writes, slice in the cache (134 / 16)
-     - One every 8.4 cycles
-     - One every 10.24 cycles (9.97 to 10.27 over seeds 1 to 20)
-   * - Partial writes, slice missing (136 / 16)
-     - One every 8.5 cycles
-     - One every 16.04 cycles (15.08 to 16.04 over seeds 1 to 20)
-   * - Store rows left for write-outs awaiting their pull (64 - 16)
-     - 48
-     -
-   * - Mean time from a write's entry to its WR_DATA that a stream of one
-       write per cycle allows (16 entries)
-     - 16 cycles
-     -
-   * - Mean time from a write's row to its pull that a stream of one write
-       per cycle allows (64 rows)
-     - 64 cycles
-     -
-
-The derivation frees an entry at its merge. As built, the entry is held
-until its WR_DATA is taken, after the read-back, the encoding and the slice
-write. The workload run offers partial writes back to back, so every entry
-is in use, and prints the cycles of each entry from the pins. A write is
-taken on fe_wr and waits in the merge stage, with ``fe_wr_ready`` low, until
-an entry is free. Its entry is allocated in the cycle before ``fe_wr_ready``
-rises again, and is released one cycle after its WR_DATA is taken. The other
-events are the RD_FILL and RD_OLD requests taken on fe_mrq, the OLD beat and
-the merge in cycle 10 of that beat. The table gives the entries allocated in
-a window of 3,000 cycles that starts 1,000 cycles into each phase (bench run
-test=workload, seed 1, commit 63201de, on the RTL of eb21088).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Span, in cycles
-     - Slices resident, mean (max)
-     - Slices missing, mean (max)
-   * - Write held on fe_wr before it is taken
-     - 9.2 (22)
-     - 14.9 (36)
-   * - Merge stage, from fe_wr to the allocation
-     - 9.4 (22)
-     - 15.1 (36)
-   * - Allocation to the first request taken (RD_OLD, or the first RD_FILL)
-     - 12.6 (19)
-     - 25.8 (63)
-   * - RD_FILL pair to RD_OLD
-     - 0 (0)
-     - 5.2 (11)
-   * - Round trip, RD_OLD taken to the OLD beat
-     - 120.0 (120)
-     - 120.0 (120)
-   * - OLD beat to the merge
-     - 10 (10)
-     - 10 (10)
-   * - Merge to WR_DATA taken
-     - 19.3 (32)
-     - 88.4 (129)
-   * - Release
-     - 1 (1)
-     - 1 (1)
-   * - Entry life, allocation to release
-     - 162.9 (175)
-     - 250.4 (289)
-   * - Entries allocated in the window
-     - 291, one every 10.31 cycles
-     - 186, one every 16.13 cycles
-
-The two spans that vary were split further by probes bound into the write
-path and the check-line cache of a copy of the testbench, on the same run.
-The probes are not part of the testbench, which sees only the pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Part of the span, in cycles
-     - Slices resident, mean
-     - Slices missing, mean
-   * - Allocation to the residency request (``rq_valid``)
-     - 2.4
-     - 12.9
-   * - Residency request to its grant (``rq_done``), RD_FILL pair included
-     - 7.2
-     - 15.1
-   * - Grant to RD_OLD taken, through the request register and arbiter
-     - 3.0
-     - 3.0
-   * - Merge to the read-back of the row
-     - 2.1
-     - 2.1
-   * - Encoding
-     - 2.0
-     - 2.0
-   * - Slice queue, waiting for the slice register
-     - 0.1
-     - 50.8
-   * - Slice register to the cache taking the slice (``sw_ready``)
-     - 3.4
-     - 15.2
-   * - Slice held in the cache's slice-write stage (``sw_busy``)
-     - 9.7
-     - 16.2
-   * - WR_DATA request register and arbiter to WR_DATA taken
-     - 2.0
-     - 2.1
-
-With slices resident, 131 of the 163 cycles are fixed by the 120-cycle round
-trip, the 10 cycles from the OLD beat to the merge and the release. The rest
-is the allocation up to the RD_OLD, 12.6 cycles in place of the 3 derived and
-most of them the residency request, and the write-out after the merge, 19
-cycles that the derivation leaves out because it frees the entry at the
-merge. Sixteen entries that each live 163 cycles,
-and are picked again about two cycles after their release, give one entry
-every 10.3 cycles, as measured, so the rate is set by the entry count.
-
-The next limit is the check-line cache. Residency requests are made one at a
-time, and both they and slice writes pass through the cache's controller and
-its two-entry line-state buffer. Every partial write is to a random line,
-whose line state is seldom in the buffer, so each needs a fetch from the tag
-macro and a new evaluation. The slice-write stage holds a slice in 87% of the
-window's cycles, about 9 cycles a write. With slices missing it holds one in
-every cycle, the slices queue behind it for 51 cycles, and that stage sets the
-rate of one partial write every 16 cycles. A scratch build of the same RTL
-with ``PENDING_ENTRIES`` at 32 gives one every 9.49 cycles with slices
-resident and 15.46 with slices missing on the same run. The four-cycle rate
-at 32 entries would need an entry life under 128 cycles, which the 131 fixed
-cycles already exceed, and a slice-write path that takes a partial write
-every four cycles.
+Release 1.2 held an entry from its allocation until its WR_DATA was taken and
+made residency requests one at a time through the controller. It measured one
+partial write every 10.24 cycles with slices resident and 16.04 with slices
+missing, counted in writes taken (bench run test=workload, seed 1, commit
+63201de). An entry lived 163 cycles: 12.6 from the allocation to the RD_OLD,
+most of them the residency request, and 19 after the merge. The cache's
+slice-write stage held a slice for about 9 cycles a partial write, because
+each random line needed its line state fetched and evaluated again, and with
+slices missing the slices queued behind it for 51 cycles. The revision frees
+the open place at the merge, grants resident slices in the controller's idle
+state from a line state fetched on the hint, and writes a resident entry's
+slice without its line state.
 
 Cache policy
 ------------
@@ -453,7 +427,11 @@ one fill per line at a time, and the front end issues the read again after
 the fill data has arrived. A fill installs only the slices that are not
 already valid. Lines that are being filled, that have been filled for a
 pending retry, or that hold a partial write's entry from its residency until
-its WR_DATA is taken are never chosen as victims. A fill that finds no
+its WR_DATA is taken are never chosen as victims. The grant of a residency
+request marks its slice dirty, so the entry's slice write later changes no
+line state. An entry dropped after an UNCORRECTABLE old codeword leaves a
+slice that is marked dirty and holds the value in DRAM, which its write-back
+writes again unchanged. A fill that finds no
 victim waits in its slot. A partial write on that set is still taken, and
 its residency request, with every later one, waits until the fill has its
 victim. The exact rules and their bounds are given
@@ -500,9 +478,28 @@ line-state buffer and reach the tag macro once per line.
      - 2
      - None
      - 1 write beat
+   * - Partial write, slice resident
+     - 1 read on the hint, 1 write of the dirty mark, 1 read for the OLD
+       beat, none for the slice write
+     - 2 row reads for the OLD beat, 1 read of the row's other slice and 1
+       row write for the slice
+     - 1 OLD beat, 1 write beat
+   * - Partial write, slice missing
+     - As above, and 1 read and 1 write for the fill
+     - As above, 4 row writes for the fill, victim rows read on idle macros
+     - As above, 2 FILL beats, and 2 write-back beats for a dirty victim
 
 A write stream within lines uses two tag accesses in eight slots and runs at
-one codeword per cycle, as does a read stream with fills. Random full writes
+one codeword per cycle, as does a read stream with fills. The set of the first
+write of each line is a line-state hint, so the tag read for the next line is
+made about five cycles before its first slice reaches the cache, and a stream
+that jumps between resident lines in any set order also runs at one codeword
+per cycle. A stream through more lines than the cache holds evicts a dirty
+line for every line it writes, and fe_mrq and the DFI carry two WR_CHECK
+requests and beats beside the eight WR_DATA, so such a stream is bounded at
+eight codewords in ten cycles (23.04 GB/s). A partial write with its slice
+resident uses three tag accesses, so one every 4.25 cycles keeps the tag
+macro busy in 71% of cycles, and fe_mrq carries two requests for it. Random full writes
 that miss on clean victims, or that each make a clean line dirty, cost two tag
 accesses for one write beat, so the budget allows them one every two cycles
 at best. Full rate is not promised for them.
