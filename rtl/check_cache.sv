@@ -21,7 +21,12 @@ module check_cache (
   input  logic [23:0]  sw_line,
   input  logic [2:0]   sw_slice,
   input  logic [63:0]  sw_data,
+  input  logic         sw_resident,
+  input  logic         sw_way,
   output logic         sw_busy,
+
+  input  logic         hint_valid,
+  input  logic [7:0]   hint_set,
 
   input  logic         rq_valid,
   input  logic [23:0]  rq_line,
@@ -649,6 +654,7 @@ module check_cache (
   // waits, and are stale when the line state they read changed in that cycle.
 
   logic         x_valid;
+  logic         x_resident;
   logic         x_stale;
   logic [23:0]  x_line;
   logic [2:0]   x_slice;
@@ -751,15 +757,48 @@ module check_cache (
   logic         fast_alloc;
 
   assign x_merge_ready = ~merge_valid | x_merge_match | merge_can_flush;
-  assign x_ready = x_valid & ~x_stale & x_found & ~(fetch_capture & (fetch_entry == x_entry)) & ~fill_beat_copy & ~starve[3]
-                   & x_merge_ready;
-  assign fast_hit = x_ready & x_hit;
-  assign fast_alloc = x_ready & ~x_hit & x_alloc & ~x_holds_victim & (x_victim_clean | (victim_free_any & ~reader_busy));
+  // a resident entry's slice is valid and dirty since its grant and its line is pinned, so it needs no line state
+  assign x_ready = x_valid & (x_resident | (~x_stale & x_found & ~(fetch_capture & (fetch_entry == x_entry)))) & ~fill_beat_copy
+                   & ~starve[3] & x_merge_ready;
+  assign fast_hit = x_ready & (x_hit | x_resident);
+  assign fast_alloc = x_ready & ~x_resident & ~x_hit & x_alloc & ~x_holds_victim & (x_victim_clean | (victim_free_any & ~reader_busy));
+
+  // residency request against the line-state buffer
+
+  logic         rq_found;
+  logic         rq_entry;
+  logic         rq_valid_now;
+  logic         rq_hit_way;
+  logic         r_ready;
+  logic         r_stale;
+  logic         r_entry;
+  logic         r_way;
+
+  always_comb begin
+    logic [63:0] row;
+    logic [1:0]  hit;
+    rq_found = 1'b0;
+    rq_entry = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (line_state_valid[e] && line_state_set[e] == rq_line[7:0] && !(fetch_capture && fetch_entry == e[0])) begin
+        rq_found = 1'b1;
+        rq_entry = e[0];
+      end
+    end
+    row = line_state_row[rq_entry];
+    for (int w = 0; w < 2; w++) begin
+      hit[w] = (row[32*w +: 16] == rq_line[23:8]) & row[32*w + 16 + int'(rq_slice)];
+    end
+    rq_hit_way = hit[1];
+    rq_valid_now = rq_live & rq_found & (|hit);
+  end
 
   // line-state fetch ahead of the controller
 
   logic         fetch_target;
   logic         fetch_for_sw;
+  logic         fetch_for_rq;
+  logic         fetch_kept;
   logic         ahead_loaded;
   logic [7:0]   fetch_next;
 
@@ -771,8 +810,18 @@ module check_cache (
         ahead_loaded = 1'b1;
       end
     end
-    fetch_for_sw = x_valid & ~x_stale & ~x_found;
-    fetch_next = fetch_for_sw ? x_set : ahead_set;
+    fetch_for_sw = x_valid & ~x_resident & ~x_stale & ~x_found;
+    fetch_for_rq = rq_live & ~rq_found & ~fetch_capture;
+    // the entries that the staged slice write and the residency request read are not replaced
+    fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == fetch_target))))
+                 | (rq_live & rq_found & (rq_entry == fetch_target));
+    if (fetch_for_sw) begin
+      fetch_next = x_set;
+    end else if (fetch_for_rq) begin
+      fetch_next = rq_line[7:0];
+    end else begin
+      fetch_next = ahead_set;
+    end
   end
 
   // controller
@@ -817,6 +866,11 @@ module check_cache (
   logic         ctl_fetch;
   logic         ctl_sw_done;
   logic         ctl_rq_grant;
+  logic         ctl_grant_fast;
+  logic         ctl_grant_mark;
+  logic         ctl_grant_entry;
+  logic         ctl_grant_way;
+  logic [2:0]   ctl_grant_slice;
   logic         drain_ready;
   logic         others_waiting;
   logic         wb_go;
@@ -866,6 +920,11 @@ module check_cache (
     ctl_fetch = 1'b0;
     ctl_sw_done = 1'b0;
     ctl_rq_grant = 1'b0;
+    ctl_grant_fast = 1'b0;
+    ctl_grant_mark = 1'b0;
+    ctl_grant_entry = r_entry;
+    ctl_grant_way = r_way;
+    ctl_grant_slice = rq_slice;
 
     case (ctl_state)
       C_IDLE: begin
@@ -875,7 +934,7 @@ module check_cache (
           // a staged slice write keeps the drain from starting, so the fast path need not wait for drain_ready
           if (fast_hit || fast_alloc) begin
             ctl_fast = 1'b1;
-            ctl_line_state_mark = 1'b1;
+            ctl_line_state_mark = ~x_resident;
             ctl_lru_touch = 1'b1;
             ctl_lru_way = x_way;
             ctl_merge_open = 1'b1;
@@ -888,6 +947,11 @@ module check_cache (
               ctl_evict = ~x_victim_clean;
               ctl_evict_way = x_way;
             end
+          end else if (r_ready && !r_stale && rq_live && !rq_blocked && !fill_beat && !(fetch_capture && fetch_entry == r_entry)) begin
+            // a request whose slice is valid in the buffer is granted here, and its slice is marked dirty
+            ctl_grant_fast = 1'b1;
+            ctl_rq_grant = 1'b1;
+            ctl_grant_mark = 1'b1;
           end else if (drain_ready) begin
             ctl_take_drain = 1'b1;
             ctl_next = merge_valid ? C_MBF : C_LSB;
@@ -910,8 +974,8 @@ module check_cache (
             end
           end
           if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture && tag_free
-              && !line_state_dirty[fetch_target] && !(x_valid && (x_stale || (x_found && x_entry == fetch_target)))
-              && (fetch_for_sw || (ahead_want && !ahead_loaded))) begin
+              && !line_state_dirty[fetch_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == fetch_target)
+              && (fetch_for_sw || fetch_for_rq || (ahead_want && !ahead_loaded))) begin
             ctl_fetch = 1'b1;
             ctl_tag_read = 1'b1;
             ctl_tag_addr = fetch_next;
@@ -970,10 +1034,15 @@ module check_cache (
                   ctl_slot_index = slot_free_index;
                   ctl_slot_state = SLOT_REQ0;
                   ctl_slot_way = evq_hit_way;
-                end else if (evq_slice_valid
-                             || (evq_line_slot && evq_line_filled
-                                 && !(cq_valid && cq_tag[7:6] == 2'b10 && cq_tag[3:1] == evq_line_index))) begin
+                end else if (eval_found
+                             && (evq_slice_valid
+                                 || (evq_line_slot && evq_line_filled
+                                     && !(cq_valid && cq_tag[7:6] == 2'b10 && cq_tag[3:1] == evq_line_index)))) begin
                   ctl_rq_grant = 1'b1;
+                  ctl_grant_mark = 1'b1;
+                  ctl_grant_entry = eval_entry;
+                  ctl_grant_way = evq_hit_way;
+                  ctl_grant_slice = eval_slice;
                   ctl_lru_touch = 1'b1;
                   ctl_lru_way = evq_hit_way;
                 end
@@ -1164,7 +1233,7 @@ module check_cache (
         retry_armed <= 1'b0;
       end
 
-      if (!others_waiting || ctl_take_rq || ctl_take_fill) begin
+      if (!others_waiting || ctl_take_rq || ctl_take_fill || ctl_grant_fast) begin
         starve <= 4'd0;
       end else if (ctl_fast && !starve[3]) begin
         starve <= starve + 4'd1;
@@ -1183,10 +1252,10 @@ module check_cache (
         end
       end
 
-      if (ctl_fast && x_slice[2] && x_hit) begin
+      if (hint_valid) begin
         ahead_want <= 1'b1;
-        ahead_set <= x_set + 8'd1;
-      end else if (ctl_fetch && !fetch_for_sw) begin
+        ahead_set <= hint_set;
+      end else if (ctl_fetch && !fetch_for_sw && !fetch_for_rq) begin
         ahead_want <= 1'b0;
       end
 
@@ -1270,7 +1339,11 @@ module check_cache (
   always_comb begin
     next_set = x_load ? sw_line[7:0] : x_set;
     next_quarter = x_load ? sw_slice[2:1] : x_slice[2:1];
-    if (x_load && x_same) begin
+    if (x_load && sw_resident) begin
+      next_way = sw_way;
+    end else if (x_load && x_same) begin
+      next_way = x_way;
+    end else if (!x_load && x_resident) begin
       next_way = x_way;
     end else begin
       next_way = cand_hit[x_pick] ? cand_hit_way[x_pick] : cand_victim_way[x_pick];
@@ -1287,9 +1360,9 @@ module check_cache (
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       touched[e] = (fill_install & fill_line_state_hit[e]) | (fetch_capture & (fetch_entry == e[0]))
-                   | (ctl_fast & (x_entry == e[0]) & ~x_same);
+                   | (ctl_fast & ~x_resident & (x_entry == e[0]) & ~x_same);
     end
-    stale_next = (ctl_state != C_IDLE) | ctl_line_state_drop;
+    stale_next = (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant;
     if (cand_found[x_pick]) begin
       stale_next = stale_next | touched[cand_entry[x_pick]];
     end else begin
@@ -1303,6 +1376,7 @@ module check_cache (
       grant_age <= 2'd0;
       rq_done <= 1'b0;
       x_valid <= 1'b0;
+      x_resident <= 1'b0;
     end else begin
       pin_answer_set <= pin_set;
       if (ctl_rq_grant) begin
@@ -1316,14 +1390,17 @@ module check_cache (
       end else if (x_leave) begin
         x_valid <= 1'b0;
       end
+      if (x_load) begin
+        x_resident <= sw_resident;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (ctl_rq_grant) begin
-      grant_set <= eval_set;
-      grant_way <= evq_hit_way;
-      rq_way <= evq_hit_way;
+      grant_set <= ctl_grant_fast ? rq_line[7:0] : eval_set;
+      grant_way <= ctl_grant_way;
+      rq_way <= ctl_grant_way;
     end
     if (x_load) begin
       x_line <= sw_line;
@@ -1331,6 +1408,10 @@ module check_cache (
       x_data <= sw_data;
     end
     x_stale <= stale_next;
+    r_ready <= rq_valid_now;
+    r_entry <= rq_entry;
+    r_way <= rq_hit_way;
+    r_stale <= (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant | rq_done | touched[rq_entry];
     x_found <= cand_found[x_pick];
     x_entry <= cand_entry[x_pick];
     x_alloc <= cand_alloc[x_pick];
@@ -1339,16 +1420,19 @@ module check_cache (
     x_victim_dirty <= cand_victim_dirty[x_pick];
     x_merge_match <= next_merge_match;
     x_holds_victim <= next_holds_victim;
-    if (x_load && x_same) begin
+    if (x_load && sw_resident) begin
       x_hit <= 1'b1;
-    end else begin
+      x_way <= sw_way;
+    end else if (x_load && x_same) begin
+      x_hit <= 1'b1;
+    end else if (x_load || !x_resident) begin
       x_hit <= cand_hit[x_pick];
       x_way <= cand_hit[x_pick] ? cand_hit_way[x_pick] : cand_victim_way[x_pick];
     end
   end
 
   always_ff @(posedge clk) begin
-    evq_fresh <= ~(fill_install | fetch_capture | ctl_line_state_capture | ctl_line_state_entry | ctl_line_state_mark
+    evq_fresh <= ~(fill_install | fetch_capture | ctl_line_state_capture | ctl_line_state_entry | ctl_line_state_mark | ctl_grant_mark
                    | ctl_line_state_drop | ctl_slot_set | lookup_create);
     evq_pin_ok <= (pin_answer_set == eval_set);
     evq_present <= |eval_present;
@@ -1466,10 +1550,13 @@ module check_cache (
         fetch_entry <= fetch_target;
         fetch_set <= fetch_next;
       end
-      if (ctl_fetch && fetch_for_sw) begin
+      if (ctl_fetch && (fetch_for_sw || fetch_for_rq)) begin
         line_state_recent <= fetch_target;
       end
-      if (ctl_fast || (ctl_state == C_LSB && eval_found)) begin
+      if (ctl_grant_mark) begin
+        line_state_recent <= ctl_grant_entry;
+      end
+      if ((ctl_fast && !x_resident) || (ctl_state == C_LSB && eval_found)) begin
         line_state_recent <= act_entry;
       end
       if (ctl_line_state_capture) begin
@@ -1512,6 +1599,11 @@ module check_cache (
         if (ctl_line_state_mark && act_entry == e[0]) begin
           line_state_row[e][32*ctl_lru_way + 16 + int'(act_slice)] <= 1'b1;
           line_state_row[e][32*ctl_lru_way + 24 + int'(act_slice)] <= 1'b1;
+          line_state_dirty[e] <= 1'b1;
+        end
+        // a granted slice is marked dirty and not valid, since a fill may still have to install it
+        if (ctl_grant_mark && ctl_grant_entry == e[0]) begin
+          line_state_row[e][32*ctl_grant_way + 24 + int'(ctl_grant_slice)] <= 1'b1;
           line_state_dirty[e] <= 1'b1;
         end
         if (ctl_line_state_drop) begin

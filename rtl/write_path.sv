@@ -33,7 +33,12 @@ module write_path #(
   output logic [23:0]  sw_line,
   output logic [2:0]   sw_slice,
   output logic [63:0]  sw_data,
+  output logic         sw_resident,
+  output logic         sw_way,
   input  logic         sw_busy,
+
+  output logic         hint_valid,
+  output logic [7:0]   hint_set,
 
   output logic         rq_valid,
   output logic [23:0]  rq_line,
@@ -63,7 +68,8 @@ module write_path #(
   output logic         idle
 );
 
-  localparam int ENTRY_W = $clog2(PENDING_ENTRIES);
+  localparam int ENTRIES = PENDING_ENTRIES + 16;
+  localparam int ENTRY_W = $clog2(ENTRIES);
   localparam int RING_DEPTH = 1 << ENTRY_W;
   localparam int ENCODE_DEPTH = 8;
   localparam int ENCODE_W = $clog2(ENCODE_DEPTH);
@@ -75,9 +81,9 @@ module write_path #(
   localparam logic [1:0] OP_WR_DATA = 2'd2;
   localparam logic [2:0] STATUS_ERASED = 3'd2;
 
-  function automatic logic [ENTRY_W:0] first_entry(input logic [PENDING_ENTRIES-1:0] candidates);
+  function automatic logic [ENTRY_W:0] first_entry(input logic [ENTRIES-1:0] candidates);
     first_entry = '0;
-    for (int index = PENDING_ENTRIES - 1; index >= 0; index--) begin
+    for (int index = ENTRIES - 1; index >= 0; index--) begin
       if (candidates[index]) begin
         first_entry = {1'b1, ENTRY_W'(index)};
       end
@@ -109,20 +115,25 @@ module write_path #(
   endfunction
 
   // pending table
-  logic [PENDING_ENTRIES-1:0] entry_live;
-  logic [PENDING_ENTRIES-1:0] entry_closed;
-  logic [PENDING_ENTRIES-1:0] entry_plain;
-  logic [PENDING_ENTRIES-1:0] entry_drop;
-  logic [PENDING_ENTRIES-1:0] entry_resident;
-  logic [PENDING_ENTRIES-1:0] entry_asked;
-  logic [PENDING_ENTRIES-1:0] entry_way;
-  logic [28:0]                entry_addr [PENDING_ENTRIES];
-  logic [26:0]                entry_rel [PENDING_ENTRIES];
-  logic [31:0]                entry_mask [PENDING_ENTRIES];
-  logic [7:0]                 entry_count [PENDING_ENTRIES];
-  logic [5:0]                 entry_row [PENDING_ENTRIES];
-  logic [PENDING_ENTRIES-1:0] entry_allocate;
-  logic [PENDING_ENTRIES-1:0] entry_merge;
+  logic [ENTRIES-1:0]         entry_live;
+  logic [ENTRIES-1:0]         entry_closed;
+  logic [ENTRIES-1:0]         entry_plain;
+  logic [ENTRIES-1:0]         entry_drop;
+  logic [ENTRIES-1:0]         entry_resident;
+  logic [ENTRIES-1:0]         entry_asked;
+  logic [ENTRIES-1:0]         entry_way;
+  logic [28:0]                entry_addr [ENTRIES];
+  logic [26:0]                entry_rel [ENTRIES];
+  logic [31:0]                entry_mask [ENTRIES];
+  logic [7:0]                 entry_count [ENTRIES];
+  logic [5:0]                 entry_row [ENTRIES];
+  logic [ENTRIES-1:0]         entry_allocate;
+  logic [ENTRIES-1:0]         entry_merge;
+
+  // open entries
+  logic [ENTRY_W:0] open_count;
+  logic             open_room;
+  logic             open_room_next;
 
   // row pool
   logic [ROWS-1:0] row_busy;
@@ -137,22 +148,22 @@ module write_path #(
   logic [26:0]                w2_rel;
   logic                       w2_region;
   logic                       w2_full;
-  logic [PENDING_ENTRIES-1:0] w2_match_low;
-  logic [PENDING_ENTRIES-1:0] w2_match_high;
-  logic [PENDING_ENTRIES-1:0] w2_waits_high;
-  logic [PENDING_ENTRIES-1:0] w2_moves_high;
-  logic [PENDING_ENTRIES-1:0] w2_match;
+  logic [ENTRIES-1:0]         w2_match_low;
+  logic [ENTRIES-1:0]         w2_match_high;
+  logic [ENTRIES-1:0]         w2_waits_high;
+  logic [ENTRIES-1:0]         w2_moves_high;
+  logic [ENTRIES-1:0]         w2_match;
   logic                       w2_same;
   logic                       w2_same_moves;
   logic                       w2_same_waits;
-  logic [PENDING_ENTRIES-1:0] w2_allocated;
-  logic [PENDING_ENTRIES-1:0] w2_hits;
+  logic [ENTRIES-1:0]         w2_allocated;
+  logic [ENTRIES-1:0]         w2_hits;
   logic                       w2_advance;
 
   // free entry and row, picked a cycle ahead
   logic                       free_entry_ok;
   logic [ENTRY_W-1:0]         free_entry;
-  logic [PENDING_ENTRIES-1:0] free_slot;
+  logic [ENTRIES-1:0]         free_slot;
   logic                       free_row_ok;
   logic [5:0]                 free_row;
   logic                       free_entry_ok_next;
@@ -163,8 +174,8 @@ module write_path #(
   logic [ENTRY_W-1:0]         old_stage_entry [2:10];
   logic                       old_go;
   logic [ENTRY_W-1:0]         old_entry;
-  logic [PENDING_ENTRIES-1:0] old_slot;
-  logic [PENDING_ENTRIES-1:0] old_next;
+  logic [ENTRIES-1:0]         old_slot;
+  logic [ENTRIES-1:0]         old_next;
   logic [31:0]                old_mask_next;
   logic [5:0]                 old_row;
   logic                       old_arrive;
@@ -238,15 +249,15 @@ module write_path #(
   logic                       w2_takes;
   logic                       old_drop;
   // a count of 255 is kept as a flag, since it gates the old-data merge into the store's byte enables
-  logic [PENDING_ENTRIES-1:0] entry_at_max;
+  logic [ENTRIES-1:0]         entry_at_max;
   logic [5:0]                 hit_row;
 
   // address match in the cycle of acceptance
   logic [29:0]                region_span_end;
   logic [29:0]                region_end;
-  logic [PENDING_ENTRIES-1:0] host_match_low;
-  logic [PENDING_ENTRIES-1:0] host_match_high;
-  logic [PENDING_ENTRIES-1:0] host_blocked;
+  logic [ENTRIES-1:0]         host_match_low;
+  logic [ENTRIES-1:0]         host_match_high;
+  logic [ENTRIES-1:0]         host_blocked;
   logic                       alloc_blocked;
   logic [7:0]                 w2_base_bytes;
   logic [7:0]                 w2_end_bytes;
@@ -263,13 +274,13 @@ module write_path #(
   assign region_span_end = {1'b0, region_base} + 30'h0800_0000;
   assign region_end = ({1'b0, region_limit} < region_span_end) ? {1'b0, region_limit} : region_span_end;
 
-  for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_match
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
     assign host_match_low[entry] = (entry_addr[entry][13:0] == host_addr[13:0]);
     assign host_match_high[entry] = entry_live[entry] && (entry_addr[entry][28:14] == host_addr[28:14]);
     assign host_blocked[entry] = entry_closed[entry] || (entry_count[entry] >= 8'd254) || old_slot[entry] || (old_stage_valid[9] && (old_stage_entry[9] != ENTRY_W'(entry)));
   end
 
-  assign alloc_blocked = !free_entry_ok_next || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
+  assign alloc_blocked = !free_entry_ok_next || !open_room_next || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
   assign bypass_waits = new_closed || old_stage_valid[9];
 
   // the pins give the address late in the cycle, so only compares are registered from it, each in two
@@ -346,9 +357,9 @@ module write_path #(
   logic                       taken_copy;
   logic                       ready_idle_copy;
   logic                       alloc_blocked_copy;
-  logic [PENDING_ENTRIES-1:0] match_low_copy;
-  logic [PENDING_ENTRIES-1:0] moves_high_copy;
-  logic [PENDING_ENTRIES-1:0] waits_high_copy;
+  logic [ENTRIES-1:0]         match_low_copy;
+  logic [ENTRIES-1:0]         moves_high_copy;
+  logic [ENTRIES-1:0]         waits_high_copy;
   logic                       same_moves_copy;
   logic                       same_waits_copy;
 
@@ -394,20 +405,33 @@ module write_path #(
   assign encoder_free = !readback_go && encode_credit;
 
   assign merge_go = w2_valid && hit_open && !count_full && (!old_go || old_same);
-  assign alloc_go = w2_valid && !hit_live && free_entry_ok && free_row_ok && !old_go && (!new_closed || encoder_free);
+  assign alloc_go = w2_valid && !hit_live && free_entry_ok && free_row_ok && !old_go && (new_closed ? encoder_free : open_room);
   assign w2_advance = merge_go || alloc_go;
 
   always_comb begin
     hit_row = '0;
-    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (w2_hits[entry]) begin
         hit_row = hit_row | entry_row[entry];
       end
     end
   end
 
+  // line-state hint for the cache, the set of each write allocated in the region
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hint_valid <= 1'b0;
+    end else begin
+      hint_valid <= alloc_go && w2_region;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hint_set <= w2_rel[10:3];
+  end
+
   // old data
-  assign old_arrive = rd_valid && (rd_kind == KIND_OLD) && (rd_tag[7:ENTRY_W] == '0) && (32'(rd_tag[ENTRY_W-1:0]) < PENDING_ENTRIES);
+  assign old_arrive = rd_valid && (rd_kind == KIND_OLD) && (rd_tag[7:ENTRY_W] == '0) && (32'(rd_tag[ENTRY_W-1:0]) < ENTRIES);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -436,11 +460,11 @@ module write_path #(
 
   // the merging entry and the bytes its old data fills are registered a cycle ahead, with a merge of that
   // cycle included
-  assign old_next = old_stage_valid[9] ? ((PENDING_ENTRIES'(1) << old_stage_entry[9]) & entry_live & ~entry_closed & entry_asked) : '0;
+  assign old_next = old_stage_valid[9] ? ((ENTRIES'(1) << old_stage_entry[9]) & entry_live & ~entry_closed & entry_asked) : '0;
 
   always_comb begin
     old_mask_next = '0;
-    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (old_next[entry]) begin
         old_mask_next = old_mask_next | entry_mask[entry] | (entry_merge[entry] ? w2_be : 32'h0);
       end
@@ -522,12 +546,12 @@ module write_path #(
   );
 
   // pending table update
-  logic [PENDING_ENTRIES-1:0] entry_close;
-  logic [PENDING_ENTRIES-1:0] entry_settle;
-  logic [PENDING_ENTRIES-1:0] entry_ask;
-  logic [PENDING_ENTRIES-1:0] entry_release;
+  logic [ENTRIES-1:0]         entry_close;
+  logic [ENTRIES-1:0]         entry_settle;
+  logic [ENTRIES-1:0]         entry_ask;
+  logic [ENTRIES-1:0]         entry_release;
 
-  for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     assign entry_allocate[entry] = alloc_go && free_slot[entry];
     assign entry_merge[entry] = w2_valid && w2_hits[entry] && entry_live[entry] && !entry_closed[entry] && !entry_at_max[entry] && (!old_go || old_slot[entry]);
     assign entry_close[entry] = old_slot[entry];
@@ -546,7 +570,7 @@ module write_path #(
 
   // the free entry's fields follow the merge stage in every cycle, so only entry_live waits for alloc_go
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       if (free_slot[entry]) begin
         entry_closed[entry] <= new_closed;
         entry_plain[entry] <= !w2_region;
@@ -579,6 +603,19 @@ module write_path #(
     end
   end
 
+  // open entries, counted down at the old-data merge
+  // the room for the next cycle leaves out a merge of this cycle, which only delays a write by a cycle
+  assign open_room = (open_count < (ENTRY_W+1)'(PENDING_ENTRIES));
+  assign open_room_next = ((open_count + (ENTRY_W+1)'(alloc_go && !new_closed)) < (ENTRY_W+1)'(PENDING_ENTRIES));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_count <= '0;
+    end else begin
+      open_count <= open_count + (ENTRY_W+1)'(alloc_go && !new_closed) - (ENTRY_W+1)'(old_go);
+    end
+  end
+
   // free entry and row picks
   logic [ENTRY_W:0]           entry_pick_all;
   logic [ENTRY_W:0]           entry_pick_other;
@@ -605,13 +642,13 @@ module write_path #(
     end else if (alloc_go) begin
       free_entry_ok <= entry_pick_other[ENTRY_W];
       free_entry <= entry_pick_other[ENTRY_W-1:0];
-      free_slot <= entry_pick_other[ENTRY_W] ? (PENDING_ENTRIES'(1) << entry_pick_other[ENTRY_W-1:0]) : '0;
+      free_slot <= entry_pick_other[ENTRY_W] ? (ENTRIES'(1) << entry_pick_other[ENTRY_W-1:0]) : '0;
       free_row_ok <= row_pick_other[6];
       free_row <= row_pick_other[5:0];
     end else begin
       free_entry_ok <= entry_pick_all[ENTRY_W];
       free_entry <= entry_pick_all[ENTRY_W-1:0];
-      free_slot <= entry_pick_all[ENTRY_W] ? (PENDING_ENTRIES'(1) << entry_pick_all[ENTRY_W-1:0]) : '0;
+      free_slot <= entry_pick_all[ENTRY_W] ? (ENTRIES'(1) << entry_pick_all[ENTRY_W-1:0]) : '0;
       free_row_ok <= row_pick_all[6];
       free_row <= row_pick_all[5:0];
     end
@@ -654,7 +691,7 @@ module write_path #(
   assign request_entry = ring[ring_request[ENTRY_W-1:0]];
   assign done_entry = ring[ring_done[ENTRY_W-1:0]];
   assign asked_entry = ring[ring_old[ENTRY_W-1:0]];
-  assign old_pending = (ring_old != ring_done);
+  assign old_pending = (ring_old != ring_done) || rq_done;
 
   // residency request register
   logic rq_load;
@@ -843,6 +880,8 @@ module write_path #(
     if (slice_take) begin
       stage_write <= slice_needs_write;
       stage_entry <= take_entry;
+      sw_resident <= entry_resident[take_entry];
+      sw_way <= entry_way[take_entry];
       sw_line <= entry_rel[take_entry][26:3];
       sw_slice <= entry_rel[take_entry][2:0];
     end
@@ -928,10 +967,10 @@ module write_path #(
   assign pull_data = store_read_data;
 
   // host read hazard
-  logic [PENDING_ENTRIES-1:0] read_match;
+  logic [ENTRIES-1:0]         read_match;
   logic                       read_hazard;
 
-  for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_hazard
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_hazard
     assign read_match[entry] = entry_live[entry] && (entry_addr[entry] == rd_addr);
   end
 
@@ -960,9 +999,9 @@ module write_path #(
   end
 
   // pin query
-  logic [PENDING_ENTRIES-1:0] pinned;
+  logic [ENTRIES-1:0]         pinned;
 
-  for (genvar entry = 0; entry < PENDING_ENTRIES; entry++) begin : g_pin
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_pin
     assign pinned[entry] = entry_live[entry] && entry_resident[entry] && (entry_rel[entry][10:3] == pin_set);
   end
 
