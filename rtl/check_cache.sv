@@ -771,6 +771,7 @@ module check_cache (
   logic         rq_hit_way;
   logic         r_ready;
   logic         r_stale;
+  logic [1:0]   rq_unfound;
   logic         r_entry;
   logic         r_way;
 
@@ -796,31 +797,49 @@ module check_cache (
   // line-state fetch ahead of the controller
 
   logic         fetch_target;
+  logic         ahead_target;
+  logic         wb_entry;
   logic         fetch_for_sw;
   logic         fetch_for_rq;
   logic         fetch_kept;
   logic         ahead_loaded;
   logic [7:0]   fetch_next;
 
+  // a hint of this cycle is fetched at once, and held for a later cycle when the tag macro is busy
+  logic         ahead_now;
+  logic [7:0]   ahead_now_set;
+
+  assign ahead_now = hint_valid | ahead_want;
+  assign ahead_now_set = hint_valid ? hint_set : ahead_set;
+
   always_comb begin
     fetch_target = ~line_state_recent;
+    // fetches outside the controller go to the entry that the waiting request or slice write does not read
+    if (rq_live && rq_found) begin
+      ahead_target = ~rq_entry;
+    end else if (x_valid && !x_resident && !x_stale && x_found) begin
+      ahead_target = ~x_entry;
+    end else begin
+      ahead_target = ~line_state_recent;
+    end
+    wb_entry = line_state_dirty[ahead_target] ? ahead_target : ~ahead_target;
     ahead_loaded = 1'b0;
     for (int e = 0; e < 2; e++) begin
-      if (line_state_valid[e] && line_state_set[e] == ahead_set) begin
+      if (line_state_valid[e] && line_state_set[e] == ahead_now_set) begin
         ahead_loaded = 1'b1;
       end
     end
     fetch_for_sw = x_valid & ~x_resident & ~x_stale & ~x_found;
     fetch_for_rq = rq_live & ~rq_found & ~fetch_capture;
     // the entries that the staged slice write and the residency request read are not replaced
-    fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == fetch_target))))
-                 | (rq_live & rq_found & (rq_entry == fetch_target));
+    fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == ahead_target))))
+                 | (rq_live & rq_found & (rq_entry == ahead_target));
     if (fetch_for_sw) begin
       fetch_next = x_set;
     end else if (fetch_for_rq) begin
       fetch_next = rq_line[7:0];
     end else begin
-      fetch_next = ahead_set;
+      fetch_next = ahead_now_set;
     end
   end
 
@@ -962,7 +981,7 @@ module check_cache (
               if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill) begin
                 if (pick == OP_SW && x_valid && !x_stale && x_found && !x_hit) begin
                   ctl_take_sw = 1'b1;
-                end else if (pick == OP_RQ && rq_live && !rq_blocked) begin
+                end else if (pick == OP_RQ && rq_live && !rq_blocked && !rq_valid_now && (rq_found || rq_unfound == 2'd3)) begin
                   ctl_take_rq = 1'b1;
                 end else if (pick == OP_FILL && fill_pending) begin
                   ctl_take_fill = 1'b1;
@@ -974,8 +993,8 @@ module check_cache (
             end
           end
           if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture && tag_free
-              && !line_state_dirty[fetch_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == fetch_target)
-              && (fetch_for_sw || fetch_for_rq || (ahead_want && !ahead_loaded))) begin
+              && !line_state_dirty[ahead_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == ahead_target)
+              && (fetch_for_sw || fetch_for_rq || (ahead_now && !ahead_loaded))) begin
             ctl_fetch = 1'b1;
             ctl_tag_read = 1'b1;
             ctl_tag_addr = fetch_next;
@@ -1202,7 +1221,8 @@ module check_cache (
   end
 
   // background write-back of the line-state entry not in use
-  assign wb_go = tag_free & ~ctl_tag_read & ~ctl_tag_write & line_state_valid[fetch_target] & line_state_dirty[fetch_target];
+  // either entry is written back when the tag macro is free, so that the next fetch finds its target clean
+  assign wb_go = tag_free & ~ctl_tag_read & ~ctl_tag_write & line_state_valid[wb_entry] & line_state_dirty[wb_entry];
 
   // controller registers
 
@@ -1252,11 +1272,11 @@ module check_cache (
         end
       end
 
-      if (hint_valid) begin
+      if (ctl_fetch && !fetch_for_sw && !fetch_for_rq) begin
+        ahead_want <= 1'b0;
+      end else if (hint_valid) begin
         ahead_want <= 1'b1;
         ahead_set <= hint_set;
-      end else if (ctl_fetch && !fetch_for_sw && !fetch_for_rq) begin
-        ahead_want <= 1'b0;
       end
 
       if (ctl_take_sw) begin
@@ -1409,6 +1429,12 @@ module check_cache (
     end
     x_stale <= stale_next;
     r_ready <= rq_valid_now;
+    // the controller takes a request whose line state is not in the buffer only after it has waited for it
+    if (rst || !rq_live || rq_found) begin
+      rq_unfound <= 2'd0;
+    end else if (rq_unfound != 2'd3) begin
+      rq_unfound <= rq_unfound + 2'd1;
+    end
     r_entry <= rq_entry;
     r_way <= rq_hit_way;
     r_stale <= (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant | rq_done | touched[rq_entry];
@@ -1547,11 +1573,11 @@ module check_cache (
     end else begin
       fetch_capture <= ctl_fetch;
       if (ctl_fetch) begin
-        fetch_entry <= fetch_target;
+        fetch_entry <= ahead_target;
         fetch_set <= fetch_next;
       end
       if (ctl_fetch && (fetch_for_sw || fetch_for_rq)) begin
-        line_state_recent <= fetch_target;
+        line_state_recent <= ahead_target;
       end
       if (ctl_grant_mark) begin
         line_state_recent <= ctl_grant_entry;
@@ -1583,7 +1609,7 @@ module check_cache (
           line_state_row[e] <= tag_rdata;
           line_state_dirty[e] <= 1'b0;
         end
-        if ((ctl_line_state_clean && ctl_wb_entry == e[0]) || (wb_go && fetch_target == e[0])) begin
+        if ((ctl_line_state_clean && ctl_wb_entry == e[0]) || (wb_go && wb_entry == e[0])) begin
           line_state_dirty[e] <= 1'b0;
         end
         // the way is picked with constant offsets. Yosys writes a variable-offset select on the left as a select
@@ -1952,8 +1978,8 @@ module check_cache (
     end else if (wb_go) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
-      tag_addr = line_state_set[fetch_target];
-      tag_wdata = line_state_row[fetch_target];
+      tag_addr = line_state_set[wb_entry];
+      tag_wdata = line_state_row[wb_entry];
     end
   end
 

@@ -280,7 +280,7 @@ module write_path #(
     assign host_blocked[entry] = entry_closed[entry] || (entry_count[entry] >= 8'd254) || old_slot[entry] || (old_stage_valid[9] && (old_stage_entry[9] != ENTRY_W'(entry)));
   end
 
-  assign alloc_blocked = !free_entry_ok_next || !open_room_next || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
+  assign alloc_blocked = !free_entry_ok_next || (!open_room_next && !(&host_be)) || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
   assign bypass_waits = new_closed || old_stage_valid[9];
 
   // the pins give the address late in the cycle, so only compares are registered from it, each in two
@@ -415,19 +415,6 @@ module write_path #(
         hit_row = hit_row | entry_row[entry];
       end
     end
-  end
-
-  // line-state hint for the cache, the set of each write allocated in the region
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hint_valid <= 1'b0;
-    end else begin
-      hint_valid <= alloc_go && w2_region;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    hint_set <= w2_rel[10:3];
   end
 
   // old data
@@ -741,6 +728,28 @@ module write_path #(
     if (alloc_go && !new_closed) begin
       ring[ring_tail[ENTRY_W-1:0]] <= free_entry;
     end
+  end
+
+  // line-state hint for the cache: the set of the residency request after the one on offer, else of the
+  // write in the merge stage, which may be waiting there for an open place
+  logic [ENTRY_W:0]   hint_index;
+  logic               hint_queued;
+  logic [ENTRY_W-1:0] hint_entry;
+
+  assign hint_index = ring_request + (ENTRY_W+1)'(rq_load);
+  assign hint_queued = (hint_index != ring_tail);
+  assign hint_entry = ring[hint_index[ENTRY_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hint_valid <= 1'b0;
+    end else begin
+      hint_valid <= hint_queued || (w2_valid && w2_region);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hint_set <= hint_queued ? entry_rel[hint_entry][10:3] : w2_rel[10:3];
   end
 
   // read-back queue of closed entries
