@@ -772,6 +772,7 @@ module check_cache (
   logic         r_ready;
   logic         r_stale;
   logic [1:0]   rq_unfound;
+  logic         r_found;
   logic         r_entry;
   logic         r_way;
 
@@ -981,7 +982,7 @@ module check_cache (
               if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill) begin
                 if (pick == OP_SW && x_valid && !x_stale && x_found && !x_hit) begin
                   ctl_take_sw = 1'b1;
-                end else if (pick == OP_RQ && rq_live && !rq_blocked && !rq_valid_now && (rq_found || rq_unfound == 2'd3)) begin
+                end else if (pick == OP_RQ && rq_live && !rq_blocked && !r_ready && (r_found || rq_unfound == 2'd3)) begin
                   ctl_take_rq = 1'b1;
                 end else if (pick == OP_FILL && fill_pending) begin
                   ctl_take_fill = 1'b1;
@@ -1429,6 +1430,7 @@ module check_cache (
     end
     x_stale <= stale_next;
     r_ready <= rq_valid_now;
+    r_found <= rq_found;
     // the controller takes a request whose line state is not in the buffer only after it has waited for it
     if (rst || !rq_live || rq_found) begin
       rq_unfound <= 2'd0;
