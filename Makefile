@@ -12,12 +12,12 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 include flow/flow.mk
 
 .PHONY: all ci flow-checks model-test swap-check-test function four-state scan-shift early floorplan-check model signoff clean \
-  layout-checks clock-report cell-mix skew-schedule views
+  layout-checks clock-report cell-mix skew-schedule views rates rates-bad
 
 all: finish
 
 # checks run on every landing; the sign-off checks of the sources run beside the flow
-ci: model-test swap-check-test four-state function flow-checks
+ci: model-test swap-check-test four-state function rates rates-bad flow-checks
 
 flow-checks: early floorplan-check
 
@@ -36,6 +36,21 @@ swap-check-test:
 
 scan-shift: finish
 	python3 scripts/scan_shift_sim.py --variant $(FLOW_VARIANT)
+
+# write rates at the pins, from a fresh build at 16 and 32 pending entries
+RATES_DIR := build/rates
+
+rates:
+	rm -rf $(RATES_DIR)
+	python3 scripts/rate_check.py --build $(RATES_DIR)
+
+# the rate check must fail on a figures file whose one bad figure is a read latency of 12 cycles
+rates-bad:
+	status=0; output=$$(python3 scripts/rate_check.py --figures tests/cases/rate_figures_bad.txt 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "rates-bad: the rate check gave exit $$status, expected 1"; exit 1; fi; \
+	if ! grep -q '^read_latency_cycles .* FAIL$$' <<< "$$output"; then echo "rates-bad: the bad read latency did not fail"; exit 1; fi; \
+	echo "rates-bad: the rate check failed on the bad figure, as it must"
 
 early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_ODB) -j 4 --out build/signoff/early

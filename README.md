@@ -105,6 +105,8 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make place` | synthesis, floorplan and placement into `build/flow` (8 threads); a stage runs again only when the content of its inputs changes |
 | `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, routing, the `eco` stage and the GDS |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its six tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
+| `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, whose one bad read latency it must fail |
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
 | `make skew-schedule` | regenerates `doc/skew_schedule.rst` from the final database |
@@ -119,6 +121,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | the test of the eco stage's swap check (`tests/cases/swap_check_test.tcl`) | cells built from the platform's LEFs |
 | `signoff run --only lock,design,bench,coverage,mutants` | the RTL, the testbench and the locked limits |
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
+| the write-rate check and its failing input (`make rates`, `make rates-bad`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
 | the floorplan and scan check (`scripts/check_floorplan.tcl`) | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
 
