@@ -49,9 +49,16 @@ module write_rate_tb;
   // run lengths
 
   localparam int PARTIAL_LEAD = 1000;
+  localparam int PARTIAL_WINDOW = 3000;
   localparam int STREAM_LEAD = 200;
   localparam int EVICT_LEAD = 500;
-  localparam int WINDOW = 3000;
+  localparam int STREAM_WINDOW = 3000;
+  localparam longint OPEN_END = 64'h7fff_ffff_ffff_ffff;
+
+  // Partial writes to fresh lines stop within 512 lines at one every 4.25 cycles, because every later fill
+  // evicts a line that an earlier write made dirty, and its write-back adds a fifth request on fe_mrq.
+  localparam int MISS_LEAD = 600;
+  localparam int MISS_WINDOW = 1500;
   localparam int READ_SHARE = 75;
   localparam int READ_CLEARANCE = 64;
   localparam int READBACK_LINES = 8;
@@ -271,6 +278,9 @@ module write_rate_tb;
 
   longint window_from;
   longint window_to;
+  longint window_length;
+  bit pass_window;
+  int stream_lead;
   longint window_writes;
   longint window_refused;
   longint window_rd_old;
@@ -822,7 +832,7 @@ module write_rate_tb;
             window_idle++;
           end
         end else begin
-          present_stream_write();
+          present_stream_write(next);
         end
       end
     end
@@ -903,8 +913,18 @@ module write_rate_tb;
     write_presented = 1;
   endfunction
 
-  function automatic void present_stream_write();
+  function automatic void present_stream_write(longint next);
     int position;
+    if (pass_window && stream_position == stream_lead) begin
+      window_from = next;
+      window_to = OPEN_END;
+    end
+    if (pass_window && stream_position == stream_lead + 8 * stream_lines.size()) begin
+      window_to = next;
+      window_length = next - window_from;
+      stream_on = 0;
+      return;
+    end
     position = stream_position % (8 * stream_lines.size());
     presented = '{cfg: 0, address: codeword(stream_lines[position / 8], position % 8), data: random_beat(), enables: ALL_BYTES};
     write_presented = 1;
@@ -1030,24 +1050,25 @@ module write_rate_tb;
     wait_idle();
   endtask
 
-  task automatic open_window(int lead);
+  task automatic open_window(int lead, int length);
     tick(lead);
     window_from = cycle + 1;
-    window_to = window_from + WINDOW;
-    tick(WINDOW + 1);
+    window_to = window_from + length;
+    window_length = length;
+    tick(length + 1);
   endtask
 
   function automatic real interval(longint events);
-    return events > 0 ? real'(WINDOW) / real'(events) : real'(WINDOW);
+    return events > 0 ? real'(window_length) / real'(events) : real'(window_length);
   endfunction
 
   function automatic real gigabytes(longint codewords);
-    return real'(codewords) * CODEWORD_BYTES * CLOCK_MHZ / (1000.0 * real'(WINDOW));
+    return real'(codewords) * CODEWORD_BYTES * CLOCK_MHZ / (1000.0 * real'(window_length));
   endfunction
 
   task automatic window_summary();
     $display("window %s: %0d cycles from cycle %0d, writes %0d (refused cycles %0d, merged into open entries %0d), RD_OLD %0d, RD_FILL %0d, WR_DATA %0d, WR_CHECK %0d, write beats %0d, reads %0d, RETRY %0d, cycles without an offer %0d",
-             test_name, WINDOW, window_from, window_writes, window_refused, merged_writes, window_rd_old, window_rd_fill, window_wr_data,
+             test_name, window_length, window_from, window_writes, window_refused, merged_writes, window_rd_old, window_rd_fill, window_wr_data,
              window_wr_check, window_write_beats, window_reads, window_retries, window_idle);
   endtask
 
@@ -1066,7 +1087,8 @@ module write_rate_tb;
     end
     partial_fresh = fresh;
     partial_on = 1;
-    open_window(PARTIAL_LEAD);
+    if (fresh) open_window(MISS_LEAD, MISS_WINDOW);
+    else open_window(PARTIAL_LEAD, PARTIAL_WINDOW);
     partial_on = 0;
     wait_idle();
     window_summary();
@@ -1078,13 +1100,21 @@ module write_rate_tb;
     $display("FIGURE %s_wr_check_requests %0d", name, window_wr_check);
   endtask
 
-  task automatic run_stream(string name, int lines [$], int read_share, int lead);
+  // The window of a pass opens at the write numbered `lead` and closes when the pass has written every
+  // codeword of its lines once.
+  task automatic run_stream(string name, int lines [$], int read_share, int lead, bit pass);
     stream_lines = lines;
     stream_position = 0;
     stream_read_share = read_share;
+    stream_lead = lead;
+    pass_window = pass;
     stream_on = 1;
-    open_window(lead);
-    stream_on = 0;
+    if (pass) begin
+      while (stream_on) tick(1);
+    end else begin
+      open_window(lead, STREAM_WINDOW);
+      stream_on = 0;
+    end
     wait_idle();
     window_summary();
     $display("FIGURE %s_gbps %0.2f", name, gigabytes(window_writes + window_reads));
@@ -1095,8 +1125,8 @@ module write_rate_tb;
     int lines [$];
     make_resident();
     for (int line = CACHE_LINES; line < 2 * CACHE_LINES; line++) lines.push_back(line);
-    run_stream("evict", lines, 0, EVICT_LEAD);
-    $display("FIGURE evict_dfi_write_share %0.3f", real'(window_write_beats) / real'(WINDOW));
+    run_stream("evict", lines, 0, EVICT_LEAD, 0);
+    $display("FIGURE evict_dfi_write_share %0.3f", real'(window_write_beats) / real'(window_length));
     if (window_wr_check == 0) fail("no WR_CHECK in the window, so no dirty line was evicted");
   endtask
 
@@ -1104,7 +1134,7 @@ module write_rate_tb;
     int lines [$];
     make_resident();
     for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
-    run_stream("mixed", lines, READ_SHARE, STREAM_LEAD);
+    run_stream("mixed", lines, READ_SHARE, STREAM_LEAD, 0);
     if (window_reads == 0) fail("no read decoded in the window");
   endtask
 
@@ -1174,6 +1204,9 @@ module write_rate_tb;
     stream_read_share = 0;
     window_from = -1;
     window_to = -1;
+    window_length = 1;
+    pass_window = 0;
+    stream_lead = 0;
     window_writes = 0;
     window_refused = 0;
     window_rd_old = 0;
@@ -1249,13 +1282,13 @@ module write_rate_tb;
           "stream": begin
             make_resident();
             for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
-            run_stream("stream", lines, 0, STREAM_LEAD);
+            run_stream("stream", lines, 0, STREAM_LEAD, 1);
           end
           "scatter": begin
             make_resident();
             for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
             shuffle(lines);
-            run_stream("scatter", lines, 0, STREAM_LEAD);
+            run_stream("scatter", lines, 0, STREAM_LEAD, 1);
           end
           "evict": test_evict();
           "mixed": test_mixed();
