@@ -473,6 +473,167 @@ checks that come with them (a read of the stream finds a quiet codeword, every
 entry's allocation is seen, each partial-write window completes an entry) each
 failed on a copy of commit 63201de with that event taken away.
 
+Write rates
+~~~~~~~~~~~
+
+The write-rate testbench ``write_rate_tb`` (``tests/cases/write_rate_tb.sv``)
+measures partial writes and write streams at the pins, with
+``PENDING_ENTRIES`` passed down to ``dut``. Its front end keeps front-end rules
+1 to 6 and takes every memory request. It returns each RD_OLD and RD_FILL beat
+120 cycles after its request was taken, in request order and with the two
+FILL beats of a line in consecutive cycles, and pulls each WR_DATA and
+WR_CHECK once, oldest first, from the cycle after it was taken. Its DRAM model
+starts with check beats that encode the data. Every WR_DATA beat must carry
+the codeword as the model has it after the writes that the request ends,
+every slice that a WR_CHECK writes must encode a version of its codeword, and
+every read must return CLEAN with the model's data in cycle 11. At the end of
+a run every written codeword is read back, the engine is flushed, and the
+DRAM data and check slices are compared with the model. A run ends with BENCH
+PASS or BENCH FAIL. The builds take the clock gate cell from
+``tests/cases/clock_gate_cell.sv``, because the kit's model of it is written
+with user primitives that Verilator cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 18 22
+
+   * - Test
+     - Traffic
+     - Window
+     - Figures
+   * - ``partial``
+     - Full writes make lines 0 to 511 resident. Partial writes with random
+       byte enables then go to random codewords of those lines, with one
+       always waiting on fe_wr.
+     - 3,000 cycles, after 1,000
+     - ``partial_rd_old_interval_cycles`` (cycles per RD_OLD taken, the
+       rate), ``partial_write_interval_cycles``, mean cycles from a write
+       to its RD_OLD, RD_FILL and WR_CHECK requests
+   * - ``partial_miss``
+     - As ``partial``, from an empty cache, to fresh lines, one write a line
+       and two lines a set
+     - 1,500 cycles, after 600
+     - The same, named ``partial_miss_``
+   * - ``stream``
+     - Full writes, one offered per cycle, through the 512 resident lines in
+       line order, so the sets come in order
+     - One pass of 4,096 codewords, after 200
+     - ``stream_gbps``, ``stream_refused_cycles``
+   * - ``scatter``
+     - As ``stream``, in a seeded shuffle of the lines
+     - As ``stream``
+     - ``scatter_gbps``, ``scatter_refused_cycles``
+   * - ``evict``
+     - Full writes, one offered per cycle, through lines 512 to 1023 while
+       lines 0 to 511 are resident and dirty, so every new line evicts a
+       dirty one
+     - 3,000 cycles, after 500
+     - ``evict_gbps``, ``evict_dfi_write_share`` (DFI write beats per
+       cycle), ``evict_refused_cycles``
+   * - ``mixed``
+     - Reads of random resident codewords and full writes by line, 3 to 1,
+       one codeword offered per cycle
+     - 3,000 cycles, after 200
+     - ``mixed_gbps``, ``mixed_refused_cycles``
+
+Every test also prints ``read_latency_cycles``, the longest time from a HOST
+beat to its response. Once a cache is full of lines that partial writes have
+made dirty, every fill evicts one, and each partial write then makes five
+requests on fe_mrq (two RD_FILL, RD_OLD, WR_DATA and WR_CHECK), which no
+stream can pass faster than one write every five cycles. The ``partial_miss``
+window therefore ends before the 513th fresh line even at one write every
+4.25 cycles, and the test prints the WR_CHECK requests of its window.
+
+``make rates`` runs ``scripts/rate_check.py``, which builds the testbench
+with Verilator at 16 and 32 entries, runs each test on seeds 1 to 20, four
+processes at a time, and prints the mean, minimum and maximum of each figure.
+The targets stand in a table of the script, each with the specification's
+figure where the plan gives one and the bound derived in the plan. A rate is
+judged on its worst seed, against the specification's figure where there is
+one and otherwise against the derived bound, with a tolerance for events cut
+by the window's edges. A miss is OPEN when ``signoff/pending`` has a row
+under the rate's key (``partial_write_interval`` for partial writes,
+``write_stream_throughput`` for streams) and FAIL otherwise. A build or run
+that fails, a run without BENCH PASS, a missing figure and an unparsed line
+fail the check. ``make rates-bad`` judges
+``tests/cases/rate_figures_bad.txt``, the figures of seed 1 with one read
+latency of 12 cycles, and passes only when the check fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 26 16 12
+
+   * - Figure (``make rates``, commit 7311556, seeds 1 to 20)
+     - Entries
+     - Mean (min to max)
+     - Target
+     - Verdict
+   * - ``partial_rd_old_interval_cycles``
+     - 16
+     - 10.26 (10.24 to 10.38)
+     - 8.5, derived
+     - OPEN
+   * - ``partial_rd_old_interval_cycles``
+     - 32
+     - 9.81 (9.55 to 9.97)
+     - 4, derived 4.25
+     - OPEN
+   * - ``partial_miss_rd_old_interval_cycles``
+     - 16
+     - 16.91 (16.48 to 17.65)
+     - 8.6, derived
+     - OPEN
+   * - ``partial_miss_rd_old_interval_cycles``
+     - 32
+     - 17.19 (17.05 to 17.44)
+     - 4.3, derived
+     - OPEN
+   * - ``stream_gbps``, ``stream_refused_cycles``
+     - 16, 32
+     - 28.80, 0
+     - 28.8, 0
+     - PASS
+   * - ``scatter_gbps``
+     - 16, 32
+     - 20.98 (20.95 to 21.01)
+     - 28.8
+     - OPEN
+   * - ``scatter_refused_cycles``
+     - 16, 32
+     - 1,528 (1,519 to 1,534)
+     - 0
+     - OPEN
+   * - ``evict_gbps``
+     - 16, 32
+     - 23.04, with one DFI write beat in every cycle
+     - 23.04, derived
+     - PASS
+   * - ``mixed_gbps``
+     - 16, 32
+     - 28.80
+     - 28.8
+     - PASS
+   * - ``read_latency_cycles``, all tests
+     - 16, 32
+     - 11
+     - 11
+     - PASS
+
+The check took 58 s with its two builds. With slices missing, a write waits
+49 cycles at 16 entries and 64 at 32 from being taken to its RD_OLD, and no
+WR_CHECK falls in the window. The specification's four cycles at 32 entries
+lies below the floor of 4.06 cycles that the plan derives (130 cycles of
+entry life over 32 entries), and its 1% tolerance reaches 4.04, so that row
+stays open unless an entry lives shorter than the derivation allows.
+
+Two scratch copies of the RTL of commit ee927aa, not kept, showed that the
+testbench of commit 76dd989 fails on wrong behaviour. With byte 0 of the
+old-data merge mask inverted in ``write_path``, ``partial`` and
+``partial_miss`` failed on the data of WR_DATA beats. With every slice of a
+WR_CHECK unmasked in ``check_cache``, ``partial_miss`` and ``evict`` failed on
+slices of codewords that were never written. Both copies passed ``stream``
+and ``mixed``.
+
 Review findings and model cases
 -------------------------------
 
