@@ -36,9 +36,10 @@ TESTS = {
 
 # Targets from the Fellfield-ECC design plan, sections Pending entries and Macro access budget. A figure is
 # judged on its worst seed, against the specification's figure where one is given and else against the
-# derived bound. The tolerance covers events cut by the window edges: a 3,000-cycle window holds a few
-# hundred RD_OLD requests or a few thousand codewords, so one event either side moves a figure by well under 1%.
-# The evicting stream is bounded by the DFI write beats, eight WR_DATA and two WR_CHECK for every line.
+# derived bound. The tolerance covers events cut by the window edges. At the target rates a window holds at
+# least 170 RD_OLD requests (1,500 cycles at 8.6) or 2,400 codewords, so one event either side moves an interval
+# by under 0.6% and a throughput by under 0.05%, and one line moves the evicting stream by 0.3%. That stream is
+# bounded by the DFI write beats, eight WR_DATA and two WR_CHECK for every line.
 #   figure, entries, specification, derived bound, sense, tolerance, pending key
 TARGETS = [
     ("partial_rd_old_interval_cycles", 32, 4.0, 4.25, "at most", 0.01, "partial_write_interval"),
