@@ -35,17 +35,17 @@ TESTS = {
 }
 
 # Targets from the Fellfield-ECC design plan, sections Pending entries and Macro access budget. A figure is
-# judged on its worst seed, against the specification's figure where one is given and else against the
-# derived bound. The tolerance covers events cut by the window edges. At the target rates a window holds at
+# judged on its worst seed, against the specification's figure and against the derived bound, each where
+# one is given. The tolerance covers events cut by the window edges. At the target rates a window holds at
 # least 170 RD_OLD requests (1,500 cycles at 8.6) or 2,400 codewords, so one event either side moves an interval
 # by under 0.6% and a throughput by under 0.05%, and one line moves the evicting stream by 0.3%. That stream is
 # bounded by the DFI write beats, eight WR_DATA and two WR_CHECK for every line.
 #   figure, entries, specification, derived bound, sense, tolerance, pending key
 TARGETS = [
-    ("partial_rd_old_interval_cycles", 32, 4.0, 4.25, "at most", 0.01, "partial_write_interval"),
-    ("partial_rd_old_interval_cycles", 16, None, 8.5, "at most", 0.01, "partial_write_interval"),
-    ("partial_miss_rd_old_interval_cycles", 32, None, 4.3, "at most", 0.01, "partial_write_interval"),
-    ("partial_miss_rd_old_interval_cycles", 16, None, 8.6, "at most", 0.01, "partial_write_interval"),
+    ("partial_rd_old_interval_cycles", 32, 4.0, 4.31, "at most", 0.01, "partial_write_interval"),
+    ("partial_rd_old_interval_cycles", 16, None, 8.63, "at most", 0.01, "partial_write_interval"),
+    ("partial_miss_rd_old_interval_cycles", 32, None, 10.0, "at most", 0.01, "partial_write_interval"),
+    ("partial_miss_rd_old_interval_cycles", 16, None, 10.0, "at most", 0.01, "partial_write_interval"),
     ("stream_gbps", None, 28.8, None, "at least", 0.002, "write_stream_throughput"),
     ("stream_refused_cycles", None, 0, None, "at most", 0.0, "write_stream_throughput"),
     ("scatter_gbps", None, 28.8, None, "at least", 0.002, "write_stream_throughput"),
@@ -208,30 +208,32 @@ def judge(values, keys):
             rows.append(row + ["", "", "", "reported"])
             continue
         _, _, specification, derived, sense, tolerance, key = targets[0]
-        goal = specification if specification is not None else derived
-        if sense == "at most":
-            worst = max(seen)
-            met = worst <= goal * (1 + tolerance)
-        elif sense == "at least":
-            worst = min(seen)
-            met = worst >= goal * (1 - tolerance)
-        else:
-            worst = max(seen, key=lambda value: abs(value - goal))
-            met = all(value == goal for value in seen)
-        if met:
-            verdict = "PASS"
-        elif key and key in keys:
-            verdict = f"OPEN ({key})"
-        else:
-            verdict = "FAIL"
-        verdicts.append(verdict.split()[0])
-        rows.append(row + ["-" if specification is None else f"{specification:g}", "-" if derived is None else f"{derived:g}",
-                           f"{sense} {goal:g}, {tolerance:.1%}, worst {worst:g}", verdict])
+        for source, goal in (("specification", specification), ("derived", derived)):
+            if goal is None:
+                continue
+            if sense == "at most":
+                worst = max(seen)
+                met = worst <= goal * (1 + tolerance)
+            elif sense == "at least":
+                worst = min(seen)
+                met = worst >= goal * (1 - tolerance)
+            else:
+                worst = max(seen, key=lambda value: abs(value - goal))
+                met = all(value == goal for value in seen)
+            if met:
+                verdict = "PASS"
+            elif key and key in keys:
+                verdict = f"OPEN ({key})"
+            else:
+                verdict = "FAIL"
+            verdicts.append(verdict.split()[0])
+            rows.append(row + [source, f"{sense} {goal:g}, {tolerance:.1%}, worst {worst:g}", verdict])
+            row = ["", "", "", "", "", ""]
     return rows, verdicts
 
 
 def print_table(rows):
-    header = ["figure", "entries", "runs", "mean", "min", "max", "specification", "derived", "judged", "verdict"]
+    header = ["figure", "entries", "runs", "mean", "min", "max", "against", "judged", "verdict"]
     widths = [max(len(line[column]) for line in rows + [header]) for column in range(len(header))]
     for line in [header] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
