@@ -1,0 +1,1742 @@
+`timescale 1ns / 1ps
+
+module revision_tb;
+  import rs_code_pkg::*;
+
+  // interface codes
+
+  localparam int KIND_HOST = 0;
+  localparam int KIND_OLD = 1;
+  localparam int KIND_FILL = 2;
+
+  localparam int OP_RD_OLD = 0;
+  localparam int OP_RD_FILL = 1;
+  localparam int OP_WR_DATA = 2;
+  localparam int OP_WR_CHECK = 3;
+
+  localparam int REG_REGION_BASE = 0;
+  localparam int REG_REGION_LIMIT = 1;
+  localparam int REG_CHECK_BASE = 2;
+  localparam int REG_FLUSH = 5;
+
+  localparam int REPORT_READ_UNCORRECTABLE = 1;
+  localparam int REPORT_WRITE_DROPPED = 2;
+  localparam int REPORT_HOST_READ_HAZARD = 4;
+
+  // engine figures from the specification
+
+  localparam int OPEN_PLACES = 16;
+  localparam int TABLE_ENTRIES = 32;
+  localparam int READ_LATENCY = 11;
+  localparam int MERGE_OFFSET = 10;
+  localparam int MERGE_WINDOW = 3;
+  localparam int PULL_TO_BEAT = 4;
+  localparam int LIVE_AFTER_RELEASE = 262;
+
+  // The plan's pipeline for a resident slice: allocation a cycle after the merge frees the place, RD_OLD
+  // taken 5 cycles after the allocation. The bounds below leave a few cycles over those figures.
+  localparam int READY_AFTER_MERGE = 8;
+  localparam int RD_OLD_AFTER_MERGE = 12;
+
+  // front end and clocks
+
+  localparam int ROUND_TRIP = 120;
+  localparam int RESPONSE_TIMEOUT = 32;
+  localparam int MC_RESET_CYCLES = 40;
+  localparam real MC_PERIOD_NS = 1.111;
+  localparam real SAFE_PERIOD_NS = 10.0;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real SAFE_RESET_NS = 60.0;
+
+  // region, check area and the addresses outside the region
+
+  localparam int REGION_BASE = 29'h004_0000;
+  localparam int REGION_SIZE = 29'h000_8000;
+  localparam int CHECK_BASE = 29'h1008_0000;
+  localparam int OUTSIDE_BASE = 29'h006_0000;
+  localparam logic [31:0] ALL_BYTES = 32'hffff_ffff;
+
+  // bench limits
+
+  localparam int RETRY_FALLBACK = 300;
+  localparam int RETRY_LIMIT = 12;
+  localparam int READBACK_LINES = 8;
+  localparam int DRAIN_LIMIT = 20000;
+  localparam int REPORT_WAIT = 3000;
+  localparam int CYCLE_LIMIT = 200000;
+  localparam int ERROR_LIMIT = 20;
+
+  // read response checks
+
+  localparam int EXPECT_DECODE = 0;
+  localparam int EXPECT_HIT = 1;
+  localparam int EXPECT_UNCORRECTABLE = 2;
+  localparam int EXPECT_PLAIN = 3;
+  localparam int EXPECT_MISS = 4;
+  localparam int EXPECT_HAZARD = 5;
+
+  // ports
+
+  logic ck_mc;
+  logic ck_safe;
+  logic ck_shift;
+  logic rst_mc_n;
+  logic rst_safe_n;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+  logic [255:0] dfi_rddata;
+  logic dfi_rddata_valid;
+  wire [255:0] dfi_wrdata;
+  wire [31:0] dfi_wrdata_mask;
+  wire dfi_wrdata_en;
+  logic fe_rdd_valid;
+  logic [1:0] fe_rdd_kind;
+  logic [28:0] fe_rdd_addr;
+  logic [7:0] fe_rdd_tag;
+  wire fe_rsp_valid;
+  logic fe_rsp_ready;
+  wire [255:0] fe_rsp_data;
+  wire [7:0] fe_rsp_tag;
+  wire [2:0] fe_rsp_status;
+  logic fe_wr_valid;
+  wire fe_wr_ready;
+  logic fe_wr_cfg;
+  logic [28:0] fe_wr_addr;
+  logic [255:0] fe_wr_data;
+  logic [31:0] fe_wr_be;
+  wire fe_mrq_valid;
+  logic fe_mrq_ready;
+  wire [1:0] fe_mrq_op;
+  wire [28:0] fe_mrq_addr;
+  wire [7:0] fe_mrq_tag;
+  wire [7:0] fe_mrq_count;
+  logic fe_wdp_valid;
+  logic [7:0] fe_wdp_tag;
+  wire safe_rpt_valid;
+  logic safe_rpt_ack;
+  wire [2:0] safe_rpt_kind;
+  wire [28:0] safe_rpt_addr;
+  wire [15:0] safe_rpt_info;
+
+  fellfield_ecc dut (
+    .ck_mc(ck_mc),
+    .ck_safe(ck_safe),
+    .ck_shift(ck_shift),
+    .rst_mc_n(rst_mc_n),
+    .rst_safe_n(rst_safe_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_wrdata_en(dfi_wrdata_en),
+    .fe_rdd_valid(fe_rdd_valid),
+    .fe_rdd_kind(fe_rdd_kind),
+    .fe_rdd_addr(fe_rdd_addr),
+    .fe_rdd_tag(fe_rdd_tag),
+    .fe_rsp_valid(fe_rsp_valid),
+    .fe_rsp_ready(fe_rsp_ready),
+    .fe_rsp_data(fe_rsp_data),
+    .fe_rsp_tag(fe_rsp_tag),
+    .fe_rsp_status(fe_rsp_status),
+    .fe_wr_valid(fe_wr_valid),
+    .fe_wr_ready(fe_wr_ready),
+    .fe_wr_cfg(fe_wr_cfg),
+    .fe_wr_addr(fe_wr_addr),
+    .fe_wr_data(fe_wr_data),
+    .fe_wr_be(fe_wr_be),
+    .fe_mrq_valid(fe_mrq_valid),
+    .fe_mrq_ready(fe_mrq_ready),
+    .fe_mrq_op(fe_mrq_op),
+    .fe_mrq_addr(fe_mrq_addr),
+    .fe_mrq_tag(fe_mrq_tag),
+    .fe_mrq_count(fe_mrq_count),
+    .fe_wdp_valid(fe_wdp_valid),
+    .fe_wdp_tag(fe_wdp_tag),
+    .safe_rpt_valid(safe_rpt_valid),
+    .safe_rpt_ack(safe_rpt_ack),
+    .safe_rpt_kind(safe_rpt_kind),
+    .safe_rpt_addr(safe_rpt_addr),
+    .safe_rpt_info(safe_rpt_info)
+  );
+
+  // records
+
+  typedef struct {
+    bit cfg;
+    int address;
+    beat_t data;
+    logic [31:0] enables;
+  } write_request_t;
+
+  typedef struct {
+    longint taken;
+    bit partial;
+    bit plain;
+    bit dropped;
+    bit requested;
+    logic [31:0] enables;
+    beat_t version;
+  } held_write_t;
+
+  typedef held_write_t held_queue_t [$];
+
+  typedef struct {
+    int op;
+    int address;
+    int tag;
+    longint taken;
+    beat_t data;
+    logic [31:0] mask;
+    longint beat_cycle;
+  } memory_write_t;
+
+  typedef struct {
+    int op;
+    int address;
+    int tag;
+    longint taken;
+    bit paired;
+    int address2;
+    int tag2;
+    longint taken2;
+  } engine_read_t;
+
+  typedef struct {
+    int address;
+    int tag;
+    longint beat_cycle;
+    beat_t expected;
+    beat_t delivered;
+    int outcome;
+  } host_read_t;
+
+  typedef struct {
+    int address;
+    longint cycle;
+    int outcome;
+  } directed_read_t;
+
+  typedef struct {
+    int address;
+    int fill_mark;
+    longint fallback;
+    int outcome;
+  } retry_t;
+
+  typedef struct {
+    int kind;
+    int address;
+    int info;
+    bit optional;
+  } report_t;
+
+  // run state
+
+  longint cycle;
+  int errors;
+  string test_name;
+  longint unsigned random_state;
+  bit released;
+  bit running;
+  bit safe_running;
+  bit trace;
+
+  // configuration in force
+
+  int region_base;
+  int region_limit;
+  int check_base;
+  bit barrier_active;
+  longint barrier_taken;
+  longint barrier_rise;
+
+  // dram, phy faults and codeword models
+
+  beat_t dram [int];
+  beat_t phy_error [int];
+  beat_t model [int];
+  beat_t ended [int];
+  bit dropping [int];
+  held_queue_t held [int];
+  int unlanded [int];
+  int reads_in_flight [int];
+  int fills_done [int];
+  int retries_of [int];
+  bit slice_written [int];
+  longint writes_held;
+
+  // events at the pins, by codeword
+
+  longint rd_old_cycle [int];
+  longint old_beat_cycle [int];
+  longint merge_cycle [int];
+  longint wr_data_cycle [int];
+  int wr_data_count [int];
+  longint rd_old_total;
+  longint rd_fill_total;
+  longint wr_data_total;
+  longint wr_check_total;
+  longint old_beats_total;
+  longint last_old_beat;
+  longint writes_taken;
+  longint last_write_taken;
+  int writes_inside_max;
+
+  // front end and phy queues
+
+  write_request_t write_queue [$];
+  bit write_presented;
+  write_request_t presented;
+  engine_read_t engine_reads [$];
+  bit fill_pair_open;
+  bit fill_second_due;
+  engine_read_t fill_second;
+  memory_write_t pulls [$];
+  memory_write_t beats [$];
+  host_read_t responses [$];
+  int read_queue [$];
+  retry_t retries [$];
+  retry_t retry_owner [$];
+  directed_read_t directed_reads [$];
+  bit pending_host_beat;
+  bit request_waiting;
+  int waiting_request [4];
+  int pending_host_address;
+  bit read_tag_busy [256];
+  bit write_tag_busy [256];
+  bit host_tag_busy [256];
+  int next_host_tag;
+  report_t expected_reports [$];
+  int reports_seen;
+
+  // front-end controls of the directed tests
+  // return_budget: engine read beats that may still be returned, -1 for no limit
+  // mrq_hold: fe_mrq_ready low; hold_after_rd_old: the codeword whose RD_OLD sets mrq_hold
+  // mrq_look: take a request only in a cycle after it was seen, and no WR_DATA while data_hold is set
+
+  int return_budget;
+  bit mrq_hold;
+  int hold_after_rd_old;
+  bit mrq_look;
+  bit data_hold;
+
+  // read-back, a few lines at a time
+
+  int readback_lines [$];
+  int line_reads_left [int];
+  int lines_active;
+
+  // utilities
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic beat_t random_beat();
+    beat_t beat;
+    for (int k = 0; k < 8; k++) beat[32*k +: 32] = random32();
+    return beat;
+  endfunction
+
+  function automatic logic [31:0] random_partial_enables();
+    logic [31:0] enables;
+    case (random_range(0, 3))
+      0: enables = 32'(1) << random_range(0, 31);
+      1: enables = 32'h0000_ffff << (8 * random_range(0, 2));
+      2: enables = ~(32'(1) << random_range(0, 31));
+      default: enables = random32();
+    endcase
+    if (enables == 0 || enables == ALL_BYTES) enables = 32'h0000_00f0;
+    return enables;
+  endfunction
+
+  // address map
+
+  function automatic bit in_region(int address);
+    return address >= region_base && address < region_limit;
+  endfunction
+
+  function automatic int line_of(int address);
+    return (address - region_base) >> 3;
+  endfunction
+
+  function automatic int codeword(int line, int slice_number);
+    return region_base + 8 * line + slice_number;
+  endfunction
+
+  function automatic int check_beat_of(int address);
+    return check_base + 2 * line_of(address) + (((address - region_base) & 7) >> 2);
+  endfunction
+
+  // dram content before any write, with check beats that match the data
+
+  function automatic beat_t background_data(int address);
+    /* verilator no_inline_task */
+    logic [63:0] z;
+    beat_t data;
+    for (int k = 0; k < 4; k++) begin
+      z = 64'h9e37_79b9_7f4a_7c15 * (64'(address) * 4 + 64'(k) + 1);
+      z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+      data[64*k +: 64] = z ^ (z >> 31);
+    end
+    return data;
+  endfunction
+
+  function automatic beat_t background_beat(int address);
+    int offset;
+    beat_t beat;
+    offset = address - CHECK_BASE;
+    if (offset >= 0 && offset < REGION_SIZE / 4) begin
+      beat = 0;
+      for (int q = 0; q < 4; q++)
+        beat = put_slice(beat, q, encode(background_data(REGION_BASE + 8 * (offset >> 1) + 4 * (offset & 1) + q)));
+      return beat;
+    end
+    return background_data(address);
+  endfunction
+
+  function automatic beat_t dram_read(int address);
+    if (dram.exists(address)) return dram[address];
+    return background_beat(address);
+  endfunction
+
+  // a read through the phy, with the symbol errors of a faulty codeword
+  function automatic beat_t phy_read(int address);
+    if (phy_error.exists(address)) return dram_read(address) ^ phy_error[address];
+    return dram_read(address);
+  endfunction
+
+  function automatic beat_t model_value(int address);
+    if (model.exists(address)) return model[address];
+    return background_data(address);
+  endfunction
+
+  function automatic bit write_inside(int address);
+    return held.exists(address) && held[address].size() > 0;
+  endfunction
+
+  function automatic bit quiet(int address);
+    if (write_inside(address)) return 0;
+    if (unlanded.exists(address) && unlanded[address] > 0) return 0;
+    if (reads_in_flight.exists(address) && reads_in_flight[address] > 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void count_up(ref int counts [int], input int key, input int step);
+    if (counts.exists(key)) counts[key] += step;
+    else counts[key] = step;
+  endfunction
+
+  // ck_mc side: the outputs of cycle `now` are judged at its closing edge and the inputs of the next cycle are driven
+
+  always @(posedge ck_mc) begin
+    cycle_end(cycle);
+    cycle++;
+  end
+
+  function automatic void cycle_end(longint now);
+    if (!running) begin
+      if (released && fe_wr_ready === 1'b1) running = 1;
+    end else begin
+      check_barrier(now);
+      observe_write_port(now);
+      observe_request(now);
+      observe_host_beat(now);
+      observe_response(now);
+      observe_write_beat(now);
+    end
+    drive(now + 1);
+  endfunction
+
+  // When fe_wr_ready rises after a barrier or FLUSH, every write taken before it has been pulled.
+  function automatic void check_barrier(longint now);
+    if (barrier_active && now > barrier_taken && fe_wr_ready === 1'b1) begin
+      barrier_active = 0;
+      barrier_rise = now;
+      if (writes_held != 0) fail($sformatf("fe_wr_ready rose after the drain with %0d writes still inside the engine", writes_held));
+      if (pulls.size() != 0) fail($sformatf("fe_wr_ready rose after the drain with %0d WR_DATA or WR_CHECK not pulled", pulls.size()));
+      if (engine_reads.size() != 0 || fill_second_due) fail("fe_wr_ready rose after the drain with engine reads not returned");
+    end
+  endfunction
+
+  // write port
+
+  function automatic void observe_write_port(longint now);
+    if (!write_presented) return;
+    if (fe_wr_ready === 1'b0) begin
+      if (trace) $display("trace %0d: write to %h refused, %0d writes inside", now, presented.address, writes_held);
+      return;
+    end
+    if (fe_wr_ready !== 1'b1) begin
+      fail($sformatf("fe_wr_ready is %b", fe_wr_ready));
+      return;
+    end
+    write_presented = 0;
+    if (presented.cfg) take_config(presented, now);
+    else take_write(presented, now);
+  endfunction
+
+  function automatic void take_config(write_request_t request, longint now);
+    int register;
+    register = request.address & 15;
+    case (register)
+      REG_REGION_BASE: region_base = int'(request.data[28:0]);
+      REG_REGION_LIMIT: region_limit = int'(request.data[28:0]);
+      REG_CHECK_BASE: check_base = int'(request.data[28:0]);
+      default: ;
+    endcase
+    if (register inside {REG_REGION_BASE, REG_REGION_LIMIT, REG_CHECK_BASE, REG_FLUSH}) begin
+      barrier_active = 1;
+      barrier_taken = now;
+    end
+  endfunction
+
+  function automatic void take_write(write_request_t request, longint now);
+    held_write_t write;
+    int in_engine;
+    if (reads_in_flight.exists(request.address) && reads_in_flight[request.address] > 0)
+      fail($sformatf("testbench: write to %h taken while a host read of it is in flight", request.address));
+    write.taken = now;
+    write.plain = !in_region(request.address);
+    write.partial = !write.plain && request.enables != ALL_BYTES;
+    write.dropped = write.partial && dropping.exists(request.address);
+    write.requested = 0;
+    write.enables = request.enables;
+    if (write.dropped) write.version = model_value(request.address);
+    else write.version = merge_bytes(model_value(request.address), request.data, request.enables);
+    model[request.address] = write.version;
+    held[request.address].push_back(write);
+    writes_held++;
+    writes_taken++;
+    last_write_taken = now;
+    in_engine = int'(writes_held);
+    if (in_engine > writes_inside_max) writes_inside_max = in_engine;
+  endfunction
+
+  // memory requests
+
+  function automatic void observe_request(longint now);
+    int op;
+    int address;
+    int tag;
+    int count;
+    if (fe_mrq_valid === 1'b0) begin
+      if (request_waiting) fail("fe_mrq_valid fell before its request was taken");
+      request_waiting = 0;
+      return;
+    end
+    if (fe_mrq_valid !== 1'b1) begin
+      fail($sformatf("fe_mrq_valid is %b", fe_mrq_valid));
+      return;
+    end
+    op = int'(fe_mrq_op);
+    address = int'(fe_mrq_addr);
+    tag = int'(fe_mrq_tag);
+    count = int'(fe_mrq_count);
+    if (request_waiting && (op != waiting_request[0] || address != waiting_request[1] || tag != waiting_request[2] || count != waiting_request[3]))
+      fail($sformatf("request changed from op %0d to %h before it was taken", waiting_request[0], waiting_request[1]));
+    request_waiting = fe_mrq_ready !== 1'b1;
+    if (trace && !request_waiting) $display("trace %0d: op %0d to %h count %0d taken", now, op, address, count);
+    waiting_request = '{op, address, tag, count};
+    if (request_waiting) return;
+    if (op != OP_WR_DATA && count != 0) fail($sformatf("op %0d to %h has count %0d", op, address, count));
+    if (((op == OP_RD_FILL || op == OP_WR_CHECK) ? 1 : 0) != ((tag >> 7) & 1))
+      fail($sformatf("op %0d to %h has tag %h, whose bit 7 does not name its source", op, address, tag));
+    if (fill_pair_open && op != OP_RD_FILL) fail($sformatf("op %0d to %h between the two RD_FILL of a line", op, address));
+    case (op)
+      OP_RD_OLD: take_rd_old(address, tag, now);
+      OP_RD_FILL: take_rd_fill(address, tag, now);
+      OP_WR_DATA: take_wr_data(address, tag, count, now);
+      default: take_wr_check(address, tag, now);
+    endcase
+  endfunction
+
+  // An RD_OLD is due only for a partial write with no earlier write of its codeword inside the engine: an
+  // earlier open entry takes the write, and a closed one holds it until its WR_DATA has been taken.
+  function automatic void take_rd_old(int address, int tag, longint now);
+    int first;
+    first = -1;
+    if (held.exists(address)) begin
+      foreach (held[address][i]) if (first < 0 && held[address][i].partial && !held[address][i].requested) first = i;
+    end
+    if (first < 0) begin
+      fail($sformatf("RD_OLD to %h with no partial write waiting for its old data", address));
+    end else if (first > 0) begin
+      fail($sformatf("RD_OLD to %h while an earlier write of it, taken in cycle %0d, is inside the engine", address, held[address][0].taken));
+      for (int i = first; i < held[address].size(); i++) held[address][i].requested = 1;
+    end else begin
+      foreach (held[address][i]) held[address][i].requested = 1;
+    end
+    if (address == hold_after_rd_old) begin
+      mrq_hold = 1;
+      hold_after_rd_old = -1;
+    end
+    rd_old_cycle[address] = now;
+    push_engine_read(OP_RD_OLD, address, tag, now);
+    rd_old_total++;
+  endfunction
+
+  function automatic void take_rd_fill(int address, int tag, longint now);
+    int offset;
+    offset = address - check_base;
+    if (offset < 0 || offset >= (region_limit - region_base) / 4) fail($sformatf("RD_FILL to %h outside the check area", address));
+    if ((offset & 1) == 0) begin
+      if (fill_pair_open) fail($sformatf("RD_FILL to %h before the second beat of the fill before it", address));
+      push_engine_read(OP_RD_FILL, address, tag, now);
+      fill_pair_open = 1;
+    end else begin
+      if (!fill_pair_open || engine_reads.size() == 0 || engine_reads[$].address + 1 != address) begin
+        fail($sformatf("RD_FILL of check beat %h without the beat before it", address));
+      end else begin
+        if (read_tag_busy[tag]) fail($sformatf("read tag %h already in use", tag));
+        read_tag_busy[tag] = 1;
+        engine_reads[$].paired = 1;
+        engine_reads[$].address2 = address;
+        engine_reads[$].tag2 = tag;
+        engine_reads[$].taken2 = now;
+      end
+      fill_pair_open = 0;
+    end
+    rd_fill_total++;
+  endfunction
+
+  function automatic void push_engine_read(int op, int address, int tag, longint now);
+    if (read_tag_busy[tag]) fail($sformatf("read tag %h already in use", tag));
+    read_tag_busy[tag] = 1;
+    engine_reads.push_back('{op: op, address: address, tag: tag, taken: now, paired: 0, address2: 0, tag2: 0, taken2: 0});
+  endfunction
+
+  // A write taken more than MERGE_WINDOW cycles after its entry's merge must not be in the entry's count,
+  // and one taken more than MERGE_WINDOW cycles before it must be.
+  function automatic void take_wr_data(int address, int tag, int count, longint now);
+    memory_write_t write;
+    held_write_t first;
+    logic [31:0] enables;
+    write = '{op: OP_WR_DATA, address: address, tag: tag, taken: now, data: 0, mask: 0, beat_cycle: 0};
+    if (!held.exists(address) || count < 1 || count > held[address].size()) begin
+      fail($sformatf("WR_DATA to %h ends %0d writes, but %0d are inside", address, count,
+                     held.exists(address) ? held[address].size() : 0));
+      write.data = model_value(address);
+      write.mask = 32'hxxxx_xxxx;
+    end else begin
+      first = held[address][0];
+      if (first.partial && !first.requested)
+        fail($sformatf("WR_DATA to %h ends a partial write that made no RD_OLD", address));
+      if (!first.partial && count != 1)
+        fail($sformatf("WR_DATA to %h ends %0d writes, but its first write was closed from the start", address, count));
+      if (first.partial && merge_cycle.exists(address)) begin
+        for (int i = 1; i < count; i++) begin
+          if (held[address][i].taken > merge_cycle[address] + MERGE_WINDOW)
+            fail($sformatf("WR_DATA to %h counts a write taken in cycle %0d, after the merge in cycle %0d", address,
+                           held[address][i].taken, merge_cycle[address]));
+        end
+        if (held[address].size() > count && held[address][count].taken < merge_cycle[address] - MERGE_WINDOW)
+          fail($sformatf("WR_DATA to %h leaves out a write taken in cycle %0d, before the merge in cycle %0d", address,
+                         held[address][count].taken, merge_cycle[address]));
+      end
+      enables = 0;
+      for (int i = 0; i < count; i++) enables |= held[address][i].enables;
+      write.data = held[address][count - 1].version;
+      if (first.dropped) write.mask = ALL_BYTES;
+      else if (first.plain) write.mask = ~enables;
+      else write.mask = 0;
+      if (first.dropped) expect_report(REPORT_WRITE_DROPPED, address, count, 0);
+      ended[address] = write.data;
+      repeat (count) void'(held[address].pop_front());
+      writes_held -= count;
+    end
+    wr_data_cycle[address] = now;
+    wr_data_count[address] = count;
+    push_pull(write);
+    wr_data_total++;
+  endfunction
+
+  function automatic void take_wr_check(int address, int tag, longint now);
+    int offset;
+    offset = address - check_base;
+    if (offset < 0 || offset >= (region_limit - region_base) / 4) fail($sformatf("WR_CHECK to %h outside the check area", address));
+    push_pull('{op: OP_WR_CHECK, address: address, tag: tag, taken: now, data: 0, mask: 0, beat_cycle: 0});
+    wr_check_total++;
+  endfunction
+
+  function automatic void push_pull(memory_write_t write);
+    if (write_tag_busy[write.tag]) fail($sformatf("write tag %h reused before its pull", write.tag));
+    write_tag_busy[write.tag] = 1;
+    count_up(unlanded, write.address, 1);
+    pulls.push_back(write);
+  endfunction
+
+  // host beats: the writes seen are those inside the engine in the beat's cycle 0, taken in that cycle or
+  // before it and not ended by a WR_DATA taken before it
+
+  function automatic void observe_host_beat(longint now);
+    bit hazard;
+    int address;
+    if (!pending_host_beat) return;
+    pending_host_beat = 0;
+    address = pending_host_address;
+    hazard = write_inside(address) || (wr_data_cycle.exists(address) && wr_data_cycle[address] == now);
+    if (hazard) begin
+      responses[$].outcome = EXPECT_HAZARD;
+      expect_report(REPORT_HOST_READ_HAZARD, address, responses[$].tag, 0);
+    end else if (responses[$].outcome == EXPECT_HAZARD) begin
+      fail($sformatf("testbench: the read of %h in cycle %0d was meant to meet a write inside the engine", address, now));
+      responses[$].outcome = EXPECT_DECODE;
+    end
+  endfunction
+
+  // read responses
+
+  function automatic void observe_response(longint now);
+    host_read_t read;
+    int status;
+    int latency;
+    if (fe_rsp_valid === 1'b1) begin
+      if (responses.size() == 0) begin
+        fail($sformatf("response with tag %h and no read", fe_rsp_tag));
+        return;
+      end
+      read = responses.pop_front();
+      latency = int'(now - read.beat_cycle);
+      status = int'(fe_rsp_status);
+      if (latency != READ_LATENCY) fail($sformatf("response for %h in cycle %0d of its beat, expected %0d", read.address, latency, READ_LATENCY));
+      if (fe_rsp_tag !== 8'(read.tag)) fail($sformatf("response for %h has tag %h, expected %h", read.address, fe_rsp_tag, read.tag));
+      finish_read(read);
+      judge_response(read, status, now);
+    end else begin
+      if (fe_rsp_valid !== 1'b0) fail($sformatf("fe_rsp_valid is %b", fe_rsp_valid));
+      if (responses.size() > 0 && now - responses[0].beat_cycle >= RESPONSE_TIMEOUT) begin
+        read = responses.pop_front();
+        fail($sformatf("no response for the read of %h (beat in cycle %0d)", read.address, read.beat_cycle));
+        finish_read(read);
+      end
+    end
+  endfunction
+
+  function automatic void judge_response(host_read_t read, int status, longint now);
+    case (read.outcome)
+      EXPECT_HAZARD: begin
+        // data and status are undefined, and an UNCORRECTABLE one may still be reported
+        if (status == STATUS_UNCORRECTABLE) expect_report(REPORT_READ_UNCORRECTABLE, read.address, read.tag, 1);
+      end
+      EXPECT_PLAIN: begin
+        if (status != STATUS_PLAIN) fail($sformatf("status %0d for %h outside the region, expected PLAIN", status, read.address));
+        else if (fe_rsp_data !== read.delivered) fail($sformatf("PLAIN data for %h is %h, expected %h", read.address, fe_rsp_data, read.delivered));
+        read_done(read.address);
+      end
+      EXPECT_MISS: begin
+        if (status != STATUS_RETRY) fail($sformatf("status %0d for %h, expected RETRY because every set is invalid", status, read.address));
+        else schedule_retry(read, now, EXPECT_DECODE);
+      end
+      EXPECT_UNCORRECTABLE: begin
+        if (status == STATUS_RETRY) schedule_retry(read, now, EXPECT_UNCORRECTABLE);
+        else if (status != STATUS_UNCORRECTABLE) fail($sformatf("status %0d for %h, expected UNCORRECTABLE", status, read.address));
+        else begin
+          if (fe_rsp_data !== read.delivered) fail($sformatf("UNCORRECTABLE data for %h is not the data as read", read.address));
+          expect_report(REPORT_READ_UNCORRECTABLE, read.address, read.tag, 0);
+          read_done(read.address);
+        end
+      end
+      default: begin
+        if (status == STATUS_RETRY && read.outcome != EXPECT_HIT) schedule_retry(read, now, read.outcome);
+        else if (status != STATUS_CLEAN) fail($sformatf("status %0d for %h, expected CLEAN", status, read.address));
+        else begin
+          if (fe_rsp_data !== read.expected) fail($sformatf("data for %h is %h, expected %h", read.address, fe_rsp_data, read.expected));
+          read_done(read.address);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void schedule_retry(host_read_t read, longint now, int outcome);
+    count_up(retries_of, read.address, 1);
+    if (retries_of[read.address] > RETRY_LIMIT) fail($sformatf("read of %h got RETRY %0d times", read.address, retries_of[read.address]));
+    retries.push_back('{address: read.address, fill_mark: fills_done.exists(line_of(read.address)) ? fills_done[line_of(read.address)] : 0,
+                        fallback: now + RETRY_FALLBACK, outcome: outcome});
+  endfunction
+
+  function automatic void read_done(int address);
+    if (line_reads_left.exists(line_of(address))) begin
+      line_reads_left[line_of(address)]--;
+      if (line_reads_left[line_of(address)] == 0) begin
+        line_reads_left.delete(line_of(address));
+        lines_active--;
+      end
+    end
+  endfunction
+
+  function automatic void finish_read(host_read_t read);
+    host_tag_busy[read.tag] = 0;
+    reads_in_flight[read.address]--;
+  endfunction
+
+  // write beats on DFI
+
+  function automatic void observe_write_beat(longint now);
+    bit due;
+    memory_write_t write;
+    due = beats.size() > 0 && beats[0].beat_cycle == now;
+    if (dfi_wrdata_en === 1'b1) begin
+      if (!due) begin
+        fail($sformatf("write beat with mask %h and no pull %0d cycles before", dfi_wrdata_mask, PULL_TO_BEAT));
+        return;
+      end
+      write = beats.pop_front();
+      if (write.op == OP_WR_DATA) judge_data_beat(write);
+      else judge_check_beat(write);
+      dram[write.address] = merge_bytes(dram_read(write.address), dfi_wrdata, ~dfi_wrdata_mask);
+      unlanded[write.address]--;
+    end else begin
+      if (dfi_wrdata_en !== 1'b0) fail($sformatf("dfi_wrdata_en is %b", dfi_wrdata_en));
+      if (due) begin
+        write = beats.pop_front();
+        fail($sformatf("no write beat %0d cycles after the pull of tag %h (op %0d to %h)", PULL_TO_BEAT, write.tag, write.op, write.address));
+        unlanded[write.address]--;
+      end
+    end
+  endfunction
+
+  function automatic void judge_data_beat(memory_write_t write);
+    beat_t written;
+    if (dfi_wrdata_mask !== write.mask) begin
+      fail($sformatf("WR_DATA to %h has mask %h, expected %h", write.address, dfi_wrdata_mask, write.mask));
+      return;
+    end
+    written = byte_bits(~write.mask);
+    if ((dfi_wrdata & written) !== (write.data & written))
+      fail($sformatf("WR_DATA to %h writes %h, expected %h", write.address, dfi_wrdata & written, write.data & written));
+  endfunction
+
+  // A written-back slice must encode the codeword as of its last WR_DATA or of a write still inside the engine.
+  function automatic void judge_check_beat(memory_write_t write);
+    int offset;
+    int slice_number;
+    int address;
+    logic [31:0] slice_bits;
+    slice_t check;
+    bit matched;
+    offset = write.address - check_base;
+    for (int q = 0; q < 4; q++) begin
+      slice_number = 4 * (offset & 1) + q;
+      slice_bits = slice_byte_mask(slice_number);
+      if ((dfi_wrdata_mask & slice_bits) == slice_bits) continue;
+      if ((dfi_wrdata_mask & slice_bits) != 0) begin
+        fail($sformatf("WR_CHECK to %h masks part of slice %0d (mask %h)", write.address, slice_number, dfi_wrdata_mask));
+        continue;
+      end
+      address = codeword(offset >> 1, slice_number);
+      slice_written[address] = 1;
+      if (!model.exists(address)) begin
+        fail($sformatf("WR_CHECK to %h writes slice %0d of codeword %h, which was never written", write.address, slice_number, address));
+        continue;
+      end
+      check = slice_of_beat(dfi_wrdata, slice_number);
+      matched = ended.exists(address) && check === encode(ended[address]);
+      if (held.exists(address)) begin
+        foreach (held[address][i]) if (!matched && check === encode(held[address][i].version)) matched = 1;
+      end
+      if (!matched) fail($sformatf("WR_CHECK to %h writes slice %h for codeword %h, which encodes none of its versions", write.address, check, address));
+    end
+  endfunction
+
+  // safety manager, acknowledging at once
+
+  function automatic void expect_report(int kind, int address, int info, bit optional);
+    expected_reports.push_back('{kind: kind, address: address, info: info, optional: optional});
+  endfunction
+
+  always @(posedge ck_safe) begin
+    if (safe_running && safe_rpt_valid === 1'b1 && safe_rpt_ack === 1'b1) take_report();
+  end
+
+  function automatic void take_report();
+    int index;
+    index = -1;
+    foreach (expected_reports[i]) begin
+      if (index < 0 && expected_reports[i].kind == int'(safe_rpt_kind) && expected_reports[i].address == int'(safe_rpt_addr)
+          && expected_reports[i].info == int'(safe_rpt_info)) index = i;
+    end
+    if (index < 0) begin
+      fail($sformatf("unexpected safety report kind %0d address %h info %h", safe_rpt_kind, safe_rpt_addr, safe_rpt_info));
+    end else begin
+      expected_reports.delete(index);
+      reports_seen++;
+    end
+  endfunction
+
+  function automatic int reports_due();
+    int due;
+    due = 0;
+    foreach (expected_reports[i]) if (!expected_reports[i].optional) due++;
+    return due;
+  endfunction
+
+  // inputs of the next cycle
+
+  function automatic bit write_blocked(memory_write_t write);
+    foreach (engine_reads[i]) begin
+      if (engine_reads[i].taken < write.taken && engine_reads[i].address == write.address) return 1;
+      if (engine_reads[i].paired && engine_reads[i].taken2 < write.taken && engine_reads[i].address2 == write.address) return 1;
+    end
+    if (fill_second_due && fill_second.address2 == write.address) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit read_behind_write(int address, longint taken);
+    foreach (pulls[i]) if (pulls[i].address == address && pulls[i].taken < taken) return 1;
+    foreach (beats[i]) if (beats[i].address == address && beats[i].taken < taken) return 1;
+    return 0;
+  endfunction
+
+  function automatic int allocate_host_tag();
+    for (int k = 0; k < 256; k++) begin
+      next_host_tag = (next_host_tag + 1) & 255;
+      if (!host_tag_busy[next_host_tag]) begin
+        host_tag_busy[next_host_tag] = 1;
+        return next_host_tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit request_ready(longint now);
+    if (mrq_hold) return 0;
+    if (!mrq_look) return 1;
+    if (fe_mrq_valid !== 1'b1 || fe_mrq_ready === 1'b1) return 0;
+    return !(data_hold && int'(fe_mrq_op) == OP_WR_DATA);
+  endfunction
+
+  function automatic void drive(longint next);
+    bit beat;
+    int beat_kind;
+    int beat_address;
+    int beat_tag;
+    int beat_expect;
+    beat_t beat_data;
+    bit pull;
+    int pull_tag;
+    int index;
+    int tag;
+    longint due;
+    engine_read_t read;
+
+    fe_rsp_ready <= 1'b1;
+    fe_mrq_ready <= running ? request_ready(next - 1) : 1'b0;
+
+    // read beats: the second FILL beat, then a directed host read in its cycle, then engine reads in request order
+    beat = 0;
+    beat_kind = 0;
+    beat_address = 0;
+    beat_tag = 0;
+    beat_expect = EXPECT_DECODE;
+    if (running && fill_second_due) begin
+      beat = 1;
+      beat_kind = KIND_FILL;
+      beat_address = fill_second.address2;
+      beat_tag = fill_second.tag2;
+      read_tag_busy[beat_tag] = 0;
+      fill_second_due = 0;
+      count_up(fills_done, (beat_address - check_base) >> 1, 1);
+    end
+    if (running && directed_reads.size() > 0 && directed_reads[0].cycle <= next) begin
+      if (beat || directed_reads[0].cycle < next) begin
+        fail($sformatf("testbench: the directed read of %h missed its cycle %0d", directed_reads[0].address, directed_reads[0].cycle));
+        void'(directed_reads.pop_front());
+      end else begin
+        tag = allocate_host_tag();
+        beat = 1;
+        beat_kind = KIND_HOST;
+        beat_address = directed_reads[0].address;
+        beat_tag = tag;
+        beat_expect = directed_reads[0].outcome;
+        void'(directed_reads.pop_front());
+      end
+    end
+    if (running && !beat && engine_reads.size() > 0 && return_budget != 0) begin
+      read = engine_reads[0];
+      due = read.taken + ROUND_TRIP;
+      if (read.op == OP_RD_FILL && read.taken2 + ROUND_TRIP - 1 > due) due = read.taken2 + ROUND_TRIP - 1;
+      if ((read.op == OP_RD_OLD || read.paired) && due <= next && !read_behind_write(read.address, read.taken)) begin
+        void'(engine_reads.pop_front());
+        if (return_budget > 0) return_budget--;
+        beat = 1;
+        beat_kind = (read.op == OP_RD_OLD) ? KIND_OLD : KIND_FILL;
+        beat_address = read.address;
+        beat_tag = read.tag;
+        read_tag_busy[beat_tag] = 0;
+        if (read.op == OP_RD_FILL) begin
+          fill_second_due = 1;
+          fill_second = read;
+        end else begin
+          old_beat_cycle[read.address] = next;
+          merge_cycle[read.address] = next + MERGE_OFFSET;
+          last_old_beat = next;
+          old_beats_total++;
+        end
+      end
+    end
+
+    // write port
+    if (running && !write_presented && !barrier_active && write_queue.size() > 0) begin
+      presented = write_queue.pop_front();
+      write_presented = 1;
+    end
+
+    // front-end reads that keep rule 1
+    if (running && !beat && !barrier_active) begin
+      feed_readback(next);
+      if (read_queue.size() > 0 && quiet(read_queue[0])) begin
+        tag = allocate_host_tag();
+        if (tag >= 0) begin
+          beat = 1;
+          beat_kind = KIND_HOST;
+          beat_address = read_queue.pop_front();
+          beat_tag = tag;
+          beat_expect = retry_expect(beat_address);
+        end
+      end
+    end
+
+    if (beat && beat_kind == KIND_HOST) host_beat(beat_address, beat_tag, next, beat_expect, beat_data);
+    else if (beat) beat_data = phy_read(beat_address);
+    dfi_rddata_valid <= beat;
+    fe_rdd_valid <= beat;
+    dfi_rddata <= beat ? beat_data : random_beat();
+    fe_rdd_kind <= beat ? 2'(beat_kind) : 2'(random32());
+    fe_rdd_addr <= beat ? 29'(beat_address) : 29'(random32());
+    fe_rdd_tag <= beat ? 8'(beat_tag) : 8'(random32());
+
+    if (write_presented) begin
+      fe_wr_valid <= 1'b1;
+      fe_wr_cfg <= presented.cfg;
+      fe_wr_addr <= 29'(presented.address);
+      fe_wr_data <= presented.data;
+      fe_wr_be <= presented.enables;
+    end else begin
+      fe_wr_valid <= 1'b0;
+      fe_wr_cfg <= 1'(random32());
+      fe_wr_addr <= 29'(random32());
+      fe_wr_data <= random_beat();
+      fe_wr_be <= random32();
+    end
+
+    // one pull a cycle, oldest first, after any earlier read of its address has returned
+    pull = 0;
+    pull_tag = random32() & 255;
+    if (running) begin
+      index = -1;
+      foreach (pulls[i]) if (index < 0 && pulls[i].taken < next && !write_blocked(pulls[i])) index = i;
+      if (index >= 0) begin
+        pull = 1;
+        pull_tag = pulls[index].tag;
+        write_tag_busy[pull_tag] = 0;
+        pulls[index].beat_cycle = next + PULL_TO_BEAT;
+        beats.push_back(pulls[index]);
+        pulls.delete(index);
+      end
+    end
+    fe_wdp_valid <= pull;
+    fe_wdp_tag <= 8'(pull_tag);
+  endfunction
+
+  // The data a host read returns: the codeword as written, since the front end orders every earlier WR_DATA
+  // of it to DRAM first, with the phy's errors. A read that meets a write gets DRAM as it stands.
+  function automatic void host_beat(input int address, input int tag, input longint next, input int outcome, output beat_t delivered);
+    if (phy_error.exists(address)) outcome = EXPECT_UNCORRECTABLE;
+    if (!in_region(address)) outcome = EXPECT_PLAIN;
+    if (outcome == EXPECT_HAZARD) delivered = phy_read(address);
+    else if (phy_error.exists(address)) delivered = model_value(address) ^ phy_error[address];
+    else delivered = model_value(address);
+    responses.push_back('{address: address, tag: tag, beat_cycle: next, expected: model_value(address), delivered: delivered, outcome: outcome});
+    count_up(reads_in_flight, address, 1);
+    pending_host_beat = 1;
+    pending_host_address = address;
+  endfunction
+
+  function automatic int retry_expect(int address);
+    int outcome;
+    foreach (retry_owner[i]) begin
+      if (retry_owner[i].address == address) begin
+        outcome = retry_owner[i].outcome;
+        retry_owner.delete(i);
+        return outcome;
+      end
+    end
+    return EXPECT_DECODE;
+  endfunction
+
+
+  function automatic void feed_readback(longint next);
+    int line;
+    for (int i = retries.size() - 1; i >= 0; i--) begin
+      line = line_of(retries[i].address);
+      if ((fills_done.exists(line) && fills_done[line] > retries[i].fill_mark) || next >= retries[i].fallback) begin
+        read_queue.push_back(retries[i].address);
+        if (retries[i].outcome != EXPECT_DECODE) retry_owner.push_back(retries[i]);
+        retries.delete(i);
+      end
+    end
+    while (lines_active < READBACK_LINES && readback_lines.size() > 0) begin
+      line = readback_lines.pop_front();
+      line_reads_left[line] = 0;
+      for (int slice_number = 0; slice_number < 8; slice_number++) begin
+        if (model.exists(codeword(line, slice_number))) begin
+          read_queue.push_back(codeword(line, slice_number));
+          line_reads_left[line]++;
+        end
+      end
+      if (line_reads_left[line] > 0) lines_active++;
+      else line_reads_left.delete(line);
+    end
+  endfunction
+
+  // test steps, at falling edges
+
+  task automatic tick(int count);
+    repeat (count) @(negedge ck_mc);
+  endtask
+
+  // returns at the falling edge inside cycle `target`
+  task automatic wait_cycle(longint target);
+    while (cycle < target) tick(1);
+  endtask
+
+  function automatic bit engine_idle();
+    return write_queue.size() == 0 && !write_presented && !barrier_active && writes_held == 0 && pulls.size() == 0
+        && beats.size() == 0 && engine_reads.size() == 0 && !fill_second_due && responses.size() == 0
+        && read_queue.size() == 0 && retries.size() == 0 && readback_lines.size() == 0 && directed_reads.size() == 0;
+  endfunction
+
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while (!engine_idle()) begin
+      tick(1);
+      waited++;
+      if (waited > DRAIN_LIMIT) begin
+        fail($sformatf("traffic did not drain within %0d cycles: %0d writes inside, %0d pulls, %0d engine reads, %0d reads queued, %0d retries",
+                       DRAIN_LIMIT, writes_held, pulls.size() + beats.size(), engine_reads.size(), read_queue.size(), retries.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_reports();
+    int waited;
+    waited = 0;
+    while (reports_due() > 0 && waited < REPORT_WAIT) begin
+      tick(1);
+      waited++;
+    end
+    foreach (expected_reports[i]) begin
+      if (!expected_reports[i].optional)
+        fail($sformatf("no safety report kind %0d address %h info %h", expected_reports[i].kind, expected_reports[i].address, expected_reports[i].info));
+    end
+    expected_reports.delete();
+  endtask
+
+  task automatic offer(int address, beat_t data, logic [31:0] enables);
+    write_queue.push_back('{cfg: 0, address: address, data: data, enables: enables});
+  endtask
+
+  task automatic configure(int register, int value);
+    write_request_t request;
+    request.cfg = 1;
+    request.address = register;
+    request.data = 0;
+    request.data[28:0] = 29'(value);
+    request.enables = 0;
+    write_queue.push_back(request);
+    wait_idle();
+  endtask
+
+  task automatic read_back(int address);
+    read_queue.push_back(address);
+    wait_idle();
+  endtask
+
+  task automatic power_up();
+    rst_mc_n = 1'b0;
+    rst_safe_n = 1'b0;
+    fork
+      begin
+        #(SAFE_RESET_NS);
+        rst_safe_n = 1'b1;
+      end
+      begin
+        tick(MC_RESET_CYCLES);
+        rst_mc_n = 1'b1;
+      end
+    join
+    released = 1;
+    tick(LIVE_AFTER_RELEASE + 8);
+    if (!running) begin
+      fail("fe_wr_ready did not rise after the reset");
+      finish_run();
+    end
+    safe_running = 1;
+    safe_rpt_ack = 1'b1;
+    configure(REG_CHECK_BASE, CHECK_BASE);
+    configure(REG_REGION_BASE, REGION_BASE);
+    configure(REG_REGION_LIMIT, REGION_BASE + REGION_SIZE);
+  endtask
+
+  // full writes to every codeword of the lines, which leaves them resident and dirty
+  task automatic make_resident(int first_line, int lines);
+    for (int line = first_line; line < first_line + lines; line++) begin
+      for (int slice_number = 0; slice_number < 8; slice_number++) offer(codeword(line, slice_number), random_beat(), ALL_BYTES);
+    end
+    wait_idle();
+  endtask
+
+  task automatic wait_rd_old(int address, longint after, int limit);
+    int waited;
+    waited = 0;
+    while (!(rd_old_cycle.exists(address) && rd_old_cycle[address] > after)) begin
+      tick(1);
+      if (++waited > limit) begin
+        fail($sformatf("no RD_OLD of %h within %0d cycles", address, limit));
+        return;
+      end
+    end
+  endtask
+
+  // every open place used
+
+  // Sixteen partial writes hold every open place while their old data is held back. Full writes and writes
+  // outside the region are then taken one a cycle, and a seventeenth partial write waits for a merge. The
+  // writes outside the region carry all byte enables, or some of them in the second run.
+  task automatic test_open_places(bit outside_partial);
+    int partials [$];
+    int waiting;
+    int behind;
+    longint first_offer;
+    longint offered;
+    longint taken_first;
+    longint rd_old_mark;
+    longint old_beats_before;
+    longint old_beat;
+    longint merge;
+    longint ready_rise;
+    int stream_count;
+    int last_stream;
+
+    make_resident(0, 17);
+    make_resident(20, 6);
+
+    return_budget = 0;
+    rd_old_mark = rd_old_total;
+    for (int i = 0; i < OPEN_PLACES; i++) begin
+      partials.push_back(codeword(i, i % 8));
+      offer(partials[i], random_beat(), random_partial_enables());
+    end
+    tick(200);
+    if (rd_old_total - rd_old_mark != OPEN_PLACES)
+      fail($sformatf("%0d RD_OLD for %0d partial writes on resident lines", rd_old_total - rd_old_mark, OPEN_PLACES));
+
+    // full writes in the region and writes outside it, one offered in every cycle
+    stream_count = 0;
+    for (int i = 0; i < 48; i++) begin
+      offer(codeword(20 + i / 8, i % 8), random_beat(), ALL_BYTES);
+      offer(OUTSIDE_BASE + i, random_beat(), (outside_partial && i % 3 != 0) ? random_partial_enables() : ALL_BYTES);
+      stream_count += 2;
+      last_stream = OUTSIDE_BASE + i;
+    end
+    first_offer = cycle + 1;
+    offered = writes_taken;
+    while (writes_taken - offered < stream_count && cycle < first_offer + 4 * stream_count) tick(1);
+    taken_first = first_offer;
+    if (writes_taken - offered != stream_count)
+      fail($sformatf("%0d of %0d full and outside writes taken in %0d cycles", writes_taken - offered, stream_count, 4 * stream_count));
+    else if (last_write_taken != first_offer + stream_count - 1)
+      fail($sformatf("%0d full and outside writes offered from cycle %0d took %0d cycles with every open place used, expected one a cycle",
+                     stream_count, first_offer, last_write_taken - first_offer + 1));
+    else
+      $display("open_places: %0d full and outside writes taken in %0d cycles beside %0d open entries", stream_count,
+               last_write_taken - first_offer + 1, OPEN_PLACES);
+    while (writes_held > OPEN_PLACES || pulls.size() > 0 || beats.size() > 0) tick(1);
+
+    // a seventeenth partial write, and a full write behind it
+    waiting = codeword(16, 5);
+    behind = codeword(20, 0);
+    offer(waiting, random_beat(), 32'h0000_ff00);
+    offer(behind, random_beat(), ALL_BYTES);
+    offered = writes_taken;
+    while (writes_taken == offered) tick(1);
+    taken_first = last_write_taken;
+    tick(30);
+    if (rd_old_cycle.exists(waiting)) fail($sformatf("RD_OLD of a seventeenth partial write with %0d entries open", OPEN_PLACES));
+    if (writes_taken != offered + 1) fail("a write was taken behind a partial write waiting for an open place");
+
+    // one old beat, whose merge frees one place
+    old_beats_before = old_beats_total;
+    return_budget = 1;
+    while (old_beats_total == old_beats_before && cycle < last_write_taken + 400) tick(1);
+    if (old_beats_total == old_beats_before) begin
+      fail("the released old beat was not returned");
+      finish_run();
+    end
+    old_beat = last_old_beat;
+    merge = old_beat + MERGE_OFFSET;
+    ready_rise = -1;
+    for (longint at = cycle; at <= merge + 3 * READY_AFTER_MERGE && ready_rise < 0; at++) begin
+      wait_cycle(at);
+      if (fe_wr_ready === 1'b1) ready_rise = at;
+    end
+    if (ready_rise < 0) fail($sformatf("fe_wr_ready still low %0d cycles after the merge in cycle %0d", 3 * READY_AFTER_MERGE, merge));
+    else if (ready_rise <= merge) fail($sformatf("fe_wr_ready rose in cycle %0d, before the merge in cycle %0d freed an open place", ready_rise, merge));
+    else if (ready_rise > merge + READY_AFTER_MERGE) fail($sformatf("fe_wr_ready rose in cycle %0d, %0d cycles after the merge", ready_rise, ready_rise - merge));
+    wait_rd_old(waiting, 0, 4 * RD_OLD_AFTER_MERGE);
+    if (rd_old_cycle.exists(waiting)) begin
+      if (rd_old_cycle[waiting] <= merge)
+        fail($sformatf("RD_OLD of the seventeenth partial write in cycle %0d, before the merge in cycle %0d", rd_old_cycle[waiting], merge));
+      else if (rd_old_cycle[waiting] > merge + RD_OLD_AFTER_MERGE)
+        fail($sformatf("RD_OLD of the seventeenth partial write %0d cycles after the merge that freed its place", rd_old_cycle[waiting] - merge));
+      $display("open_places: write taken in cycle %0d, old beat %0d, merge %0d, fe_wr_ready high %0d, RD_OLD %0d", taken_first, old_beat, merge,
+               ready_rise, rd_old_cycle[waiting]);
+    end
+    while (writes_taken < offered + 2) tick(1);
+    if (last_write_taken < ready_rise) fail("the full write behind the waiting partial write was taken before fe_wr_ready rose");
+
+    return_budget = -1;
+    wait_idle();
+  endtask
+
+  // closed entry in the compares
+
+  // A partial write merges, and its WR_DATA is taken `hold` cycles after the merge (held back from its RD_OLD
+  // on) or at once (hold < 0). A second partial write arrives `offset` cycles after the merge, unless the
+  // offset is absent, and a host read of the codeword may come at `read_at` cycles after the merge.
+  task automatic closed_case(int address, bit second, int offset, int hold, bit read, int read_at, output int write_out);
+    longint merge;
+    longint release_cycle;
+    longint arrival;
+    longint read_cycle;
+    beat_t first_data;
+    logic [31:0] first_enables;
+    logic [31:0] second_enables;
+
+    first_enables = 32'h0f0f_00ff;
+    second_enables = 32'h00ff_0ff0;
+    first_data = random_beat();
+    if (rd_old_cycle.exists(address)) rd_old_cycle.delete(address);
+    if (wr_data_cycle.exists(address)) wr_data_cycle.delete(address);
+    if (merge_cycle.exists(address)) merge_cycle.delete(address);
+    hold_after_rd_old = (hold >= 0) ? address : -1;
+    offer(address, first_data, first_enables);
+    wait_rd_old(address, 0, 200);
+    while (!merge_cycle.exists(address)) tick(1);
+    merge = merge_cycle[address];
+    release_cycle = merge + hold;
+    arrival = merge + offset;
+    read_cycle = merge + read_at;
+    if (read) directed_reads.push_back('{address: address, cycle: read_cycle, outcome: EXPECT_HAZARD});
+    for (longint at = cycle + 1; at <= merge + 40; at++) begin
+      wait_cycle(at - 1);
+      if (hold >= 0 && at == release_cycle) mrq_hold = 0;
+      if (second && at == arrival) begin
+        if (write_presented || write_queue.size() > 0) fail("testbench: the second write could not be offered in its cycle");
+        offer(address, random_beat(), second_enables);
+      end
+    end
+    if (hold >= 0 && wr_data_cycle.exists(address) && wr_data_cycle[address] != release_cycle)
+      fail($sformatf("WR_DATA of %h taken in cycle %0d, expected in cycle %0d when fe_mrq_ready rose", address, wr_data_cycle[address], release_cycle));
+    write_out = wr_data_cycle.exists(address) ? int'(wr_data_cycle[address] - merge) : -1;
+    wait_idle();
+    read_back(address);
+    $display("closed_entry: %h, WR_DATA %0d cycles after the merge%s%s%s", address, write_out,
+             second ? $sformatf(", second write at %0d", offset) : "",
+             second ? ((rd_old_cycle[address] > merge) ? $sformatf(" waited, its RD_OLD at %0d", rd_old_cycle[address] - merge) : " merged into the entry") : "",
+             read ? $sformatf(", host read at %0d", read_at) : "");
+  endtask
+
+  // Host reads at the edges of the window in which the closed entry is inside the engine: after the merge,
+  // in the cycle of its WR_DATA (a hazard), and one and two cycles later (decoded against the new slice).
+  task automatic test_closed_entry();
+    localparam int HOLD = 16;
+    int line;
+    int write_out;
+    int unheld;
+    int reads [$];
+
+    make_resident(100, 40);
+    line = 100;
+
+    reads = '{1, 5, HOLD - 1, HOLD};
+    foreach (reads[i]) begin
+      closed_case(codeword(line, 1), 0, 0, HOLD, 1, reads[i], write_out);
+      line++;
+    end
+    for (int after = 1; after <= 2; after++) begin
+      int address;
+      address = codeword(line, 1);
+      directed_reads.delete();
+      closed_case_after(address, HOLD, after);
+      line++;
+    end
+
+    // second write in each cycle from one before the merge to one after the WR_DATA, WR_DATA held back
+    for (int offset = -1; offset <= HOLD + 1; offset++) begin
+      int read_at;
+      if (offset >= 13) read_at = 1;
+      else read_at = (offset + 1 > 1) ? offset + 1 : 1;
+      closed_case(codeword(line, 2), 1, offset, HOLD, 1, read_at, write_out);
+      line++;
+    end
+
+    // the same with the WR_DATA taken as soon as it is offered
+    closed_case(codeword(line, 3), 0, 0, -1, 0, 0, unheld);
+    line++;
+    if (unheld < 0) fail("no WR_DATA seen for the probe of the write-out time");
+    $display("closed_entry: WR_DATA taken %0d cycles after the merge when not held back", unheld);
+    for (int offset = -1; offset <= unheld + 1; offset++) begin
+      closed_case(codeword(line, 3), 1, offset, -1, 0, 0, write_out);
+      line++;
+      if (line >= 140) line = 100;
+    end
+  endtask
+
+  task automatic closed_case_after(int address, int hold, int after);
+    longint merge;
+    longint release_cycle;
+    if (merge_cycle.exists(address)) merge_cycle.delete(address);
+    hold_after_rd_old = address;
+    offer(address, random_beat(), 32'h0000_0ff0);
+    wait_rd_old(address, 0, 200);
+    while (!merge_cycle.exists(address)) tick(1);
+    merge = merge_cycle[address];
+    release_cycle = merge + hold;
+    directed_reads.push_back('{address: address, cycle: release_cycle + after, outcome: EXPECT_HIT});
+    wait_cycle(release_cycle - 1);
+    mrq_hold = 0;
+    wait_cycle(release_cycle + 1);
+    if (!wr_data_cycle.exists(address) || wr_data_cycle[address] != release_cycle)
+      fail($sformatf("WR_DATA of %h not taken in cycle %0d when fe_mrq_ready rose", address, release_cycle));
+    wait_idle();
+  endtask
+
+  // open places reused while write-outs wait
+
+  // Every WR_DATA is held back while partial writes go on merging, so entries close and their open places
+  // take new writes. More than 16 writes then wait closed, and the 32 entries of the table fill.
+  task automatic test_reuse();
+    int addresses [$];
+    int merged_waiting;
+    int most_waiting;
+    longint rd_old_mark;
+    longint full_since;
+    longint limit;
+
+    make_resident(40, 48);
+    for (int i = 0; i < 48; i++) addresses.push_back(codeword(40 + i, (3 * i) % 8));
+
+    writes_inside_max = 0;
+    mrq_look = 1;
+    data_hold = 1;
+    return_budget = 0;
+    rd_old_mark = rd_old_total;
+    foreach (addresses[i]) offer(addresses[i], random_beat(), random_partial_enables());
+    while (rd_old_total - rd_old_mark < OPEN_PLACES && cycle < last_write_taken + 400) tick(1);
+    tick(20);
+    return_budget = -1;
+
+    most_waiting = 0;
+    full_since = -1;
+    limit = cycle + 1500;
+    while (cycle < limit) begin
+      tick(1);
+      merged_waiting = 0;
+      foreach (addresses[i]) begin
+        if (write_inside(addresses[i]) && merge_cycle.exists(addresses[i]) && merge_cycle[addresses[i]] < cycle) merged_waiting++;
+      end
+      if (merged_waiting > most_waiting) most_waiting = merged_waiting;
+      if (writes_held == TABLE_ENTRIES + 1 && fe_wr_ready === 1'b0) begin
+        if (full_since < 0) full_since = cycle;
+      end else begin
+        full_since = -1;
+      end
+      if (most_waiting > OPEN_PLACES && full_since >= 0 && cycle - full_since >= 50 && cycle > last_write_taken + 50) break;
+    end
+    $display("reuse: %0d merged writes waiting for WR_DATA at most, %0d writes inside the engine at most, %0d WR_DATA taken",
+             most_waiting, writes_inside_max, wr_data_total);
+    if (most_waiting <= OPEN_PLACES)
+      fail($sformatf("only %0d merged writes waited for their WR_DATA, so no open place was reused", most_waiting));
+    if (full_since < 0) fail($sformatf("fe_wr_ready did not stay low with %0d writes inside the engine", TABLE_ENTRIES + 1));
+    if (writes_inside_max != TABLE_ENTRIES + 1)
+      fail($sformatf("%0d writes inside the engine at most, expected %0d entries and one waiting write", writes_inside_max, TABLE_ENTRIES + 1));
+
+    data_hold = 0;
+    mrq_look = 0;
+    wait_idle();
+    if (writes_inside_max != TABLE_ENTRIES + 1)
+      fail($sformatf("%0d writes inside the engine at most after the release", writes_inside_max));
+  endtask
+
+  // UNCORRECTABLE old codeword
+
+  // Two partial writes merge into one entry over a codeword with three symbol errors. The entry is dropped,
+  // the check slice that its grant marked dirty is written back unchanged by a FLUSH, and a later read is
+  // still UNCORRECTABLE. The line is first resident and clean, then missing.
+  task automatic drop_case(int line, bit resident);
+    int address;
+    int other;
+    beat_t check_before;
+    beat_t data_before;
+    beat_t error;
+    int positions [$];
+
+    address = codeword(line, 5);
+    other = codeword(line, 2);
+    if (resident) begin
+      read_back(other);
+      if (!fills_done.exists(line)) fail($sformatf("testbench: line %0d was not filled by its read", line));
+    end
+    check_before = dram_read(check_beat_of(address));
+    data_before = dram_read(address);
+
+    error = 0;
+    positions = '{3, 17, 30};
+    foreach (positions[i]) error[8 * positions[i] +: 8] = 8'(random_range(1, 255));
+    if (decode(data_before ^ error, slice_of_beat(check_before, 5), MODE_NORMAL, 0).status != STATUS_UNCORRECTABLE)
+      fail("testbench: three symbol errors do not decode as UNCORRECTABLE");
+    phy_error[address] = error;
+    dropping[address] = 1;
+
+    offer(address, random_beat(), 32'h0000_000f);
+    offer(address, random_beat(), 32'hf000_0f00);
+    wait_idle();
+    wait_reports();
+    if (!wr_data_count.exists(address) || wr_data_count[address] != 2)
+      fail($sformatf("the dropped entry of %h ended %0d writes, expected both", address, wr_data_count.exists(address) ? wr_data_count[address] : 0));
+
+    slice_written.delete();
+    configure(REG_FLUSH, 0);
+    wait_idle();
+    if (!slice_written.exists(address)) fail($sformatf("the FLUSH wrote no check slice of the dropped codeword %h", address));
+    if (dram_read(address) !== data_before) fail($sformatf("DRAM data of the dropped codeword %h changed", address));
+    if (slice_of_beat(dram_read(check_beat_of(address)), 5) !== slice_of_beat(check_before, 5))
+      fail($sformatf("the check slice of the dropped codeword %h changed", address));
+
+    read_back(address);
+    wait_reports();
+    dropping.delete(address);
+  endtask
+
+  task automatic test_drop();
+    drop_case(300, 1);
+    drop_case(301, 0);
+  endtask
+
+  // FLUSH while resident entries wait for their old data
+
+  task automatic test_flush();
+    int addresses [$];
+    longint flush_taken;
+    longint last_old;
+
+    make_resident(210, 4);
+    for (int i = 0; i < 8; i++) addresses.push_back(codeword(210 + i / 2, (5 * i) % 8));
+
+    return_budget = 0;
+    foreach (addresses[i]) offer(addresses[i], random_beat(), random_partial_enables());
+    tick(100);
+    if (writes_held != addresses.size()) fail("testbench: the partial writes were not all taken");
+    if (rd_old_total == 0) fail("no RD_OLD for the partial writes");
+
+    write_queue.push_back('{cfg: 1, address: REG_FLUSH, data: 0, enables: 0});
+    while (!barrier_active) tick(1);
+    flush_taken = barrier_taken;
+    tick(80);
+    if (!barrier_active) fail("fe_wr_ready rose after the FLUSH while entries waited for their old data");
+    return_budget = -1;
+    while (barrier_active) begin
+      tick(1);
+      if (cycle > flush_taken + DRAIN_LIMIT) begin
+        fail("the FLUSH did not end");
+        finish_run();
+      end
+    end
+    last_old = 0;
+    foreach (addresses[i]) if (old_beat_cycle.exists(addresses[i]) && old_beat_cycle[addresses[i]] > last_old) last_old = old_beat_cycle[addresses[i]];
+    if (barrier_rise <= last_old + MERGE_OFFSET)
+      fail($sformatf("fe_wr_ready rose in cycle %0d after the FLUSH, before the last merge in cycle %0d", barrier_rise, last_old + MERGE_OFFSET));
+    $display("flush: taken in cycle %0d, last old beat %0d, fe_wr_ready high again %0d", flush_taken, last_old, barrier_rise);
+    tick(PULL_TO_BEAT + 2);
+    compare_image("after the FLUSH");
+
+    // every set is invalid, so a read of a line that was resident misses once
+    for (int i = 0; i < 3; i++) begin
+      directed_reads.push_back('{address: addresses[i], cycle: cycle + 2 + 2 * i, outcome: EXPECT_MISS});
+    end
+    wait_idle();
+  endtask
+
+  // dram image of every codeword written, data and check slice
+
+  task automatic compare_image(string when);
+    beat_t check_beat;
+    int mismatches;
+    mismatches = 0;
+    foreach (model[address]) begin
+      if (dram_read(address) !== model[address]) begin
+        if (mismatches++ < 4) fail($sformatf("dram holds %h at %h %s, expected %h", dram_read(address), address, when, model[address]));
+      end else if (in_region(address)) begin
+        check_beat = dram_read(check_beat_of(address));
+        if (slice_of_beat(check_beat, (address - region_base) & 7) !== encode(model[address])) begin
+          if (mismatches++ < 4) fail($sformatf("dram holds a check slice for %h that does not encode its data %s", address, when));
+        end
+      end
+    end
+    $display("image %s: %0d codewords compared, %0d mismatches", when, model.size(), mismatches);
+  endtask
+
+  // read back every written codeword, then flush and compare the dram image with the model
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      foreach (model[address]) begin
+        if (in_region(address) && (readback_lines.size() == 0 || readback_lines[$] != line_of(address))) readback_lines.push_back(line_of(address));
+        if (!in_region(address)) read_queue.push_back(address);
+      end
+      wait_idle();
+      configure(REG_FLUSH, 0);
+      compare_image("after the last FLUSH");
+      wait_reports();
+    end
+    $display("summary %s: %0d cycles, writes %0d, RD_OLD %0d, RD_FILL %0d, WR_DATA %0d, WR_CHECK %0d, old beats %0d, reports %0d",
+             test_name, cycle, writes_taken, rd_old_total, rd_fill_total, wr_data_total, wr_check_total, old_beats_total, reports_seen);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // run selection
+
+  function automatic void init_state(int seed);
+    random_state = 64'h2545_f491_4f6c_dd1d ^ (64'(seed) << 17) ^ 64'(seed);
+    for (int k = 0; k < 8; k++) void'(random32());
+    cycle = 0;
+    errors = 0;
+    released = 0;
+    running = 0;
+    safe_running = 0;
+    region_base = 0;
+    region_limit = 0;
+    check_base = 0;
+    barrier_active = 0;
+    barrier_taken = 0;
+    barrier_rise = 0;
+    writes_held = 0;
+    write_presented = 0;
+    fill_pair_open = 0;
+    fill_second_due = 0;
+    pending_host_beat = 0;
+    pending_host_address = 0;
+    request_waiting = 0;
+    next_host_tag = 0;
+    for (int t = 0; t < 256; t++) begin
+      read_tag_busy[t] = 0;
+      write_tag_busy[t] = 0;
+      host_tag_busy[t] = 0;
+    end
+    lines_active = 0;
+    return_budget = -1;
+    mrq_hold = 0;
+    hold_after_rd_old = -1;
+    mrq_look = 0;
+    data_hold = 0;
+    rd_old_total = 0;
+    rd_fill_total = 0;
+    wr_data_total = 0;
+    wr_check_total = 0;
+    old_beats_total = 0;
+    writes_taken = 0;
+    last_write_taken = 0;
+    writes_inside_max = 0;
+    reports_seen = 0;
+
+    ck_mc = 0;
+    ck_safe = 0;
+    ck_shift = 0;
+    rst_mc_n = 0;
+    rst_safe_n = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    dfi_rddata = 0;
+    dfi_rddata_valid = 0;
+    fe_rdd_valid = 0;
+    fe_rdd_kind = 0;
+    fe_rdd_addr = 0;
+    fe_rdd_tag = 0;
+    fe_rsp_ready = 1;
+    fe_wr_valid = 0;
+    fe_wr_cfg = 0;
+    fe_wr_addr = 0;
+    fe_wr_data = 0;
+    fe_wr_be = 0;
+    fe_mrq_ready = 0;
+    fe_wdp_valid = 0;
+    fe_wdp_tag = 0;
+    safe_rpt_ack = 0;
+  endfunction
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "open_places";
+    init_state(seed);
+    trace = $test$plusargs("trace");
+    fork
+      forever #(MC_PERIOD_NS / 2.0) ck_mc = ~ck_mc;
+      begin
+        #3.3;
+        forever #(SAFE_PERIOD_NS / 2.0) ck_safe = ~ck_safe;
+      end
+      forever #(SHIFT_PERIOD_NS / 2.0) ck_shift = ~ck_shift;
+      begin
+        #(CYCLE_LIMIT * MC_PERIOD_NS);
+        $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, CYCLE_LIMIT);
+        $finish;
+      end
+      begin
+        power_up();
+        case (test_name)
+          "open_places": test_open_places(0);
+          "outside_partial": test_open_places(1);
+          "closed_entry": test_closed_entry();
+          "reuse": test_reuse();
+          "drop": test_drop();
+          "flush": test_flush();
+          default: fail($sformatf("no test named %s", test_name));
+        endcase
+        finish_run();
+      end
+    join_none
+  end
+
+endmodule
