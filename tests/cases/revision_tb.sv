@@ -63,6 +63,8 @@ module revision_tb;
   localparam int READBACK_LINES = 8;
   localparam int DRAIN_LIMIT = 20000;
   localparam int REPORT_WAIT = 3000;
+  localparam int FLUSH_HOLD = 4000;
+  localparam int SCATTER_LINES = 128;
   localparam int CYCLE_LIMIT = 200000;
   localparam int ERROR_LIMIT = 20;
 
@@ -319,12 +321,14 @@ module revision_tb;
   // return_budget: engine read beats that may still be returned, -1 for no limit
   // mrq_hold: fe_mrq_ready low; hold_after_rd_old: the codeword whose RD_OLD sets mrq_hold
   // mrq_look: take a request only in a cycle after it was seen, and no WR_DATA while data_hold is set
+  // data_pull_hold: no WR_DATA pulled
 
   int return_budget;
   bit mrq_hold;
   int hold_after_rd_old;
   bit mrq_look;
   bit data_hold;
+  bit data_pull_hold;
 
   // read-back, a few lines at a time
 
@@ -1049,7 +1053,7 @@ module revision_tb;
     pull_tag = random32() & 255;
     if (running) begin
       index = -1;
-      foreach (pulls[i]) if (index < 0 && pulls[i].taken < next && !write_blocked(pulls[i])) index = i;
+      foreach (pulls[i]) if (index < 0 && pulls[i].taken < next && !write_blocked(pulls[i]) && !(data_pull_hold && pulls[i].op == OP_WR_DATA)) index = i;
       if (index >= 0) begin
         pull = 1;
         pull_tag = pulls[index].tag;
@@ -1553,26 +1557,42 @@ module revision_tb;
 
   // FLUSH while resident entries wait for their old data
 
+  // Partial writes on resident lines wait for their old data, and full writes and writes outside the region
+  // for the pulls of their WR_DATA, when a FLUSH is taken. The old data is returned after longer than the
+  // cache alone takes to drain, and the pulls later still, and fe_wr_ready must stay low until both are done.
   task automatic test_flush();
     int addresses [$];
+    int others [$];
     longint flush_taken;
     longint last_old;
+    longint pulls_released;
 
-    make_resident(210, 4);
+    make_resident(210, 5);
     for (int i = 0; i < 8; i++) addresses.push_back(codeword(210 + i / 2, (5 * i) % 8));
+    for (int i = 0; i < 4; i++) others.push_back(codeword(214, 2 * i));
+    for (int i = 0; i < 4; i++) others.push_back(OUTSIDE_BASE + 64 + i);
 
     return_budget = 0;
+    data_pull_hold = 1;
     foreach (addresses[i]) offer(addresses[i], random_beat(), random_partial_enables());
+    foreach (others[i]) offer(others[i], random_beat(), (in_region(others[i]) || i % 2 == 0) ? ALL_BYTES : random_partial_enables());
     tick(100);
-    if (writes_held != addresses.size()) fail("testbench: the partial writes were not all taken");
+    if (writes_held != addresses.size()) fail("testbench: the writes did not all reach fe_mrq");
     if (rd_old_total == 0) fail("no RD_OLD for the partial writes");
 
     write_queue.push_back('{cfg: 1, address: REG_FLUSH, data: 0, enables: 0});
     while (!barrier_active) tick(1);
     flush_taken = barrier_taken;
-    tick(80);
-    if (!barrier_active) fail("fe_wr_ready rose after the FLUSH while entries waited for their old data");
+
+    // the old data is held back for longer than the drain of the cache takes alone, then the pulls
+    tick(FLUSH_HOLD);
+    if (!barrier_active) fail($sformatf("fe_wr_ready rose in cycle %0d after the FLUSH while entries waited for their old data", barrier_rise));
     return_budget = -1;
+    while (writes_held > 0 && cycle < flush_taken + 3 * FLUSH_HOLD) tick(1);
+    tick(FLUSH_HOLD);
+    if (!barrier_active) fail($sformatf("fe_wr_ready rose in cycle %0d after the FLUSH with %0d WR_DATA not pulled", barrier_rise, pulls.size()));
+    pulls_released = cycle;
+    data_pull_hold = 0;
     while (barrier_active) begin
       tick(1);
       if (cycle > flush_taken + DRAIN_LIMIT) begin
@@ -1584,7 +1604,8 @@ module revision_tb;
     foreach (addresses[i]) if (old_beat_cycle.exists(addresses[i]) && old_beat_cycle[addresses[i]] > last_old) last_old = old_beat_cycle[addresses[i]];
     if (barrier_rise <= last_old + MERGE_OFFSET)
       fail($sformatf("fe_wr_ready rose in cycle %0d after the FLUSH, before the last merge in cycle %0d", barrier_rise, last_old + MERGE_OFFSET));
-    $display("flush: taken in cycle %0d, last old beat %0d, fe_wr_ready high again %0d", flush_taken, last_old, barrier_rise);
+    $display("flush: taken in cycle %0d, last old beat %0d, WR_DATA pulls from %0d, fe_wr_ready high again %0d", flush_taken, last_old,
+             pulls_released, barrier_rise);
     tick(PULL_TO_BEAT + 2);
     compare_image("after the FLUSH");
 
@@ -1593,6 +1614,47 @@ module revision_tb;
       directed_reads.push_back('{address: addresses[i], cycle: cycle + 2 + 2 * i, outcome: EXPECT_MISS});
     end
     wait_idle();
+  endtask
+
+  // full writes through resident lines
+
+  // The lines are taken in a shuffled order, eight writes each, which the plan's access budget allows at one
+  // write a cycle in any set order.
+  task automatic test_scatter();
+    int lines [$];
+    int other;
+    int kept;
+    longint first_offer;
+    longint offered;
+    int count;
+
+    for (int line = 0; line < SCATTER_LINES; line++) lines.push_back(line);
+    make_resident(0, SCATTER_LINES);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = lines.size() - 1; i > 0; i--) begin
+        other = random_range(0, i);
+        kept = lines[i];
+        lines[i] = lines[other];
+        lines[other] = kept;
+      end
+      count = 0;
+      foreach (lines[i]) begin
+        for (int slice_number = 0; slice_number < 8; slice_number++) begin
+          offer(codeword(lines[i], slice_number), random_beat(), ALL_BYTES);
+          count++;
+        end
+      end
+      first_offer = cycle + 1;
+      offered = writes_taken;
+      while (writes_taken - offered < count && cycle < first_offer + 4 * count) tick(1);
+      if (writes_taken - offered != count)
+        fail($sformatf("%0d of %0d full writes taken in %0d cycles", writes_taken - offered, count, 4 * count));
+      else if (last_write_taken != first_offer + count - 1)
+        fail($sformatf("%0d full writes through resident lines in a shuffled order took %0d cycles, expected one a cycle", count,
+                       last_write_taken - first_offer + 1));
+      $display("scatter: pass %0d, %0d full writes taken in %0d cycles", pass, count, last_write_taken - first_offer + 1);
+      wait_idle();
+    end
   endtask
 
   // dram image of every codeword written, data and check slice
@@ -1669,6 +1731,7 @@ module revision_tb;
     hold_after_rd_old = -1;
     mrq_look = 0;
     data_hold = 0;
+    data_pull_hold = 0;
     rd_old_total = 0;
     rd_fill_total = 0;
     wr_data_total = 0;
@@ -1732,6 +1795,7 @@ module revision_tb;
           "reuse": test_reuse();
           "drop": test_drop();
           "flush": test_flush();
+          "scatter": test_scatter();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
