@@ -634,6 +634,242 @@ WR_CHECK unmasked in ``check_cache``, ``partial_miss`` and ``evict`` failed on
 slices of codewords that were never written. Both copies passed ``stream``
 and ``mixed``.
 
+Revised write path
+------------------
+
+The testbench ``revision_tb`` (``tests/cases/revision_tb.sv``) checks the
+pending table of the revised write path at the pins of ``fellfield_ecc`` with
+its default parameters, so 16 open places in a table of 32 entries. Its front
+end, PHY and DRAM models follow those of ``write_rate_tb``, with these
+additions: RD_OLD and RD_FILL beats can be held back, ``fe_mrq_ready`` can be
+held low from a given RD_OLD on or for WR_DATA alone, WR_DATA pulls can be
+held back, the PHY can add symbol errors to every read of a codeword, and a
+host read can be placed in a given cycle. A run selects its sequence with
+``+test``, seeds the testbench's random numbers with ``+seed`` (1 by default)
+and prints every refused write and every request taken with ``+trace``. The
+testbench is an extra bench of the sign-off configuration, so it counts for
+coverage and mutants but not for the bench check.
+
+Besides the checks of ``write_rate_tb`` on requests, write beats and the DRAM
+image, every run checks these rules:
+
+* An RD_OLD must not leave while an earlier write of its codeword is inside
+  the engine.
+* A WR_DATA count must include every write taken more than 3 cycles before
+  the entry's merge and no write taken more than 3 cycles after it. A dropped
+  entry's pull must have an all-ones mask and give a WRITE_DROPPED report
+  with its count.
+* A host beat must give a HOST_READ_HAZARD report with its tag exactly when a
+  write of its codeword is inside the engine in the beat's cycle 0, and its
+  response must come in cycle 11 with that tag. Every other report must be
+  expected.
+* When ``fe_wr_ready`` rises after a FLUSH, every write taken before it must
+  have ended and every WR_DATA and WR_CHECK must have been pulled.
+
+Each run ends with a read-back of every written codeword, a FLUSH and a
+compare of the DRAM data and check slices with the model. A watchdog stops a
+run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 10 10
+
+   * - Plusargs
+     - Sequence and checks
+     - Cycles
+     - Time (s)
+   * - ``+test=open_places``
+     - Sixteen partial writes on resident lines hold every open place with
+       their old data held back, and exactly 16 RD_OLD leave. Then 48 full
+       writes and 48 writes outside the region, all with every byte enabled,
+       are offered one a cycle and must be taken in 96 cycles. A seventeenth
+       partial write is taken and waits, with a full write behind it. One old
+       beat is returned. ``fe_wr_ready`` must stay low until the merge in its
+       cycle 10 and rise within 8 cycles of it, and the waiting write's RD_OLD
+       must leave after the merge and within 12 cycles of it.
+     - 10,543
+     - 0.11
+   * - ``+test=outside_partial``
+     - As ``open_places``, with 32 of the writes outside the region carrying
+       partial byte enables
+     - 8,015
+     - 0.08
+   * - ``+test=closed_entry``
+     - A partial write merges while its WR_DATA is held back 16 cycles with
+       ``fe_mrq_ready`` low from its RD_OLD on. Host reads in cycles 1, 5, 15
+       and 16 after the merge (16 is the cycle in which the WR_DATA is taken)
+       must be hazards, and reads in cycles 17 and 18 must hit CLEAN with the
+       new data. A second partial write then arrives in each cycle from one
+       before the merge to one after the WR_DATA is taken, with a hazard read
+       in the window. The same is repeated with the WR_DATA taken when it is
+       offered (9 cycles after the merge). Each codeword is read back.
+     - 21,154
+     - 0.24
+   * - ``+test=reuse``
+     - Forty-eight partial writes on resident lines, with every WR_DATA held
+       back. More than 16 merged writes must wait for their WR_DATA at once,
+       the writes inside the engine must reach exactly 33 (32 entries and a
+       write held on the port) with ``fe_wr_ready`` low, and every write must
+       land after the release.
+     - 10,988
+     - 0.14
+   * - ``+test=drop``
+     - Two partial writes merge over a codeword with three symbol errors in
+       every read, on a line that is resident and clean and on a missing line.
+       WR_DATA with count 2 and an all-ones mask, WRITE_DROPPED with count 2,
+       a WR_CHECK of the slice in the next FLUSH, the DRAM data and slice
+       unchanged, and a later read UNCORRECTABLE with READ_UNCORRECTABLE.
+     - 15,222
+     - 0.15
+   * - ``+test=flush``
+     - Eight partial writes on resident lines wait for their old data, and
+       full writes and writes outside the region for the pulls of their
+       WR_DATA, when a FLUSH is taken. The old data is held back 4,000 cycles
+       and the pulls 4,000 cycles more, longer than the cache alone takes to
+       drain, and ``fe_wr_ready`` must stay low throughout. Afterwards the
+       DRAM image must match and reads of flushed lines must get RETRY.
+     - 20,489
+     - 0.21
+   * - ``+test=scatter``
+     - Full writes through 128 resident lines in two shuffled orders, eight
+       a line, must be taken one a cycle, as the plan's access budget allows
+       in any set order
+     - 13,726
+     - 0.23
+
+Cycles and times are those of a Verilator build of the testbench at commit
+55036c2, one run at a time. About 7,000 cycles of each run are the reset and
+the three barriers of the configuration. The runs other than
+``outside_partial`` are the plusargs of the extra bench.
+
+The runs printed these figures on the RTL of commit f8ad662:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Seventeenth partial write, from its merge cycle m
+     - ``fe_wr_ready`` high at m + 2, RD_OLD taken at m + 7
+   * - Closed entry, WR_DATA taken when offered
+     - 9 cycles after the merge
+   * - Second write taken in the merge cycle or up to 3 cycles after it
+     - Waits for the closed entry (taken one cycle before, it merges)
+   * - Merged writes waiting for their WR_DATA at once (``reuse``)
+     - 17
+   * - FLUSH, ``fe_wr_ready`` high after the WR_DATA pulls are released
+     - 2,329 cycles later
+   * - Full writes through resident lines in a shuffled order
+     - 1,024 in 1,024 cycles, both passes
+
+Every check was seen to fail on a scratch copy of the RTL of commit f8ad662
+with one fault. The copies were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Fault
+     - Run
+     - First failure
+   * - 17 open places in place of 16
+     - ``open_places``
+     - RD_OLD of the seventeenth partial write with 16 entries open
+   * - Open place tested for full writes too
+     - ``open_places``
+     - 96 writes took 191 cycles
+   * - Closed entries left out of the write compare
+     - ``closed_entry``
+     - RD_OLD while an earlier write of the codeword is inside the engine
+   * - Closed entries left out of the HOST compare
+     - ``closed_entry``
+     - No HOST_READ_HAZARD report for the read after the merge
+   * - Open place freed when WR_DATA is taken, not at the merge
+     - ``reuse``
+     - Only 16 merged writes waited for their WR_DATA
+   * - Table of 31 entries
+     - ``reuse``
+     - 32 writes inside the engine at most
+   * - Residency grant does not mark the slice dirty
+     - ``drop``
+     - The FLUSH wrote no check slice of the dropped codeword
+   * - UNCORRECTABLE old data not dropped
+     - ``drop``
+     - WR_DATA mask 00000000, expected ffffffff
+   * - FLUSH drain without waiting for the write path (``drain_ready``
+       in ``check_cache`` and ``drain_done`` at the top)
+     - ``flush``
+     - ``fe_wr_ready`` rose with 8 writes inside the engine
+
+With only the top-level ``drain_done`` term removed, the ``flush`` run still
+passes, because the cache starts its drain only when the write path is idle,
+so that term repeats a condition that the cache already holds.
+
+``+test=outside_partial`` fails on the RTL of commit f8ad662, and it is listed
+in ``signoff/pending`` (``outside_write_refusal``). A write outside the region
+never takes an open place, and the run expects it to be taken in every cycle
+as a full write is. The design refuses one cycle after each write outside the
+region with partial byte enables while every open place is used, so the 96
+writes take 127 cycles. The interface specification, under Writes, still
+tests the open place for every write, which allows the refusal, and the
+specification and the design must be settled together. A failing run stops
+the sign-off coverage and mutant checks, so the run is left out of the extra
+bench until then.
+
+The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
+lock,design,bench,coverage,mutants -j 4`` at commit 55036c2 (RTL of f8ad662)
+passed with these figures. The revision testbench raises branch coverage
+slightly and catches no mutant that the design's own testbench misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Both testbenches
+     - ``fellfield_ecc_tb`` alone
+   * - Lines
+     - 99.44% (1,777 of 1,787)
+     - 99.4%
+   * - Branches
+     - 98.85% (774 of 783)
+     - 98.6%
+   * - Mutants, all modules
+     - 28 of 30
+     - 28 of 30
+   * - Mutants, control logic
+     - 19 of 20
+     - 19 of 20
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason
+   * - 22, ``cand_victim_way``: bit 1 of a fill slot's held-way mask stuck
+       at 1
+     - The survivor of ``check_cache.sv`` line 698 on 8f5413a, drawn again.
+       A slice write that misses on a set whose way 0 a fill slot holds loses
+       the fast path, and the controller then takes way 1. The specification
+       leaves the cycle of the WR_DATA free.
+   * - 28, ``check_cache.sv`` line 1707, the value that ``slot_slice`` holds
+       in reset inverted
+     - Equivalent, as on 8f5413a (argued, not proved)
+   * - 90, ``check_cache.sv`` line 1598, a line-state capture left out of
+       ``line_state_dirty``
+     - The buffer takes a set from the tag macro only into a clean place,
+       since the controller writes a dirty place back first and a fetch
+       ahead skips one, so the flag stays 0 as before. Applied by hand to a
+       copy of the RTL, the mutant passes every run of this testbench, and
+       the ``+trace`` lines (requests taken and writes refused, by cycle) are
+       the same as without it.
+
+No counterexample note of the protocol models has been added to
+``tests/cases`` beside the three that the ``model`` run of
+``fellfield_ecc_tb`` covers.
+
 Review findings and model cases
 -------------------------------
 
