@@ -344,3 +344,126 @@ cache, and while the RTL was written and run on the testbench.
        REPORTS_LOST stays exact.
      - ``test=hazard``, reports raised in consecutive cycles
 
+
+Review of the revised write path
+--------------------------------
+
+The revision of the write path and the check-line cache for the partial-write
+and write-stream rates was reviewed before its RTL was written, against the
+requirements, the design plan and the interface specification alone, once for
+ordering and hazards and once for budgets and rates. The plan was corrected
+for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 28 8 26 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The write compares miss the write in the merge stage
+     - Two partial writes to one new codeword in consecutive cycles: the
+       second is compared with a table that does not hold the first yet,
+       takes a second entry, and both entries read the same old data, so the
+       first write's bytes are lost. With one open place left, a write is
+       taken behind a write that must wait.
+     - High
+     - A write taken in the cycle in which the write before it allocates is
+       compared with that write's address, and the free entry, place and row
+       are tested as they will be after that allocation. The plan states it
+       under Write path.
+     - ``test=write`` and ``test=hazard`` of the testbench, consecutive writes
+       to one codeword; ``revision_tb`` test ``open_full``
+   * - R2
+     - A grant and an eviction can meet in one cycle
+     - A full write's slice write to an absent line on the set of a residency
+       request is evaluated in the cycle of the grant, before the way is held,
+       and evicts the granted way. The entry's resident slice write later
+       lands in a way that holds another line.
+     - High
+     - Grants and victim choices are made one at a time by the controller. A
+       grant in the idle state is not made in a cycle in which the staged
+       slice write is applied, and the staged slice write is evaluated again
+       in the cycle after a grant, when the grant is held as pinned. The plan
+       states it under Cache policy.
+     - ``revision_tb`` test ``grant_evict``
+   * - R3
+     - HOST reads miss a write that waits in the merge stage
+     - With every open place used, a partial write to codeword X waits in the
+       merge stage. A HOST beat of X gets no HOST_READ_HAZARD and returns the
+       old data as CLEAN.
+     - Medium
+     - A HOST beat is compared with the write in the merge stage as well as
+       with the table. The plan states it under Write path.
+     - ``revision_tb`` test ``open_full``
+   * - R4
+     - A full write in the cycle of an UNCORRECTABLE merge is dropped
+     - A full write that merges in the cycle of an UNCORRECTABLE old codeword
+       was dropped by one row of the specification and encoded by another,
+       so the two sides of the merge window gave different DRAM content.
+     - Medium
+     - The drop is decided from the mask with the write that merges in that
+       cycle, so a full write fills it and the entry is encoded. The
+       interface specification says so under Requests that meet.
+     - ``revision_tb`` test ``uncorrectable``
+   * - R5
+     - The drain of a FLUSH is not ordered against resident slice writes
+     - A FLUSH taken while a resident entry waits for its old data
+       invalidates the line, and the entry's slice write, which no longer
+       reads the line state, is lost.
+     - Medium
+     - The drain starts only when the write path holds no write, entry or
+       row and no residency request or slice write waits. The plan states it
+       under Cache policy.
+     - ``revision_tb`` test ``flush_resident``; ``test=config``
+   * - R6
+     - The open-place test halves the intake of full writes
+     - With every open place used, each full write is followed by a cycle
+       with ``fe_wr_ready`` low, 14.4 GB/s while 16 entries stand free.
+     - Medium
+     - The place is tested only for a write whose byte enables from the pins
+       are not all set. A write outside the region with some bytes enabled
+       may still wait a cycle.
+     - ``revision_tb`` test ``open_full``
+   * - R7
+     - Streams that change line within a check row run at half rate
+     - Two interleaved streams, or a stream through codeword 0 of
+       consecutive sets, pair no slices in the merge buffer and outrun the
+       two-entry line-state buffer.
+     - Medium
+     - No change. The rate of one codeword per cycle is given for streams
+       that write each line's codewords in turn, with the lines in any order,
+       and half rate is stated for the others under Macro access budget.
+     - ``make rates``, tests ``stream`` and ``scatter``; the half rate is not
+       measured
+   * - R8
+     - The entry life was one cycle short
+     - The hinted line state is in the buffer a cycle later than the table
+       gave, so the life is longer and the rates lower than derived.
+     - Low
+     - The table was rewritten from the RTL's pipeline, with the request
+       arbiter's cycle: 138 cycles, one partial write every 8.63 cycles at 16
+       entries and 4.31 at 32.
+     - ``make rates``, test ``partial``
+   * - R9
+     - The four-cycle bound follows from the cap on open entries
+     - At 32 entries the table has 48 entries, and 34 open places would
+       give one partial write every 4.0 cycles.
+     - Low
+     - No change. The 32 entries of the specification are the open
+       read-modify-write entries, and 34 open places would be a 34-entry
+       design. The miss stays open in ``signoff/pending``.
+     - ``make rates``, test ``partial`` at 32 entries
+   * - R10
+     - A read stream with fills cannot run at one codeword per cycle
+     - A line-sequential read stream through absent lines gets RETRY for
+       the rest of a line while its fill is in flight, 18 DFI beats for eight
+       codewords.
+     - Low
+     - The plan gives one codeword per cycle for reads that hit and states
+       the 18 beats for a stream through absent lines.
+     - Not measured

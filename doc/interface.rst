@@ -681,9 +681,13 @@ Requests that meet
        arrives, its data and status are ignored, no WRITE_DROPPED or
        READ_UNCORRECTABLE report is made, and the entry is encoded. A
        CORRECTED old result is still counted.
-   * - An UNCORRECTABLE old codeword for an entry whose mask is not full
+   * - An UNCORRECTABLE old codeword for an entry whose mask is not full,
+       with a write that merges in the cycle of the old data counted in the
+       mask
      - The entry is dropped with all writes merged into it, including one
-       that merges in the cycle of the old data. The codeword in DRAM and its
+       that merges in the cycle of the old data. A full write that merges in
+       that cycle fills the mask, and the entry is encoded as for a full
+       write to an open partial entry. The codeword in DRAM and its
        check slice stay as they were. The entry's WR_DATA is still requested
        with its count, and its pull writes no byte (all-ones mask). A
        WRITE_DROPPED report gives the codeword and the count. A later read of

@@ -203,18 +203,21 @@ before its WR_DATA is requested. A newer write to a codeword with an open
 entry merges into it in the same cycle, including the cycle of the old-data
 merge. A write to a codeword whose entry is closed waits until that entry's
 WR_DATA has been taken, and a HOST beat of it is a hazard until then, because
-the closed entry stays in the address compares. The row is freed when its
-pull has read it.
+the closed entry stays in the address compares. A write that waits in the
+merge stage is in the compares as well: a write taken in the cycle in which
+it allocates is compared with its address, and a HOST beat of its codeword is
+a hazard. The row is freed when its pull has read it.
 
 A closed entry keeps its address, count, row and residency, which the compares,
 the pin query and its WR_DATA request need. An open entry also needs its place
 in the request order and the old-data tracking. The table is therefore one
 array of ``PENDING_ENTRIES`` + 16 entries with a count of open entries, and
-the 16 extra entries cover the write-outs. A closed entry lives from its merge
-to its WR_DATA, about 10 cycles (read-back 2, encoding 2, slice write 2, the
-WR_DATA request 2, the front end 1 and the release 1), so the 16 extra entries
-cover one partial write every 4 cycles, and a stream of full writes at one per
-cycle, whose entries live about 7 cycles.
+the 16 extra entries cover the write-outs. A closed entry of a partial write
+lives from its merge to its WR_DATA, about 10 cycles (read-back 2, encoding 2,
+slice write 2, the WR_DATA request 2, the front end 1 and the release 1), and
+the entry of a full write about 7, since it skips the read-back. The 16 extra
+entries therefore cover one partial write every 4 cycles, and a stream of full
+writes at one per cycle.
 
 The pending data store is four 64x64 two-port macros with a bit write mask,
 one row per codeword. Its 64 rows form one pool for entries and write-outs.
@@ -235,9 +238,12 @@ When it may have to wait there (a closed entry for its codeword, a count at
 254 or more, another entry's old data in the next cycle, no free entry, no
 free place among the open entries, no free row, or a busy encoder),
 ``fe_wr_ready`` is low in the following cycle and stays low until the write
-has moved on. The free place among the open entries is tested for every
-write, because the byte enables are not decoded before the register. Nothing
-is taken behind a waiting write. The address from the west pins reaches only
+has moved on. The free entry, place and row are tested as they will be after
+an allocation in the same cycle. The free place is tested for every write
+whose 32 byte enables are not all set, since the region compare is not
+decoded before the register, so a write outside the region with some bytes
+enabled may wait a cycle without need. Nothing is taken behind a waiting
+write. The address from the west pins reaches only
 compares and registers. The input delay leaves it about 550 ps, and the
 fan-out to the 32 entries of the hardened table takes about half of that
 (48 entries at 32).
@@ -316,7 +322,10 @@ An open entry lives from its allocation to its old-data merge, and the rate of
 partial writes is the number of open entries over that life. The cycles below
 are those of a partial write whose slice is resident, counted from its
 allocation in the merge stage (cycle a), with a front end that takes every
-request in the cycle it is offered.
+request in the cycle it is offered. The write's set is a line-state hint
+while it waits in the merge stage, and the set of the next residency request
+is one while a request is being granted, so the line state is in the buffer
+when the request is evaluated.
 
 .. list-table::
    :header-rows: 1
@@ -325,28 +334,33 @@ request in the cycle it is offered.
    * - Cycle
      - Work
    * - a
-     - Entry allocated, the write's set registered as a line-state hint
+     - Entry allocated
    * - a + 1
-     - Entry in the request ring, residency request register loads. The
-       cache reads the hinted set from the tag macro.
+     - Entry in the request ring, residency request register loads
    * - a + 2
-     - ``rq_valid``. The line state is in the buffer and the request is
-       evaluated against it.
+     - ``rq_valid``, held for a cycle by the registered fill-slot check. The
+       request is evaluated against the line-state buffer.
    * - a + 3
-     - Grant in the controller's idle state, slice marked dirty
+     - Evaluation registered
    * - a + 4
-     - ``rq_done``, RD_OLD request register loads
+     - Grant in the controller's idle state, slice marked dirty
    * - a + 5
+     - ``rq_done``, RD_OLD request register loads
+   * - a + 6
+     - Request arbiter
+   * - a + 7
      - RD_OLD on fe_mrq, taken
-   * - a + 125
+   * - a + 127
      - OLD beat on the east pins, after the 120-cycle round trip
-   * - a + 135
+   * - a + 137
      - Old-data merge in cycle 10 of the OLD beat, entry closed
-   * - a + 136
+   * - a + 138
      - The place among the open entries is free for a new allocation
 
-An open entry therefore lives 136 cycles. The derived rates, counted in
-partial writes that each make their own RD_OLD, are these.
+An open entry therefore lives 138 cycles. Residency requests are granted one
+every three or four cycles, so requests do not queue at either size. The
+derived rates, counted in partial writes that each make their own RD_OLD, are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +370,13 @@ partial writes that each make their own RD_OLD, are these.
      - 16 entries
      - 32 entries
      - Specification
-   * - Slice resident, entry life 136 cycles
-     - One every 8.5 cycles
-     - One every 4.25 cycles
+   * - Slice resident, entry life 138 cycles
+     - One every 8.63 cycles
+     - One every 4.31 cycles
      - One every 4 cycles at 32 entries
-   * - Slice missing
-     - One every 10 cycles
-     - One every 10 cycles
+   * - Slice missing, eight fill slots of 132 cycles
+     - One every 16.5 cycles
+     - One every 16.5 cycles
      - None
 
 The specification's rate of one partial write every four cycles at 32
@@ -373,26 +387,30 @@ merge, so an entry is open at least until cycle 7 of its OLD beat. With the
 residency and the RD_OLD request need at least three more. The shortest life
 is 130 cycles and the best rate at 32 entries one every 4.06 cycles, so the
 four-cycle rate cannot be met at 32 entries with the merge as specified. The
-pipeline above gives 4.25. Writes that merge into an open entry make no
-RD_OLD, and they are not counted, since they would raise the rate without
-using an entry.
+pipeline above gives 4.31. The 32 entries are the open entries, which are the
+specification's pending read-modify-write entries. The table has 48 entries
+at that size, and opening more than 32 of them would make a larger design.
+Writes that merge into an open entry make no RD_OLD, and they are not
+counted, since they would raise the rate without using an entry.
 
 With the slice missing, the residency request goes through the controller's
-slow path. It takes about ten cycles of controller time for each miss: the
-request is taken and evaluated (3 cycles), a victim is chosen and the line
-state written (3), and once both RD_FILL requests are out the request is
-taken again and granted (3 to 4). The RD_FILL pair goes out about 10 cycles
-after the allocation and the RD_OLD about 16, so an entry lives about 147
-cycles, which 16 entries cover at one partial write every 9.2 cycles. The
-controller's ten cycles per miss set the rate at both sizes. Each miss also
-brings two FILL beats, and two WR_CHECK beats when its victim is dirty, so
-fe_mrq carries up to six requests for such a partial write.
+slow path, which chooses a victim and creates a fill slot, and it is granted
+once both RD_FILL requests are out. The cache has eight fill slots. A slot is
+held from its creation to the install of its second FILL beat: 5 cycles in
+the controller from the request's take to the commit, 4 for the RD_FILL pair
+to reach fe_mrq, the 120-cycle round trip, and 3 to install the line and free
+the slot, 132 cycles in all. Eight slots therefore take one miss every 16.5
+cycles at any entry count, and the open entries, which live about 148 cycles
+with the RD_FILL pair ahead of the RD_OLD, do not set that rate at 16 or 32
+entries. Each miss also brings two FILL beats, and two WR_CHECK beats when its
+victim is dirty, so fe_mrq carries up to six requests for such a partial
+write.
 
 The closed entries, and the rows of the store, are sized from the write-out
 after the merge. A closed entry lives about 10 cycles, from the merge to the
 release after its WR_DATA, and a row about 14, until its pull. At one partial
-write every 4.25 cycles that is 3 closed entries and 4 rows, and a stream of
-full writes at one per cycle needs about 7 closed entries and 12 rows. The 16
+write every 4.31 cycles that is 3 closed entries and 4 rows, and a stream of
+full writes at one per cycle needs about 7 closed entries and 14 rows. The 16
 extra entries and the 64 rows cover both, with the open entries added.
 
 The trial synthesis at ``PENDING_ENTRIES`` = 32 gave 106,479 cells (run
@@ -401,7 +419,7 @@ value within 16 to 48 whose count lies nearest 50,000, and the count falls
 with the entry count, so ``PENDING_ENTRIES`` is 16.
 
 Release 1.2 held an entry from its allocation until its WR_DATA was taken and
-made residency requests one at a time through the controller. It measured one
+made each residency request through the controller's slow path. It measured one
 partial write every 10.24 cycles with slices resident and 16.04 with slices
 missing, counted in writes taken (bench run test=workload, seed 1, commit
 63201de). An entry lived 163 cycles: 12.6 from the allocation to the RD_OLD,
@@ -411,7 +429,8 @@ each random line needed its line state fetched and evaluated again, and with
 slices missing the slices queued behind it for 51 cycles. The revision frees
 the open place at the merge, grants resident slices in the controller's idle
 state from a line state fetched on the hint, and writes a resident entry's
-slice without its line state.
+slice without its line state. Misses still take the slow path, so the fill
+slots, not the slice-write stage, now set the rate with slices missing.
 
 Cache policy
 ------------
@@ -431,7 +450,13 @@ its WR_DATA is taken are never chosen as victims. The grant of a residency
 request marks its slice dirty, so the entry's slice write later changes no
 line state. An entry dropped after an UNCORRECTABLE old codeword leaves a
 slice that is marked dirty and holds the value in DRAM, which its write-back
-writes again unchanged. A fill that finds no
+writes again unchanged. The controller grants residency and chooses victims
+one at a time. A grant in its idle state is not made in a cycle in which the
+staged slice write is applied, and that slice write is evaluated again after
+a grant, so no victim is chosen from a line state that does not know the
+grant. A FLUSH or barrier starts its drain only when the write path holds no
+write, entry or row and no residency request or slice write waits, so no
+resident slice write can meet a line that the drain has invalidated. A fill that finds no
 victim waits in its slot. A partial write on that set is still taken, and
 its residency request, with every later one, waits until the fill has its
 victim. The exact rules and their bounds are given
@@ -489,17 +514,22 @@ line-state buffer and reach the tag macro once per line.
      - As above, 4 row writes for the fill, victim rows read on idle macros
      - As above, 2 FILL beats, and 2 write-back beats for a dirty victim
 
-A write stream within lines uses two tag accesses in eight slots and runs at
-one codeword per cycle, as does a read stream with fills. The set of the first
-write of each line is a line-state hint, so the tag read for the next line is
-made about five cycles before its first slice reaches the cache, and a stream
-that jumps between resident lines in any set order also runs at one codeword
-per cycle. A stream through more lines than the cache holds evicts a dirty
+A write stream that writes each line's eight codewords in turn uses two tag
+accesses in eight slots and runs at one codeword per cycle, as do reads that
+hit. The set of a write in the merge stage is a line-state hint, so the tag
+read for the next line is made about five cycles before its first slice
+reaches the cache, and such a stream runs at one codeword per cycle with its
+lines in any set order. Streams that interleave lines, or that change line
+within the two slices of a check row, pair no slices in the merge buffer and
+outrun the two entries of the line-state buffer, and they run at about half
+rate. A read stream through absent lines gets RETRY for every codeword of a
+line until its fill returns, and takes 18 DFI beats for each line of eight
+codewords. A stream through more lines than the cache holds evicts a dirty
 line for every line it writes, and fe_mrq and the DFI carry two WR_CHECK
 requests and beats beside the eight WR_DATA, so such a stream is bounded at
 eight codewords in ten cycles (23.04 GB/s). A partial write with its slice
-resident uses three tag accesses, so one every 4.25 cycles keeps the tag
-macro busy in 71% of cycles, and fe_mrq carries two requests for it. Random full writes
+resident uses three tag accesses, so one every 4.31 cycles keeps the tag
+macro busy in 70% of cycles, and fe_mrq carries two requests for it. Random full writes
 that miss on clean victims, or that each make a clean line dirty, cost two tag
 accesses for one write beat, so the budget allows them one every two cycles
 at best. Full rate is not promised for them.
