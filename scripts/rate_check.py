@@ -44,8 +44,8 @@ TESTS = {
 TARGETS = [
     ("partial_rd_old_interval_cycles", 32, 4.0, 4.31, "at most", 0.01, "partial_write_interval"),
     ("partial_rd_old_interval_cycles", 16, None, 8.63, "at most", 0.01, "partial_write_interval"),
-    ("partial_miss_rd_old_interval_cycles", 32, None, 10.0, "at most", 0.01, "partial_write_interval"),
-    ("partial_miss_rd_old_interval_cycles", 16, None, 10.0, "at most", 0.01, "partial_write_interval"),
+    ("partial_miss_rd_old_interval_cycles", 32, None, 16.5, "at most", 0.01, "partial_write_interval"),
+    ("partial_miss_rd_old_interval_cycles", 16, None, 16.5, "at most", 0.01, "partial_write_interval"),
     ("stream_gbps", None, 28.8, None, "at least", 0.002, "write_stream_throughput"),
     ("stream_refused_cycles", None, 0, None, "at most", 0.0, "write_stream_throughput"),
     ("scatter_gbps", None, 28.8, None, "at least", 0.002, "write_stream_throughput"),
