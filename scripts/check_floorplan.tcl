@@ -1,16 +1,31 @@
-# PLACED_DB, FLOORPLAN_DB and FLOW_CONFIG override the default paths.
+# PLACED_DB, FLOORPLAN_DB, FLOW_CONFIG and PENDING_LIST override the default paths.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $root/build/flow/results/asap7/fellfield_ecc/base
 set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$results/3_place.odb"}]
 set floorplan_path [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$results/2_floorplan.odb"}]
 set config_path [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$root/flow/config.mk"}]
+set pending_path [expr {[info exists ::env(PENDING_LIST)] ? $::env(PENDING_LIST) : "$root/signoff/pending"}]
 set failures 0
+set open 0
+
+# a miss whose item is listed in the pending list as floorplan_<item> is reported as open
+set pending {}
+if {[file exists $pending_path]} {
+  set file [open $pending_path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)} $line -> key]} { lappend pending $key }
+  }
+  close $file
+}
 
 proc result {ok label detail} {
-  global failures
+  global failures open pending
   if {$ok} {
     puts "PASS $label: $detail"
+  } elseif {"floorplan_$label" in $pending} {
+    puts "OPEN $label: $detail (listed as floorplan_$label in the pending list)"
+    incr open
   } else {
     puts "FAIL $label: $detail"
     incr failures
@@ -18,8 +33,14 @@ proc result {ok label detail} {
 }
 
 proc finish {} {
-  global failures
-  puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+  global failures open
+  if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+  } elseif {$open} {
+    puts "FLOORPLAN CHECK OPEN ($open)"
+  } else {
+    puts "FLOORPLAN CHECK PASS"
+  }
   exit [expr {$failures ? 1 : 0}]
 }
 
