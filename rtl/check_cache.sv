@@ -803,6 +803,7 @@ module check_cache (
   logic         fetch_for_sw;
   logic         fetch_for_rq;
   logic         fetch_kept;
+  logic         ahead_yield;
   logic         ahead_loaded;
   logic [7:0]   fetch_next;
 
@@ -831,6 +832,8 @@ module check_cache (
       end
     end
     fetch_for_sw = x_valid & ~x_resident & ~x_stale & ~x_found;
+    // a hint waits while a slice write is still to find its own line state, which it would displace
+    ahead_yield = (x_valid & ~x_resident & ~x_found) | (sw_valid & ~sw_resident & ~cand_found[0]);
     fetch_for_rq = rq_live & ~rq_found & ~fetch_capture;
     // the entries that the staged slice write and the residency request read are not replaced
     fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == ahead_target))))
@@ -995,7 +998,7 @@ module check_cache (
           end
           if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture && tag_free
               && !line_state_dirty[ahead_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == ahead_target)
-              && (fetch_for_sw || fetch_for_rq || (ahead_now && !ahead_loaded))) begin
+              && (fetch_for_sw || fetch_for_rq || (ahead_now && !ahead_loaded && !ahead_yield))) begin
             ctl_fetch = 1'b1;
             ctl_tag_read = 1'b1;
             ctl_tag_addr = fetch_next;
