@@ -4,7 +4,8 @@ const
   SLICES: 1;
   LINES: 2;
   WAYS: 1;
-  ENTRIES: 2;
+  OPEN_PLACES: 2;
+  ENTRIES: 3;
   ROWS: 3;
   COUNT_MAX: 2;
   CACHE_DEPTH: 2;
@@ -63,7 +64,7 @@ type
     mask: value_t;
     count: count_t;
     row: row_t;
-    ahead: 0..ROWS;
+    resident: boolean;
   end;
 
   row_owner: enum { R_FREE, R_ENTRY, R_QUEUED, R_PULL };
@@ -77,7 +78,6 @@ type
   wout_rec: record
     row: row_t;
     count: count_t;
-    closes: boolean;
     entry: entry_t;
   end;
 
@@ -186,12 +186,12 @@ begin
   return exists s: slice_t do way[w].present & way[w].dirty[s] endexists;
 end;
 
--- an entry pins its line from residency on, so that a newer entry queued behind a
+-- an entry pins its line from its residency grant on, so that a newer entry queued behind a
 -- waiting fill cannot hold the only victim that the fill could use
 function pinned(w: way_t): boolean;
 begin
   return exists e: entry_t do
-    (entry[e].state = E_REQ | entry[e].state = E_OLD | entry[e].state = E_CLOSED)
+    entry[e].state != E_FREE & entry[e].resident
     & way[w].present & line_of(entry[e].cw) = way[w].line
   endexists;
 end;
@@ -290,6 +290,18 @@ begin
   return exists e: entry_t do entry[e].state = E_CLOSED & entry[e].cw = c endexists;
 end;
 
+function open_count(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if entry[e].state != E_FREE & entry[e].state != E_CLOSED then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
 function free_entry(): 0..ENTRIES;
 var found: 0..ENTRIES;
 begin
@@ -336,23 +348,20 @@ begin
   if e < ENTRIES then
     return entry[e].count < COUNT_MAX;
   endif;
-  if closed_entry(c) | free_row() = ROWS then
+  if closed_entry(c) | free_row() = ROWS | free_entry() = ENTRIES then
     return false;
   endif;
   if be = FULL then
     return find_way(line_of(c)) < WAYS | victim_way(line_of(c), 1) < WAYS;
   endif;
-  return free_entry() < ENTRIES & !slot.busy;
+  return open_count() < OPEN_PLACES & !slot.busy;
 end;
 
-procedure push_wout(r: row_t; count: count_t; closes: boolean; e: entry_t);
+procedure push_wout(r: row_t; count: count_t; e: entry_t);
 begin
   wout[wout_count].row := r;
   wout[wout_count].count := count;
-  wout[wout_count].closes := closes;
-  if closes then
-    wout[wout_count].entry := e;
-  endif;
+  wout[wout_count].entry := e;
   wout_count := wout_count + 1;
 end;
 
@@ -590,6 +599,7 @@ ruleset c: cw_t; be: 1..FULL do
       entry[e].mask := merge(entry[e].mask, FULL, be);
       entry[e].count := entry[e].count + 1;
     elsif be = FULL then
+      e := free_entry();
       r := free_row();
       w := find_way(line_of(c));
       if w = WAYS then
@@ -599,11 +609,17 @@ ruleset c: cw_t; be: 1..FULL do
       way[w].check[slice_of(c)] := d;
       way[w].valid[slice_of(c)] := true;
       way[w].dirty[slice_of(c)] := true;
+      entry[e].state := E_CLOSED;
+      entry[e].cw := c;
+      entry[e].mask := be;
+      entry[e].count := 1;
+      entry[e].row := r;
+      entry[e].resident := false;
       row[r].owner := R_QUEUED;
       row[r].cw := c;
       row[r].data := d;
       row[r].drop := false;
-      push_wout(r, 1, false, 0);
+      push_wout(r, 1, e);
     else
       e := free_entry();
       r := free_row();
@@ -612,7 +628,7 @@ ruleset c: cw_t; be: 1..FULL do
       entry[e].mask := be;
       entry[e].count := 1;
       entry[e].row := r;
-      entry[e].ahead := wout_count;
+      entry[e].resident := false;
       row[r].owner := R_ENTRY;
       row[r].cw := c;
       row[r].data := d;
@@ -659,8 +675,12 @@ rule "residency hit"
   & (way[find_way(line_of(entry[residency[0]].cw))].valid[slice_of(entry[residency[0]].cw)]
      | (way[find_way(line_of(entry[residency[0]].cw))].filling & !fill_pending(line_of(entry[residency[0]].cw))))
 ==>
+var w: way_t;
 begin
+  w := find_way(line_of(entry[residency[0]].cw));
+  way[w].dirty[slice_of(entry[residency[0]].cw)] := true;
   entry[residency[0]].state := E_REQ;
+  entry[residency[0]].resident := true;
   for i: 0..ENTRIES-1 do
     if i + 1 < residency_count then
       residency[i] := residency[i + 1];
@@ -743,8 +763,10 @@ ruleset w: way_t do
     undefine way[w].resv_slice;
   end;
 
+  -- A pinned line is written back only after its entries have ended. A resident slice write sets no dirty
+  -- bit, so a write-back between the grant and the slice write would leave the new slice clean.
   rule "drain write-back"
-    draining & any_dirty(w) & !way[w].filling & !victim.busy & creq_count < CACHE_DEPTH
+    draining & any_dirty(w) & !way[w].filling & !pinned(w) & !victim.busy & creq_count < CACHE_DEPTH
   ==>
   begin
     victim.busy := true;
@@ -794,7 +816,7 @@ end;
 
 ruleset e: entry_t do
   rule "front end takes RD_OLD"
-    entry[e].state = E_REQ & entry[e].ahead = 0 & dram_count < DRAM_DEPTH
+    entry[e].state = E_REQ & dram_count < DRAM_DEPTH
   ==>
   begin
     push_op(Q_OLD, entry[e].cw, 0, e, 0);
@@ -816,17 +838,8 @@ begin
   assert row[r].owner = R_QUEUED "WR_DATA for a row that is not queued";
   row[r].owner := R_PULL;
   push_op(Q_DATA, c, 0, 0, r);
-  if wout[0].closes then
-    assert entry[wout[0].entry].state = E_CLOSED "WR_DATA closes an entry that is not closed";
-    free_entry_record(wout[0].entry);
-  endif;
-  for e: entry_t do
-    if entry[e].state != E_FREE then
-      if entry[e].ahead > 0 then
-        entry[e].ahead := entry[e].ahead - 1;
-      endif;
-    endif;
-  endfor;
+  assert entry[wout[0].entry].state = E_CLOSED "WR_DATA closes an entry that is not closed";
+  free_entry_record(wout[0].entry);
   for i: 0..ROWS-1 do
     if i + 1 < wout_count then
       wout[i] := wout[i + 1];
@@ -866,6 +879,10 @@ ruleset i: 0..DRAM_DEPTH-1 do
       assert victim.busy & victim.line = l "pull of WR_CHECK with no victim";
       for s: slice_t do
         if victim.dirty[s] then
+          if known[l * SLICES + s] = 0 then
+            cover "dropped codeword's slice written back" true;
+            assert victim.check[s] = dram_check[l * SLICES + s] "write-back changes the slice of an uncorrectable codeword";
+          endif;
           dram_check[l * SLICES + s] := victim.check[s];
         endif;
       endfor;
@@ -953,12 +970,12 @@ begin
       merged := merge(dfi[0].data, row[r].data, entry[e].mask);
     endif;
     if !row[r].drop then
+      assert entry[e].resident & way[w].dirty[s] "resident slice write finds its slice not dirty";
       row[r].data := merged;
       way[w].check[s] := merged;
-      way[w].dirty[s] := true;
     endif;
     row[r].owner := R_QUEUED;
-    push_wout(r, entry[e].count, true, e);
+    push_wout(r, entry[e].count, e);
     entry[e].state := E_CLOSED;
 
   case B_FILL:
@@ -1000,6 +1017,9 @@ invariant "row held by exactly its owner"
       (exists i: 0..DRAM_DEPTH-1 do i < dram_count & dram_queue[i].kind = Q_DATA & dram_queue[i].row = r endexists)
   endforall;
 
+invariant "open entries within their places"
+  open_count() <= OPEN_PLACES;
+
 invariant "one open entry per codeword"
   forall e: entry_t do forall f: entry_t do
     e = f | entry[e].state = E_FREE | entry[f].state = E_FREE | entry[e].cw != entry[f].cw
@@ -1034,6 +1054,8 @@ cover "host read misses" dfi_count > 0 & dfi[0].kind = B_HOST
   & (find_way(line_of(dfi[0].cw)) = WAYS | !way[find_way(line_of(dfi[0].cw))].valid[slice_of(dfi[0].cw)]);
 cover "count limit holds a write" exists e: entry_t do entry[e].state != E_FREE & entry[e].count = COUNT_MAX endexists;
 cover "closed entry holds a write" exists e: entry_t do entry[e].state = E_CLOSED endexists;
+cover "open places full beside a closed entry"
+  open_count() = OPEN_PLACES & exists e: entry_t do entry[e].state = E_CLOSED endexists;
 cover "set: entry waits for a victim" residency_count > 0 & find_way(line_of(entry[residency[0]].cw)) = WAYS & victim_way(line_of(entry[residency[0]].cw), 2) = WAYS;
 cover "set: host fill held without a victim" slot.busy & find_way(slot.line) = WAYS & victim_way(slot.line, 2) = WAYS;
 cover "drain writes back" draining & victim.busy;

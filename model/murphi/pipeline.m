@@ -1,6 +1,7 @@
--- codewords 0 and 1 are slices 3 and 4 of one resident check line, so each comes in its own fill beat
+-- codewords 0 and 1 are slices 3 and 4 of one check line, so each comes in its own fill beat
 const
   CODEWORDS: 2;
+  OPEN_PLACES: 1;
   ENTRIES: 2;
   ROWS: 3;
   COUNT_MAX: 2;
@@ -10,6 +11,7 @@ const
   FULL: 3;
   WRITES: 3;
   READS: 1;
+  BREACH: false;
 
 type
   cw_t: 0..CODEWORDS-1;
@@ -28,19 +30,21 @@ type
     bad: boolean;
     hit: boolean;
     check: value_t;
+    inside: boolean;
+    hazard: boolean;
   end;
 
   fill_state: enum { F_IDLE, F_REQ, F_WAIT };
 
-  -- E_READ, E_ENCODE and E_QUEUED are the closed states
-  entry_state: enum { E_FREE, E_RES, E_REQ, E_OLD, E_READ, E_ENCODE, E_QUEUED };
+  -- E_RES, E_REQ and E_OLD are open, E_READ, E_ENCODE and E_QUEUED closed
+  entry_state: enum { E_FREE, E_RES, E_REQ, E_OLD, E_READ, E_ENCODE, E_QUEUED, E_RELEASE };
   entry_rec: record
     state: entry_state;
     cw: cw_t;
     mask: value_t;
     count: count_t;
     row: row_t;
-    ahead: 0..ROWS;
+    resident: boolean;
   end;
 
   row_rec: record
@@ -50,17 +54,8 @@ type
     drop: boolean;
   end;
 
-  wout_rec: record
-    row: row_t;
-    count: count_t;
-    closes: boolean;
-    entry: entry_t;
-  end;
-
   encoder_rec: record
     busy: boolean;
-    row: row_t;
-    closes: boolean;
     entry: entry_t;
   end;
 
@@ -83,13 +78,14 @@ var
   dirty: array [cw_t] of boolean;
   check: array [cw_t] of value_t;
   fill: fill_state;
+  pin_tail: boolean;
 
   entry: array [entry_t] of entry_rec;
   residency: array [0..ENTRIES-1] of entry_t;
   residency_count: 0..ENTRIES;
   row: array [row_t] of row_rec;
-  wout: array [0..ROWS-1] of wout_rec;
-  wout_count: 0..ROWS;
+  wout: array [0..ENTRIES-1] of entry_t;
+  wout_count: 0..ENTRIES;
   encoder: encoder_rec;
   readback: encoder_rec;
   pull_busy: boolean;
@@ -100,6 +96,7 @@ var
   fe_count: 0..FE_DEPTH;
   fill_second: boolean;
   host_read: array [cw_t] of boolean;
+  read_breach: array [cw_t] of boolean;
   open_writes: array [cw_t] of 0..OPEN_MAX;
   writes_left: 0..WRITES;
   reads_left: 0..READS;
@@ -134,6 +131,7 @@ begin
   return merge(0, flipped, be);
 end;
 
+-- table lookups
 function is_open(e: entry_t): boolean;
 begin
   return entry[e].state = E_RES | entry[e].state = E_REQ | entry[e].state = E_OLD;
@@ -142,6 +140,18 @@ end;
 function is_closed(e: entry_t): boolean;
 begin
   return entry[e].state = E_READ | entry[e].state = E_ENCODE | entry[e].state = E_QUEUED;
+end;
+
+function open_count(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if is_open(e) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
 end;
 
 function open_entry(c: cw_t): 0..ENTRIES;
@@ -159,6 +169,13 @@ end;
 function closed_entry(c: cw_t): boolean;
 begin
   return exists e: entry_t do is_closed(e) & entry[e].cw = c endexists;
+end;
+
+-- The HOST compare is made in cycle 1 and so must still see an entry in its release cycle, the one after
+-- its WR_DATA was taken. A beat whose cycle 0 saw that WR_DATA taken would otherwise go unflagged.
+function host_compare(c: cw_t): boolean;
+begin
+  return exists e: entry_t do entry[e].state != E_FREE & entry[e].cw = c endexists;
 end;
 
 function free_entry(): 0..ENTRIES;
@@ -200,13 +217,25 @@ begin
     endif;
     return entry[e].count < COUNT_MAX;
   endif;
-  if closed_entry(c) | free_row() = ROWS | merging then
+  if closed_entry(c) | free_entry() = ENTRIES | free_row() = ROWS | merging then
     return false;
   endif;
   if be = FULL then
     return !readback.busy;
   endif;
-  return free_entry() < ENTRIES;
+  return open_count() < OPEN_PLACES;
+end;
+
+-- line state
+function pinned(): boolean;
+begin
+  return pin_tail | exists e: entry_t do entry[e].state != E_FREE & entry[e].resident endexists;
+end;
+
+-- the controller evicts no line that is filling or pinned
+function may_evict(): boolean;
+begin
+  return fill = F_IDLE & !pinned() & exists c: cw_t do valid[c] endexists;
 end;
 
 -- front end
@@ -266,14 +295,10 @@ begin
   fe_count := fe_count + 1;
 end;
 
-procedure push_wout(r: row_t; count: count_t; closes: boolean; e: entry_t);
+procedure push_wout(e: entry_t);
 begin
-  wout[wout_count].row := r;
-  wout[wout_count].count := count;
-  wout[wout_count].closes := closes;
-  if closes then
-    wout[wout_count].entry := e;
-  endif;
+  assert entry[e].state = E_QUEUED "write-out of an entry that is not queued";
+  wout[wout_count] := e;
   wout_count := wout_count + 1;
 end;
 
@@ -282,18 +307,10 @@ var n: 0..8;
 begin
   n := 0;
   for e: entry_t do
-    if entry[e].state != E_FREE & entry[e].state != E_QUEUED & entry[e].row = r then
+    if (is_open(e) | is_closed(e)) & entry[e].row = r then
       n := n + 1;
     endif;
   endfor;
-  for i: 0..ROWS-1 do
-    if i < wout_count & wout[i].row = r then
-      n := n + 1;
-    endif;
-  endfor;
-  if encoder.busy & !encoder.closes & encoder.row = r then
-    n := n + 1;
-  endif;
   for i: 0..FE_DEPTH-1 do
     if i < fe_count & fe[i].kind = Q_DATA & fe[i].row = r then
       n := n + 1;
@@ -315,7 +332,7 @@ end;
 function quiet(): boolean;
 begin
   return residency_count = 0 & wout_count = 0 & !encoder.busy & !readback.busy & !pull_busy
-    & fe_count = 0 & !fill_second & fill = F_IDLE
+    & fe_count = 0 & !fill_second & fill = F_IDLE & !pin_tail
     & (forall e: entry_t do entry[e].state = E_FREE endforall)
     & (forall k: stage_t do stage[k].kind = B_NONE endforall)
     & (forall c: cw_t do !host_read[c] endforall);
@@ -349,6 +366,8 @@ begin
   fe_count := 0;
   fill_second := false;
   fill := F_IDLE;
+  pin_tail := false;
+  undefine read_breach;
   for c: cw_t do
     dram_data[c] := 0;
     dram_bad[c] := false;
@@ -397,12 +416,14 @@ var e: 0..ENTRIES;
     res_valid: boolean;
     res_fill: fill_state;
     slice_write: boolean;
+    slice_resident: boolean;
     slice_cw: cw_t;
     slice_value: value_t;
     store_writes: 0..2;
     store_row: row_t;
-    merged: value_t;
     arriving: beat_rec;
+    arriving_inside: boolean;
+    released: 0..CODEWORDS;
     first_removed: 0..FE_DEPTH;
     second_removed: 0..FE_DEPTH;
 begin
@@ -416,25 +437,54 @@ begin
       assert valid[stage[2].cw] "OLD beat misses its check slice";
     endif;
   endif;
+
+  -- host compare in cycle 1 against the table; a write taken in cycle 0 is already in it
+  if stage[1].kind = B_HOST then
+    stage[1].hazard := host_compare(stage[1].cw);
+    assert !stage[1].inside | stage[1].hazard "HOST beat of a codeword with a write inside is not flagged";
+    assert stage[1].inside | !stage[1].hazard "HOST beat flagged with no write inside";
+    undefine stage[1].inside;
+  endif;
+
+  -- writes inside in the arriving beat's cycle 0, before this cycle's WR_DATA
+  arriving_inside := false;
+  if dv < FE_DEPTH then
+    if fe[dv].kind = Q_HOST then
+      arriving_inside := open_writes[fe[dv].cw] > 0;
+    endif;
+  endif;
+
   res_waiting := residency_count > 0;
   if res_waiting then
     res_valid := valid[entry[residency[0]].cw];
     res_fill := fill;
   endif;
 
+  -- release a cycle after WR_DATA; a resident entry's line stays pinned one cycle more
+  pin_tail := false;
+  released := CODEWORDS;
+  for f: entry_t do
+    if entry[f].state = E_RELEASE then
+      released := entry[f].cw;
+      if entry[f].resident then
+        pin_tail := true;
+      endif;
+      undefine entry[f];
+      entry[f].state := E_FREE;
+    endif;
+  endfor;
+
   -- encoder output: slice write and write-out
   slice_write := false;
   if encoder.busy then
+    e := encoder.entry;
+    assert entry[e].state = E_ENCODE "encoder output for an entry that is not encoding";
     slice_write := true;
-    slice_cw := row[encoder.row].cw;
-    slice_value := row[encoder.row].data;
-    if encoder.closes then
-      assert entry[encoder.entry].state = E_ENCODE "encoder output for an entry that is not encoding";
-      entry[encoder.entry].state := E_QUEUED;
-      push_wout(encoder.row, entry[encoder.entry].count, true, encoder.entry);
-    else
-      push_wout(encoder.row, 1, false, 0);
-    endif;
+    slice_resident := entry[e].resident;
+    slice_cw := entry[e].cw;
+    slice_value := row[entry[e].row].data;
+    entry[e].state := E_QUEUED;
+    push_wout(e);
     undefine encoder;
     encoder.busy := false;
   endif;
@@ -457,31 +507,29 @@ begin
       row[r].data := merge(row[r].data, d, be);
       entry[e].mask := merge(entry[e].mask, FULL, be);
       entry[e].count := entry[e].count + 1;
-    elsif be = FULL then
-      r := free_row();
-      assert !encoder.busy "encoder taken twice";
-      row[r].used := true;
-      row[r].cw := c;
-      row[r].data := d;
-      row[r].drop := false;
-      encoder.busy := true;
-      encoder.row := r;
-      encoder.closes := false;
     else
+      cover "write takes an entry in the release cycle of its codeword's entry" released = c;
       e := free_entry();
       r := free_row();
-      entry[e].state := E_RES;
       entry[e].cw := c;
       entry[e].mask := be;
       entry[e].count := 1;
       entry[e].row := r;
-      entry[e].ahead := wout_count;
+      entry[e].resident := false;
       row[r].used := true;
       row[r].cw := c;
       row[r].data := d;
       row[r].drop := false;
-      residency[residency_count] := e;
-      residency_count := residency_count + 1;
+      if be = FULL then
+        assert !encoder.busy "encoder taken twice";
+        entry[e].state := E_ENCODE;
+        encoder.busy := true;
+        encoder.entry := e;
+      else
+        entry[e].state := E_RES;
+        residency[residency_count] := e;
+        residency_count := residency_count + 1;
+      endif;
     endif;
     store_writes := 1;
     store_row := r;
@@ -495,7 +543,7 @@ begin
     known[c] := merge(known[c], FULL, be);
   endif;
 
-  -- old data merges in cycle 10, after a write to the same entry in this cycle
+  -- old data merges in cycle 10, after a write to the same entry in this cycle, and closes the entry
   if stage[DEPTH].kind = B_OLD then
     e := stage[DEPTH].entry;
     assert entry[e].state = E_OLD & entry[e].cw = stage[DEPTH].cw "OLD beat for no waiting entry";
@@ -512,7 +560,7 @@ begin
       known[stage[DEPTH].cw] := 0;
       undefine golden[stage[DEPTH].cw];
       entry[e].state := E_QUEUED;
-      push_wout(r, entry[e].count, true, e);
+      push_wout(e);
     else
       assert stage[DEPTH].check = stage[DEPTH].data "old codeword disagrees with its check slice";
       row[r].data := merge(stage[DEPTH].data, row[r].data, entry[e].mask);
@@ -523,12 +571,13 @@ begin
     endif;
   endif;
 
-  -- host response in cycle 10
+  -- host response in cycle 10; a flagged beat and an unseen breach of rule 1 have no defined data
   if stage[DEPTH].kind = B_HOST then
     c := stage[DEPTH].cw;
     assert host_read[c] "HOST beat with no host read in flight";
-    host_read[c] := false;
-    if stage[DEPTH].hit then
+    if stage[DEPTH].hazard then
+      cover "breach: closed entry flags a host read" closed_entry(c);
+    elsif !read_breach[c] & stage[DEPTH].hit then
       if stage[DEPTH].bad then
         assert known[c] != FULL "host read of an ended write is UNCORRECTABLE";
       else
@@ -536,6 +585,8 @@ begin
         assert known[c] = FULL & stage[DEPTH].data = golden[c] "host read returns other data than the last ended write";
       endif;
     endif;
+    host_read[c] := false;
+    undefine read_breach[c];
   endif;
 
   -- RETRY decided in cycle 3 starts a fill
@@ -561,17 +612,18 @@ begin
       if entry[f].state = E_READ & !readback.busy then
         entry[f].state := E_ENCODE;
         readback.busy := true;
-        readback.row := entry[f].row;
-        readback.closes := true;
         readback.entry := f;
       endif;
     endfor;
   endif;
 
-  -- residency of the oldest new entry
+  -- residency of the oldest new entry; the grant pins the line and marks the slice dirty
   if res_waiting then
     if res_valid | res_fill = F_WAIT then
-      entry[residency[0]].state := E_REQ;
+      e := residency[0];
+      entry[e].state := E_REQ;
+      entry[e].resident := true;
+      dirty[entry[e].cw] := true;
       for i: 0..ENTRIES-1 do
         if i + 1 < residency_count then
           residency[i] := residency[i + 1];
@@ -588,24 +640,15 @@ begin
   if mq = 1 then
     fill := F_WAIT;
   elsif mq = 2 then
-    r := wout[0].row;
-    c := row[r].cw;
-    assert wout[0].count >= 1 "WR_DATA with a count of zero";
-    assert open_writes[c] >= wout[0].count "WR_DATA ends more writes than were accepted";
-    open_writes[c] := open_writes[c] - wout[0].count;
-    if wout[0].closes then
-      assert entry[wout[0].entry].state = E_QUEUED "WR_DATA closes an entry that is not queued";
-      undefine entry[wout[0].entry];
-      entry[wout[0].entry].state := E_FREE;
-    endif;
-    for f: entry_t do
-      if entry[f].state != E_FREE then
-        if entry[f].ahead > 0 then
-          entry[f].ahead := entry[f].ahead - 1;
-        endif;
-      endif;
-    endfor;
-    for i: 0..ROWS-1 do
+    e := wout[0];
+    assert entry[e].state = E_QUEUED "WR_DATA for an entry that is not queued";
+    c := entry[e].cw;
+    r := entry[e].row;
+    assert entry[e].count >= 1 "WR_DATA with a count of zero";
+    assert open_writes[c] >= entry[e].count "WR_DATA ends more writes than were accepted";
+    open_writes[c] := open_writes[c] - entry[e].count;
+    entry[e].state := E_RELEASE;
+    for i: 0..ENTRIES-1 do
       if i + 1 < wout_count then
         wout[i] := wout[i + 1];
       endif;
@@ -639,6 +682,8 @@ begin
       arriving.cw := fe[dv].cw;
       if fe[dv].kind = Q_OLD then
         arriving.entry := fe[dv].entry;
+      else
+        arriving.inside := arriving_inside;
       endif;
       arriving.bad := dram_bad[fe[dv].cw];
       if !dram_bad[fe[dv].cw] then
@@ -666,12 +711,13 @@ begin
   if mq = 1 then
     push_op(Q_FILL, 0, 0, 0);
   elsif mq = 2 then
-    push_op(Q_DATA, row[r].cw, 0, r);
+    push_op(Q_DATA, c, 0, r);
   elsif mq >= 3 then
     push_op(Q_OLD, entry[mq - 3].cw, mq - 3, 0);
   endif;
   if hr < CODEWORDS then
     host_read[hr] := true;
+    read_breach[hr] := open_writes[hr] > 0;
     reads_left := reads_left - 1;
     push_op(Q_HOST, hr, 0, 0);
   endif;
@@ -690,10 +736,17 @@ begin
       fill := F_IDLE;
     endif;
   endif;
+
+  -- a resident entry's slice write leaves the line state alone
   if slice_write then
-    check[slice_cw] := slice_value;
-    valid[slice_cw] := true;
-    dirty[slice_cw] := true;
+    if slice_resident then
+      assert valid[slice_cw] & dirty[slice_cw] "resident slice write finds its slice not valid and dirty";
+      check[slice_cw] := slice_value;
+    else
+      check[slice_cw] := slice_value;
+      valid[slice_cw] := true;
+      dirty[slice_cw] := true;
+    endif;
   endif;
 
   -- shift the read pipeline
@@ -719,18 +772,19 @@ begin
   return found;
 end;
 
--- one firing is one cycle. Its parameters are the front end's choices: a host write (w = wc * FULL + be - 1,
+-- One firing is one cycle. Its parameters are the front end's choices: a host write (w = wc * FULL + be - 1,
 -- or CODEWORDS * FULL for none), a read beat on DFI (index into its queue, FE_DEPTH for none), a pull of
 -- the oldest WR_DATA, the memory request it accepts (0 none, 1 RD_FILL, 2 WR_DATA, 3 + e RD_OLD of
 -- entry e) and a host read to issue (CODEWORDS for none). A host read is issued only in a cycle with no
--- write and no accepted request, which loses no timing because it only joins the front end's queue.
+-- write and no accepted request, which loses no timing because it only joins the front end's queue. With
+-- BREACH it may break the rule against reads of a codeword with a write inside the engine.
 ruleset w: 0..CODEWORDS*FULL; dv: 0..FE_DEPTH; pull: boolean; mq: 0..ENTRIES+2; hr: 0..CODEWORDS do
   rule "cycle"
-    (hr = CODEWORDS | w = CODEWORDS * FULL & mq = 0 & reads_left > 0 & open_writes[hr] = 0 & !host_read[hr])
+    (hr = CODEWORDS | w = CODEWORDS * FULL & mq = 0 & reads_left > 0 & !host_read[hr] & (BREACH | open_writes[hr] = 0))
     & (mq = 0
        | mq = 1 & fill = F_REQ
        | mq = 2 & wout_count > 0
-       | mq >= 3 & entry[mq - 3].state = E_REQ & entry[mq - 3].ahead = 0)
+       | mq >= 3 & entry[mq - 3].state = E_REQ)
     & fe_count + (mq > 0 ? 1 : 0) + (hr < CODEWORDS ? 1 : 0) <= FE_DEPTH
     & (dv = FE_DEPTH & !fill_second | dv < FE_DEPTH & may_deliver(dv))
     & (!pull | first_pull() < FE_DEPTH)
@@ -744,6 +798,26 @@ ruleset w: 0..CODEWORDS*FULL; dv: 0..FE_DEPTH; pull: boolean; mq: 0..ENTRIES+2; 
   end;
 endruleset;
 
+-- Eviction by the cache between two cycles, with its dirty slices written back at once. The WR_CHECK and
+-- its order against a later RD_FILL are left to the message model.
+rule "eviction"
+  may_evict()
+==>
+begin
+  for c: cw_t do
+    if valid[c] & dirty[c] then
+      if known[c] = 0 then
+        cover "dropped codeword's slice written back" true;
+        assert check[c] = dram_check[c] "write-back changes the slice of an uncorrectable codeword";
+      endif;
+      dram_check[c] := check[c];
+    endif;
+    valid[c] := false;
+    dirty[c] := false;
+  endfor;
+  undefine check;
+end;
+
 rule "finished"
   writes_left = 0 & reads_left = 0 & quiet()
 ==>
@@ -755,6 +829,9 @@ invariant "row held by exactly its owner"
   forall r: row_t do
     holders(r) <= 1 & row[r].used = (holders(r) = 1)
   endforall;
+
+invariant "open entries within their places"
+  open_count() <= OPEN_PLACES;
 
 invariant "one open entry per codeword"
   forall e: entry_t do forall f: entry_t do
@@ -778,3 +855,6 @@ cover "fill keeps a newer slice" stage[2].kind = B_FILL & valid[stage[2].cw] & d
 cover "old data right behind the fill" stage[1].kind = B_OLD & stage[2].kind = B_FILL;
 cover "count limit holds a write" exists e: entry_t do is_open(e) & entry[e].count = COUNT_MAX endexists;
 cover "pull holds a read-back" pull_busy & (exists e: entry_t do entry[e].state = E_READ endexists);
+cover "open entry beside a closed entry of another codeword"
+  exists e: entry_t do exists f: entry_t do is_open(e) & is_closed(f) & entry[e].cw != entry[f].cw endexists endexists;
+cover "line evicted while a write waits for residency" residency_count > 0 & !(exists c: cw_t do valid[c] endexists);

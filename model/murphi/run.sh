@@ -49,10 +49,20 @@ if ! grep -q '^  LINES: 1;' "$build/messages_line.m" || ! grep -q '^  SLICES: 2;
   exit 1
 fi
 
-cp "$source/pipeline.m" "$build/pipeline.m"
+# pipeline, front end keeping its rules
+sed -e '/cover "breach: /d' "$source/pipeline.m" > "$build/pipeline.m"
+
+# pipeline, host reads that break the first front-end rule, with two writes; the read-back cover needs three
+sed -e 's/^  BREACH: false;/  BREACH: true;/' -e 's/^  WRITES: 3;/  WRITES: 2;/' -e '/cover "pull holds a read-back"/d' \
+  "$source/pipeline.m" > "$build/pipeline_breach.m"
+if ! grep -q '^  BREACH: true;' "$build/pipeline_breach.m" || ! grep -q '^  WRITES: 2;' "$build/pipeline_breach.m"; then
+  echo "model: could not size pipeline_breach.m" >&2
+  exit 1
+fi
 
 failed=0
 check messages_set stuck || failed=1
 check messages_line stuck || failed=1
 check pipeline stuttering || failed=1
+check pipeline_breach stuttering || failed=1
 exit "$failed"
