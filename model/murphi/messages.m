@@ -1,11 +1,12 @@
--- one codeword in each of two lines of the one way; run.sh also checks two codewords in one line
+-- one codeword in each of two lines of the one way; run.sh also checks two codewords in one line, and one
+-- open place
 const
   CODEWORDS: 2;
   SLICES: 1;
   LINES: 2;
   WAYS: 1;
   OPEN_PLACES: 2;
-  ENTRIES: 3;
+  ENTRIES: 2;
   ROWS: 3;
   COUNT_MAX: 2;
   CACHE_DEPTH: 2;
@@ -1054,7 +1055,8 @@ cover "host read misses" dfi_count > 0 & dfi[0].kind = B_HOST
   & (find_way(line_of(dfi[0].cw)) = WAYS | !way[find_way(line_of(dfi[0].cw))].valid[slice_of(dfi[0].cw)]);
 cover "count limit holds a write" exists e: entry_t do entry[e].state != E_FREE & entry[e].count = COUNT_MAX endexists;
 cover "closed entry holds a write" exists e: entry_t do entry[e].state = E_CLOSED endexists;
-cover "open places full beside a closed entry"
+cover "two places: two open entries" open_count() = 2;
+cover "one place: open place taken beside a closed entry"
   open_count() = OPEN_PLACES & exists e: entry_t do entry[e].state = E_CLOSED endexists;
 cover "set: entry waits for a victim" residency_count > 0 & find_way(line_of(entry[residency[0]].cw)) = WAYS & victim_way(line_of(entry[residency[0]].cw), 2) = WAYS;
 cover "set: host fill held without a victim" slot.busy & find_way(slot.line) = WAYS & victim_way(slot.line, 2) = WAYS;

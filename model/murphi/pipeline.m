@@ -857,4 +857,5 @@ cover "count limit holds a write" exists e: entry_t do is_open(e) & entry[e].cou
 cover "pull holds a read-back" pull_busy & (exists e: entry_t do entry[e].state = E_READ endexists);
 cover "open entry beside a closed entry of another codeword"
   exists e: entry_t do exists f: entry_t do is_open(e) & is_closed(f) & entry[e].cw != entry[f].cw endexists endexists;
+cover "two places: two open entries" open_count() = 2;
 cover "line evicted while a write waits for residency" residency_count > 0 & !(exists c: cw_t do valid[c] endexists);

@@ -38,31 +38,55 @@ check() {
   echo "model: $name passed, $(grep -E '[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" | tail -1 | sed -e 's/^[[:space:]]*//' -e 's/\.$//'), $((SECONDS - start)) s wall"
 }
 
-# messages, two lines in one way
-cp "$source/messages.m" "$build/messages_set.m"
+# Write one size of a model. Every sed expression that sizes it must have taken effect.
+size() {
+  local name=$1
+  local from=$2
+  shift 2
+  sed "$@" "$source/$from.m" > "$build/$name.m"
+  for setting in "${sizes[@]}"; do
+    if ! grep -q "^  $setting;" "$build/$name.m"; then
+      echo "model: could not size $name.m ($setting)" >&2
+      exit 1
+    fi
+  done
+}
+
+# messages, two lines in one way, two open places
+sizes=("OPEN_PLACES: 2")
+size messages_set messages -e '/cover "one place: /d'
 
 # messages, two codewords in one line; eviction covers cannot be hit here
-sed -e 's/^  SLICES: 1;/  SLICES: 2;/' -e 's/^  LINES: 2;/  LINES: 1;/' -e '/cover "set: /d' \
-  "$source/messages.m" > "$build/messages_line.m"
-if ! grep -q '^  LINES: 1;' "$build/messages_line.m" || ! grep -q '^  SLICES: 2;' "$build/messages_line.m"; then
-  echo "model: could not size messages_line.m" >&2
-  exit 1
-fi
+sizes=("OPEN_PLACES: 2" "SLICES: 2" "LINES: 1")
+size messages_line messages -e 's/^  SLICES: 1;/  SLICES: 2;/' -e 's/^  LINES: 2;/  LINES: 1;/' \
+  -e '/cover "set: /d' -e '/cover "one place: /d'
 
-# pipeline, front end keeping its rules
-sed -e '/cover "breach: /d' "$source/pipeline.m" > "$build/pipeline.m"
+# messages at both sizes with one open place, which holds a second partial write back
+sizes=("OPEN_PLACES: 1")
+size messages_set_one messages -e 's/^  OPEN_PLACES: 2;/  OPEN_PLACES: 1;/' -e '/cover "two places: /d'
+sizes=("OPEN_PLACES: 1" "SLICES: 2" "LINES: 1")
+size messages_line_one messages -e 's/^  OPEN_PLACES: 2;/  OPEN_PLACES: 1;/' \
+  -e 's/^  SLICES: 1;/  SLICES: 2;/' -e 's/^  LINES: 2;/  LINES: 1;/' -e '/cover "set: /d' -e '/cover "two places: /d'
+
+# pipeline, one open place, front end keeping its rules
+sizes=("OPEN_PLACES: 1" "BREACH: false")
+size pipeline pipeline -e '/cover "breach: /d' -e '/cover "two places: /d'
+
+# pipeline, two open places
+sizes=("OPEN_PLACES: 2" "BREACH: false")
+size pipeline_two pipeline -e 's/^  OPEN_PLACES: 1;/  OPEN_PLACES: 2;/' -e '/cover "breach: /d'
 
 # pipeline, host reads that break the first front-end rule, with two writes; the read-back cover needs three
-sed -e 's/^  BREACH: false;/  BREACH: true;/' -e 's/^  WRITES: 3;/  WRITES: 2;/' -e '/cover "pull holds a read-back"/d' \
-  "$source/pipeline.m" > "$build/pipeline_breach.m"
-if ! grep -q '^  BREACH: true;' "$build/pipeline_breach.m" || ! grep -q '^  WRITES: 2;' "$build/pipeline_breach.m"; then
-  echo "model: could not size pipeline_breach.m" >&2
-  exit 1
-fi
+sizes=("OPEN_PLACES: 1" "BREACH: true" "WRITES: 2")
+size pipeline_breach pipeline -e 's/^  BREACH: false;/  BREACH: true;/' -e 's/^  WRITES: 3;/  WRITES: 2;/' \
+  -e '/cover "pull holds a read-back"/d' -e '/cover "two places: /d'
 
 failed=0
 check messages_set stuck || failed=1
 check messages_line stuck || failed=1
+check messages_set_one stuck || failed=1
+check messages_line_one stuck || failed=1
 check pipeline stuttering || failed=1
+check pipeline_two stuttering || failed=1
 check pipeline_breach stuttering || failed=1
 exit "$failed"
