@@ -1056,8 +1056,7 @@ cover "host read misses" dfi_count > 0 & dfi[0].kind = B_HOST
 cover "count limit holds a write" exists e: entry_t do entry[e].state != E_FREE & entry[e].count = COUNT_MAX endexists;
 cover "closed entry holds a write" exists e: entry_t do entry[e].state = E_CLOSED endexists;
 cover "two places: two open entries" open_count() = 2;
-cover "one place: open place taken beside a closed entry"
-  open_count() = OPEN_PLACES & exists e: entry_t do entry[e].state = E_CLOSED endexists;
+cover "one place: open place taken beside a closed entry" open_count() = OPEN_PLACES & exists e: entry_t do entry[e].state = E_CLOSED endexists;
 cover "set: entry waits for a victim" residency_count > 0 & find_way(line_of(entry[residency[0]].cw)) = WAYS & victim_way(line_of(entry[residency[0]].cw), 2) = WAYS;
 cover "set: host fill held without a victim" slot.busy & find_way(slot.line) = WAYS & victim_way(slot.line, 2) = WAYS;
 cover "drain writes back" draining & victim.busy;
