@@ -343,6 +343,34 @@ cache, and while the RTL was written and run on the testbench.
      - The held report is kept and the new one is counted as lost, so
        REPORTS_LOST stays exact.
      - ``test=hazard``, reports raised in consecutive cycles
+   * - P9
+     - A HOST beat in the cycle of its codeword's WR_DATA is not flagged
+     - The pipeline model of the revised write path, with host reads that
+       break front-end rule 1: a HOST beat arrived in the cycle in which the
+       front end took the WR_DATA of its codeword. The write was still inside
+       the engine, but the registered descriptor was compared a cycle later,
+       when an entry that had left the compares with its WR_DATA no longer
+       matched (``tests/cases/model_hazard_in_release_cycle.txt``).
+     - Medium
+     - A closed entry stays in the HOST compare until its release, the cycle
+       after its WR_DATA is taken. The RTL compares the beat with every live
+       entry, and the design plan says so under Write path.
+     - ``revision_tb`` test ``hazard_release``, the model case with the beat
+       from two cycles before to one cycle after the WR_DATA
+   * - P10
+     - A drain could write back a line that an entry pins
+     - The message model of the revised write path let a FLUSH write back
+       and invalidate a line whose residency was granted to an entry still
+       waiting for its old data. The write-back cleared the dirty mark that
+       the grant had made, and the entry's slice write, which sets no dirty
+       bit, was lost (``tests/cases/model_flush_before_merge.txt``). The
+       model was at fault, since the drain starts only once the write path
+       is empty, but the order now carries the slice.
+     - Medium
+     - No line that an entry pins is written back: a pinned line is never a
+       victim, and the drain starts only once the write path is empty. The
+       design plan says so under Cache policy.
+     - ``revision_tb`` test ``flush_resident``, the model case
 
 
 Review of the revised write path

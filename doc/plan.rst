@@ -202,8 +202,10 @@ write. The row is read back, encoded, and its slice written into the cache
 before its WR_DATA is requested. A newer write to a codeword with an open
 entry merges into it in the same cycle, including the cycle of the old-data
 merge. A write to a codeword whose entry is closed waits until that entry's
-WR_DATA has been taken, and a HOST beat of it is a hazard until then, because
-the closed entry stays in the address compares. A write that waits in the
+WR_DATA has been taken, and a HOST beat of it is a hazard until the entry's
+release in the next cycle, because the closed entry stays in the address
+compares until then and the beat's descriptor is compared a cycle after it
+arrives. A write that waits in the
 merge stage is in the compares as well: a write taken in the cycle in which
 it allocates is compared with its address, and a HOST beat of its codeword is
 a hazard. The row is freed when its pull has read it.
@@ -456,7 +458,9 @@ staged slice write is applied, and that slice write is evaluated again after
 a grant, so no victim is chosen from a line state that does not know the
 grant. A FLUSH or barrier starts its drain only when the write path holds no
 write, entry or row and no residency request or slice write waits, so no
-resident slice write can meet a line that the drain has invalidated. A fill that finds no
+resident slice write can meet a line that the drain has invalidated. No line
+that an entry pins is ever written back, since the grant's dirty mark is the
+only one that a resident slice write gets. A fill that finds no
 victim waits in its slot. A partial write on that set is still taken, and
 its residency request, with every later one, waits until the fill has its
 victim. The exact rules and their bounds are given
