@@ -19,6 +19,23 @@ orange, and the clock tree, dark red where a net drives clock buffers or
 macros and pink where it drives registers. The full layout of run 35 is
 `runs/routed.png`.
 
+## Revised write path, not yet closed
+
+The write path and the check-line cache were revised after release 1.2 for
+the specification's partial-write and write-stream rates (design plan, Write
+path and Pending entries). The layout of the revised RTL is not yet closed,
+so the hand-off database is still release 1.2, which commit 70b8162 builds
+with the RTL of that commit. The layout figures below are release 1.2's.
+
+On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
+scattered order through all 512 resident lines with no refused cycle, and
+partial writes make one RD_OLD every 8.63 cycles at the hardened 16 entries
+and every 4.29 cycles on a build with 32 (`make rates`). The specification
+asks for one every 4 cycles at 32 entries, which the merge in cycle 10 of the
+OLD beat and the 120-cycle round trip put out of reach (one every 4.06 at
+best). That row stays open in `signoff/pending`, so the design is not signed
+off against the partial-write rate, whatever the verdict of `signoff`.
+
 ## Release 1.2
 
 Release 1.2 is the database that commit 70b8162 builds, run 44: `make
@@ -28,8 +45,8 @@ finish` and then `make signoff` (`runs/run44.rst`, with the stages before the
 report and the cell mix passing beside it. Its hand-off views were built from
 that database by `make views` and read back, and `doc/integration.rst` and
 `doc/skew_schedule.rst` describe it. Two targets that the bench measures
-stay open as rows of `signoff/pending`, with their figures and causes: the
-partial-write interval and the rate of write streams alone.
+stayed open with its RTL: the partial-write interval and the rate of write
+streams alone.
 
 Release 1.1 (commit 464e916, run 43) ended SIGNOFF OPEN on 4 slew pins of
 one net, with 2 clock tree pins over 60 ps in the clock report
@@ -43,10 +60,10 @@ and `make signoff` give it again.
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 63201de |
-| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1, codewords taken over 20,000 cycles); full writes alone give 20.95 GB/s in a scattered line order and 28.72 in set order, measured and not judged | bench test=workload, 63201de |
+| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 4474417 |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
-| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one every 10.24 cycles at 16 entries with slices resident, 16.04 with slices missing; not met | bench test=workload, 63201de |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 95,213 cells after synthesis at 16 entries (one flop per RTL register), 106,479 at 32; not met at the bound | runs 20 and 1 |
+| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 4474417 |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 118,608 cells after synthesis of the revised RTL at 16 entries, 23,395 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 45, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
 | Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
@@ -57,7 +74,7 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 53.9% by the floorplan check, die fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800) | CI of 42307bd and of 041b8f8 |
+| Starting utilization of a 1.5:1 outline | 54% | 59.5% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 45; CI of 42307bd and of 041b8f8 |
 
 The coverage check gives 99.4% of lines and 98.8% of branches, and the mutant
 check catches 28 of 30 mutants and 18 of 20 in control logic
