@@ -266,6 +266,9 @@ module write_path #(
   logic                       taken;
   logic                       ready_idle;
   logic                       alloc_blocked_q;
+  logic                       open_short_q;
+  logic                       taken_full;
+  logic                       place_blocked;
   logic                       bypass_waits;
   logic                       hit_moves;
   logic                       hit_waits;
@@ -280,7 +283,7 @@ module write_path #(
     assign host_blocked[entry] = entry_closed[entry] || (entry_count[entry] >= 8'd254) || old_slot[entry] || (old_stage_valid[9] && (old_stage_entry[9] != ENTRY_W'(entry)));
   end
 
-  assign alloc_blocked = !free_entry_ok_next || (!open_room_next && !(&host_be)) || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
+  assign alloc_blocked = !free_entry_ok_next || !free_row_ok_next || old_stage_valid[9] || readback_pop || (encode_reserved > (ENCODE_W+1)'(ENCODE_DEPTH - 4));
   assign bypass_waits = new_closed || old_stage_valid[9];
 
   // the pins give the address late in the cycle, so only compares are registered from it, each in two
@@ -334,9 +337,14 @@ module write_path #(
     end
   end
 
+  // the byte enables from the pins reach only a register, and the open place joins the test after it
   always_ff @(posedge clk) begin
     alloc_blocked_q <= alloc_blocked;
+    open_short_q <= !open_room_next;
+    taken_full <= &host_be;
   end
+
+  assign place_blocked = alloc_blocked_q || (open_short_q && !taken_full);
 
   // at most one entry matches, and never along with the write allocating in the merge stage
   assign hit_moves = (|(w2_match_low & w2_moves_high)) || w2_same_moves;
@@ -345,7 +353,7 @@ module write_path #(
   always_comb begin
     if (!taken) begin
       host_ready = ready_idle;
-    end else if (alloc_blocked_q) begin
+    end else if (place_blocked) begin
       host_ready = hit_moves;
     end else begin
       host_ready = !hit_waits;
@@ -357,6 +365,8 @@ module write_path #(
   logic                       taken_copy;
   logic                       ready_idle_copy;
   logic                       alloc_blocked_copy;
+  logic                       open_short_copy;
+  logic                       taken_full_copy;
   logic [ENTRIES-1:0]         match_low_copy;
   logic [ENTRIES-1:0]         moves_high_copy;
   logic [ENTRIES-1:0]         waits_high_copy;
@@ -375,6 +385,8 @@ module write_path #(
 
   always_ff @(posedge clk) begin
     alloc_blocked_copy <= alloc_blocked;
+    open_short_copy <= !open_room_next;
+    taken_full_copy <= &host_be;
     if (host_ready) begin
       match_low_copy <= host_match_low;
       moves_high_copy <= host_match_high & ~host_blocked;
@@ -387,7 +399,7 @@ module write_path #(
   always_comb begin
     if (!taken_copy) begin
       port_ready = ready_idle_copy;
-    end else if (alloc_blocked_copy) begin
+    end else if (alloc_blocked_copy || (open_short_copy && !taken_full_copy)) begin
       port_ready = (|(match_low_copy & moves_high_copy)) || same_moves_copy;
     end else begin
       port_ready = !((|(match_low_copy & waits_high_copy)) || same_waits_copy);
@@ -736,20 +748,32 @@ module write_path #(
   logic               hint_queued;
   logic [ENTRY_W-1:0] hint_entry;
 
+  logic               hint_pick;
+  logic [ENTRY_W-1:0] hint_pick_entry;
+  logic               hint_write;
+  logic [7:0]         hint_write_set;
+
   assign hint_index = ring_request + (ENTRY_W+1)'(rq_load);
   assign hint_queued = (hint_index != ring_tail);
   assign hint_entry = ring[hint_index[ENTRY_W-1:0]];
 
+  // the entry is picked in one cycle and its set read in the next, since the two table reads did not fit
   always_ff @(posedge clk) begin
     if (rst) begin
+      hint_pick <= 1'b0;
+      hint_write <= 1'b0;
       hint_valid <= 1'b0;
     end else begin
-      hint_valid <= hint_queued || (w2_valid && w2_region);
+      hint_pick <= hint_queued;
+      hint_write <= w2_valid && w2_region;
+      hint_valid <= hint_pick || hint_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    hint_set <= hint_queued ? entry_rel[hint_entry][10:3] : w2_rel[10:3];
+    hint_pick_entry <= hint_entry;
+    hint_write_set <= w2_rel[10:3];
+    hint_set <= hint_pick ? entry_rel[hint_pick_entry][10:3] : hint_write_set;
   end
 
   // read-back queue of closed entries
