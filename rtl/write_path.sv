@@ -750,30 +750,26 @@ module write_path #(
 
   logic               hint_pick;
   logic [ENTRY_W-1:0] hint_pick_entry;
-  logic               hint_write;
-  logic [7:0]         hint_write_set;
 
   assign hint_index = ring_request + (ENTRY_W+1)'(rq_load);
   assign hint_queued = (hint_index != ring_tail);
   assign hint_entry = ring[hint_index[ENTRY_W-1:0]];
 
-  // the entry is picked in one cycle and its set read in the next, since the two table reads did not fit
+  // a queued request's entry is picked in one cycle and its set read in the next, since the two table reads
+  // did not fit in one
   always_ff @(posedge clk) begin
     if (rst) begin
       hint_pick <= 1'b0;
-      hint_write <= 1'b0;
       hint_valid <= 1'b0;
     end else begin
       hint_pick <= hint_queued;
-      hint_write <= w2_valid && w2_region;
-      hint_valid <= hint_pick || hint_write;
+      hint_valid <= hint_pick || (w2_valid && w2_region);
     end
   end
 
   always_ff @(posedge clk) begin
     hint_pick_entry <= hint_entry;
-    hint_write_set <= w2_rel[10:3];
-    hint_set <= hint_pick ? entry_rel[hint_pick_entry][10:3] : hint_write_set;
+    hint_set <= hint_pick ? entry_rel[hint_pick_entry][10:3] : w2_rel[10:3];
   end
 
   // read-back queue of closed entries
