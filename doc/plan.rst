@@ -290,10 +290,11 @@ one cycle. Each handshake costs the cycles below.
        buffer is granted in the controller's idle state, and the cache marks
        the slice dirty as it grants it.
    * - Line-state hint (``hint_*``)
-     - 2
+     - 1 or 2
      - The set of the residency request after the one on offer, else of the
-       write in the merge stage when it is in the region. The entry is picked
-       in one register and its set read into the next. The cache fetches the
+       write in the merge stage when it is in the region. A queued request's
+       entry is picked in one register and its set read into the next, and
+       the write's set is registered once. The cache fetches the
        set's line state into the buffer when the tag macro is free and no
        slice write is still to find its own.
    * - Slice write of a resident entry (``sw_resident``, ``sw_way``)
