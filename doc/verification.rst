@@ -563,14 +563,14 @@ latency of 12 cycles, and passes only when the check fails on it.
    :header-rows: 1
    :widths: 36 10 26 16 12
 
-   * - Figure (``make rates``, commit 4474417, seeds 1 to 20)
+   * - Figure (``make rates``, commit 8463ffb, seeds 1 to 20)
      - Entries
      - Mean (min to max)
      - Target
      - Verdict
    * - ``partial_rd_old_interval_cycles``
      - 16
-     - 8.63 (8.60 to 8.67)
+     - 8.62 (8.60 to 8.67)
      - 8.63, derived
      - PASS
    * - ``partial_rd_old_interval_cycles``
@@ -609,8 +609,8 @@ latency of 12 cycles, and passes only when the check fails on it.
      - 11
      - PASS
 
-The check took 74 s with its two builds and ended RATE CHECK OPEN. With
-slices resident a write waits 13.7 cycles at 16 entries and 9.5 at 32 from
+The check took 69 s with its two builds and ended RATE CHECK OPEN. With
+slices resident a write waits 13.7 cycles at 16 entries and 9.4 at 32 from
 being taken to its RD_OLD. With slices missing the test makes no WR_CHECK in
 its window, and each seed gives the same interval, because the line order is
 fixed and the byte enables do not change the timing. The specification's four

@@ -29,7 +29,7 @@ with the RTL of that commit. The layout figures below are release 1.2's.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
-partial writes make one RD_OLD every 8.63 cycles at the hardened 16 entries
+partial writes make one RD_OLD every 8.62 cycles at the hardened 16 entries
 and every 4.29 cycles on a build with 32 (`make rates`). The specification
 asks for one every 4 cycles at 32 entries, which the merge in cycle 10 of the
 OLD beat and the 120-cycle round trip put out of reach (one every 4.06 at
@@ -60,9 +60,9 @@ and `make signoff` give it again.
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 63201de |
-| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 4474417 |
+| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 8463ffb |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
-| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 4474417 |
+| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.62 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 8463ffb |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 118,608 cells after synthesis of the revised RTL at 16 entries, 23,395 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 45, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
@@ -81,10 +81,14 @@ check catches 28 of 30 mutants and 18 of 20 in control logic
 (`doc/verification.rst` lists the survivors), at 63201de. CI runs both on
 every landing.
 
-The RTL is frozen at eb21088: 95,213 cells after synthesis (95,194
-standard cells and 19 macros), 25,379.9 um2 of synthesized area, of which
-11,892.7 um2 are standard cells and 13,487.3 um2 macros. Changes since then
-are in the flow and the testbench only.
+The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
+(95,194 standard cells and 19 macros), 25,379.9 um2 of synthesized area, of
+which 11,892.7 um2 are standard cells and 13,487.3 um2 macros. The revision
+of the write path and the check-line cache (from 8149d30) doubles the pending
+table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
+gives 118,608 cells after synthesis and 28,025.3 um2, of which 14,538.0 um2
+are standard cells (run 45). That is 23,395 cells and 2,645 um2 more, and the
+floorplan starts at 59.5% in the same outline.
 
 ## Closed and open
 
@@ -105,9 +109,14 @@ data of a store macro; the worst clock tree pin reads 59.9 ps against the
 
 Open, each a row of `signoff/pending` with its figure and cause:
 
-- the partial-write interval and the rate of write streams alone, from the
-  bench. Both are set by the RTL, which is frozen, and no attempt on them was
-  made after the freeze.
+- the partial-write rate at 32 entries, one RD_OLD every 4.29 cycles against
+  four, which the specified merge timing puts out of reach (4.06 at best);
+- the starting utilization of the revised RTL, 59.5% against 54% in the
+  fixed outline.
+
+Not yet done for the revised RTL: its layout, from synthesis to sign-off,
+the hand-off views, the integration notes and the skew schedule, which all
+still describe release 1.2.
 
 ## Building and testing
 
