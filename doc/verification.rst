@@ -619,6 +619,10 @@ cycles at 32 entries lies below the floor of 4.06 cycles that the plan derives
 revision (commit 7311556, the RTL of release 1.2) the same check measured one
 RD_OLD every 10.26 cycles at 16 entries and 9.81 at 32, 16.91 with slices
 missing, and 20.98 GB/s with 1,528 refused cycles in the scattered stream.
+The check also failed on one intermediate revision (commit d62adeb), whose
+hint of the write in the merge stage passed through two registers: the
+scattered stream refused up to 2 cycles on some seeds (28.79 GB/s), and the
+check ended RATE CHECK FAIL on ``scatter_refused_cycles``.
 
 Two scratch copies of the RTL of commit ee927aa, not kept, showed that the
 testbench of commit 76dd989 fails on wrong behaviour. With byte 0 of the
