@@ -321,7 +321,8 @@ module revision_tb;
   // return_budget: engine read beats that may still be returned, -1 for no limit
   // mrq_hold: fe_mrq_ready low; hold_after_rd_old: the codeword whose RD_OLD sets mrq_hold
   // mrq_look: take a request only in a cycle after it was seen, and no WR_DATA while data_hold is set
-  // data_pull_hold: no WR_DATA pulled
+  // data_pull_hold: no WR_DATA pulled; old_extra_delay: cycles added to the round trip of RD_OLD
+  // guard_codeword: no WR_CHECK of its line while a write of it is inside the engine
 
   int return_budget;
   bit mrq_hold;
@@ -329,6 +330,8 @@ module revision_tb;
   bit mrq_look;
   bit data_hold;
   bit data_pull_hold;
+  int old_extra_delay;
+  int guard_codeword;
 
   // read-back, a few lines at a time
 
@@ -683,6 +686,8 @@ module revision_tb;
     int offset;
     offset = address - check_base;
     if (offset < 0 || offset >= (region_limit - region_base) / 4) fail($sformatf("WR_CHECK to %h outside the check area", address));
+    if (guard_codeword >= 0 && offset >> 1 == line_of(guard_codeword) && write_inside(guard_codeword))
+      fail($sformatf("WR_CHECK of check beat %h while the write of %h is inside the engine", address, guard_codeword));
     push_pull('{op: OP_WR_CHECK, address: address, tag: tag, taken: now, data: 0, mask: 0, beat_cycle: 0});
     wr_check_total++;
   endfunction
@@ -982,7 +987,7 @@ module revision_tb;
     end
     if (running && !beat && engine_reads.size() > 0 && return_budget != 0) begin
       read = engine_reads[0];
-      due = read.taken + ROUND_TRIP;
+      due = read.taken + ROUND_TRIP + ((read.op == OP_RD_OLD) ? old_extra_delay : 0);
       if (read.op == OP_RD_FILL && read.taken2 + ROUND_TRIP - 1 > due) due = read.taken2 + ROUND_TRIP - 1;
       if ((read.op == OP_RD_OLD || read.paired) && due <= next && !read_behind_write(read.address, read.taken)) begin
         void'(engine_reads.pop_front());
@@ -1616,6 +1621,71 @@ module revision_tb;
     wait_idle();
   endtask
 
+  // counterexamples of the protocol models
+
+  // model_hazard_in_release_cycle: the WR_DATA of a full write is taken in cycle T alone, and a host beat of
+  // the codeword in cycle T + k is a hazard for k <= 0 and decoded as usual for k = +1.
+  task automatic test_hazard_release();
+    int address;
+    longint taken_at;
+    longint write_out;
+    for (int k = -2; k <= 1; k++) begin
+      address = codeword(20 + k + 2, 4);
+      mrq_hold = 1;
+      data_pull_hold = 1;
+      offer(address, random_beat(), ALL_BYTES);
+      while (!write_inside(address)) tick(1);
+      taken_at = last_write_taken;
+      write_out = taken_at + 40;
+      directed_reads.push_back('{address: address, cycle: write_out + k, outcome: (k <= 0) ? EXPECT_HAZARD : EXPECT_HIT});
+      wait_cycle(write_out - 1);
+      if (fe_mrq_valid !== 1'b1 || int'(fe_mrq_op) != OP_WR_DATA || int'(fe_mrq_addr) != address)
+        fail($sformatf("testbench: the WR_DATA of %h is not on offer", address));
+      mrq_hold = 0;
+      wait_cycle(write_out);
+      mrq_hold = 1;
+      wait_cycle(write_out + 1);
+      if (!wr_data_cycle.exists(address) || wr_data_cycle[address] != write_out)
+        fail($sformatf("WR_DATA of %h not taken in cycle %0d", address, write_out));
+      mrq_hold = 0;
+      data_pull_hold = 0;
+      wait_idle();
+      wait_reports();
+      $display("model_hazard_in_release_cycle: WR_DATA of %h in cycle %0d, host beat in cycle %0d (k = %0d)", address, write_out, write_out + k, k);
+    end
+  endtask
+
+  // model_flush_before_merge: a partial write on a missing line, a FLUSH behind it, and the OLD beat held
+  // back 60 cycles past the FILL beats. No WR_CHECK of the line may leave before the write's WR_DATA, and
+  // the check line in DRAM must hold the merged slice when fe_wr_ready rises.
+  task automatic test_flush_before_merge();
+    int address;
+    beat_t data;
+    address = codeword(2, 0);
+    data = random_beat();
+    data[7:0] = 8'ha5;
+    guard_codeword = address;
+    old_extra_delay = 60;
+    offer(address, data, 32'h0000_0001);
+    write_queue.push_back('{cfg: 1, address: REG_FLUSH, data: 0, enables: 0});
+    while (!barrier_active) tick(1);
+    while (barrier_active) begin
+      tick(1);
+      if (cycle > barrier_taken + DRAIN_LIMIT) begin
+        fail("the FLUSH did not end");
+        finish_run();
+      end
+    end
+    tick(PULL_TO_BEAT + 2);
+    compare_image("after the FLUSH behind the partial write");
+    directed_reads.push_back('{address: address, cycle: cycle + 2, outcome: EXPECT_MISS});
+    wait_idle();
+    $display("model_flush_before_merge: old beat in cycle %0d, WR_DATA in cycle %0d, fe_wr_ready high again in cycle %0d",
+             old_beat_cycle[address], wr_data_cycle[address], barrier_rise);
+    guard_codeword = -1;
+    old_extra_delay = 0;
+  endtask
+
   // full writes through resident lines
 
   // The lines are taken in a shuffled order, eight writes each, which the plan's access budget allows at one
@@ -1732,6 +1802,8 @@ module revision_tb;
     mrq_look = 0;
     data_hold = 0;
     data_pull_hold = 0;
+    old_extra_delay = 0;
+    guard_codeword = -1;
     rd_old_total = 0;
     rd_fill_total = 0;
     wr_data_total = 0;
@@ -1796,6 +1868,10 @@ module revision_tb;
           "drop": test_drop();
           "flush": test_flush();
           "scatter": test_scatter();
+          "model_cases": begin
+            test_hazard_release();
+            test_flush_before_merge();
+          end
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
