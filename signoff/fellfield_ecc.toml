@@ -87,4 +87,4 @@ reason = "scan_out is read only in shift mode, where ck_shift clocks both domain
 [[extra_bench]]
 top = "revision_tb"
 files = ["tb/rs_code_pkg.sv", "tests/cases/revision_tb.sv"]
-plusargs = ["+test=open_places", "+test=closed_entry", "+test=reuse", "+test=drop", "+test=flush", "+test=scatter", "+test=model_cases"]
+plusargs = ["+test=open_places", "+test=closed_entry", "+test=reuse", "+test=drop", "+test=flush", "+test=scatter", "+test=hazard_release", "+test=flush_resident"]

@@ -1868,10 +1868,8 @@ module revision_tb;
           "drop": test_drop();
           "flush": test_flush();
           "scatter": test_scatter();
-          "model_cases": begin
-            test_hazard_release();
-            test_flush_before_merge();
-          end
+          "hazard_release": test_hazard_release();
+          "flush_resident": test_flush_before_merge();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
