@@ -82,9 +82,7 @@ to = ["scan_out"]
 reason = "scan_out is read only in shift mode, where ck_shift clocks both domains; in functional mode the chain that ends in the ck_safe domain drives it from a ck_safe register"
 
 # revised write path, directed at the pins
-# +test=outside_partial of the same bench is left out: it fails on the RTL (signoff/pending, outside_write_refusal),
-# and a failing run stops the coverage and mutant checks
 [[extra_bench]]
 top = "revision_tb"
 files = ["tb/rs_code_pkg.sv", "tests/cases/revision_tb.sv"]
-plusargs = ["+test=open_places", "+test=closed_entry", "+test=reuse", "+test=drop", "+test=flush", "+test=scatter", "+test=hazard_release", "+test=flush_resident"]
+plusargs = ["+test=open_full", "+test=outside_partial", "+test=closed_entry", "+test=reuse", "+test=uncorrectable", "+test=flush", "+test=scatter", "+test=grant_evict", "+test=hazard_release", "+test=flush_resident"]

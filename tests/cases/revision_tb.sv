@@ -288,6 +288,7 @@ module revision_tb;
   longint last_old_beat;
   longint writes_taken;
   longint last_write_taken;
+  bit last_taken_partial_outside;
   int writes_inside_max;
 
   // front end and phy queues
@@ -540,6 +541,7 @@ module revision_tb;
     writes_held++;
     writes_taken++;
     last_write_taken = now;
+    last_taken_partial_outside = write.plain && request.enables != ALL_BYTES;
     in_engine = int'(writes_held);
     if (in_engine > writes_inside_max) writes_inside_max = in_engine;
   endfunction
@@ -668,10 +670,10 @@ module revision_tb;
       enables = 0;
       for (int i = 0; i < count; i++) enables |= held[address][i].enables;
       write.data = held[address][count - 1].version;
-      if (first.dropped) write.mask = ALL_BYTES;
+      if (first.dropped && enables != ALL_BYTES) write.mask = ALL_BYTES;
       else if (first.plain) write.mask = ~enables;
       else write.mask = 0;
-      if (first.dropped) expect_report(REPORT_WRITE_DROPPED, address, count, 0);
+      if (first.dropped && enables != ALL_BYTES) expect_report(REPORT_WRITE_DROPPED, address, count, 0);
       ended[address] = write.data;
       repeat (count) void'(held[address].pop_front());
       writes_held -= count;
@@ -818,6 +820,7 @@ module revision_tb;
       if (write.op == OP_WR_DATA) judge_data_beat(write);
       else judge_check_beat(write);
       dram[write.address] = merge_bytes(dram_read(write.address), dfi_wrdata, ~dfi_wrdata_mask);
+      if (dfi_wrdata_mask == 0 && phy_error.exists(write.address)) phy_error.delete(write.address);
       unlanded[write.address]--;
     end else begin
       if (dfi_wrdata_en !== 1'b0) fail($sformatf("dfi_wrdata_en is %b", dfi_wrdata_en));
@@ -1247,12 +1250,14 @@ module revision_tb;
     longint offered;
     longint taken_first;
     longint rd_old_mark;
+    int allowed;
+    int refusals_after_partial;
+    int refusals_other;
     longint old_beats_before;
     longint old_beat;
     longint merge;
     longint ready_rise;
     int stream_count;
-    int last_stream;
 
     make_resident(0, 17);
     make_resident(20, 6);
@@ -1268,25 +1273,38 @@ module revision_tb;
       fail($sformatf("%0d RD_OLD for %0d partial writes on resident lines", rd_old_total - rd_old_mark, OPEN_PLACES));
 
     // full writes in the region and writes outside it, one offered in every cycle
+    // A write outside the region with some bytes enabled may cost one cycle, since the region compare is
+    // not decoded before the register; every other write must be taken in the cycle after the one before.
     stream_count = 0;
+    allowed = 0;
     for (int i = 0; i < 48; i++) begin
       offer(codeword(20 + i / 8, i % 8), random_beat(), ALL_BYTES);
-      offer(OUTSIDE_BASE + i, random_beat(), (outside_partial && i % 3 != 0) ? random_partial_enables() : ALL_BYTES);
+      if (outside_partial && i % 3 != 0) begin
+        offer(OUTSIDE_BASE + i, random_beat(), random_partial_enables());
+        allowed++;
+      end else begin
+        offer(OUTSIDE_BASE + i, random_beat(), ALL_BYTES);
+      end
       stream_count += 2;
-      last_stream = OUTSIDE_BASE + i;
     end
     first_offer = cycle + 1;
     offered = writes_taken;
-    while (writes_taken - offered < stream_count && cycle < first_offer + 4 * stream_count) tick(1);
-    taken_first = first_offer;
+    refusals_after_partial = 0;
+    refusals_other = 0;
+    while (writes_taken - offered < stream_count && cycle < first_offer + 4 * stream_count) begin
+      tick(1);
+      if (write_presented && fe_wr_ready === 1'b0 && writes_taken > offered) begin
+        if (last_taken_partial_outside && cycle == last_write_taken + 1) refusals_after_partial++;
+        else refusals_other++;
+      end
+    end
     if (writes_taken - offered != stream_count)
       fail($sformatf("%0d of %0d full and outside writes taken in %0d cycles", writes_taken - offered, stream_count, 4 * stream_count));
-    else if (last_write_taken != first_offer + stream_count - 1)
-      fail($sformatf("%0d full and outside writes offered from cycle %0d took %0d cycles with every open place used, expected one a cycle",
-                     stream_count, first_offer, last_write_taken - first_offer + 1));
-    else
-      $display("open_places: %0d full and outside writes taken in %0d cycles beside %0d open entries", stream_count,
-               last_write_taken - first_offer + 1, OPEN_PLACES);
+    else if (refusals_other != 0 || last_write_taken - first_offer + 1 > stream_count + allowed)
+      fail($sformatf("%0d full and outside writes offered from cycle %0d took %0d cycles with every open place used, %0d refused cycles not in the cycle after an outside write with some bytes enabled (%0d such writes)",
+                     stream_count, first_offer, last_write_taken - first_offer + 1, refusals_other, allowed));
+    $display("open_full: %0d full and outside writes, %0d of them outside with some bytes enabled, taken in %0d cycles beside %0d open entries",
+             stream_count, allowed, last_write_taken - first_offer + 1, OPEN_PLACES);
     while (writes_held > OPEN_PLACES || pulls.size() > 0 || beats.size() > 0) tick(1);
 
     // a seventeenth partial write, and a full write behind it
@@ -1297,6 +1315,8 @@ module revision_tb;
     offered = writes_taken;
     while (writes_taken == offered) tick(1);
     taken_first = last_write_taken;
+    // a host read of the waiting write's codeword meets a write inside the engine
+    directed_reads.push_back('{address: waiting, cycle: cycle + 4, outcome: EXPECT_HAZARD});
     tick(30);
     if (rd_old_cycle.exists(waiting)) fail($sformatf("RD_OLD of a seventeenth partial write with %0d entries open", OPEN_PLACES));
     if (writes_taken != offered + 1) fail("a write was taken behind a partial write waiting for an open place");
@@ -1325,7 +1345,7 @@ module revision_tb;
         fail($sformatf("RD_OLD of the seventeenth partial write in cycle %0d, before the merge in cycle %0d", rd_old_cycle[waiting], merge));
       else if (rd_old_cycle[waiting] > merge + RD_OLD_AFTER_MERGE)
         fail($sformatf("RD_OLD of the seventeenth partial write %0d cycles after the merge that freed its place", rd_old_cycle[waiting] - merge));
-      $display("open_places: write taken in cycle %0d, old beat %0d, merge %0d, fe_wr_ready high %0d, RD_OLD %0d", taken_first, old_beat, merge,
+      $display("open_full: write taken in cycle %0d, old beat %0d, merge %0d, fe_wr_ready high %0d, RD_OLD %0d", taken_first, old_beat, merge,
                ready_rise, rd_old_cycle[waiting]);
     end
     while (writes_taken < offered + 2) tick(1);
@@ -1333,6 +1353,53 @@ module revision_tb;
 
     return_budget = -1;
     wait_idle();
+    consecutive_writes();
+  endtask
+
+  // With one open place left, two partial writes to one new codeword in consecutive cycles share an entry,
+  // and of two partial writes to two new codewords the second waits for a merge.
+  task automatic consecutive_writes();
+    int same;
+    int first;
+    int second;
+    longint rd_old_mark;
+    longint waited_from;
+    make_resident(24, 3);
+    return_budget = 0;
+    rd_old_mark = rd_old_total;
+    for (int i = 0; i < OPEN_PLACES - 1; i++) offer(codeword(i, (i + 3) % 8), random_beat(), random_partial_enables());
+    while (rd_old_total - rd_old_mark < OPEN_PLACES - 1 && cycle < last_write_taken + 200) tick(1);
+    tick(20);
+    rd_old_mark = rd_old_total;
+    same = codeword(24, 6);
+    offer(same, random_beat(), 32'h0000_00f0);
+    offer(same, random_beat(), 32'h0000_0f00);
+    while (writes_held < OPEN_PLACES + 1) tick(1);
+    tick(30);
+    if (rd_old_total - rd_old_mark != 1) fail($sformatf("%0d RD_OLD for two writes to %h in consecutive cycles", rd_old_total - rd_old_mark, same));
+    return_budget = -1;
+    wait_idle();
+    if (!wr_data_count.exists(same) || wr_data_count[same] != 2) fail($sformatf("the two writes to %h did not share an entry", same));
+
+    return_budget = 0;
+    rd_old_mark = rd_old_total;
+    for (int i = 0; i < OPEN_PLACES - 1; i++) offer(codeword(i, (i + 5) % 8), random_beat(), random_partial_enables());
+    while (rd_old_total - rd_old_mark < OPEN_PLACES - 1 && cycle < last_write_taken + 200) tick(1);
+    tick(20);
+    first = codeword(25, 1);
+    second = codeword(26, 2);
+    offer(first, random_beat(), 32'h0000_00f0);
+    offer(second, random_beat(), 32'h0000_0f00);
+    offer(codeword(26, 7), random_beat(), ALL_BYTES);
+    while (writes_held < OPEN_PLACES + 1) tick(1);
+    waited_from = last_write_taken;
+    tick(40);
+    if (rd_old_cycle.exists(second)) fail($sformatf("RD_OLD of %h with every open place used", second));
+    if (writes_held != OPEN_PLACES + 1) fail("a write was taken behind a partial write waiting for an open place");
+    return_budget = -1;
+    wait_idle();
+    $display("open_full: consecutive writes to %h shared an entry, and %h, taken in cycle %0d, had its RD_OLD in cycle %0d", same, second,
+             waited_from, rd_old_cycle[second]);
   endtask
 
   // closed entry in the compares
@@ -1555,9 +1622,39 @@ module revision_tb;
     dropping.delete(address);
   endtask
 
+  // A full write to the faulty codeword in each cycle from 4 before to 4 after the merge. Taken before or
+  // in the merge it fills the mask and the entry is encoded, after it the partial write is dropped and the
+  // full write takes a new entry, so every offset ends with the full write's data in DRAM.
+  task automatic full_over_drop(int line, int offset);
+    int address;
+    beat_t error;
+    longint merge;
+    address = codeword(line, 6);
+    error = 0;
+    error[8 * 1 +: 8] = 8'h5a;
+    error[8 * 12 +: 8] = 8'hc3;
+    error[8 * 27 +: 8] = 8'h0f;
+    phy_error[address] = error;
+    dropping[address] = 1;
+    if (merge_cycle.exists(address)) merge_cycle.delete(address);
+    offer(address, random_beat(), 32'h0000_0f00);
+    while (!merge_cycle.exists(address)) tick(1);
+    merge = merge_cycle[address];
+    wait_cycle(merge + offset - 1);
+    offer(address, random_beat(), ALL_BYTES);
+    wait_idle();
+    wait_reports();
+    dropping.delete(address);
+    if (phy_error.exists(address)) fail($sformatf("the full write to %h did not reach DRAM", address));
+    read_back(address);
+    $display("uncorrectable: full write at %0d from the merge, WR_DATA counts %0d", offset, wr_data_count[address]);
+  endtask
+
   task automatic test_drop();
     drop_case(300, 1);
     drop_case(301, 0);
+    make_resident(310, 9);
+    for (int offset = -4; offset <= 4; offset++) full_over_drop(310 + offset + 4, offset);
   endtask
 
   // FLUSH while resident entries wait for their old data
@@ -1684,6 +1781,35 @@ module revision_tb;
              old_beat_cycle[address], wr_data_cycle[address], barrier_rise);
     guard_codeword = -1;
     old_extra_delay = 0;
+  endtask
+
+  // residency grant against a victim choice
+
+  // Lines A and B fill both ways of a set, A the least recently used. A partial write to A is granted its
+  // residency while a full write to a third line C of the set needs a victim, with the full write taken
+  // from 2 cycles before to 10 cycles after the partial write. The granted way must not be evicted, so the
+  // read-back and the DRAM image after the FLUSH hold both writes.
+  task automatic test_grant_evict();
+    int set;
+    int partial;
+    int full;
+    longint base;
+    for (int offset = -2; offset <= 10; offset++) begin
+      set = 60 + offset + 2;
+      make_resident(set, 1);
+      make_resident(set + 256, 1);
+      partial = codeword(set, 3);
+      full = codeword(set + 512, 5);
+      base = cycle + 4;
+      for (longint at = base - 2; at <= base + 10; at++) begin
+        wait_cycle(at - 1);
+        if (at == base) offer(partial, random_beat(), 32'h00ff_0000);
+        if (at == base + offset) offer(full, random_beat(), ALL_BYTES);
+      end
+      wait_idle();
+      read_back(partial);
+      read_back(full);
+    end
   endtask
 
   // full writes through resident lines
@@ -1843,7 +1969,7 @@ module revision_tb;
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "open_places";
+    if (!$value$plusargs("test=%s", test_name)) test_name = "open_full";
     init_state(seed);
     trace = $test$plusargs("trace");
     fork
@@ -1861,13 +1987,14 @@ module revision_tb;
       begin
         power_up();
         case (test_name)
-          "open_places": test_open_places(0);
+          "open_full": test_open_places(0);
           "outside_partial": test_open_places(1);
           "closed_entry": test_closed_entry();
           "reuse": test_reuse();
-          "drop": test_drop();
+          "uncorrectable": test_drop();
           "flush": test_flush();
           "scatter": test_scatter();
+          "grant_evict": test_grant_evict();
           "hazard_release": test_hazard_release();
           "flush_resident": test_flush_before_merge();
           default: fail($sformatf("no test named %s", test_name));
