@@ -324,6 +324,7 @@ module revision_tb;
   // mrq_look: take a request only in a cycle after it was seen, and no WR_DATA while data_hold is set
   // data_pull_hold: no WR_DATA pulled; old_extra_delay: cycles added to the round trip of RD_OLD
   // guard_codeword: no WR_CHECK of its line while a write of it is inside the engine
+  // idle_hold: the write pins keep the last packet while fe_wr_valid is low
 
   int return_budget;
   bit mrq_hold;
@@ -333,6 +334,7 @@ module revision_tb;
   bit data_pull_hold;
   int old_extra_delay;
   int guard_codeword;
+  bit idle_hold;
 
   // read-back, a few lines at a time
 
@@ -1048,6 +1050,8 @@ module revision_tb;
       fe_wr_addr <= 29'(presented.address);
       fe_wr_data <= presented.data;
       fe_wr_be <= presented.enables;
+    end else if (idle_hold) begin
+      fe_wr_valid <= 1'b0;
     end else begin
       fe_wr_valid <= 1'b0;
       fe_wr_cfg <= 1'(random32());
@@ -1259,6 +1263,8 @@ module revision_tb;
     longint ready_rise;
     int stream_count;
 
+    // the idle write pins keep the last packet, so the merge stage's registers keep matching an open entry
+    idle_hold = 1;
     make_resident(0, 17);
     make_resident(20, 6);
 
@@ -1460,6 +1466,7 @@ module revision_tb;
     int reads [$];
 
     make_resident(100, 40);
+    make_resident(151, 18);
     line = 100;
 
     reads = '{1, 5, HOLD - 1, HOLD};
@@ -1484,6 +1491,13 @@ module revision_tb;
       line++;
     end
 
+    // entries closed from the start
+    for (int offset = 1; offset <= 8; offset++) begin
+      closed_start_case(codeword(150 + offset, 4), ALL_BYTES, 32'h0000_ff00, offset);
+      closed_start_case(codeword(160 + offset, 4), ALL_BYTES, ALL_BYTES, offset);
+      closed_start_case(OUTSIDE_BASE + 256 + offset, 32'h0ff0_0ff0, 32'h00ff_00ff, offset);
+    end
+
     // the same with the WR_DATA taken as soon as it is offered
     closed_case(codeword(line, 3), 0, 0, -1, 0, 0, unheld);
     line++;
@@ -1494,6 +1508,25 @@ module revision_tb;
       line++;
       if (line >= 140) line = 100;
     end
+  endtask
+
+  // A full write, or a write outside the region, is closed from the start. Its WR_DATA is held back 24
+  // cycles, and a second write to the codeword arrives 1 to 8 cycles after it, with a host read between.
+  task automatic closed_start_case(int address, logic [31:0] first_enables, logic [31:0] second_enables, int offset);
+    longint taken_at;
+    mrq_hold = 1;
+    offer(address, random_beat(), first_enables);
+    while (!write_inside(address)) tick(1);
+    taken_at = last_write_taken;
+    wait_cycle(taken_at + offset - 1);
+    offer(address, random_beat(), second_enables);
+    if (offset >= 3) directed_reads.push_back('{address: address, cycle: taken_at + offset + 13, outcome: EXPECT_HAZARD});
+    else directed_reads.push_back('{address: address, cycle: taken_at + offset + 2, outcome: EXPECT_HAZARD});
+    wait_cycle(taken_at + 24 + 13);
+    if (wr_data_cycle.exists(address) && wr_data_cycle[address] > taken_at) fail($sformatf("WR_DATA of %h taken while fe_mrq_ready was low", address));
+    mrq_hold = 0;
+    wait_idle();
+    read_back(address);
   endtask
 
   task automatic closed_case_after(int address, int hold, int after);
@@ -1930,6 +1963,7 @@ module revision_tb;
     data_pull_hold = 0;
     old_extra_delay = 0;
     guard_codeword = -1;
+    idle_hold = 0;
     rd_old_total = 0;
     rd_fill_total = 0;
     wr_data_total = 0;
