@@ -1816,6 +1816,46 @@ module revision_tb;
     old_extra_delay = 0;
   endtask
 
+  // every place of the table
+
+  // With the WR_DATA requests held back, n full writes fill n entries, for n from 0 to 30, so that the next
+  // write can take each place of the table in turn. That write is a full write followed 3 cycles later by
+  // a partial write to its codeword, which must wait for the first WR_DATA, or a partial write whose packet
+  // stays on the idle write pins, which must end with a count of 1.
+  task automatic test_entry_sweep();
+    int fillers [$];
+    int address;
+    longint taken_at;
+    make_resident(170, 4);
+    make_resident(180, 62);
+    for (int i = 0; i < 32; i++) fillers.push_back(codeword(170 + i / 8, i % 8));
+    idle_hold = 1;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int n = 0; n <= 30; n++) begin
+        address = codeword(180 + n * 2 + kind, 1 + kind);
+        mrq_hold = 1;
+        for (int i = 0; i < n; i++) offer(fillers[i], random_beat(), ALL_BYTES);
+        while (writes_held < n) tick(1);
+        if (kind == 0) begin
+          offer(address, random_beat(), ALL_BYTES);
+          while (!write_inside(address)) tick(1);
+          taken_at = last_write_taken;
+          wait_cycle(taken_at + 2);
+          offer(address, random_beat(), 32'h00f0_0000);
+        end else begin
+          offer(address, random_beat(), 32'h0000_0ff0);
+        end
+        tick(40);
+        mrq_hold = 0;
+        wait_idle();
+        if (!wr_data_count.exists(address) || wr_data_count[address] != 1)
+          fail($sformatf("the write to %h behind %0d entries ended with a count of %0d", address, n, wr_data_count.exists(address) ? wr_data_count[address] : 0));
+        read_back(address);
+      end
+    end
+    idle_hold = 0;
+  endtask
+
   // residency grant against a victim choice
 
   // Lines A and B fill both ways of a set, A the least recently used. A partial write to A is granted its
@@ -2029,6 +2069,7 @@ module revision_tb;
           "flush": test_flush();
           "scatter": test_scatter();
           "grant_evict": test_grant_evict();
+          "entry_sweep": test_entry_sweep();
           "hazard_release": test_hazard_release();
           "flush_resident": test_flush_before_merge();
           default: fail($sformatf("no test named %s", test_name));
