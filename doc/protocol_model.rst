@@ -172,16 +172,16 @@ that RTL keeps it.
        its release cycle included
      - the registered descriptor is compared with every live entry, and an
        entry is live until its release
-     - ``tests/cases/model_hazard_in_release_cycle.txt``, not yet in the
-       testbench
+     - ``tests/cases/model_hazard_in_release_cycle.txt``, run as
+       ``test=hazard_release`` of ``revision_tb``
    * - FLUSH taken while a granted partial write waits for its old data (F5)
      - the drain wrote the line back and cleaned it between the grant's
        dirty mark and the resident slice write, which sets no dirty bit, so
        the invalidation at the end of the drain lost the merged slice
      - the drain writes back no line that an entry pins
      - the drain starts only when the write path is idle, which is stronger
-     - ``tests/cases/model_flush_before_merge.txt``, not yet in the
-       testbench
+     - ``tests/cases/model_flush_before_merge.txt``, run as
+       ``test=flush_resident`` of ``revision_tb``
 
 Rules decided for the models
 ----------------------------

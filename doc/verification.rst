@@ -639,14 +639,15 @@ The testbench ``revision_tb`` (``tests/cases/revision_tb.sv``) checks the
 pending table of the revised write path at the pins of ``fellfield_ecc`` with
 its default parameters, so 16 open places in a table of 32 entries. Its front
 end, PHY and DRAM models follow those of ``write_rate_tb``, with these
-additions: RD_OLD and RD_FILL beats can be held back, ``fe_mrq_ready`` can be
-held low from a given RD_OLD on or for WR_DATA alone, WR_DATA pulls can be
-held back, the PHY can add symbol errors to every read of a codeword, and a
-host read can be placed in a given cycle. A run selects its sequence with
-``+test``, seeds the testbench's random numbers with ``+seed`` (1 by default)
-and prints every refused write and every request taken with ``+trace``. The
-testbench is an extra bench of the sign-off configuration, so it counts for
-coverage and mutants but not for the bench check.
+additions: RD_OLD and RD_FILL beats can be held back or delayed, ``fe_mrq_ready``
+can be held low from a given RD_OLD on or for WR_DATA alone, WR_DATA pulls can
+be held back, the PHY can add symbol errors to every read of a codeword until
+a write beat replaces it, and a host read can be placed in a given cycle. A
+run selects its sequence with ``+test``, seeds the testbench's random numbers
+with ``+seed`` (1 by default) and prints every refused write and every
+request taken with ``+trace``. The testbench is an extra bench of the
+sign-off configuration, so it counts for coverage and mutants but not for
+the bench check.
 
 Besides the checks of ``write_rate_tb`` on requests, write beats and the DRAM
 image, every run checks these rules:
@@ -654,8 +655,9 @@ image, every run checks these rules:
 * An RD_OLD must not leave while an earlier write of its codeword is inside
   the engine.
 * A WR_DATA count must include every write taken more than 3 cycles before
-  the entry's merge and no write taken more than 3 cycles after it. A dropped
-  entry's pull must have an all-ones mask and give a WRITE_DROPPED report
+  the entry's merge and no write taken more than 3 cycles after it. An entry
+  over an UNCORRECTABLE old codeword whose merged byte enables are not all
+  set must be pulled with an all-ones mask and give a WRITE_DROPPED report
   with its count.
 * A host beat must give a HOST_READ_HAZARD report with its tag exactly when a
   write of its codeword is inside the engine in the beat's cycle 0, and its
@@ -676,22 +678,29 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - Sequence and checks
      - Cycles
      - Time (s)
-   * - ``+test=open_places``
-     - Sixteen partial writes on resident lines hold every open place with
-       their old data held back, and exactly 16 RD_OLD leave. Then 48 full
-       writes and 48 writes outside the region, all with every byte enabled,
-       are offered one a cycle and must be taken in 96 cycles. A seventeenth
-       partial write is taken and waits, with a full write behind it. One old
-       beat is returned. ``fe_wr_ready`` must stay low until the merge in its
-       cycle 10 and rise within 8 cycles of it, and the waiting write's RD_OLD
-       must leave after the merge and within 12 cycles of it.
-     - 10,543
-     - 0.11
+   * - ``+test=open_full``
+     - The idle write pins keep the last packet throughout. Sixteen partial
+       writes on resident lines hold every open place with their old data
+       held back, and exactly 16 RD_OLD leave. Then 48 full
+       writes and 48 writes outside the region with every byte enabled are
+       offered one a cycle and must be taken in 96 cycles. A seventeenth
+       partial write is taken and waits, with a full write behind it that
+       must not be taken, and a host read of its codeword must be a hazard.
+       One old beat is returned. ``fe_wr_ready`` must stay low until the
+       merge in its cycle 10 and rise within 8 cycles of it, and the waiting
+       write's RD_OLD must leave after the merge and within 12 cycles of it.
+       With one open place left, two partial writes to one new codeword in
+       consecutive cycles must share an entry and one RD_OLD, and of two
+       partial writes to two new codewords the second must wait for a merge.
+     - 11,107
+     - 0.13
    * - ``+test=outside_partial``
-     - As ``open_places``, with 32 of the writes outside the region carrying
-       partial byte enables
-     - 8,015
-     - 0.08
+     - As ``open_full``, with 32 of the writes outside the region carrying
+       some byte enables. Each of them may cost one cycle, because the region
+       compare is not decoded before the register (design plan, Write path),
+       and no other write may be refused.
+     - 11,137
+     - 0.13
    * - ``+test=closed_entry``
      - A partial write merges while its WR_DATA is held back 16 cycles with
        ``fe_mrq_ready`` low from its RD_OLD on. Host reads in cycles 1, 5, 15
@@ -700,9 +709,14 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        new data. A second partial write then arrives in each cycle from one
        before the merge to one after the WR_DATA is taken, with a hazard read
        in the window. The same is repeated with the WR_DATA taken when it is
-       offered (9 cycles after the merge). Each codeword is read back.
-     - 21,154
-     - 0.24
+       offered (9 cycles after the merge). Entries closed from the start follow: a
+       full write and then a partial or a full write, and two writes outside
+       the region. With the first WR_DATA held back 24 cycles, the second
+       write arriving 1 to 8 cycles after the first and a host read between,
+       the second write must wait for that WR_DATA. Each codeword is read
+       back.
+     - 24,158
+     - 0.29
    * - ``+test=reuse``
      - Forty-eight partial writes on resident lines, with every WR_DATA held
        back. More than 16 merged writes must wait for their WR_DATA at once,
@@ -711,14 +725,16 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        land after the release.
      - 10,988
      - 0.14
-   * - ``+test=drop``
+   * - ``+test=uncorrectable``
      - Two partial writes merge over a codeword with three symbol errors in
        every read, on a line that is resident and clean and on a missing line.
        WR_DATA with count 2 and an all-ones mask, WRITE_DROPPED with count 2,
        a WR_CHECK of the slice in the next FLUSH, the DRAM data and slice
        unchanged, and a later read UNCORRECTABLE with READ_UNCORRECTABLE.
-     - 15,222
-     - 0.15
+       Then a full write to such a codeword in each cycle from 4 before to 4
+       after the merge must end with its own data in DRAM and read CLEAN.
+     - 17,041
+     - 0.17
    * - ``+test=flush``
      - Eight partial writes on resident lines wait for their old data, and
        full writes and writes outside the region for the pulls of their
@@ -734,13 +750,46 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        in any set order
      - 13,726
      - 0.23
+   * - ``+test=grant_evict``
+     - Lines A and B fill both ways of a set, A the least recently used. A
+       partial write to A and a full write to a third line of the set are
+       taken from 2 cycles apart in one order to 10 in the other. Taken
+       before the grant, the full write evicts A and the partial write fills
+       it again. Taken after it, B is evicted. Both writes must read back
+       and match in DRAM.
+     - 13,566
+     - 0.17
+   * - ``+test=entry_sweep``
+     - With every WR_DATA held back, n full writes fill n entries, for n
+       from 0 to 30, and the next write takes each place of the table in
+       turn, with the idle write pins keeping the last packet. It is a full
+       write followed 3 cycles later by a partial write to its codeword,
+       which must wait for the first WR_DATA, or a partial write that must
+       end with a count of 1.
+     - 24,905
+     - 0.28
+   * - ``+test=hazard_release``
+     - ``model_hazard_in_release_cycle``: the WR_DATA of a full write is
+       taken in one cycle T alone, and a host beat of the codeword in cycle
+       T + k, for k from -2 to +1, must be a hazard for k <= 0 and hit CLEAN
+       for k = +1. The pull comes no earlier than T + 2.
+     - 10,099
+     - 0.10
+   * - ``+test=flush_resident``
+     - ``model_flush_before_merge``: a partial write on a missing line, a
+       FLUSH in the next cycle, and the OLD beat held back 60 cycles past the
+       FILL beats. No WR_CHECK of the line may leave while the write is
+       inside the engine, the check line in DRAM must hold the merged slice
+       when ``fe_wr_ready`` rises, and the next read must get RETRY and then
+       CLEAN.
+     - 12,277
+     - 0.11
 
 Cycles and times are those of a Verilator build of the testbench at commit
-55036c2, one run at a time. About 7,000 cycles of each run are the reset and
-the three barriers of the configuration. The runs other than
-``outside_partial`` are the plusargs of the extra bench.
-
-The runs printed these figures on the RTL of commit f8ad662:
+55c18da, whose RTL is that of 8463ffb, one run at a time. About 7,000 cycles
+of each run are the reset and the three barriers of the configuration. All
+eleven runs are the plusargs of the extra bench and take 2.0 s together. The
+runs printed these figures.
 
 .. list-table::
    :header-rows: 1
@@ -750,10 +799,18 @@ The runs printed these figures on the RTL of commit f8ad662:
      - Value
    * - Seventeenth partial write, from its merge cycle m
      - ``fe_wr_ready`` high at m + 2, RD_OLD taken at m + 7
+   * - 96 writes with every open place used, 32 outside the region with some
+       bytes enabled
+     - 127 cycles, one refused cycle after each of those writes that has a
+       write behind it
    * - Closed entry, WR_DATA taken when offered
      - 9 cycles after the merge
    * - Second write taken in the merge cycle or up to 3 cycles after it
      - Waits for the closed entry (taken one cycle before, it merges)
+   * - Full write over an UNCORRECTABLE partial entry, taken 4 to 1 cycles
+       before the merge
+     - Merges and fills the mask (count 2). Taken in the merge cycle or
+       later, it follows the dropped entry (count 1 each).
    * - Merged writes waiting for their WR_DATA at once (``reuse``)
      - 17
    * - FLUSH, ``fe_wr_ready`` high after the WR_DATA pulls are released
@@ -761,8 +818,9 @@ The runs printed these figures on the RTL of commit f8ad662:
    * - Full writes through resident lines in a shuffled order
      - 1,024 in 1,024 cycles, both passes
 
-Every check was seen to fail on a scratch copy of the RTL of commit f8ad662
-with one fault. The copies were not kept.
+Every check was seen to fail on a scratch copy of the RTL of commit 8463ffb
+with one fault, and the first nine faults also on the RTL of f8ad662. The
+copies were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -772,10 +830,10 @@ with one fault. The copies were not kept.
      - Run
      - First failure
    * - 17 open places in place of 16
-     - ``open_places``
+     - ``open_full``
      - RD_OLD of the seventeenth partial write with 16 entries open
    * - Open place tested for full writes too
-     - ``open_places``
+     - ``open_full``
      - 96 writes took 191 cycles
    * - Closed entries left out of the write compare
      - ``closed_entry``
@@ -790,35 +848,45 @@ with one fault. The copies were not kept.
      - ``reuse``
      - 32 writes inside the engine at most
    * - Residency grant does not mark the slice dirty
-     - ``drop``
+     - ``uncorrectable``
      - The FLUSH wrote no check slice of the dropped codeword
    * - UNCORRECTABLE old data not dropped
-     - ``drop``
+     - ``uncorrectable``
      - WR_DATA mask 00000000, expected ffffffff
    * - FLUSH drain without waiting for the write path (``drain_ready``
        in ``check_cache`` and ``drain_done`` at the top)
-     - ``flush``
-     - ``fe_wr_ready`` rose with 8 writes inside the engine
+     - ``flush``, ``flush_resident``
+     - ``fe_wr_ready`` rose with 8 writes inside the engine, and a WR_CHECK
+       of the line left while the partial write was inside the engine
+   * - An entry left out of the HOST compare in its release cycle
+     - ``hazard_release``
+     - No HOST_READ_HAZARD for the beat in the cycle of the WR_DATA (k = 0)
+   * - Write in the merge stage left out of the HOST compare
+     - ``open_full``
+     - No HOST_READ_HAZARD for the read of the waiting write's codeword
+   * - Drop decided without the write that merges in the cycle
+     - ``uncorrectable``
+     - A full write that merged before the old data was dropped
+   * - A recent grant not counted as held in the victim choice
+     - ``grant_evict``
+     - The granted way was evicted, and the partial write's old data was
+       decoded against another line's slice and dropped
 
 With only the top-level ``drain_done`` term removed, the ``flush`` run still
 passes, because the cache starts its drain only when the write path is idle,
 so that term repeats a condition that the cache already holds.
 
-``+test=outside_partial`` fails on the RTL of commit f8ad662, and it is listed
-in ``signoff/pending`` (``outside_write_refusal``). A write outside the region
-never takes an open place, and the run expects it to be taken in every cycle
-as a full write is. The design refuses one cycle after each write outside the
-region with partial byte enables while every open place is used, so the 96
-writes take 127 cycles. The interface specification, under Writes, still
-tests the open place for every write, which allows the refusal, and the
-specification and the design must be settled together. A failing run stops
-the sign-off coverage and mutant checks, so the run is left out of the extra
-bench until then.
+A first form of ``outside_partial`` expected no refused cycle at all and
+failed on the RTL of f8ad662 and 8463ffb (96 writes in 127 cycles). The
+design plan, under Write path, allows the one cycle, so the run now holds the
+design to it. The interface specification, under Writes, still says that the
+open place is tested for every write, which the plan narrows to writes whose
+byte enables are not all set.
 
 The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 55036c2 (RTL of f8ad662)
+lock,design,bench,coverage,mutants -j 4`` at commit 55c18da (RTL of 8463ffb)
 passed with these figures. The revision testbench raises branch coverage
-slightly and catches no mutant that the design's own testbench misses.
+slightly and catches two mutants that the design's own testbench misses.
 
 .. list-table::
    :header-rows: 1
@@ -828,17 +896,29 @@ slightly and catches no mutant that the design's own testbench misses.
      - Both testbenches
      - ``fellfield_ecc_tb`` alone
    * - Lines
-     - 99.44% (1,777 of 1,787)
+     - 99.44% (1,785 of 1,795)
      - 99.4%
    * - Branches
      - 98.85% (774 of 783)
      - 98.6%
    * - Mutants, all modules
      - 28 of 30
-     - 28 of 30
+     - 27 of 30
    * - Mutants, control logic
      - 19 of 20
-     - 19 of 20
+     - 18 of 20
+
+The run at commit c4bafa7 left two more survivors, both in the write path
+and each acting on one place of the table: 27, ``new_closed`` stuck at 0
+where place 10 is allocated (a full write's entry opens as an open one), and
+93, ``w2_valid`` stuck at 1 in the merge of place 20 (an empty merge stage
+whose registers still match place 20 merges into it in every cycle). The
+``entry_sweep`` run was written for them. Applied by hand to those places in
+a copy of the RTL, they failed it with a WR_DATA that ended 2 writes of a
+codeword whose first write was closed from the start, and one that ended 173
+writes of an entry that held one, and the sign-off run then counted both as
+caught by ``entry_sweep``. Three survivors remain, all in the check-line
+cache, and the specification gives no test that tells them apart.
 
 .. list-table::
    :header-rows: 1
@@ -852,21 +932,25 @@ slightly and catches no mutant that the design's own testbench misses.
        A slice write that misses on a set whose way 0 a fill slot holds loses
        the fast path, and the controller then takes way 1. The specification
        leaves the cycle of the WR_DATA free.
-   * - 28, ``check_cache.sv`` line 1707, the value that ``slot_slice`` holds
+   * - 28, ``check_cache.sv`` line 1710, the value that ``slot_slice`` holds
        in reset inverted
      - Equivalent, as on 8f5413a (argued, not proved)
-   * - 90, ``check_cache.sv`` line 1598, a line-state capture left out of
+   * - 90, ``check_cache.sv`` line 1601, a line-state capture left out of
        ``line_state_dirty``
      - The buffer takes a set from the tag macro only into a clean place,
        since the controller writes a dirty place back first and a fetch
        ahead skips one, so the flag stays 0 as before. Applied by hand to a
-       copy of the RTL, the mutant passes every run of this testbench, and
-       the ``+trace`` lines (requests taken and writes refused, by cycle) are
-       the same as without it.
+       copy of the RTL of 8463ffb, the mutant passes every run of this
+       testbench, and the ``+trace`` lines (requests taken and writes
+       refused, by cycle) are the same as without it. Argued, not proved.
 
-No counterexample note of the protocol models has been added to
-``tests/cases`` beside the three that the ``model`` run of
-``fellfield_ecc_tb`` covers.
+The counterexample notes of the revised protocol models,
+``model_hazard_in_release_cycle`` and ``model_flush_before_merge``, are the
+runs ``hazard_release`` and ``flush_resident``. The three earlier notes are
+the ``model`` run of ``fellfield_ecc_tb``.
+
+The half rate of streams that change line within a check row (review R7) is
+not measured here.
 
 Review findings and model cases
 -------------------------------
@@ -937,6 +1021,25 @@ Review findings and model cases
    * - P8, held report replaced
      - ``hazard``, hazard reads and dropped entries in consecutive cycles,
        each replaced report counted in REPORTS_LOST
+   * - P9 and ``model_hazard_in_release_cycle``
+     - ``revision_tb`` run ``hazard_release``
+   * - P10 and ``model_flush_before_merge``
+     - ``revision_tb`` run ``flush_resident``
+   * - Revision review R1, merge-stage write in the compares
+     - ``revision_tb`` run ``open_full``, consecutive writes with one open
+       place left
+   * - Revision review R2, grant against an eviction
+     - ``revision_tb`` run ``grant_evict``
+   * - Revision review R3, HOST read of a waiting write
+     - ``revision_tb`` run ``open_full``, the seventeenth partial write
+   * - Revision review R4, full write in the merge cycle of an
+       UNCORRECTABLE codeword
+     - ``revision_tb`` run ``uncorrectable``, a full write from 4 before to
+       4 after the merge
+   * - Revision review R5, FLUSH against resident slice writes
+     - ``revision_tb`` runs ``flush_resident`` and ``flush``
+   * - Revision review R6, open-place test and full writes
+     - ``revision_tb`` runs ``open_full`` and ``outside_partial``
 
 Mutants
 -------
