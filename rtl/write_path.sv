@@ -203,6 +203,8 @@ module write_path #(
   // read-back and encoding
   logic               readback_pop;
   logic [ENTRY_W-1:0] readback_head;
+  logic [5:0]         readback_head_row;
+  logic               readback_head_drop;
   logic               readback_not_empty;
   logic               readback_go;
   logic [ENTRY_W-1:0] readback_entry;
@@ -528,9 +530,9 @@ module write_path #(
   end
 
   // store read port, pulls first
-  assign readback_pop = readback_not_empty && encode_credit && (entry_drop[readback_head] || !pull_valid);
-  assign store_read_en = pull_valid || (readback_pop && !entry_drop[readback_head]);
-  assign store_read_row = pull_valid ? pull_row : entry_row[readback_head];
+  assign readback_pop = readback_not_empty && encode_credit && (readback_head_drop || !pull_valid);
+  assign store_read_en = pull_valid || (readback_pop && !readback_head_drop);
+  assign store_read_row = pull_valid ? pull_row : readback_head_row;
 
   write_path_store u_store (
     .clk           (clk),
@@ -674,18 +676,6 @@ module write_path #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_sent) begin
-      if (entry_drop[sent_entry[ENTRY_W-1:0]]) begin
-        row_mask[data_row] <= 32'hffff_ffff;
-      end else if (entry_plain[sent_entry[ENTRY_W-1:0]]) begin
-        row_mask[data_row] <= ~entry_mask[sent_entry[ENTRY_W-1:0]];
-      end else begin
-        row_mask[data_row] <= 32'h0;
-      end
-    end
-  end
-
   // residency and old-data request order
   assign request_entry = ring[ring_request[ENTRY_W-1:0]];
   assign done_entry = ring[ring_done[ENTRY_W-1:0]];
@@ -773,9 +763,12 @@ module write_path #(
   end
 
   // read-back queue of closed entries
-  // an entry joins the queue a cycle after its old data merges, since the store writes the row a cycle late
+  // an entry joins the queue a cycle after its old data merges, since the store writes the row a cycle late,
+  // with its row and drop flag, so that the store's read address needs no table read
   logic               readback_push;
   logic [ENTRY_W-1:0] readback_push_entry;
+  logic [5:0]         readback_push_row;
+  logic               readback_push_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -787,18 +780,20 @@ module write_path #(
 
   always_ff @(posedge clk) begin
     readback_push_entry <= old_entry;
+    readback_push_row <= old_row;
+    readback_push_drop <= old_drop;
   end
 
   write_path_fifo #(
-    .WIDTH (ENTRY_W),
+    .WIDTH (ENTRY_W + 7),
     .DEPTH (RING_DEPTH)
   ) u_readback (
     .clk       (clk),
     .rst       (rst),
     .push      (readback_push),
-    .push_data (readback_push_entry),
+    .push_data ({readback_push_drop, readback_push_row, readback_push_entry}),
     .pop       (readback_pop),
-    .head      (readback_head),
+    .head      ({readback_head_drop, readback_head_row, readback_head}),
     .not_empty (readback_not_empty)
   );
 
@@ -969,9 +964,42 @@ module write_path #(
     end
   end
 
+  // a row's pull mask is worked out as its WR_DATA is requested and written a cycle later, before any pull
+  // of the row can come, because the entry select at the release fanned out to 2,048 mask bits too late
+  logic [5:0]  request_row;
+  logic [31:0] request_mask;
+  logic        request_mask_write;
+
+  always_ff @(posedge clk) begin
+    if (request_load && select_data) begin
+      request_row <= entry_row[data_entry];
+      if (entry_drop[data_entry]) begin
+        request_mask <= 32'hffff_ffff;
+      end else if (entry_plain[data_entry]) begin
+        request_mask <= ~entry_mask[data_entry];
+      end else begin
+        request_mask <= 32'h0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_mask_write <= 1'b0;
+    end else begin
+      request_mask_write <= request_load && select_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_mask_write) begin
+      row_mask[request_row] <= request_mask;
+    end
+  end
+
   assign mrq_op = request_data ? OP_WR_DATA : OP_RD_OLD;
   assign mrq_addr = entry_addr[request_entry_q];
-  assign mrq_tag = request_data ? 8'(entry_row[request_entry_q]) : 8'(request_entry_q);
+  assign mrq_tag = request_data ? 8'(request_row) : 8'(request_entry_q);
   assign mrq_entry = 6'(request_entry_q);
   assign mrq_count = request_data ? entry_count[request_entry_q] : 8'd0;
 
