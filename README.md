@@ -63,7 +63,7 @@ and `make signoff` give it again.
 | Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 8463ffb |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.62 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 8463ffb |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 118,763 cells after synthesis of the revised RTL at 16 entries, 23,550 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 48, runs 20 and 1 |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 116,944 cells after synthesis of the revised RTL at 16 entries, 21,731 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 49, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
 | Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
@@ -74,7 +74,7 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 59.5% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 48; CI of 42307bd and of 041b8f8 |
+| Starting utilization of a 1.5:1 outline | 54% | 59.5% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 49; CI of 42307bd and of 041b8f8 |
 
 The coverage check gives 99.4% of lines and 98.8% of branches, and the mutant
 check catches 28 of 30 mutants and 18 of 20 in control logic
@@ -86,9 +86,9 @@ The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
 which 11,892.7 um2 are standard cells and 13,487.3 um2 macros. The revision
 of the write path and the check-line cache (from 8149d30) doubles the pending
 table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
-gives 118,763 cells after synthesis and 28,032.8 um2, of which 14,545.5 um2
-are standard cells (run 48, commit 8463ffb). That is 23,550 cells and
-2,652.9 um2 more, and the floorplan starts at 59.5% in the same outline.
+gives 116,944 cells after synthesis and 27,983.8 um2, of which 14,496.5 um2
+are standard cells (run 49, commit 20771ea). That is 21,731 cells and
+2,603.9 um2 more, and the floorplan starts at 59.5% in the same outline.
 
 ## Closed and open
 
