@@ -563,7 +563,7 @@ latency of 12 cycles, and passes only when the check fails on it.
    :header-rows: 1
    :widths: 36 10 26 16 12
 
-   * - Figure (``make rates``, commit 8463ffb, seeds 1 to 20)
+   * - Figure (``make rates``, commit 20771ea, seeds 1 to 20)
      - Entries
      - Mean (min to max)
      - Target
@@ -609,7 +609,7 @@ latency of 12 cycles, and passes only when the check fails on it.
      - 11
      - PASS
 
-The check took 69 s with its two builds and ended RATE CHECK OPEN. With
+The check took 70 s with its two builds and ended RATE CHECK OPEN. With
 slices resident a write waits 13.7 cycles at 16 entries and 9.4 at 32 from
 being taken to its RD_OLD. With slices missing the test makes no WR_CHECK in
 its window, and each seed gives the same interval, because the line order is

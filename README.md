@@ -60,9 +60,9 @@ and `make signoff` give it again.
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 63201de |
-| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 8463ffb |
+| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 20771ea |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
-| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.62 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 8463ffb |
+| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.62 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 20771ea |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 116,944 cells after synthesis of the revised RTL at 16 entries, 21,731 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 49, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
