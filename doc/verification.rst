@@ -786,10 +786,11 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - 0.11
 
 Cycles and times are those of a Verilator build of the testbench at commit
-55c18da, whose RTL is that of 8463ffb, one run at a time. About 7,000 cycles
-of each run are the reset and the three barriers of the configuration. All
-eleven runs are the plusargs of the extra bench and take 2.0 s together. The
-runs printed these figures.
+55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
+0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
+7,000 cycles of each run are the reset and the three barriers of the
+configuration. All eleven runs are the plusargs of the extra bench and take
+2.0 s together. The runs printed these figures.
 
 .. list-table::
    :header-rows: 1
@@ -818,9 +819,9 @@ runs printed these figures.
    * - Full writes through resident lines in a shuffled order
      - 1,024 in 1,024 cycles, both passes
 
-Every check was seen to fail on a scratch copy of the RTL of commit 8463ffb
-with one fault, and the first nine faults also on the RTL of f8ad662. The
-copies were not kept.
+Every check was seen to fail on a scratch copy of the RTL with one fault,
+on the RTL of commits 8463ffb and 20771ea, and the first nine faults also on
+that of f8ad662. The copies were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -884,8 +885,9 @@ open place is tested for every write, which the plan narrows to writes whose
 byte enables are not all set.
 
 The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 55c18da (RTL of 8463ffb)
-passed with these figures. The revision testbench raises branch coverage
+lock,design,bench,coverage,mutants -j 4`` at merge 0767f79 (RTL of 20771ea)
+passed with these figures, and the run at 55c18da (RTL of 8463ffb) gave the
+same mutant counts with 1,785 of 1,795 lines and 774 of 783 branches. The revision testbench raises branch coverage
 slightly and catches two mutants that the design's own testbench misses.
 
 .. list-table::
@@ -896,10 +898,10 @@ slightly and catches two mutants that the design's own testbench misses.
      - Both testbenches
      - ``fellfield_ecc_tb`` alone
    * - Lines
-     - 99.44% (1,785 of 1,795)
+     - 99.45% (1,796 of 1,806)
      - 99.4%
    * - Branches
-     - 98.85% (774 of 783)
+     - 98.86% (778 of 787)
      - 98.6%
    * - Mutants, all modules
      - 28 of 30
