@@ -438,8 +438,10 @@ Besides resets and barriers, ``fe_wr_ready`` is low in the cycle after a
 write is taken that may have to wait for one of these, and stays low until
 the write has moved on:
 
-* no entry, no place among the open entries, or no row of the pending data
-  store is free (the place among the open entries is tested for every write)
+* no entry or no row of the pending data store is free, or no place among
+  the open entries is free and the write does not enable all 32 bytes (a
+  write outside the region with some bytes enabled may therefore wait a
+  cycle that it does not need)
 * another entry's old data merges in the next cycle and has the store's
   write port
 * the codeword has a closed entry (see Requests that meet)
