@@ -147,7 +147,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 |---|---|
 | the reference model's unit tests | `model/` |
 | the test of the eco stage's swap check (`tests/cases/swap_check_test.tcl`) | cells built from the platform's LEFs |
-| `signoff run --only lock,design,bench,coverage,mutants` | the RTL, the testbench and the locked limits |
+| `signoff run --only lock,design,bench,coverage,mutants` | the RTL, the testbench, the revised write path's testbench (`tests/cases/revision_tb.sv`, an extra bench) and the locked limits |
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
 | the write-rate check and its failing input (`make rates`, `make rates-bad`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
