@@ -419,6 +419,51 @@ means that the stage did not produce the figure.
      - 0 edges
      - 0 after the eco route; DRC check passes
      - 106,053 cells
+   * - 45
+     - 57770c7, base, ``make finish`` of the revised write path
+     - placement repair, stopped by its 60% utilization cap (RSZ-0025)
+     - -26.2 (placement, ideal clocks)
+     - -0.25
+     - \-
+     - \-
+     - \-
+     - 118,608 cells after synthesis, 59.5% at the floorplan
+   * - 46
+     - c9d7100, base, ``make finish`` with the cap at 64%
+     - global placement, stopped for two RTL timing changes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 47
+     - d62adeb, base, ``make finish``
+     - synthesis, stopped when ``make rates`` failed on that RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 48
+     - 8463ffb, base, ``make finish``
+     - global routing, stopped for two RTL timing changes
+     - -26.35 (after the tree, placement parasitics)
+     - -1.71
+     - +10.0
+     - \-
+     - \-
+     - 118,763 cells after synthesis
+   * - 49
+     - 20771ea, base, ``make route``
+     - global routing, failed with congestion (GRT-0116)
+     - -20.04 (after the tree, placement parasitics)
+     - -0.45
+     - +10.0
+     - 151 edges, 2,116,749 um of wire
+     - \-
+     - 116,944 cells after synthesis, 59.5% at the floorplan
 
 Records:
 
@@ -475,3 +520,5 @@ Records:
   register tree link timed and routed as a comb and splits of nets that its
   incremental route detours, on run 42's route, to SIGNOFF PASS:
   ``run44.rst``.
+- Runs 45 to 49, the revised write path and check-line cache from
+  synthesis, none of them to the ``eco`` stage: ``run45.rst``.

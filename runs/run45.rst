@@ -83,7 +83,27 @@ router was in its sixth extra iteration against overflow after 13 minutes.
 Run 49
 ------
 
-Run 49 is ``make route`` of 20771ea.
+Run 49 is ``make route`` of 20771ea. After the clock tree it read -20.04 ps,
+TNS -0.45 ns, hold +10.0 ps. The row mask and the store address had left the
+worst paths. The worst were now the registered pull mask, ``request_mask``
+(-20.0 ps, 20 endpoints, from the data FIFO's head through the 32-entry
+select with the request's load enable), the west-edge compares (about -15
+ps) and five write-data pins of the check-line macros.
+
+Global routing ran its 30 extra iterations in 52 minutes and stopped::
+
+    Total          6180588       3093243           50.05%             5 /  1 / 151
+    [INFO GRT-0018] Total wirelength: 2116749 um
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 151 overflowing edges, 93 were on M6, 28 on M4, 22 on M2 and 8 on
+M7. The congestion report places 88 of its regions at x 40 to 62 um and
+y 100 to 180 um, where 566 registers of the write path lie in ``4_cts.odb``.
+The wire, 2.12 m, is 38% longer than the 1.53 m of run 42's global route, on which release 1.2 was built, for 23% more
+cells. Run 50 lowers the placement density from 0.60 to 0.55
+(49a86d2), so that the placer spreads those cells, and is judged at global
+routing.
 
 Not done
 --------
