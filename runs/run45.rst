@@ -97,13 +97,13 @@ Global routing ran its 30 extra iterations in 52 minutes and stopped::
     [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Of the 151 overflowing edges, 93 were on M6, 28 on M4, 22 on M2 and 8 on
-M7. The congestion report places 88 of its regions at x 40 to 62 um and
-y 100 to 180 um, where 566 registers of the write path lie in ``4_cts.odb``.
-The wire, 2.12 m, is 38% longer than the 1.53 m of run 42's global route, on which release 1.2 was built, for 23% more
-cells. Run 50 lowers the placement density from 0.60 to 0.55
-(49a86d2), so that the placer spreads those cells, and is judged at global
-routing.
+Of the 151 overflowing edges, 93 were on M6, 28 on M4, 22 on M2 and 8 on M7.
+The congestion report places 88 of its regions at x 40 to 62 um and y 100 to
+180 um, where 566 registers of the write path lie in ``4_cts.odb``. The wire,
+2.12 m, is 38% longer than the 1.53 m of run 42's global route, on which
+release 1.2 was built, for 23% more cells. Run 50 lowers the placement density
+from 0.60 to 0.55 (49a86d2), so that the placer spreads those cells, and is
+judged at global routing.
 
 Not done
 --------
