@@ -58,10 +58,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# Global routing of the revised write path ended with 151 overflowing edges, most of them on M6 and M4
-# at x 40 to 60 um and y 100 to 180 um, where 566 of the write path's registers lie (run 49), so the
-# placer spreads the cells further.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.60
 # The timing-driven placer repairs the design virtually in each timing iteration, and its first
 # repair alone ran past 10 minutes here, against 8 for a whole repair_design.
 export GPL_TIMING_DRIVEN = 0
