@@ -4,6 +4,12 @@
 set ::env(TNS_END_PERCENT) 10
 set ::env(SKIP_LAST_GASP) 1
 
+# routing capacity
+# The revised write path left 151 overflowing edges after 30 extra iterations with the platform's
+# 25% capacity reduction, and the router asked for 12% (GRT-0704, run 49). The placer cannot spread
+# the cells further, since the free area already holds them at a density of 0.68.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
+
 # repair margins after global routing
 # Detailed routing lengthened the nets that set slack and slew after this repair (run 35 left
 # +0.03 ps and 32 slew misses here, run 36 read -62.8 ps and 665 slew misses once extracted),
