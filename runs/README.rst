@@ -464,6 +464,24 @@ means that the stage did not produce the figure.
      - 151 edges, 2,116,749 um of wire
      - \-
      - 116,944 cells after synthesis, 59.5% at the floorplan
+   * - 50
+     - 49a86d2, base, ``make route`` with placement density 0.55
+     - placement, stopped; the placer raised the density to 0.68
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 51
+     - f2b74a1, base, ``make route`` with 12% routing capacity reduction
+     - RUN51_STAGE
+     - RUN51_WNS
+     - RUN51_TNS
+     - RUN51_HOLD
+     - RUN51_OVERFLOW
+     - RUN51_DRC
+     - 116,944 cells after synthesis
 
 Records:
 
@@ -520,5 +538,5 @@ Records:
   register tree link timed and routed as a comb and splits of nets that its
   incremental route detours, on run 42's route, to SIGNOFF PASS:
   ``run44.rst``.
-- Runs 45 to 49, the revised write path and check-line cache from
+- Runs 45 to 51, the revised write path and check-line cache from
   synthesis, none of them to the ``eco`` stage: ``run45.rst``.

@@ -1,12 +1,12 @@
-Runs 45 to 49: the revised write path from synthesis
+Runs 45 to 51: the revised write path from synthesis
 ======================================================
 
-Runs 45 to 49 are the flow of the revised write path and check-line cache
+Runs 45 to 51 are the flow of the revised write path and check-line cache
 (design plan, Write path and Pending entries), from synthesis on the floorplan,
 grid and clock plan of release 1.2, at 8 threads. None of them reached the
 ``eco`` stage. Each was stopped or failed at a point that led to a change of
-the RTL or of the placement repair, and the changes are below. The figures of
-run 49 are those of the last stage that it reached when this record was
+the RTL or of the flow settings, and the changes are below. The figures of
+run 51 are those of the last stage that it reached when this record was
 written.
 
 Synthesis and the floorplan
@@ -101,9 +101,23 @@ Of the 151 overflowing edges, 93 were on M6, 28 on M4, 22 on M2 and 8 on M7.
 The congestion report places 88 of its regions at x 40 to 62 um and y 100 to
 180 um, where 566 registers of the write path lie in ``4_cts.odb``. The wire,
 2.12 m, is 38% longer than the 1.53 m of run 42's global route, on which
-release 1.2 was built, for 23% more cells. Run 50 lowers the placement density
-from 0.60 to 0.55 (49a86d2), so that the placer spreads those cells, and is
-judged at global routing.
+release 1.2 was built, for 23% more cells.
+
+Runs 50 and 51
+--------------
+
+Run 50 lowered the placement density from 0.60 to 0.55 (49a86d2) so that the
+placer would spread those cells. The placer did not take it::
+
+    [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
+    Automatically adjusting to uniform density 0.6800.
+
+Run 51 read the same warning for 0.60, so runs 49 and 50 were both placed at
+a uniform 0.68 and the density cannot spread the cells in this outline. Run
+50 was stopped after placement and the density set back to 0.60. Run 51
+(f2b74a1) gives global routing a capacity reduction of 12% on M2 to M7 in
+place of the platform's 25%, as the router's warning asked, and is judged
+at global routing and, if it gets there, at detailed routing.
 
 Not done
 --------
