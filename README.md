@@ -116,9 +116,14 @@ Open, each a row of `signoff/pending` with its figure and cause:
 - the starting utilization of the revised RTL, 59.5% against 54% in the
   fixed outline.
 
-Not yet done for the revised RTL: its layout, from synthesis to sign-off,
-the hand-off views, the integration notes and the skew schedule, which all
-still describe release 1.2.
+Not yet done for the revised RTL: its layout from global routing to
+sign-off, the hand-off views, the integration notes and the skew schedule,
+which all still describe release 1.2. Runs 45 to 51 (`runs/run45.rst`) took
+it through placement (setup met) and the clock tree (-20.0 ps at SS with
+placement parasitics) to global routing. With the platform's 25% routing
+capacity reduction that ended with 151 overflowing edges around the write
+path's registers (run 49). With 12% it ended without overflow (run 51, 1.85 m
+of wire). No detailed route of the revised RTL has been judged.
 
 ## Building and testing
 
@@ -155,7 +160,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 509 s on a clean clone of e1dd337 at 8 threads.
+`make finish` and `make signoff` only. `.ci/run` took 774 s on a clean clone of 35fcc87 at 8 threads, with a flow run beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
