@@ -475,12 +475,12 @@ means that the stage did not produce the figure.
      - \-
    * - 51
      - f2b74a1, base, ``make route`` with 12% routing capacity reduction
-     - RUN51_STAGE
-     - RUN51_WNS
-     - RUN51_TNS
-     - RUN51_HOLD
-     - RUN51_OVERFLOW
-     - RUN51_DRC
+     - global routing and its repairs, stopped before detailed routing
+     - -15.0 (after global routing, its parasitics)
+     - -0.03
+     - -15.9 (repair unfinished)
+     - 0 edges, 1,846,981 um of wire
+     - \-
      - 116,944 cells after synthesis
 
 Records:

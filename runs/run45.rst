@@ -119,6 +119,20 @@ a uniform 0.68 and the density cannot spread the cells in this outline. Run
 place of the platform's 25%, as the router's warning asked, and is judged
 at global routing and, if it gets there, at detailed routing.
 
+Global routing of run 51 ended after 26 extra iterations with no overflow::
+
+    Total          7147224       2736887           38.29%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1846981 um
+
+The repair after it, with the global route's parasitics and its 20 ps setup
+margin, started from -174.9 ps (563 endpoints, the worst at the write data of
+a check-line macro) and ended at -15.0 ps on 103 endpoints, the worst again a
+west-edge compare (``w2_match_low[27]``). The hold repair that followed read
+-28.5 ps at scan inputs of the pending table (``entry_addr`` SI pins) and was
+at -15.9 ps when the run was stopped, before detailed routing, so that this
+work could be recorded. Whether the 12% reduction leaves detailed routing
+clean was not judged.
+
 Not done
 --------
 
