@@ -26,6 +26,10 @@ the specification's partial-write and write-stream rates (design plan, Write
 path and Pending entries). The layout of the revised RTL is not yet closed,
 so the hand-off database is still release 1.2, which commit 70b8162 builds
 with the RTL of that commit. The layout figures below are release 1.2's.
+`git checkout 70b8162` and `make signoff` give release 1.2 again, while
+`make finish` on this commit builds the revised RTL, whose global routing
+needs the 12% capacity reduction of `flow/pre_grt.tcl` and whose detailed
+route has not been judged.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
