@@ -32,6 +32,11 @@ TESTS = {
     "scatter": ["scatter_gbps", "scatter_refused_cycles", "read_latency_cycles"],
     "evict": ["evict_gbps", "evict_refused_cycles", "evict_dfi_write_share", "read_latency_cycles"],
     "mixed": ["mixed_gbps", "mixed_refused_cycles", "read_latency_cycles"],
+    "interleave": ["interleave_gbps", "interleave_refused_cycles", "read_latency_cycles"],
+    "stride": ["stride_gbps", "stride_refused_cycles", "read_latency_cycles"],
+    "partial_full": ["partial_full_gbps", "partial_full_refused_cycles", "partial_full_refused_full_cycles",
+                     "partial_full_refused_partial_cycles", "partial_full_burst_cycles",
+                     "partial_full_rd_old_interval_cycles", "read_latency_cycles"],
 }
 
 # Targets from the Fellfield-ECC design plan, sections Pending entries and Macro access budget. A figure is
@@ -39,7 +44,11 @@ TESTS = {
 # one is given. The tolerance covers events cut by the window edges. At the target rates a window holds at
 # least 170 RD_OLD requests (1,500 cycles at 8.6) or 2,400 codewords, so one event either side moves an interval
 # by under 0.6% and a throughput by under 0.05%, and one line moves the evicting stream by 0.3%. That stream is
-# bounded by the DFI write beats, eight WR_DATA and two WR_CHECK for every line.
+# bounded by the DFI write beats, eight WR_DATA and two WR_CHECK for every line. The interleaved and strided
+# streams are measured over one whole pass, so their tolerance covers only the rounding of the figure. The
+# bursts of partial and full writes are measured over 12 whole bursts, each at least one entry life of 138
+# cycles, and a burst at either end of the window that starts a cycle early or late moves the figure by under
+# 0.1%, so the partial-write tolerance of 1% is kept.
 #   figure, entries, specification, derived bound, sense, tolerance, pending key
 TARGETS = [
     ("partial_rd_old_interval_cycles", 32, 4.0, 4.31, "at most", 0.01, "partial_write_interval"),
@@ -52,6 +61,10 @@ TARGETS = [
     ("scatter_refused_cycles", None, 0, None, "at most", 0.0, "write_stream_throughput"),
     ("evict_gbps", None, None, 23.04, "at least", 0.01, "write_stream_throughput"),
     ("mixed_gbps", None, 28.8, None, "at least", 0.002, None),
+    ("interleave_gbps", None, None, 14.4, "at least", 0.002, "interleaved_stream_throughput"),
+    ("stride_gbps", None, None, 14.4, "at least", 0.002, "interleaved_stream_throughput"),
+    ("partial_full_gbps", 16, None, 16.70, "at least", 0.01, "partial_full_throughput"),
+    ("partial_full_gbps", 32, None, 20.03, "at least", 0.01, "partial_full_throughput"),
     ("read_latency_cycles", None, 11, None, "exactly", 0.0, None),
 ]
 

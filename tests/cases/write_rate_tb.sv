@@ -54,6 +54,10 @@ module write_rate_tb;
   localparam int EVICT_LEAD = 500;
   localparam int STREAM_WINDOW = 3000;
   localparam longint OPEN_END = 64'h7fff_ffff_ffff_ffff;
+  localparam int CROSS_LINES = 96;
+  localparam int MIX_FULL_WRITES = 64;
+  localparam int MIX_LEAD_BURSTS = 6;
+  localparam int MIX_WINDOW_BURSTS = 12;
 
   // Partial writes to fresh lines stop within 512 lines at one every 4.25 cycles, because every later fill
   // evicts a line that an earlier write made dirty, and its write-back adds a fifth request on fe_mrq.
@@ -176,6 +180,8 @@ module write_rate_tb;
 
   typedef held_write_t held_queue_t [$];
 
+  typedef int codeword_list_t [$];
+
   typedef struct {
     int op;
     int address;
@@ -270,9 +276,15 @@ module write_rate_tb;
   bit partial_fresh;
   int partial_lines [$];
   bit stream_on;
-  int stream_lines [$];
+  int stream_codewords [$];
   int stream_position;
   int stream_read_share;
+  bit mix_on;
+  int mix_position;
+  int mix_partials [$];
+  int mix_partial_next;
+  int mix_fulls [$];
+  int mix_full_next;
 
   // window counters
 
@@ -283,6 +295,8 @@ module write_rate_tb;
   int stream_lead;
   longint window_writes;
   longint window_refused;
+  longint window_refused_full;
+  longint window_refused_partial;
   longint window_rd_old;
   longint window_rd_fill;
   longint window_wr_data;
@@ -461,7 +475,11 @@ module write_rate_tb;
   function automatic void observe_write_port(longint now);
     if (!write_presented) return;
     if (fe_wr_ready === 1'b0) begin
-      if (in_window(now)) window_refused++;
+      if (in_window(now)) begin
+        window_refused++;
+        if (presented.enables == ALL_BYTES) window_refused_full++;
+        else window_refused_partial++;
+      end
       return;
     end
     if (fe_wr_ready !== 1'b1) begin
@@ -823,6 +841,8 @@ module write_rate_tb;
         write_presented = 1;
       end else if (partial_on) begin
         present_partial();
+      end else if (mix_on) begin
+        present_mix(next);
       end else if (stream_on) begin
         if (stream_read_share > 0 && random_range(0, 99) < stream_read_share) begin
           if (!beat && stream_read(beat_address, beat_tag)) begin
@@ -919,16 +939,47 @@ module write_rate_tb;
       window_from = next;
       window_to = OPEN_END;
     end
-    if (pass_window && stream_position == stream_lead + 8 * stream_lines.size()) begin
+    if (pass_window && stream_position == stream_lead + stream_codewords.size()) begin
       window_to = next;
       window_length = next - window_from;
       stream_on = 0;
       return;
     end
-    position = stream_position % (8 * stream_lines.size());
-    presented = '{cfg: 0, address: codeword(stream_lines[position / 8], position % 8), data: random_beat(), enables: ALL_BYTES};
+    position = stream_position % stream_codewords.size();
+    presented = '{cfg: 0, address: stream_codewords[position], data: random_beat(), enables: ALL_BYTES};
     write_presented = 1;
     stream_position++;
+  endfunction
+
+  // The window opens at the first partial write of a burst and closes at the first one of a later burst,
+  // so that it holds whole bursts.
+  function automatic void present_mix(longint next);
+    int period;
+    int phase;
+    int burst;
+    period = PENDING_ENTRIES + MIX_FULL_WRITES;
+    phase = mix_position % period;
+    burst = mix_position / period;
+    if (phase == 0 && burst == MIX_LEAD_BURSTS) begin
+      window_from = next;
+      window_to = OPEN_END;
+    end
+    if (phase == 0 && burst == MIX_LEAD_BURSTS + MIX_WINDOW_BURSTS) begin
+      window_to = next;
+      window_length = next - window_from;
+      mix_on = 0;
+      return;
+    end
+    if (phase < PENDING_ENTRIES) begin
+      presented = '{cfg: 0, address: mix_partials[mix_partial_next % mix_partials.size()], data: random_beat(),
+                    enables: random_partial_enables()};
+      mix_partial_next++;
+    end else begin
+      presented = '{cfg: 0, address: mix_fulls[mix_full_next % mix_fulls.size()], data: random_beat(), enables: ALL_BYTES};
+      mix_full_next++;
+    end
+    write_presented = 1;
+    mix_position++;
   endfunction
 
   // Reads keep clear of the next writes of the stream, because a write must not be given while a read of
@@ -938,11 +989,11 @@ module write_rate_tb;
     int position;
     address = 0;
     tag = 0;
-    size = 8 * stream_lines.size();
+    size = stream_codewords.size();
     for (int tries = 0; tries < 64; tries++) begin
       position = random_range(0, size - 1);
       if ((position - stream_position % size + size) % size < READ_CLEARANCE) continue;
-      address = codeword(stream_lines[position / 8], position % 8);
+      address = stream_codewords[position];
       if (!quiet(address)) continue;
       tag = allocate_host_tag();
       return tag >= 0;
@@ -989,7 +1040,8 @@ module write_rate_tb;
   function automatic bit engine_idle();
     return write_queue.size() == 0 && !write_presented && !barrier_active && writes_held == 0 && pulls.size() == 0
         && beats.size() == 0 && engine_reads.size() == 0 && !fill_second_due && responses.size() == 0
-        && read_queue.size() == 0 && retries.size() == 0 && readback_lines.size() == 0 && !partial_on && !stream_on;
+        && read_queue.size() == 0 && retries.size() == 0 && readback_lines.size() == 0 && !partial_on && !stream_on
+        && !mix_on;
   endfunction
 
   task automatic wait_idle();
@@ -1041,6 +1093,14 @@ module write_rate_tb;
     configure(REG_REGION_BASE, REGION_BASE);
     configure(REG_REGION_LIMIT, REGION_BASE + REGION_SIZE);
   endtask
+
+  function automatic codeword_list_t line_order(int lines [$]);
+    codeword_list_t codewords;
+    foreach (lines[i]) begin
+      for (int slice_number = 0; slice_number < 8; slice_number++) codewords.push_back(codeword(lines[i], slice_number));
+    end
+    return codewords;
+  endfunction
 
   task automatic make_resident();
     for (int line = 0; line < CACHE_LINES; line++) begin
@@ -1102,8 +1162,8 @@ module write_rate_tb;
 
   // The window of a pass opens at the write numbered `lead` and closes when the pass has written every
   // codeword of its lines once.
-  task automatic run_stream(string name, int lines [$], int read_share, int lead, bit pass);
-    stream_lines = lines;
+  task automatic run_stream(string name, int codewords [$], int read_share, int lead, bit pass);
+    stream_codewords = codewords;
     stream_position = 0;
     stream_read_share = read_share;
     stream_lead = lead;
@@ -1125,7 +1185,7 @@ module write_rate_tb;
     int lines [$];
     make_resident();
     for (int line = CACHE_LINES; line < 2 * CACHE_LINES; line++) lines.push_back(line);
-    run_stream("evict", lines, 0, EVICT_LEAD, 0);
+    run_stream("evict", line_order(lines), 0, EVICT_LEAD, 0);
     $display("FIGURE evict_dfi_write_share %0.3f", real'(window_write_beats) / real'(window_length));
     if (window_wr_check == 0) fail("no WR_CHECK in the window, so no dirty line was evicted");
   endtask
@@ -1134,8 +1194,68 @@ module write_rate_tb;
     int lines [$];
     make_resident();
     for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
-    run_stream("mixed", lines, READ_SHARE, STREAM_LEAD, 0);
+    run_stream("mixed", line_order(lines), READ_SHARE, STREAM_LEAD, 0);
     if (window_reads == 0) fail("no read decoded in the window");
+  endtask
+
+  // two lines at a time, codeword by codeword
+  task automatic test_interleave();
+    int lines [$];
+    int codewords [$];
+    make_resident();
+    for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
+    shuffle(lines);
+    for (int pair = 0; pair < CROSS_LINES / 2; pair++) begin
+      for (int slice_number = 0; slice_number < 8; slice_number++) begin
+        codewords.push_back(codeword(lines[2 * pair], slice_number));
+        codewords.push_back(codeword(lines[2 * pair + 1], slice_number));
+      end
+    end
+    run_stream("interleave", codewords, 0, STREAM_LEAD, 1);
+  endtask
+
+  // one codeword of each line in set order, then the next codeword of each
+  task automatic test_stride();
+    int first;
+    int codewords [$];
+    make_resident();
+    first = random_range(0, CACHE_LINES - 1);
+    for (int slice_number = 0; slice_number < 8; slice_number++) begin
+      for (int step = 0; step < CROSS_LINES; step++) codewords.push_back(codeword((first + step) % CACHE_LINES, slice_number));
+    end
+    run_stream("stride", codewords, 0, STREAM_LEAD, 1);
+  endtask
+
+  // Bursts of partial writes to lines 256 to 511, each as long as the open places, alternate with full writes
+  // through lines 0 to 255, so that every burst finds the places of the burst before it in use.
+  task automatic test_partial_full();
+    longint expected;
+    make_resident();
+    mix_partials.delete();
+    mix_fulls.delete();
+    for (int line = CACHE_SETS; line < CACHE_LINES; line++) begin
+      for (int slice_number = 0; slice_number < 8; slice_number++) mix_partials.push_back(codeword(line, slice_number));
+    end
+    shuffle(mix_partials);
+    for (int line = 0; line < CACHE_SETS; line++) begin
+      for (int slice_number = 0; slice_number < 8; slice_number++) mix_fulls.push_back(codeword(line, slice_number));
+    end
+    mix_position = 0;
+    mix_partial_next = 0;
+    mix_full_next = 0;
+    mix_on = 1;
+    while (mix_on) tick(1);
+    wait_idle();
+    window_summary();
+    expected = longint'(MIX_WINDOW_BURSTS) * (PENDING_ENTRIES + MIX_FULL_WRITES);
+    if (window_writes != expected) fail($sformatf("%0d writes taken in the window, expected %0d", window_writes, expected));
+    if (window_rd_old == 0) fail("no RD_OLD taken in the window");
+    $display("FIGURE partial_full_gbps %0.2f", gigabytes(window_writes));
+    $display("FIGURE partial_full_refused_cycles %0d", window_refused);
+    $display("FIGURE partial_full_refused_full_cycles %0d", window_refused_full);
+    $display("FIGURE partial_full_refused_partial_cycles %0d", window_refused_partial);
+    $display("FIGURE partial_full_burst_cycles %0.2f", real'(window_length) / real'(MIX_WINDOW_BURSTS));
+    $display("FIGURE partial_full_rd_old_interval_cycles %0.3f", interval(window_rd_old));
   endtask
 
   // read back every written codeword, then flush and compare the dram image with the model
@@ -1145,6 +1265,7 @@ module write_rate_tb;
     int mismatches;
     partial_on = 0;
     stream_on = 0;
+    mix_on = 0;
     if (errors == 0) begin
       foreach (model[address]) begin
         if (readback_lines.size() == 0 || readback_lines[$] != line_of(address)) readback_lines.push_back(line_of(address));
@@ -1202,6 +1323,10 @@ module write_rate_tb;
     stream_on = 0;
     stream_position = 0;
     stream_read_share = 0;
+    mix_on = 0;
+    mix_position = 0;
+    mix_partial_next = 0;
+    mix_full_next = 0;
     window_from = -1;
     window_to = -1;
     window_length = 1;
@@ -1209,6 +1334,8 @@ module write_rate_tb;
     stream_lead = 0;
     window_writes = 0;
     window_refused = 0;
+    window_refused_full = 0;
+    window_refused_partial = 0;
     window_rd_old = 0;
     window_rd_fill = 0;
     window_wr_data = 0;
@@ -1282,16 +1409,19 @@ module write_rate_tb;
           "stream": begin
             make_resident();
             for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
-            run_stream("stream", lines, 0, STREAM_LEAD, 1);
+            run_stream("stream", line_order(lines), 0, STREAM_LEAD, 1);
           end
           "scatter": begin
             make_resident();
             for (int line = 0; line < CACHE_LINES; line++) lines.push_back(line);
             shuffle(lines);
-            run_stream("scatter", lines, 0, STREAM_LEAD, 1);
+            run_stream("scatter", line_order(lines), 0, STREAM_LEAD, 1);
           end
           "evict": test_evict();
           "mixed": test_mixed();
+          "interleave": test_interleave();
+          "stride": test_stride();
+          "partial_full": test_partial_full();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
