@@ -12,12 +12,12 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 include flow/flow.mk
 
 .PHONY: all ci flow-checks model-test swap-check-test function four-state scan-shift early floorplan-check model signoff clean \
-  layout-checks clock-report cell-mix skew-schedule views rates rates-bad
+  layout-checks clock-report cell-mix skew-schedule views rates rates-bad rates-bad-interleave
 
 all: finish
 
 # checks run on every landing; the sign-off checks of the sources run beside the flow
-ci: model-test swap-check-test four-state function rates rates-bad flow-checks
+ci: model-test swap-check-test four-state function rates rates-bad rates-bad-interleave flow-checks
 
 flow-checks: early floorplan-check
 
@@ -51,6 +51,18 @@ rates-bad:
 	if [ $$status -ne 1 ]; then echo "rates-bad: the rate check gave exit $$status, expected 1"; exit 1; fi; \
 	if ! grep -q '^read_latency_cycles .* FAIL$$' <<< "$$output"; then echo "rates-bad: the bad read latency did not fail"; exit 1; fi; \
 	echo "rates-bad: the rate check failed on the bad figure, as it must"
+
+# The interleaved, strided and burst rates of this file lie just outside their tolerances, and each must fail
+# at both sizes. The file is judged without signoff/pending, so that a row listed there cannot hide a miss.
+rates-bad-interleave:
+	status=0; output=$$(python3 scripts/rate_check.py --figures tests/cases/rate_figures_bad_interleave.txt --pending /dev/null 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "rates-bad-interleave: the rate check gave exit $$status, expected 1"; exit 1; fi; \
+	for figure in interleave_gbps stride_gbps partial_full_gbps; do for entries in 16 32; do \
+	  if ! grep -q "^$$figure  *$$entries .* FAIL$$" <<< "$$output"; then \
+	    echo "rates-bad-interleave: $$figure at $$entries entries did not fail"; exit 1; fi; \
+	done; done; \
+	echo "rates-bad-interleave: the rate check failed on each bad figure, as it must"
 
 early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_ODB) -j 4 --out build/signoff/early

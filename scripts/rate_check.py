@@ -186,10 +186,10 @@ def read_figures(path):
     return results, problems
 
 
-def pending_keys():
-    if not PENDING.exists():
+def pending_keys(path):
+    if not path.exists():
         return set()
-    return {line.split()[0] for line in PENDING.read_text().splitlines() if line.strip()}
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip()}
 
 
 def collect(results, problems):
@@ -256,6 +256,7 @@ def main():
     parser = argparse.ArgumentParser(description="Measures the write rates at the pins and judges them.")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "rates", help="build folder")
     parser.add_argument("--figures", type=pathlib.Path, help="judge this figures file instead of running")
+    parser.add_argument("--pending", type=pathlib.Path, default=PENDING, help="pending rows that make a miss OPEN")
     options = parser.parse_args()
     started = time.time()
 
@@ -264,7 +265,7 @@ def main():
     else:
         results, problems = run_all(options.build.resolve())
     values = collect(results, problems)
-    rows, verdicts = judge(values, pending_keys())
+    rows, verdicts = judge(values, pending_keys(options.pending))
 
     print_table(rows)
     for problem in problems:
