@@ -456,7 +456,9 @@ for each finding below.
      - The place is tested only for a write whose byte enables from the pins
        are not all set. A write outside the region with some bytes enabled
        may still wait a cycle.
-     - ``revision_tb`` test ``open_full``
+     - ``revision_tb`` test ``open_full``; ``make rates``, test
+       ``partial_full``, which misses its bound in the design plan under
+       Macro access budget
    * - R7
      - Streams that change line within a check row run at half rate
      - Two interleaved streams, or a stream through codeword 0 of
@@ -466,8 +468,8 @@ for each finding below.
      - No change. The rate of one codeword per cycle is given for streams
        that write each line's codewords in turn, with the lines in any order,
        and half rate is stated for the others under Macro access budget.
-     - ``make rates``, tests ``stream`` and ``scatter``; the half rate is not
-       measured
+     - ``make rates``, tests ``stream`` and ``scatter`` for streams by line,
+       ``interleave`` and ``stride`` for the half rate, which both miss
    * - R8
      - The entry life was one cycle short
      - The hinted line state is in the buffer a cycle later than the table

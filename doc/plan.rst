@@ -529,15 +529,25 @@ read for the next line is made about five cycles before its first slice
 reaches the cache, and such a stream runs at one codeword per cycle with its
 lines in any set order. Streams that interleave lines, or that change line
 within the two slices of a check row, pair no slices in the merge buffer and
-outrun the two entries of the line-state buffer, and they run at about half
-rate. A read stream through absent lines gets RETRY for every codeword of a
-line until its fill returns, and takes 18 DFI beats for each line of eight
+outrun the two entries of the line-state buffer. Each of their slice writes
+then holds the one-row merge buffer for a read of the row's other slice and a
+row write, and each codeword can need its line state written back and fetched
+again, two tag accesses for one codeword instead of two for eight. Either
+budget bounds such streams at one codeword every two cycles (14.4 GB/s). A
+read stream through absent lines gets RETRY for every codeword of a line
+until its fill returns, and takes 18 DFI beats for each line of eight
 codewords. A stream through more lines than the cache holds evicts a dirty
 line for every line it writes, and fe_mrq and the DFI carry two WR_CHECK
 requests and beats beside the eight WR_DATA, so such a stream is bounded at
 eight codewords in ten cycles (23.04 GB/s). A partial write with its slice
 resident uses three tag accesses, so one every 4.31 cycles keeps the tag
-macro busy in 70% of cycles, and fe_mrq carries two requests for it. Random full writes
+macro busy in 70% of cycles, and fe_mrq carries two requests for it. Partial
+and full writes are taken in order, so a partial write that finds every open
+place in use holds the full writes behind it. A burst of ``PENDING_ENTRIES``
+partial writes followed by F full writes can therefore start no more often
+than once every max(``PENDING_ENTRIES`` + F, 138) cycles, 138 being the open
+entry's life. With F = 64 the bound is 80 writes in 138 cycles at 16 entries
+(16.70 GB/s) and 96 at 32 (20.03 GB/s). Random full writes
 that miss on clean victims, or that each make a clean line dirty, cost two tag
 accesses for one write beat, so the budget allows them one every two cycles
 at best. Full rate is not promised for them.
@@ -560,6 +570,19 @@ at best. Full rate is not promised for them.
    * - Full writes to random lines
      - Not full rate, one every two cycles at best
      - One every 4.39 cycles (bench run test=write)
+   * - Two streams through resident lines, interleaved codeword by codeword,
+       and a stream through one codeword of each of 96 lines in set order
+     - One codeword every two cycles (14.4 GB/s)
+     - 6.59 GB/s (6.58 to 6.62) and 7.20 GB/s on seeds 1 to 20 at 16 and 32
+       entries, one codeword every 4.4 and 4.0 cycles, not met (``make
+       rates``, tests interleave and stride, e5d5278)
+   * - Bursts of ``PENDING_ENTRIES`` partial writes to resident slices, each
+       followed by 64 full writes through resident lines, one write offered
+       per cycle
+     - 16.70 GB/s at 16 entries, 20.03 GB/s at 32
+     - 11.59 GB/s (11.19 to 11.82) at 16 entries and 10.27 GB/s (10.21 to
+       10.32) at 32 on seeds 1 to 20, a burst every 199 and 269 cycles, not
+       met (``make rates``, test partial_full, e5d5278)
 
 Clocks and modes
 ----------------

@@ -535,6 +535,29 @@ with user primitives that Verilator cannot read.
        one codeword offered per cycle
      - 3,000 cycles, after 200
      - ``mixed_gbps``, ``mixed_refused_cycles``
+   * - ``interleave``
+     - Full writes, one offered per cycle, through 96 resident lines of a
+       seeded shuffle taken two at a time and written codeword by codeword
+       (line A codeword 0, line B codeword 0, line A codeword 1, and so on)
+     - One pass of 768 codewords, after 200
+     - ``interleave_gbps``, ``interleave_refused_cycles``
+   * - ``stride``
+     - Full writes, one offered per cycle, to codeword 0 of 96 consecutive
+       resident lines from a seeded start, so the sets come in order, then
+       to codeword 1 of each, and so on
+     - One pass of 768 codewords, after 200
+     - ``stride_gbps``, ``stride_refused_cycles``
+   * - ``partial_full``
+     - Bursts of ``PENDING_ENTRIES`` partial writes with random byte enables
+       to a seeded shuffle of the codewords of lines 256 to 511, each
+       followed by 64 full writes through lines 0 to 255 in line order, all
+       lines resident and one write offered per cycle
+     - 12 bursts, after 6
+     - ``partial_full_gbps``, ``partial_full_refused_cycles``, split into
+       ``partial_full_refused_full_cycles`` and
+       ``partial_full_refused_partial_cycles`` by the write refused,
+       ``partial_full_burst_cycles`` and
+       ``partial_full_rd_old_interval_cycles``
 
 Every test also prints ``read_latency_cycles``, the longest time from a HOST
 beat to its response. Once a cache is full of lines that partial writes have
@@ -557,7 +580,11 @@ the rate's key (``partial_write_interval`` for partial writes,
 that fails, a run without BENCH PASS, a missing figure and an unparsed line
 fail the check. ``make rates-bad`` judges
 ``tests/cases/rate_figures_bad.txt``, the figures of seed 1 with one read
-latency of 12 cycles, and passes only when the check fails on it.
+latency of 12 cycles, and passes only when the check fails on it. ``make
+rates-bad-interleave`` judges ``tests/cases/rate_figures_bad_interleave.txt``,
+the figures of seed 1 at commit e5d5278 with the interleaved, strided and
+burst rates set just outside their tolerances at both sizes, without
+``signoff/pending``, and passes only when each of those six rows fails.
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +650,70 @@ The check also failed on one intermediate revision (commit d62adeb), whose
 hint of the write in the merge stage passed through two registers: the
 scattered stream refused up to 2 cycles on some seeds (28.79 GB/s), and the
 check ended RATE CHECK FAIL on ``scatter_refused_cycles``.
+
+At commit e5d5278 (the RTL of 20771ea) the three tests added for design
+review findings R6 and R7 missed their bounds at both sizes, and the check
+ended RATE CHECK FAIL in 83 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 26 16 12
+
+   * - Figure (``make rates``, commit e5d5278, seeds 1 to 20)
+     - Entries
+     - Mean (min to max)
+     - Target
+     - Verdict
+   * - ``interleave_gbps``
+     - 16, 32
+     - 6.59 (6.58 to 6.62)
+     - 14.4, derived
+     - FAIL
+   * - ``stride_gbps``
+     - 16, 32
+     - 7.20 on every seed
+     - 14.4, derived
+     - FAIL
+   * - ``partial_full_gbps``
+     - 16
+     - 11.59 (11.19 to 11.82)
+     - 16.70, derived
+     - FAIL
+   * - ``partial_full_gbps``
+     - 32
+     - 10.27 (10.21 to 10.32)
+     - 20.03, derived
+     - FAIL
+   * - ``partial_full_burst_cycles``
+     - 16, 32
+     - 198.9 (195.0 to 205.9), 269.2 (267.8 to 270.8)
+     - 138, derived
+     - reported
+   * - ``partial_full_refused_full_cycles``
+     - 16, 32
+     - 605 (563 to 674), 1,153 (1,140 to 1,176), in 12 bursts of 64 full
+       writes
+     -
+     - reported
+
+A scratch copy of the testbench, not kept, with windows of 192 lines and 20
+bursts, counted the cache controller's work in the windows of seed 1 at 16
+entries. In ``stride`` every codeword takes four cycles in the slice-write
+stage: a write-back of the dirty line-state entry, a tag read, the capture,
+and an evaluation of the captured state, after which the slice is written. The hint of the next write does not
+fetch ahead, because a hint waits while the staged slice write has no line
+state. In ``interleave`` each codeword takes three cycles with both lines in
+the buffer, since the merge buffer reads the other half of its row and writes
+the row before it takes the next slice. The slice queue keeps the write in
+the merge stage several codewords ahead, so part way through each pair its
+hint names a line of the next pair and displaces a line still being written,
+whose codewords then fetch their line state again. In ``partial_full`` the
+full writes are refused about 50 times in each burst of 64 at 16 entries. In
+804 of 1,052 such cycles of a 20-burst window the encoder's slice queue was
+nearly full, which points to the cache's slice-write stage falling behind
+once the partial writes' slice writes and residency fetches come between the
+stream's slices. The partial writes are refused mostly for want of an open
+place.
 
 Two scratch copies of the RTL of commit ee927aa, not kept, showed that the
 testbench of commit 76dd989 fails on wrong behaviour. With byte 0 of the

@@ -142,7 +142,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make place` | synthesis, floorplan and placement into `build/flow` (8 threads); a stage runs again only when the content of its inputs changes |
 | `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, routing, the `eco` stage and the GDS |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its six tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
+| `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its nine tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
 | `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, whose one bad read latency it must fail |
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
