@@ -119,6 +119,12 @@ Open, each a row of `signoff/pending` with its figure and cause:
   four, which the specified merge timing puts out of reach (4.06 at best);
 - the starting utilization of the revised RTL, 59.5% against 54% in the
   fixed outline.
+- full-write streams that change line within a check row, 6.59 GB/s for two
+  interleaved lines and 7.20 GB/s for a stride through 96 lines, against the
+  design plan's bound of 14.4 GB/s (`make rates` at e5d5278);
+- bursts of partial writes between runs of full writes, 11.59 GB/s at 16
+  entries and 10.27 GB/s at 32, against the plan's bounds of 16.70 and 20.03
+  GB/s, with full writes refused behind the bursts (same run).
 
 Not yet done for the revised RTL: its layout from global routing to
 sign-off, the hand-off views, the integration notes and the skew schedule,
@@ -143,7 +149,8 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, routing, the `eco` stage and the GDS |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its nine tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
-| `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, whose one bad read latency it must fail |
+| `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, and must fail it on the file's read latency of 12 cycles |
+| `make rates-bad-interleave` | runs the write-rate check on `tests/cases/rate_figures_bad_interleave.txt` without `signoff/pending`, and must fail it on each of the interleaved, strided and burst rates at both sizes |
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
 | `make skew-schedule` | regenerates `doc/skew_schedule.rst` from the final database |
@@ -158,7 +165,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | the test of the eco stage's swap check (`tests/cases/swap_check_test.tcl`) | cells built from the platform's LEFs |
 | `signoff run --only lock,design,bench,coverage,mutants` | the RTL, the testbench, the revised write path's testbench (`tests/cases/revision_tb.sv`, an extra bench) and the locked limits |
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
-| the write-rate check and its failing input (`make rates`, `make rates-bad`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
+| the write-rate check and its failing input (`make rates`, `make rates-bad`, `make rates-bad-interleave`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
 | the floorplan and scan check (`scripts/check_floorplan.tcl`) | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
 
