@@ -216,7 +216,10 @@ puts "eco slew: $::split nets over $::env(ECO_SLEW_SPLIT_PS) ps split"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Setup misses are allowed to hold buffers, as after global routing (flow/pre_grt.tcl), and the
+# setup slack that they take is won back by the threshold-voltage swaps on the routed design.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_passes 500 -verbose
 
 # Unchanged cells are locked, so that legalizing moves only new and resized ones.
 set locked {}

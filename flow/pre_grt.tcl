@@ -18,6 +18,20 @@ set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 
+# hold repair after global routing
+# The flow's repair here keeps hold buffers only where the worst setup slack does not fall. In
+# run 51 the worst setup path (-15 ps, under its 20 ps margin) ran from the entry address
+# registers to the west-edge compares, so a hold buffer on those registers' scan inputs was
+# inserted and taken out again in every pass, with no end before its 10,000 passes. Hold is
+# repaired here as after the tree, with setup misses allowed, since the eco stage repairs setup
+# on the routed design. The pass limit ends a repair that stops making progress.
+rename ::repair_timing_helper ::flow_repair_timing_helper
+proc ::repair_timing_helper {args} {
+  ::flow_repair_timing_helper -setup {*}$args
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+    -max_passes 500 -verbose
+}
+
 # scan input buffers
 # The scan inputs are joined to their chains after the placement stage has buffered the ports,
 # so a scan_in port that no wire repair reached meets its first scan flop with no buffer between
