@@ -6,9 +6,16 @@ set ::env(SKIP_LAST_GASP) 1
 
 # routing capacity
 # The revised write path left 151 overflowing edges after 30 extra iterations with the platform's
-# 25% capacity reduction, and the router asked for 12% (GRT-0704, run 49). The placer cannot spread
-# the cells further, since the free area already holds them at a density of 0.68.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
+# 25% capacity reduction on every layer, 93 of them on M6 (run 49). With 12% on every layer the
+# global route had no overflow, but detailed routing started from 139,711 violations and still
+# had 62,076 after its second pass, 54,000 of them on M2 to M4 (run 52; release 1.2 had 12,204
+# there). The lower layers are reduced by more than the platform's figure, so that the global
+# route moves wiring up to M5 to M7, which carried 31%, 39% and 8% of their capacity in run 52.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.05
 
 # repair margins after global routing
 # Detailed routing lengthened the nets that set slack and slew after this repair (run 35 left
