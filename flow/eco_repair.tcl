@@ -216,8 +216,8 @@ puts "eco slew: $::split nets over $::env(ECO_SLEW_SPLIT_PS) ps split"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
-# Setup misses are allowed to hold buffers, as after global routing (flow/pre_grt.tcl), and the
-# setup slack that they take is won back by the threshold-voltage swaps on the routed design.
+# Setup misses are allowed to hold buffers, and the passes are limited, as after global routing
+# (flow/pre_grt.tcl). The threshold-voltage swaps on the routed design win back the setup slack.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_passes 500 -verbose
 

@@ -26,12 +26,12 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 
 # hold repair after global routing
-# The flow's repair here keeps hold buffers only where the worst setup slack does not fall. In
-# run 51 the worst setup path (-15 ps, under its 20 ps margin) ran from the entry address
-# registers to the west-edge compares, so a hold buffer on those registers' scan inputs was
-# inserted and taken out again in every pass, with no end before its 10,000 passes. Hold is
-# repaired here as after the tree, with setup misses allowed, since the eco stage repairs setup
-# on the routed design. The pass limit ends a repair that stops making progress.
+# In run 51 the flow's hold repair here reached -15.9 ps at an entry address scan input and -37.9
+# ps in total within 80 passes, and then inserted a buffer in each of the next 120 passes with no
+# change to either. It goes on while a pass inserts anything, for up to 10,000 passes. With setup
+# misses allowed, as after the tree, the same stall lasted until pass 360 and then ended at the
+# 10 ps margin with 461 buffers (run 52). The eco stage repairs setup on the routed
+# design, and the pass limit ends a stall that does not end by itself.
 rename ::repair_timing_helper ::flow_repair_timing_helper
 proc ::repair_timing_helper {args} {
   ::flow_repair_timing_helper -setup {*}$args

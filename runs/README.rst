@@ -482,6 +482,15 @@ means that the stage did not produce the figure.
      - 0 edges, 1,846,981 um of wire
      - \-
      - 116,944 cells after synthesis
+   * - 52
+     - 4bd3e59, base, ``make route`` with 12% routing capacity reduction and the hold repair of ``flow/pre_grt.tcl``
+     - detailed routing, stopped after its second pass
+     - -15.0 (after global routing, before its hold repair)
+     - -0.03
+     - +10.0 (after global routing)
+     - 0 edges, 1,846,981 um of wire
+     - 62,076 after the second pass
+     - 116,944 cells after synthesis
 
 Records:
 
@@ -540,3 +549,5 @@ Records:
   ``run44.rst``.
 - Runs 45 to 51, the revised write path and check-line cache from
   synthesis, none of them to the ``eco`` stage: ``run45.rst``.
+- Runs 52 and 53, the revised RTL's detailed route at a 12% routing capacity
+  reduction and then with reductions by layer: ``run52.rst``.
