@@ -219,7 +219,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(E
 # Setup misses are allowed to hold buffers, and the passes are limited, as after global routing
 # (flow/pre_grt.tcl). The threshold-voltage swaps on the routed design win back the setup slack.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
-  -max_passes 500 -verbose
+  -max_passes 2000 -verbose
 
 # Unchanged cells are locked, so that legalizing moves only new and resized ones.
 set locked {}

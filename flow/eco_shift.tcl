@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # open on the acknowledge synchronizer's D pin and 42 ps on the safety outputs (RSZ-0064).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 remove_fillers
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 500 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 2000 -verbose
 
 report_shift after
 

@@ -31,12 +31,13 @@ set ::env(CAP_MARGIN) 20
 # change to either. It goes on while a pass inserts anything, for up to 10,000 passes. With setup
 # misses allowed, as after the tree, the same stall lasted until pass 360 and then ended at the
 # 10 ps margin with 461 buffers (run 52). The eco stage repairs setup on the routed
-# design, and the pass limit ends a stall that does not end by itself.
+# design. The pass limit ends a stall that does not end by itself, and leaves room for a whole
+# repair, which took 415 passes here in run 53 and 360 in the shift-mode repair of run 44.
 rename ::repair_timing_helper ::flow_repair_timing_helper
 proc ::repair_timing_helper {args} {
   ::flow_repair_timing_helper -setup {*}$args
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
-    -max_passes 500 -verbose
+    -max_passes 2000 -verbose
 }
 
 # scan input buffers

@@ -71,3 +71,8 @@ fifth, 16 at the twentieth, most of them horizontal at x 40 to 60 um and y
 
 Against run 52, M2 and M3 carry 17% and 13% less demand and M5 to M7 35%,
 32% and 110% more.
+
+A global route alone of the same clock tree with 40% on M2, 35% on M3 and 30%
+on M4 (M5 to M7 as in run 53), beside run 53 at 4 threads, ended after its 30
+extra iterations with 113 overflowing edges and 2.13 m of wire, so run 53's
+reductions on the lower layers are close to what this placement allows.

@@ -28,8 +28,8 @@ so the hand-off database is still release 1.2, which commit 70b8162 builds
 with the RTL of that commit. The layout figures below are release 1.2's.
 `git checkout 70b8162` and `make signoff` give release 1.2 again, while
 `make finish` on this commit builds the revised RTL, whose global routing
-needs the 12% capacity reduction of `flow/pre_grt.tcl` and whose detailed
-route has not been judged.
+needs the capacity reductions by layer of `flow/pre_grt.tcl` and whose
+detailed route has not yet converged in any run (`runs/run52.rst`).
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
@@ -126,14 +126,17 @@ Open, each a row of `signoff/pending` with its figure and cause:
   entries and 10.27 GB/s at 32, against the plan's bounds of 16.70 and 20.03
   GB/s, with full writes refused behind the bursts (same run).
 
-Not yet done for the revised RTL: its layout from global routing to
+Not yet done for the revised RTL: its layout from detailed routing to
 sign-off, the hand-off views, the integration notes and the skew schedule,
 which all still describe release 1.2. Runs 45 to 51 (`runs/run45.rst`) took
 it through placement (setup met) and the clock tree (-20.0 ps at SS with
 placement parasitics) to global routing. With the platform's 25% routing
 capacity reduction that ended with 151 overflowing edges around the write
 path's registers (run 49). With 12% it ended without overflow (run 51, 1.85 m
-of wire). No detailed route of the revised RTL has been judged.
+of wire), but detailed routing still had 62,076 violations after its second
+pass, five times release 1.2's (run 52). Run 53 reduces M2 to M4 by 25% to
+30% and M5 to M7 by 5% to 10%, which moved wiring up to M5 to M7 without
+overflow (`runs/run52.rst`).
 
 ## Building and testing
 
