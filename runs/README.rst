@@ -483,13 +483,22 @@ means that the stage did not produce the figure.
      - \-
      - 116,944 cells after synthesis
    * - 52
-     - 4bd3e59, base, ``make route`` with 12% routing capacity reduction and the hold repair of ``flow/pre_grt.tcl``
+     - a27f922, base, ``make route`` with 12% routing capacity reduction and the hold repair of ``flow/pre_grt.tcl``
      - detailed routing, stopped after its second pass
      - -15.0 (after global routing, before its hold repair)
      - -0.03
      - +10.0 (after global routing)
      - 0 edges, 1,846,981 um of wire
      - 62,076 after the second pass
+     - 116,944 cells after synthesis
+   * - 53
+     - 03fccf8, base, ``make route`` with routing capacity reductions by layer
+     - detailed routing, stopped in its second pass
+     - -73.5 (after global routing, before its hold repair)
+     - -0.73
+     - +10.0 (after global routing)
+     - 0 edges, 1,944,963 um of wire
+     - 80,676 after the first pass
      - 116,944 cells after synthesis
 
 Records:
