@@ -493,12 +493,12 @@ means that the stage did not produce the figure.
      - 116,944 cells after synthesis
    * - 53
      - 03fccf8, base, ``make route`` with routing capacity reductions by layer
-     - detailed routing, stopped in its second pass
+     - detailed routing, stopped after its second pass
      - -73.5 (after global routing, before its hold repair)
      - -0.73
      - +10.0 (after global routing)
      - 0 edges, 1,944,963 um of wire
-     - 80,676 after the first pass
+     - 80,676 after the first pass, 25,346 after the second
      - 116,944 cells after synthesis
 
 Records:

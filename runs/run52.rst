@@ -112,7 +112,11 @@ mostly on M2 to M4::
    * - After the second pass
      - 12,204
      - 62,076
-     - SECOND_PASS
+     - 25,346
+
+The second pass left 25,346, twice release 1.2's 12,204 at that point and
+under half of run 52's 62,076. Run 53 was stopped there, so whether its
+route ends clean, and in what time, was not judged.
 
 Not done
 --------

@@ -136,8 +136,8 @@ path's registers (run 49). With 12% it ended without overflow (run 51, 1.85 m
 of wire), but detailed routing still had 62,076 violations after its second
 pass, five times release 1.2's (run 52). Run 53 reduces M2 to M4 by 25% to
 30% and M5 to M7 by 5% to 10%, which moved wiring up to M5 to M7 without
-overflow and cut the violations after the first pass from 139,711 to 80,676
-(release 1.2: 55,571), but its setup after global routing fell to -73.5 ps,
+overflow and cut the violations after the first two passes from 139,711 and
+62,076 to 80,676 and 25,346 (release 1.2: 55,571 and 12,204), but its setup after global routing fell to -73.5 ps,
 at the west-edge compares (`runs/run52.rst`).
 
 ## Building and testing
