@@ -47,6 +47,12 @@ export MACRO_CHANNEL_MIN_UM = 8.64
 export MACRO_GAP_UM = 2.16
 export MACRO_HALO_UM = 2.16
 export MIN_STRIP_UM = 14
+# ABC builds its fanout trees without positions, and once placed they cross the core. In run 53
+# the west-edge compares ran from fe_wr_addr through three of its buffers 20 to 90 um apart. The
+# floorplan step removes them (11,535 cells), and the placement's repair_design builds the trees
+# again from positions. The floorplan's own setup repair is then skipped, since without buffers
+# it can only size drivers of whole fanouts up.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
