@@ -500,6 +500,24 @@ means that the stage did not produce the figure.
      - 0 edges, 1,944,963 um of wire
      - 80,676 after the first pass, 25,346 after the second
      - 116,944 cells after synthesis
+   * - 54
+     - f19750d, base, ``detailed_route`` alone on run 53's global route
+     - detailed routing, stopped in its second pass
+     - \-
+     - \-
+     - \-
+     - as run 53
+     - 80,676 after the first pass
+     - 116,944 cells after synthesis
+   * - 55
+     - a53e9e2, base, ``make route`` with ABC's buffers removed in the floorplan step
+     - detailed routing, clean
+     - +8.3 (after global routing, before its hold repair)
+     - 0
+     - +10.0 (after global routing)
+     - 0 edges, 1,438,386 um of wire
+     - 0 after the sixth pass
+     - 118,061 cells after the placement's repair
 
 Records:
 
@@ -560,3 +578,6 @@ Records:
   synthesis, none of them to the ``eco`` stage: ``run45.rst``.
 - Runs 52 and 53, the revised RTL's detailed route at a 12% routing capacity
   reduction and then with reductions by layer: ``run52.rst``.
+- Run 54, run 53's global route routed in detail once more, and run 55, the
+  revised RTL with ABC's fanout buffers removed before placement:
+  ``run55.rst``.
