@@ -78,7 +78,7 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 59.5% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 49; CI of 42307bd and of 041b8f8 |
+| Starting utilization of a 1.5:1 outline | 54% | 57.8% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,556 fanout buffers (59.5% with them, run 49); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 55 and CI of a53e9e2; run 49 |
 
 The coverage check gives 99.45% of lines and 98.86% of branches, and the
 mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with
@@ -94,7 +94,9 @@ of the write path and the check-line cache (from 8149d30) doubles the pending
 table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
 gives 116,944 cells after synthesis and 27,983.8 um2, of which 14,496.5 um2
 are standard cells (run 49, commit 20771ea). That is 21,731 cells and
-2,603.9 um2 more, and the floorplan starts at 59.5% in the same outline.
+2,603.9 um2 more. The floorplan removes the 11,556 fanout buffers that ABC
+inserts, since their trees are built without positions, and starts at 57.8%
+in the same outline (run 55; 59.5% with them).
 
 ## Closed and open
 
@@ -117,8 +119,8 @@ Open, each a row of `signoff/pending` with its figure and cause:
 
 - the partial-write rate at 32 entries, one RD_OLD every 4.29 cycles against
   four, which the specified merge timing puts out of reach (4.06 at best);
-- the starting utilization of the revised RTL, 59.5% against 54% in the
-  fixed outline.
+- the starting utilization of the revised RTL, 57.8% against 54% in the
+  fixed outline;
 - full-write streams that change line within a check row, 6.59 GB/s for two
   interleaved lines and 7.20 GB/s for a stride through 96 lines, against the
   design plan's bound of 14.4 GB/s (`make rates` at e5d5278);
