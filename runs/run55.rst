@@ -117,3 +117,30 @@ GB, with 1,227,000 um of wire (release 1.2's route, run 42: 1 h 35 min and
      - 0 (sixth)
      - \-
      - 0 (sixth)
+
+The ``eco`` stage
+-----------------
+
+``make finish`` then started the ``eco`` stage on the routed design. The
+shift-mode repair started from -69.8 ps at SS and -49.3 ps at FF and left no
+endpoint below 0 with 50 buffers. The functional session's first reading, on
+the extracted parasitics, was far below the estimate after global routing::
+
+    worst slack max -74.71
+    tns max -5473.56
+    eco before: 26 slew and 2 capacitance violations
+
+The worst paths end at the check-slice registers (``chk_slice``) and the
+write data of the check-line macros (``u_cache.g_row[*].row_ram``), from the
+cache's slice register ``u_cache.s3_slice``. That register's loads are now
+reached through ``repair_design``'s chains of wire and slew buffers, one of
+them seven buffers long (235 ps) where a balanced tree would take two or
+three levels. The global route's estimate had put every such path above 0.
+Why the extracted reading lies 83 ps below it, against 40 ps or so in
+release 1.2's runs, was not traced.
+
+The repair found 397 slew and 10 capacitance misses against its 25% margin
+and inserted 589 buffers in 321 nets, split 46 detoured nets, and took setup
+from -71.9 ps on 240 endpoints to -9.1 ps on 6 on its own reading, with 16
+hold buffers after it. The route of every signal net that follows left
+49,408, 8,232 and 6,525 violations after its first three passes.

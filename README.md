@@ -27,9 +27,13 @@ path and Pending entries). The layout of the revised RTL is not yet closed,
 so the hand-off database is still release 1.2, which commit 70b8162 builds
 with the RTL of that commit. The layout figures below are release 1.2's.
 `git checkout 70b8162` and `make signoff` give release 1.2 again, while
-`make finish` on this commit builds the revised RTL, whose global routing
-needs the capacity reductions by layer of `flow/pre_grt.tcl` and whose
-detailed route has not yet converged in any run (`runs/run52.rst`).
+`make finish` on this commit builds the revised RTL. With the fanout buffers
+that ABC inserts removed before placement (a53e9e2), its setup after global
+routing is +8.3 ps and its detailed route ends clean after six passes (run
+55, `runs/run55.rst`). On the extracted parasitics that route reads -74.7 ps
+of setup, which the `eco` stage's repair took to -9.1 ps on its own reading
+before its route of every net. The stage had not ended when this was
+written, and `signoff` has not been run on the revised RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
@@ -128,7 +132,7 @@ Open, each a row of `signoff/pending` with its figure and cause:
   entries and 10.27 GB/s at 32, against the plan's bounds of 16.70 and 20.03
   GB/s, with full writes refused behind the bursts (same run).
 
-Not yet done for the revised RTL: its layout from detailed routing to
+Not yet done for the revised RTL: its layout from the `eco` stage to
 sign-off, the hand-off views, the integration notes and the skew schedule,
 which all still describe release 1.2. Runs 45 to 51 (`runs/run45.rst`) took
 it through placement (setup met) and the clock tree (-20.0 ps at SS with
@@ -140,7 +144,12 @@ pass, five times release 1.2's (run 52). Run 53 reduces M2 to M4 by 25% to
 30% and M5 to M7 by 5% to 10%, which moved wiring up to M5 to M7 without
 overflow and cut the violations after the first two passes from 139,711 and
 62,076 to 80,676 and 25,346 (release 1.2: 55,571 and 12,204), but its setup after global routing fell to -73.5 ps,
-at the west-edge compares (`runs/run52.rst`).
+at the west-edge compares (`runs/run52.rst`). Those compares were reached
+through ABC's fanout buffers, placed 20 to 90 um apart. Run 55 removes them
+in the floorplan step and rebuilds the trees from positions: 19% less wire at
+placement, 1.44 m of global route without overflow, +8.3 ps after global
+routing, and a detailed route that is clean after six passes
+(`runs/run55.rst`).
 
 ## Building and testing
 
