@@ -510,13 +510,13 @@ means that the stage did not produce the figure.
      - 80,676 after the first pass
      - 116,944 cells after synthesis
    * - 55
-     - a53e9e2, base, ``make route`` with ABC's buffers removed in the floorplan step
-     - detailed routing, clean
-     - +8.3 (after global routing, before its hold repair)
-     - 0
-     - +10.0 (after global routing)
+     - a53e9e2, base, ``make finish`` with ABC's buffers removed in the floorplan step
+     - the ``eco`` stage; not taken to sign-off
+     - -76.3 after the ``eco`` stage, extracted (+8.3 after global routing)
+     - -3.14
+     - +4.1 (FF, after the ``eco`` stage)
      - 0 edges, 1,438,386 um of wire
-     - 0 after the sixth pass
+     - 0 after the sixth pass and after the ``eco`` stage's route
      - 118,061 cells after the placement's repair
 
 Records:

@@ -144,3 +144,56 @@ and inserted 589 buffers in 321 nets, split 46 detoured nets, and took setup
 from -71.9 ps on 240 endpoints to -9.1 ps on 6 on its own reading, with 16
 hold buffers after it. The route of every signal net that follows left
 49,408, 8,232 and 6,525 violations after its first three passes.
+The route then ended clean after its sixth pass (178, 7, 7 and 0
+violations after the fourth to the sixth and a pass on stubborn tiles), and
+the extracted design read far below the repair's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS, functional constraints
+     - Run 42 (release 1.2's RTL)
+     - Run 55
+   * - Routed, before the stage
+     - -32.5 ps, -0.25 ns
+     - -74.7 ps, -5.47 ns
+   * - The repair's own estimate
+     - +10.2 ps
+     - -9.1 ps, -0.01 ns
+   * - After the route of every signal net
+     - -10.8 ps, -0.01 ns
+     - -78.2 ps, -6.06 ns
+   * - After the threshold-voltage swaps
+     - +6.7 ps, 0
+     - -76.3 ps, -3.14 ns
+
+The stage swapped 371 cells, left no slew or capacitance miss and no hold
+miss in either mode (+4.1 ps at FF, +18.7 ps at SS in the functional mode),
+but run 55 is 76 ps short of setup, so it was not taken to sign-off.
+
+A reading of ``5_route.odb`` with the stage's last parasitics gives the
+worst path, into the write data of a check-line macro, from the way select
+of the cache's fill buffer (``u_cache.fb2_way``) through twelve buffers that
+``repair_design`` chained along its loads::
+
+     8   15.3   56.7   60.5  342.3 ^ u_cache.fb2_way$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    40   34.7   24.6   47.9  390.2 ^ load_slew8353/Y (BUFx24_ASAP7_75t_SL)
+    49   38.3   28.9   67.1  457.3 ^ load_slew8352/Y (BUFx24_ASAP7_75t_SL)
+    28   23.9   63.7   55.2  512.4 v _118939_/Y (CKINVDCx5p33_ASAP7_75t_SL)
+    ...
+    16   27.8   29.3  124.9  847.0 v wire7072/Y (BUFx16f_ASAP7_75t_SL)
+     2    4.9   25.1   89.7  936.8 v wire7071/Y (BUFx24_ASAP7_75t_SL)
+    ...
+     2    4.3   25.4   93.1 1108.5 v wire7068/Y (BUFx24_ASAP7_75t_SL)
+    ...
+                51.0    7.0 1310.4 v u_cache.g_row[4].row_ram.u_macro/wd_in[68] (fakeram_256x128)
+                             -76.3   slack (VIOLATED)
+
+Removing ABC's trees fixed the west-edge compares and the congestion, but
+the nets of several hundred loads are now buffered as chains, which neither
+the repair after global routing nor the ``eco`` stage restructures, and
+whose long wires the global route's parasitics underestimate. Not tried yet:
+copies of such select registers in the RTL, one for each group of macros
+that it drives, or buffering the high-fanout nets as trees before
+``repair_design``; and a comparison of the global route's and the
+extraction's delay on one of those wires (``wire7072``).

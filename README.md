@@ -31,9 +31,12 @@ with the RTL of that commit. The layout figures below are release 1.2's.
 that ABC inserts removed before placement (a53e9e2), its setup after global
 routing is +8.3 ps and its detailed route ends clean after six passes (run
 55, `runs/run55.rst`). On the extracted parasitics that route reads -74.7 ps
-of setup, which the `eco` stage's repair took to -9.1 ps on its own reading
-before its route of every net. The stage had not ended when this was
-written, and `signoff` has not been run on the revised RTL.
+of setup, and the `eco` stage ends at -76.3 ps: its repair reached -9.1 ps on
+its own reading, and the route of every net took that back. The worst paths
+run from select registers of several hundred loads, such as the way select of
+the cache's fill buffer, through chains of up to twelve buffers that
+`repair_design` built in place of ABC's trees. `signoff` has not been run on
+the revised RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
@@ -148,8 +151,9 @@ at the west-edge compares (`runs/run52.rst`). Those compares were reached
 through ABC's fanout buffers, placed 20 to 90 um apart. Run 55 removes them
 in the floorplan step and rebuilds the trees from positions: 19% less wire at
 placement, 1.44 m of global route without overflow, +8.3 ps after global
-routing, and a detailed route that is clean after six passes
-(`runs/run55.rst`).
+routing, and a detailed route that is clean after six passes, but ends the
+`eco` stage 76 ps short of setup on high-fanout selects that are now buffered
+as chains (`runs/run55.rst`).
 
 ## Building and testing
 
