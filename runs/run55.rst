@@ -170,6 +170,8 @@ the extracted design read far below the repair's estimate:
 The stage swapped 371 cells, left no slew or capacitance miss and no hold
 miss in either mode (+4.1 ps at FF, +18.7 ps at SS in the functional mode),
 but run 55 is 76 ps short of setup, so it was not taken to sign-off.
+``make finish`` then wrote its final database and GDS, on which nothing else
+was run.
 
 A reading of ``5_route.odb`` with the stage's last parasitics gives the
 worst path, into the write data of a check-line macro, from the way select
