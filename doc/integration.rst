@@ -394,8 +394,9 @@ Front-end rules. They cover the order of requests to one address, the end of
 a codeword's writes (the counts of its WR_DATA requests), the order in which
 the engine's own reads return, the response space reserved for each read with
 ``fe_rsp_ready`` held high, and the reset. The engine reports a host read of a
-codeword that has a write inside it as HOST_READ_HAZARD, and sees no breach
-of the other rules. The front end also reissues a read that got RETRY once the
+codeword that has a write inside it as HOST_READ_HAZARD and a response lost to
+a low ``fe_rsp_ready`` as RESPONSE_LOST, and sees no breach of the other
+rules. The front end also reissues a read that got RETRY once the
 line's two FILL beats have arrived, or after a delay of its own when no fill
 of the line follows, keeps region reads out of a barrier, and issues FLUSH
 before a planned reset, as that specification describes.

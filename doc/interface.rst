@@ -392,11 +392,12 @@ Writes
 ------
 
 A write or configuration packet is taken in a cycle in which ``fe_wr_valid``
-and ``fe_wr_ready`` are both high. ``fe_wr_ready`` is decoded from registers
-alone and does not depend on the packet offered in its cycle. A write that
-has to wait is therefore taken and held inside the engine, and
-``fe_wr_ready`` is low from the cycle after it was taken until it has moved
-on. Writes and configuration packets are handled in the order taken.
+and ``fe_wr_ready`` are both high. ``fe_wr_valid`` may fall in any cycle in
+which the packet is not taken. ``fe_wr_ready`` is decoded from registers alone
+and does not depend on the packet offered in its cycle. A write that has to
+wait is therefore taken and held inside the engine, and ``fe_wr_ready`` is low
+from the cycle after it was taken until it has moved on. Writes and
+configuration packets are handled in the order taken.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +446,8 @@ the write has moved on:
 * another entry's old data merges in the next cycle and has the store's
   write port
 * the codeword has a closed entry (see Requests that meet)
-* the codeword's entry has a count of 254 or more
+* the codeword's entry has a count of 254 or more when the write is taken,
+  not counting a write taken in the cycle before
 * the write is full or outside the region, and read-back data of a closed
   entry enters the encoder in its cycle
 * the queue of encoded slices is nearly full, because the cache waits for
@@ -484,11 +486,13 @@ address, tag and count unchanged, until the request is taken.
      - One pull, whose mask covers the bytes of the slices that are not
        written back
 
-The tag names a request until its beat has returned or its pull has been
-made. The front end returns it unchanged and gives it no meaning. Bit 7 is 0
-for requests of the write path and 1 for those of the check-line cache. An
-entry, and the WRITE_DROPPED report of a dropped entry, end in the cycle after
-the one in which the front end takes its WR_DATA. The entry's row stays in use
+The tag names a request until its beat has returned or its pull has been made.
+Outstanding reads (RD_OLD and RD_FILL) have distinct tags, as do outstanding
+writes (WR_DATA and WR_CHECK), and a read and a write may carry the same tag.
+The front end returns it unchanged and gives it no meaning. Bit 7 is 0 for
+requests of the write path and 1 for those of the check-line cache. An entry,
+and the WRITE_DROPPED report of a dropped entry, end in the cycle after the
+one in which the front end takes its WR_DATA. The entry's row stays in use
 until its pull.
 
 A codeword's writes have all ended when the counts of the WR_DATA requests
@@ -500,8 +504,9 @@ The front end pulls each WR_DATA and WR_CHECK that it has taken once,
 with ``fe_wdp_valid`` and the request's tag, in any cycle after the one in
 which it took the request. A pull in cycle t gives ``dfi_wrdata_en`` high in
 cycle t + 4, with the beat on ``dfi_wrdata`` and its mask on
-``dfi_wrdata_mask``. Pulls may come in any order and in consecutive cycles,
-and ``dfi_wrdata_en`` is high in no other cycle.
+``dfi_wrdata_mask``. Pulls may come in any order and in consecutive cycles.
+``dfi_wrdata_en`` is high in no other cycle, apart from the first cycles of a
+reset after power-up (see Resets).
 
 Configuration
 -------------
@@ -553,11 +558,14 @@ numbers are taken and have no effect.
 
 A packet to REGION_BASE, REGION_LIMIT or CHECK_BASE is a barrier. It is taken
 in one cycle, and ``fe_wr_ready`` then stays low while the engine drains.
-Pending entries merge and are written out, queued write-outs are pulled,
-fills in flight complete, dirty lines are written back and pulled, and all
-sets are invalidated. The new value applies in the cycle in which
-``fe_wr_ready`` rises again. During the drain the front end keeps taking the
-engine's requests and pulling its writes.
+Pending entries merge and are written out, queued write-outs are pulled, fills
+in flight complete, dirty lines are written back and pulled, and all sets are
+invalidated. Invalidating the sets takes nine cycles for each set, so a drain
+takes about 2,310 cycles when nothing else waits. It is longer while entries
+wait for their old data, fills for their beats, or write-outs and write-backs
+for the front end to take or pull them. The new value applies in the cycle in
+which ``fe_wr_ready`` rises again. During the drain the front end keeps taking
+the engine's requests and pulling its writes.
 
 The configuration must place the whole region in one rank and its check area,
 CHECK_BASE up to CHECK_BASE plus a quarter of the region's size, in the other
@@ -626,10 +634,11 @@ held report is kept. This needs READ_UNCORRECTABLE responses with dropped
 writes, or RESPONSE_LOST with host read hazards, in consecutive cycles.
 
 While CE_THRESHOLD is not zero, each CORRECTED result of a HOST or OLD beat
-adds one to a count. When the count reaches CE_THRESHOLD, a CE_THRESHOLD
-report is made and the count restarts from zero. Writing CE_THRESHOLD does not
-clear the count, so a count already at or above a lower new threshold gives a
-report at the next CORRECTED result.
+adds one to a count. A beat's result is counted in its cycle 10. When the
+count reaches CE_THRESHOLD, a CE_THRESHOLD report is made and the count
+restarts from zero. Writing CE_THRESHOLD does not clear the count, so a count
+already at or above a lower new threshold gives a report at the next CORRECTED
+result.
 
 Front-end rules
 ---------------
@@ -645,12 +654,14 @@ The front end must keep these rules.
 4. It reserves room for the response of each read that it issues and keeps
    ``fe_rsp_ready`` high.
 5. It gives the engine no write to a codeword while a host read of that
-   codeword is in flight.
+   codeword is in flight, from its issue until its response.
 6. It is reset with the engine by ``rst_mc_n``, as is the PHY shim's data
    path.
 
-The engine reports a breach of rule 1 as HOST_READ_HAZARD. It cannot see the
-other rules, and a breach of any of them gives undefined results.
+The engine reports a breach of rule 1 as HOST_READ_HAZARD and a breach of
+rule 4 as RESPONSE_LOST. A breach of rule 4 changes nothing else. The engine
+cannot see the other rules, and a breach of any of them gives undefined
+results.
 
 Requests that meet
 ------------------
@@ -750,12 +761,16 @@ Requests that meet
      - The line is reserved from its second FILL beat until a HOST beat of
        the codeword whose miss started the fill has looked it up, or for 512
        cycles. Lookups of other codewords do not end it, and the
-       invalidation of a barrier or FLUSH does.
+       invalidation of a barrier or FLUSH does. A fill that a residency
+       request started reserves no line. Only the first lookup is protected,
+       so another read of the codeword that is outstanding at the same time
+       can miss again.
    * - A barrier or FLUSH and reads
-     - During the drain a HOST miss gets RETRY and starts no fill, and a fill
-       already waiting still completes. The front end must have no HOST beat
-       of the old or new region arriving between the taking of the packet and
-       the rise of ``fe_wr_ready``. Such a beat has an undefined result.
+     - During the drain a fill already waiting still completes. The front
+       end must have no HOST beat of the old or new region arriving between
+       the taking of the packet and the rise of ``fe_wr_ready``. Such a beat
+       has an undefined result. A beat in the cycle in which ``fe_wr_ready``
+       rises is allowed and uses the new value.
    * - FLUSH before a planned reset
      - When ``fe_wr_ready`` rises after a FLUSH, all writes taken before it
        have been pulled, all dirty slices have been written back and pulled,
@@ -785,10 +800,11 @@ behind it is in reset.
        configuration registers (an empty region, no marked die, threshold 0),
        the corrected-error count and the report queue on the ck_mc side. The
        cache invalidates its sets in a walk of 256 cycles after the release.
-       From the assertion until the walk ends, ``fe_wr_ready``,
-       ``fe_mrq_valid`` and ``fe_rsp_valid`` are low, read beats and
-       descriptors are ignored, and a request offered on fe_mrq and not yet
-       taken is withdrawn. Dirty check slices, unpulled writes and queued
+       From the first ck_mc edge after the assertion until the walk ends,
+       ``fe_wr_ready``, ``fe_mrq_valid`` and ``fe_rsp_valid`` are low, read
+       beats and descriptors are ignored, and a request offered on fe_mrq and
+       not yet taken is withdrawn. Whether a transfer at that edge takes
+       place is free. Dirty check slices, unpulled writes and queued
        reports are lost. Unless a FLUSH completed before the reset and no
        write was taken after it, the region's content is undefined after the
        reset until it is rewritten with full writes.
@@ -805,9 +821,11 @@ behind it is in reset.
      - All reports in the queue or in transfer are lost.
 
 No byte is written by a pull that is made or falls due between the assertion
-of ``rst_mc_n`` and the end of the walk. While ``rst_mc_n`` is low such a
-pull may give no write beat at all. From the release on, each pull gives its
-beat 4 cycles later, with an all-ones mask until the walk has ended.
+of ``rst_mc_n`` and the end of the walk. While ``rst_mc_n`` is low such a pull
+may give no write beat at all. From the release on, each pull gives its beat 4
+cycles later, with an all-ones mask until the walk has ended. In the first
+four cycles of a reset after power-up ``dfi_wrdata_en`` may be high, with an
+all-ones mask from the first edge, because the pull pipeline has no reset.
 
 After a ck_mc reset the safety port keeps working in ck_safe. A report that
 the ck_safe side had already taken stays offered until it is acknowledged. The

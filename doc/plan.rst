@@ -445,8 +445,8 @@ The cache is write-back and sectored. A slice write, from a full write or
 from a merged entry, allocates its slice without a fill. When its line is
 absent and the set has no victim, the slice is written around the cache as a
 WR_CHECK of that slice alone, so a slice write never waits on pinned lines.
-The victim is the least recently used way. Dirty slices
-are written back with WR_CHECK under the DFI byte mask. A host read whose
+The victim is an invalid way, or else the least recently used way. Dirty
+slices are written back with WR_CHECK under the DFI byte mask. A host read whose
 slice misses gets RETRY at the normal latency and starts a fill of the line,
 one fill per line at a time, and the front end issues the read again after
 the fill data has arrived. A fill installs only the slices that are not
