@@ -875,13 +875,54 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        CLEAN.
      - 12,277
      - 0.11
+   * - ``+test=grant_clean``
+     - After a FLUSH, lines L and M of a set are filled by host reads, L the
+       least recently used. A partial write (bytes 8 to 23) to L is taken
+       with full writes to a third line of the set around it, each case in
+       its own set: one full write 1 to 8 cycles before it, two or three in
+       the cycles just before it, and full writes in the cycle before it and
+       the cycles after it or in the cycles after it alone. The partial write
+       must end with a count of 1 and its merged codeword written with mask 0
+       and held in DRAM, with no report, and every codeword must read back
+       CLEAN.
+     - 16,935
+     - 0.37
+   * - ``+test=slice_place``
+     - Two lines of a set are made dirty by full writes and a line P of
+       another set is filled by a host read. Partial writes to P's eight
+       codewords get their old data 40 cycles after each RD_OLD. From 4 to
+       20 cycles before P's last merge, one case each, 24 full writes one a
+       cycle go to slice 4 of absent lines of the first set, each evicting a
+       dirty line, and a FLUSH follows. Every written-back slice must encode
+       a version of its own codeword, and the DRAM image must match.
+     - 42,309
+     - 0.80
+   * - ``+test=slice_place_mix``
+     - Eight phases, each with 16 lines and two dirty lines in each of four
+       sets made resident. Rounds of 1 to 8 partial writes to the 16 lines,
+       with old data 20 to 60 cycles after each RD_OLD, and after 0 to 60
+       cycles 4 to 32 full writes to absent lines of the four sets, make
+       about 500 writes. A FLUSH and a compare of the DRAM image end each
+       phase. The sequence depends on ``+seed``.
+     - 53,795
+     - 1.17
+   * - ``+test=set_pairs``
+     - All 512 lines are made resident by full writes. Each line's eight
+       codewords are then written in turn, the lines in the order s + 256, s
+       for sets 0 to 63 and then s, s + 256 for sets 64 to 127. Each pass of
+       1,024 full writes must be taken one a cycle with no refused cycle, as
+       the design plan allows under Cache policy.
+     - 13,576
+     - 0.35
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
 0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
 7,000 cycles of each run are the reset and the three barriers of the
-configuration. All eleven runs are the plusargs of the extra bench and take
-2.0 s together. The runs printed these figures.
+configuration. The first eleven runs take 2.0 s together. The last four fail
+on the RTL of aaa90ee, and their cycles and times are those of the failing
+runs, which skip the final read-back. All fifteen runs are the plusargs of the extra bench. The runs printed
+these figures.
 
 .. list-table::
    :header-rows: 1
@@ -963,6 +1004,36 @@ that of f8ad662. The copies were not kept.
      - ``grant_evict``
      - The granted way was evicted, and the partial write's old data was
        decoded against another line's slice and dropped
+
+The last four runs fail on the RTL of aaa90ee (seed 1), each on the
+behaviour that it was written for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - First failure
+   * - ``grant_clean``
+     - The partial write taken in the cycle after one full write gives
+       "WR_DATA to 00040323 has mask ffffffff, expected 00000000", then a
+       WRITE_DROPPED report and a later read UNCORRECTABLE. The two cases
+       with full writes in the cycle before and the cycles after fail the
+       same way, and the other 11 pass.
+   * - ``slice_place``
+     - From 5 cycles before the last merge on, "WR_CHECK to 1008010b writes
+       slice 939946bacd469874 for codeword 0004042d, which encodes none of
+       its versions", a slice of one of P's codewords. The case at 4 cycles
+       passes, and the run stops at the error limit in the case at 16.
+   * - ``slice_place_mix``
+     - In the third phase, a written-back slice that encodes none of its
+       codeword's versions, and check slices in DRAM that do not encode
+       their data after each later FLUSH. Seeds 1 to 12 fail except seed 8,
+       and some fail on a WR_DATA that writes data other than the merged
+       value or on a dropped write.
+   * - ``set_pairs``
+     - "1024 full writes through both lines of each set took 1086 cycles
+       with 62 refused, the first in cycle 49 of the stream", in both passes
 
 With only the top-level ``drain_done`` term removed, the ``flush`` run still
 passes, because the cache starts its drain only when the write path is idle,

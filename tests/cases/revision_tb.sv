@@ -1926,6 +1926,206 @@ module revision_tb;
     end
   endtask
 
+  // residency on a clean line that a full write evicts
+
+  // Lines L and M of a set are filled by host reads, L the least recently used. Full writes to codewords of
+  // a third line N of the set are taken in the cycles of a pattern around the partial write to L: one full
+  // write 1 to 8 cycles before it, runs of two or three ending in the cycle before it, and full writes in
+  // the cycles after it. Whether N's slice takes L's way before the grant or the grant keeps it, the partial
+  // write must end as the merged codeword, written with mask 0 and with no report.
+  task automatic test_grant_clean();
+    int patterns [$][$];
+    int set;
+    int partial;
+    int full;
+    longint base;
+    longint partial_taken;
+    longint fills_before;
+    string taken;
+
+    for (int ahead = 1; ahead <= 8; ahead++) patterns.push_back('{-ahead});
+    patterns.push_back('{-2, -1});
+    patterns.push_back('{-3, -2, -1});
+    patterns.push_back('{-1, 1});
+    patterns.push_back('{-1, 1, 2});
+    patterns.push_back('{1});
+    patterns.push_back('{1, 2});
+
+    configure(REG_FLUSH, 0);
+    set = 100;
+    foreach (patterns[p]) begin
+      read_back(codeword(set, 2));
+      read_back(codeword(set + 256, 6));
+      if (!fills_done.exists(set) || !fills_done.exists(set + 256))
+        fail($sformatf("testbench: lines %0d and %0d were not filled by their reads", set, set + 256));
+      partial = codeword(set, 3);
+      full = codeword(set + 512, 0);
+      fills_before = rd_fill_total;
+      partial_taken = -1;
+      taken = "";
+      base = cycle + 10;
+      for (longint at = base - 8; at <= base + 4; at++) begin
+        wait_cycle(at - 1);
+        foreach (patterns[p][k]) if (at == base + patterns[p][k]) offer(full + k, random_beat(), ALL_BYTES);
+        if (at == base) offer(partial, random_beat(), 32'h00ff_ff00);
+        if (partial_taken < 0 && write_inside(partial)) partial_taken = held[partial][0].taken;
+      end
+      wait_idle();
+      if (!wr_data_count.exists(partial) || wr_data_count[partial] != 1)
+        fail($sformatf("the partial write to %h ended with a count of %0d", partial, wr_data_count.exists(partial) ? wr_data_count[partial] : 0));
+      if (dram_read(partial) !== model[partial])
+        fail($sformatf("dram holds %h at %h after the partial write to the evicted line, expected %h", dram_read(partial), partial, model[partial]));
+      foreach (patterns[p][k]) taken = {taken, $sformatf(" %0d", patterns[p][k])};
+      $display("grant_clean: partial write to line %0d taken in cycle %0d (offered in %0d), full writes to line %0d at%s, %0d RD_FILL", set,
+               partial_taken, base, set + 512, taken, rd_fill_total - fills_before);
+      read_back(partial);
+      for (int k = 0; k < patterns[p].size(); k++) read_back(full + k);
+      set++;
+    end
+  endtask
+
+  // merged slices of a resident line beside slow-path slice writes
+
+  // Two dirty lines hold a set S, and a line P of another set is filled by a host read. Partial writes to
+  // P's eight codewords get their old data 40 cycles after each RD_OLD, so their entries merge a few cycles
+  // apart. From `lead` cycles before P's last merge, full writes one a cycle go to slice 4 of 24 absent
+  // lines of S, each of which evicts a dirty line. After a FLUSH every slice must be in its own place.
+  task automatic test_slice_place();
+    localparam int OLD_TRIP = 40;
+    int set;
+    int line;
+    int partials [$];
+    longint rd_old_mark;
+    longint last_rd_old;
+    longint last_merge;
+    longint start;
+
+    for (int lead = 4; lead <= 20; lead++) begin
+      set = 16 + lead;
+      line = 128 + lead;
+      make_resident(set, 1);
+      make_resident(set + 256, 1);
+      read_back(codeword(line, 0));
+
+      old_extra_delay = OLD_TRIP - ROUND_TRIP;
+      partials.delete();
+      rd_old_mark = rd_old_total;
+      for (int slice_number = 0; slice_number < 8; slice_number++) begin
+        partials.push_back(codeword(line, slice_number));
+        offer(partials[slice_number], random_beat(), random_partial_enables());
+      end
+      while (rd_old_total - rd_old_mark < 8 && cycle < last_write_taken + 200) tick(1);
+      if (rd_old_total - rd_old_mark < 8) begin
+        fail($sformatf("%0d RD_OLD for 8 partial writes to line %0d", rd_old_total - rd_old_mark, line));
+        finish_run();
+      end
+      last_rd_old = 0;
+      foreach (partials[i]) if (rd_old_cycle[partials[i]] > last_rd_old) last_rd_old = rd_old_cycle[partials[i]];
+      last_merge = last_rd_old + OLD_TRIP + MERGE_OFFSET;
+      start = last_merge - lead;
+      if (cycle >= start) fail($sformatf("testbench: the full writes could not start in cycle %0d", start));
+      wait_cycle(start - 1);
+      for (int i = 0; i < 24; i++) offer(codeword(set + 256 * (2 + i % 14), 4), random_beat(), ALL_BYTES);
+      wait_idle();
+      old_extra_delay = 0;
+
+      last_merge = 0;
+      foreach (partials[i]) if (merge_cycle[partials[i]] > last_merge) last_merge = merge_cycle[partials[i]];
+      $display("slice_place: lead %0d, last merge of line %0d in cycle %0d, full writes to set %0d offered from cycle %0d", lead, line,
+               last_merge, set, start);
+      configure(REG_FLUSH, 0);
+    end
+    compare_image("after the FLUSH of every lead");
+  endtask
+
+  // Partial writes to 16 resident lines, with old data returned 20 to 60 cycles after each RD_OLD, are
+  // mixed at random with full writes to absent lines of four sets whose victims are dirty. Each round offers
+  // a few partial writes and, after a random delay, a run of full writes. Each of eight phases ends with a
+  // FLUSH and a compare of the DRAM image, and later partial writes of a codeword whose slice went astray
+  // meet it in the cache first.
+  task automatic test_slice_place_mix();
+    int next_line [4];
+    int set;
+    int address;
+    int written;
+
+    for (int phase = 0; phase < 8; phase++) begin
+      make_resident(64, 16);
+      for (set = 0; set < 4; set++) begin
+        make_resident(set, 1);
+        make_resident(set + 256, 1);
+        next_line[set] = 2;
+      end
+      written = 0;
+      while (written < 500) begin
+        old_extra_delay = random_range(20, 60) - ROUND_TRIP;
+        for (int i = random_range(1, 8); i > 0; i--) begin
+          offer(codeword(64 + random_range(0, 15), random_range(0, 7)), random_beat(), random_partial_enables());
+          written++;
+        end
+        tick(random_range(0, 60));
+        for (int i = random_range(4, 32); i > 0; i--) begin
+          set = random_range(0, 3);
+          address = codeword(set + 256 * next_line[set], random_range(0, 7));
+          next_line[set] = (next_line[set] + 1) % 16;
+          offer(address, random_beat(), ALL_BYTES);
+          written++;
+        end
+        while (write_queue.size() > 0 || write_presented) tick(1);
+        tick(random_range(0, 30));
+      end
+      wait_idle();
+      old_extra_delay = 0;
+      configure(REG_FLUSH, 0);
+      compare_image($sformatf("after the FLUSH of phase %0d", phase));
+    end
+  endtask
+
+  // full writes through both lines of each set in turn
+
+  // With all 512 lines resident, each line's eight codewords are written in turn, the lines in the order
+  // s + 256, s for sets 0 to 63 and then s, s + 256 for sets 64 to 127. The plan's access budget allows one
+  // codeword a cycle in any set order, so no cycle may be refused.
+  task automatic test_set_pairs();
+    int lines [$];
+    longint first_offer;
+    longint offered;
+    longint first_refused;
+    int refused;
+
+    make_resident(0, 512);
+    for (int pass = 0; pass < 2; pass++) begin
+      lines.delete();
+      for (int set = 64 * pass; set < 64 * pass + 64; set++) begin
+        if (pass == 0) lines.push_back(set + 256);
+        lines.push_back(set);
+        if (pass == 1) lines.push_back(set + 256);
+      end
+      foreach (lines[i]) begin
+        for (int slice_number = 0; slice_number < 8; slice_number++) offer(codeword(lines[i], slice_number), random_beat(), ALL_BYTES);
+      end
+      first_offer = cycle + 1;
+      offered = writes_taken;
+      refused = 0;
+      first_refused = -1;
+      while (writes_taken - offered < 8 * lines.size() && cycle < first_offer + 32 * lines.size()) begin
+        tick(1);
+        if (write_presented && fe_wr_ready === 1'b0) begin
+          if (first_refused < 0) first_refused = cycle;
+          refused++;
+        end
+      end
+      if (writes_taken - offered != 8 * lines.size())
+        fail($sformatf("%0d of %0d full writes taken in %0d cycles", writes_taken - offered, 8 * lines.size(), 32 * lines.size()));
+      else if (refused != 0 || last_write_taken != first_offer + 8 * lines.size() - 1)
+        fail($sformatf("%0d full writes through both lines of each set took %0d cycles with %0d refused, the first in cycle %0d of the stream",
+                       8 * lines.size(), last_write_taken - first_offer + 1, refused, first_refused - first_offer));
+      $display("set_pairs: pass %0d, %0d full writes taken in %0d cycles, %0d refused", pass, 8 * lines.size(),
+               last_write_taken - first_offer + 1, refused);
+      wait_idle();
+    end
+  endtask
+
   // dram image of every codeword written, data and check slice
 
   task automatic compare_image(string when);
@@ -2072,6 +2272,10 @@ module revision_tb;
           "entry_sweep": test_entry_sweep();
           "hazard_release": test_hazard_release();
           "flush_resident": test_flush_before_merge();
+          "grant_clean": test_grant_clean();
+          "slice_place": test_slice_place();
+          "slice_place_mix": test_slice_place_mix();
+          "set_pairs": test_set_pairs();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
