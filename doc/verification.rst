@@ -875,13 +875,84 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        CLEAN.
      - 12,277
      - 0.11
+   * - ``+test=read_stream``
+     - After a FLUSH, 64 HOST reads of absent lines in 64 sets are issued one
+       a cycle. A read whose RETRY is not followed by an RD_FILL of its line
+       within 8 cycles is issued again 8 to 16 cycles later, so a beat
+       arrives in every cycle. Each of the first eight misses must have an
+       RD_FILL of its line within 64 cycles of its RETRY, and every read
+       must end within 4,000 cycles. A partial write to a resident line is
+       then taken amid 1,000 hits issued one a cycle, and its RD_OLD must be
+       taken within 32 cycles and its WR_DATA within 48 cycles of its OLD
+       beat.
+     - 19,944
+     - 0.44
+   * - ``+test=readback_pulls``
+     - With 128 lines resident, a partial write to a resident codeword is
+       followed by 500 full writes through resident lines offered one a
+       cycle, each WR_DATA pulled in the cycle after it is taken, and then
+       the same with 1,500. Both times the partial write's WR_DATA must be
+       taken within 48 cycles of its OLD beat.
+     - 10,354
+     - 0.22
+   * - ``+test=slot_free``
+     - For k from 1 to 8, after a FLUSH, eight HOST misses 20 cycles apart
+       on lines of eight sets start eight fills, whose FILL beats return 150
+       to 290 cycles after their RD_FILL. Each read is issued again 480
+       cycles after its second FILL beat and must hit. A miss on a ninth line
+       30 cycles after the k-th install (33 after its second FILL beat) must
+       have an RD_FILL of its line within 64 cycles of its RETRY.
+     - 33,651
+     - 0.59
+   * - ``+test=miss_sweep``
+     - For each offset d from -6 to +20, after a FLUSH, a partial write
+       (bytes 8 to 23) to an absent line is taken in cycle T, and a HOST read
+       of an absent line of another set arrives in cycle T + d. The read must
+       get RETRY and an RD_FILL of its line within 64 cycles.
+     - 74,802
+     - 1.31
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
 0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
 7,000 cycles of each run are the reset and the three barriers of the
-configuration. All eleven runs are the plusargs of the extra bench and take
-2.0 s together. The runs printed these figures.
+configuration. The first eleven runs take 2.0 s together. The last four
+were run at the RTL of aaa90ee, on which they fail (see below), and take
+2.6 s together. All fifteen runs are the plusargs of the extra bench.
+
+The bounds of the last four runs follow the design plan, Pending entries. A
+fill slot puts its RD_FILL pair on fe_mrq 9 cycles after the controller takes
+the request, and eight pairs take 16 cycles of fe_mrq, so 64 cycles from a
+RETRY leave room for both. Eight slots of 132 cycles start a fill every 16.5
+cycles, about 1,200 cycles for the 64 lines of ``read_stream``. A resident
+partial write has its RD_OLD 7 cycles after its allocation, and its WR_DATA
+about 10 cycles after the merge in cycle 10 of its OLD beat. On the RTL of
+aaa90ee, in runs with the same checks and inputs that avoid the loads (8
+stream reads, 40 hits, streams of 10 and 20 full writes, reads issued again
+at the second FILL beat), a fill started 3 to 8 cycles after its RETRY, an
+RD_OLD 7 or 8 cycles after its write and a WR_DATA 19 cycles after its OLD
+beat. Those runs were made on a scratch copy of the testbench and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - First failures on the RTL of aaa90ee
+   * - ``read_stream``
+     - No RD_FILL for any of the first eight misses while the reads go on,
+       and no fill started in 4,000 cycles. The RD_OLD of the partial write
+       came 908 cycles after its take, when the hits ended.
+   * - ``readback_pulls``
+     - WR_DATA 392 cycles after the OLD beat beside 500 full writes and 1,392
+       beside 1,500, when each stream ended
+   * - ``slot_free``
+     - No RD_FILL of the ninth line for any k
+   * - ``miss_sweep``
+     - No RD_FILL for the read at d = +3, and a fill at each of the other 26
+       offsets
+
+The first eleven runs printed these figures.
 
 .. list-table::
    :header-rows: 1

@@ -1945,6 +1945,366 @@ module revision_tb;
     $display("image %s: %0d codewords compared, %0d mismatches", when, model.size(), mismatches);
   endtask
 
+  // fill starts, read streams and write-out under load
+
+  // A fill slot puts its RD_FILL pair on fe_mrq 9 cycles after the controller takes the request, and
+  // eight pairs take 16 cycles of fe_mrq (plan, Pending entries). FILL_START_LIMIT leaves room for both.
+  localparam int FILL_START_LIMIT = 64;
+  localparam int FILL_SLOTS = 8;
+
+  // an install follows the second FILL beat by 3 cycles
+  localparam int INSTALL_DELAY = 3;
+
+  // Eight slots of 132 cycles start one fill every 16.5 cycles (plan, Pending entries), about 1,200
+  // cycles for the 64 lines of the stream with their round trips.
+  localparam int STREAM_LINES = 64;
+  localparam int STREAM_END_LIMIT = 4000;
+  localparam int HIT_READS = 1000;
+
+  // A resident partial write has its RD_OLD 7 cycles after its allocation, its merge in cycle 10 of the
+  // OLD beat and its WR_DATA about 10 cycles later (plan, Pending entries and Write path).
+  localparam int RD_OLD_LIMIT = 32;
+  localparam int WRITE_OUT_LIMIT = 48;
+
+  localparam int EAGER_WAIT = 8;
+  localparam int PACED_GAP = 4;
+  localparam int MISS_SPACING = 20;
+  localparam int FIRST_TRIP = 150;
+  localparam int TRIP_STEP = 20;
+  localparam int INSTALL_TO_MISS = 30;
+  localparam int RESERVED_REISSUE = 480;
+
+  // front-end retry policies that replace the bench's own for the addresses in retry_policy
+  // hold: the test issues the read again itself
+  // eager: again 8 to 16 cycles after no RD_FILL of the line has followed the RETRY within 8 cycles
+  // paced: after the line's fill or the fallback, one read every PACED_GAP cycles
+
+  localparam int RETRY_HOLD = 1;
+  localparam int RETRY_EAGER = 2;
+  localparam int RETRY_PACED = 3;
+
+  typedef struct {
+    int address;
+    longint retry;
+    int fill_mark;
+    int outcome;
+    bit fill_seen;
+    longint reissue;
+  } stream_retry_t;
+
+  int retry_policy [int];
+  stream_retry_t stream_retries [$];
+  longint last_paced_reissue;
+  longint fill_request_cycle [int];
+  longint first_retry [int];
+
+  always @(negedge ck_mc) begin
+    if (running) begin
+      watch_fills(cycle);
+      reissue_reads(cycle);
+    end
+  end
+
+  function automatic void watch_fills(longint now);
+    int offset;
+    offset = int'(fe_mrq_addr) - check_base;
+    if (fe_mrq_valid === 1'b1 && fe_mrq_ready === 1'b1 && int'(fe_mrq_op) == OP_RD_FILL && (offset & 1) == 0)
+      fill_request_cycle[offset >> 1] = now;
+    if (fe_rsp_valid === 1'b1 && int'(fe_rsp_status) == STATUS_RETRY && responses.size() > 0 && !first_retry.exists(responses[0].address))
+      first_retry[responses[0].address] = now;
+  endfunction
+
+  function automatic bit fill_since(int line, longint beat_cycle);
+    return fill_request_cycle.exists(line) && fill_request_cycle[line] >= beat_cycle;
+  endfunction
+
+  function automatic void issue_read(int address, int outcome);
+    if (outcome != EXPECT_DECODE) retry_owner.push_back('{address: address, fill_mark: 0, fallback: 0, outcome: outcome});
+    read_queue.push_back(address);
+  endfunction
+
+  function automatic void reissue_reads(longint now);
+    int address;
+    int line;
+    bit due;
+    int i;
+    for (int k = retries.size() - 1; k >= 0; k--) begin
+      address = retries[k].address;
+      if (!retry_policy.exists(address)) continue;
+      if (retry_policy[address] != RETRY_HOLD)
+        stream_retries.push_back('{address: address, retry: retries[k].fallback - RETRY_FALLBACK, fill_mark: retries[k].fill_mark,
+                                   outcome: retries[k].outcome, fill_seen: 0, reissue: -1});
+      retries_of.delete(address);
+      retries.delete(k);
+    end
+    i = 0;
+    while (i < stream_retries.size()) begin
+      address = stream_retries[i].address;
+      line = line_of(address);
+      due = fills_done.exists(line) && fills_done[line] > stream_retries[i].fill_mark;
+      if (retry_policy.exists(address) && retry_policy[address] == RETRY_EAGER) begin
+        if (!stream_retries[i].fill_seen && stream_retries[i].reissue < 0 && now >= stream_retries[i].retry + EAGER_WAIT) begin
+          if (fill_since(line, stream_retries[i].retry - READ_LATENCY)) stream_retries[i].fill_seen = 1;
+          else stream_retries[i].reissue = now + random_range(8, 16);
+        end
+        due = due || (stream_retries[i].reissue >= 0 && now >= stream_retries[i].reissue);
+      end else begin
+        due = (due || now >= stream_retries[i].retry + RETRY_FALLBACK) && now >= last_paced_reissue + PACED_GAP;
+        if (due) last_paced_reissue = now;
+      end
+      if (due) begin
+        issue_read(address, stream_retries[i].outcome);
+        stream_retries.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
+  function automatic bit reads_ended();
+    return read_queue.size() == 0 && stream_retries.size() == 0 && retries.size() == 0 && responses.size() == 0;
+  endfunction
+
+  // A read beat in every cycle: 64 HOST reads of absent lines in distinct sets, each issued again soon
+  // after a RETRY that no RD_FILL follows. The first eight misses find free slots and must start their
+  // fills, and every read must end. Then a partial write amid hits, one a cycle, must make its RD_OLD and
+  // WR_DATA within the plan's bounds.
+  task automatic test_read_stream();
+    int addresses [$];
+    int line;
+    int late;
+    int first_late;
+    int started;
+    int address;
+    longint start;
+    longint first_delay;
+    longint taken;
+    longint rd_old_delay;
+    longint write_out;
+    longint stream_end;
+
+    configure(REG_FLUSH, 0);
+    for (int i = 0; i < STREAM_LINES; i++) begin
+      addresses.push_back(codeword(1024 + i, i % 8));
+      retry_policy[addresses[i]] = RETRY_EAGER;
+      read_queue.push_back(addresses[i]);
+    end
+    start = cycle + 1;
+    while (!reads_ended() && cycle < start + STREAM_END_LIMIT) tick(1);
+
+    // first misses against free slots
+    late = 0;
+    first_late = -1;
+    first_delay = -1;
+    started = 0;
+    for (int i = 0; i < STREAM_LINES; i++) begin
+      line = line_of(addresses[i]);
+      if (fill_request_cycle.exists(line)) started++;
+      if (i >= FILL_SLOTS) continue;
+      if (!first_retry.exists(addresses[i])) begin
+        fail($sformatf("no RETRY for the read of %h on absent line %0d", addresses[i], line));
+      end else if (!fill_since(line, first_retry[addresses[i]] - READ_LATENCY)
+                   || fill_request_cycle[line] > first_retry[addresses[i]] + FILL_START_LIMIT) begin
+        late++;
+        if (first_late < 0) first_late = i;
+      end else if (i == 0) begin
+        first_delay = fill_request_cycle[line] - first_retry[addresses[i]];
+      end
+    end
+    if (late > 0)
+      fail($sformatf("%0d of the first %0d misses of a read stream had no RD_FILL within %0d cycles of the RETRY (line %0d: RETRY in cycle %0d, %s)",
+                     late, FILL_SLOTS, FILL_START_LIMIT, line_of(addresses[first_late]), first_retry[addresses[first_late]],
+                     fill_request_cycle.exists(line_of(addresses[first_late]))
+                       ? $sformatf("RD_FILL in cycle %0d", fill_request_cycle[line_of(addresses[first_late])]) : "no RD_FILL"));
+    if (!reads_ended()) begin
+      fail($sformatf("%0d HOST reads of absent lines, issued again after each RETRY without a fill, not all ended in %0d cycles (%0d fills started)",
+                     STREAM_LINES, STREAM_END_LIMIT, started));
+      foreach (addresses[i]) retry_policy[addresses[i]] = RETRY_PACED;
+    end
+    $display("read_stream: %0d reads of absent lines from cycle %0d, %s, %0d fills started, first RD_FILL %s", STREAM_LINES, start,
+             reads_ended() ? $sformatf("all ended by cycle %0d", cycle) : "not ended", started,
+             (first_delay >= 0) ? $sformatf("%0d cycles after its RETRY", first_delay) : "late");
+    wait_idle();
+    foreach (addresses[i]) retry_policy.delete(addresses[i]);
+
+    // partial write amid hits
+    // the written line is made resident first, so its set is no longer in the line-state buffer
+    configure(REG_FLUSH, 0);
+    make_resident(STREAM_LINES, 1);
+    make_resident(0, STREAM_LINES);
+    address = codeword(STREAM_LINES, 5);
+    rd_old_cycle.delete(address);
+    old_beat_cycle.delete(address);
+    wr_data_cycle.delete(address);
+    for (int i = 0; i < HIT_READS; i++) read_queue.push_back(codeword(i % STREAM_LINES, (i / STREAM_LINES) % 8));
+    start = cycle + 1;
+    tick(100);
+    offer(address, random_beat(), 32'h00ff_ff00);
+    while (!write_inside(address)) tick(1);
+    taken = last_write_taken;
+    stream_end = -1;
+    while (!wr_data_cycle.exists(address) && cycle < taken + HIT_READS + 2000) begin
+      tick(1);
+      if (stream_end < 0 && read_queue.size() == 0) stream_end = cycle;
+    end
+    rd_old_delay = rd_old_cycle.exists(address) ? rd_old_cycle[address] - taken : -1;
+    write_out = (wr_data_cycle.exists(address) && old_beat_cycle.exists(address)) ? wr_data_cycle[address] - old_beat_cycle[address] : -1;
+    if (rd_old_delay < 0 || rd_old_delay > RD_OLD_LIMIT)
+      fail($sformatf("RD_OLD of a partial write amid hits, one a cycle, %0d cycles after its take in cycle %0d, bound %0d (hits from cycle %0d, last one queued in cycle %0d)",
+                     rd_old_delay, taken, RD_OLD_LIMIT, start, stream_end));
+    if (write_out < 0 || write_out > WRITE_OUT_LIMIT)
+      fail($sformatf("WR_DATA of a partial write amid hits %0d cycles after its OLD beat, bound %0d", write_out, WRITE_OUT_LIMIT));
+    $display("read_stream: partial write taken in cycle %0d amid %0d hits from cycle %0d, RD_OLD %0d cycles later, WR_DATA %0d cycles after the OLD beat",
+             taken, HIT_READS, start, rd_old_delay, write_out);
+    wait_idle();
+  endtask
+
+  // A partial write to a resident codeword, then full writes through resident lines offered one a cycle,
+  // each WR_DATA pulled in the cycle after its take. The partial write's WR_DATA must follow its OLD beat
+  // within the same bound for a short and a long stream.
+  task automatic test_readback_pulls();
+    int lengths [2];
+    int address;
+    longint offered;
+    longint write_out;
+    lengths = '{500, 1500};
+    make_resident(0, 128);
+    foreach (lengths[pass]) begin
+      address = codeword(0, 3 + 3 * pass);
+      old_beat_cycle.delete(address);
+      wr_data_cycle.delete(address);
+      offer(address, random_beat(), 32'h00ff_ff00);
+      for (int i = 0; i < lengths[pass]; i++) offer(codeword(1 + (i / 8) % 127, i % 8), random_beat(), ALL_BYTES);
+      offered = writes_taken;
+      while (!wr_data_cycle.exists(address) && cycle < last_write_taken + 2 * lengths[pass] + 1000) tick(1);
+      write_out = (wr_data_cycle.exists(address) && old_beat_cycle.exists(address)) ? wr_data_cycle[address] - old_beat_cycle[address] : -1;
+      if (write_out < 0 || write_out > WRITE_OUT_LIMIT)
+        fail($sformatf("WR_DATA of a partial write %0d cycles after its OLD beat beside a stream of %0d full writes, bound %0d (%0d of them taken by then)",
+                       write_out, lengths[pass], WRITE_OUT_LIMIT, writes_taken - offered));
+      $display("readback_pulls: %0d full writes, WR_DATA of the partial write %0d cycles after its OLD beat, %0d writes taken by then",
+               lengths[pass], write_out, writes_taken - offered);
+      wait_idle();
+    end
+  endtask
+
+  // Eight HOST misses start eight fills whose beats return after round trips of 150 to 290 cycles, and each
+  // read is issued again 480 cycles after its second FILL beat. A ninth line's miss, 30 cycles after the
+  // k-th install, finds a free slot and must start its fill.
+  task automatic slot_case(int installs);
+    int lines [FILL_SLOTS];
+    int addresses [FILL_SLOTS];
+    longint second_beat [FILL_SLOTS];
+    bit reissued [FILL_SLOTS];
+    int ninth_line;
+    int ninth;
+    int line;
+    int trip;
+    longint start;
+    longint ninth_at;
+    longint fill_delay;
+    bit ninth_judged;
+    bit done;
+
+    configure(REG_FLUSH, 0);
+    for (int i = 0; i < FILL_SLOTS; i++) begin
+      lines[i] = 2048 + 16 * installs + i;
+      addresses[i] = codeword(lines[i], i);
+      retry_policy[addresses[i]] = RETRY_HOLD;
+      second_beat[i] = -1;
+      reissued[i] = 0;
+    end
+    ninth_line = 2048 + 16 * installs + FILL_SLOTS;
+    ninth = codeword(ninth_line, 2);
+    ninth_at = -1;
+    ninth_judged = 0;
+    fill_delay = -1;
+    return_budget = 0;
+    start = cycle + 1;
+    done = 0;
+    while (!done && cycle < start + 3000) begin
+      tick(1);
+      for (int i = 0; i < FILL_SLOTS; i++) if (cycle == start + MISS_SPACING * i) issue_read(addresses[i], EXPECT_MISS);
+
+      // the eight fills return after their own round trips, everything else after the usual one
+      if (return_budget == 0 && engine_reads.size() > 0) begin
+        line = (engine_reads[0].address - check_base) >> 1;
+        trip = ROUND_TRIP;
+        for (int i = 0; i < FILL_SLOTS; i++) if (engine_reads[0].op == OP_RD_FILL && line == lines[i]) trip = FIRST_TRIP + TRIP_STEP * i;
+        if (cycle + 1 >= engine_reads[0].taken + trip) return_budget = 1;
+      end
+
+      for (int i = 0; i < FILL_SLOTS; i++) begin
+        if (second_beat[i] < 0 && fills_done.exists(lines[i])) second_beat[i] = cycle;
+        if (!reissued[i] && second_beat[i] >= 0 && cycle >= second_beat[i] + RESERVED_REISSUE) begin
+          issue_read(addresses[i], EXPECT_HIT);
+          reissued[i] = 1;
+        end
+      end
+      if (ninth_at < 0 && second_beat[installs - 1] >= 0) ninth_at = second_beat[installs - 1] + INSTALL_DELAY + INSTALL_TO_MISS;
+      if (cycle == ninth_at) issue_read(ninth, EXPECT_MISS);
+
+      if (!ninth_judged && first_retry.exists(ninth)) begin
+        if (fill_since(ninth_line, first_retry[ninth] - READ_LATENCY)) begin
+          fill_delay = fill_request_cycle[ninth_line] - first_retry[ninth];
+          ninth_judged = 1;
+        end else if (cycle > first_retry[ninth] + FILL_START_LIMIT) begin
+          fail($sformatf("no RD_FILL of line %0d within %0d cycles of the RETRY of its miss in cycle %0d, %0d cycles after the second FILL beat of fill %0d of %0d",
+                         ninth_line, FILL_START_LIMIT, first_retry[ninth], first_retry[ninth] - second_beat[installs - 1], installs, FILL_SLOTS));
+          ninth_judged = 1;
+        end
+      end
+      done = ninth_judged;
+      foreach (reissued[i]) done = done && reissued[i];
+    end
+    if (!done) fail($sformatf("testbench: the fill-slot case after install %0d did not finish", installs));
+    return_budget = -1;
+    wait_idle();
+    foreach (addresses[i]) retry_policy.delete(addresses[i]);
+    $display("slot_free: ninth miss after install %0d of %0d, RETRY %0d cycles after its second FILL beat, %s", installs, FILL_SLOTS,
+             first_retry.exists(ninth) ? first_retry[ninth] - second_beat[installs - 1] : -1,
+             (fill_delay >= 0) ? $sformatf("RD_FILL %0d cycles after the RETRY", fill_delay) : "no RD_FILL");
+  endtask
+
+  task automatic test_slot_free();
+    for (int installs = 1; installs <= FILL_SLOTS; installs++) slot_case(installs);
+  endtask
+
+  // After a FLUSH, a partial write (bytes 8 to 23) to an absent line taken in cycle T, and a HOST read of
+  // an absent line of another set in cycle T + offset. Every such miss must start its fill.
+  task automatic test_miss_sweep();
+    int write_line;
+    int read_line;
+    int partial;
+    int read;
+    longint base;
+    for (int offset = -6; offset <= 20; offset++) begin
+      configure(REG_FLUSH, 0);
+      write_line = 3072 + 2 * (offset + 6);
+      read_line = write_line + 1;
+      partial = codeword(write_line, 2);
+      read = codeword(read_line, 5);
+      base = cycle + 10;
+      directed_reads.push_back('{address: read, cycle: base + offset, outcome: EXPECT_MISS});
+      wait_cycle(base - 1);
+      offer(partial, random_beat(), 32'h00ff_ff00);
+      wait_cycle(base + 1);
+      if (last_write_taken != base) fail($sformatf("testbench: the partial write to %h was taken in cycle %0d, not %0d", partial, last_write_taken, base));
+      while (!first_retry.exists(read) && cycle < base + offset + 2 * READ_LATENCY) tick(1);
+      if (!first_retry.exists(read)) begin
+        fail($sformatf("no RETRY for the read of %h on absent line %0d", read, read_line));
+      end else begin
+        while (!fill_since(read_line, first_retry[read] - READ_LATENCY) && cycle <= first_retry[read] + FILL_START_LIMIT) tick(1);
+        if (!fill_since(read_line, first_retry[read] - READ_LATENCY))
+          fail($sformatf("no RD_FILL of line %0d within %0d cycles of the RETRY of its miss, read in cycle %0d, %0d cycles after a partial write to line %0d",
+                         read_line, FILL_START_LIMIT, base + offset, offset, write_line));
+        else
+          $display("miss_sweep: read at %0d from the partial write, RD_FILL %0d cycles after its RETRY", offset,
+                   fill_request_cycle[read_line] - first_retry[read]);
+      end
+      wait_idle();
+    end
+  endtask
+
   // read back every written codeword, then flush and compare the dram image with the model
 
   task automatic finish_run();
@@ -2072,6 +2432,10 @@ module revision_tb;
           "entry_sweep": test_entry_sweep();
           "hazard_release": test_hazard_release();
           "flush_resident": test_flush_before_merge();
+          "read_stream": test_read_stream();
+          "readback_pulls": test_readback_pulls();
+          "slot_free": test_slot_free();
+          "miss_sweep": test_miss_sweep();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
