@@ -914,15 +914,59 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        the design plan allows under Cache policy.
      - 13,576
      - 0.35
+   * - ``+test=read_stream``
+     - After a FLUSH, 64 HOST reads of absent lines in 64 sets are issued one
+       a cycle. A read whose RETRY is not followed by an RD_FILL of its line
+       within 8 cycles is issued again 8 to 16 cycles later, so a beat
+       arrives in every cycle. Each of the first eight misses must have an
+       RD_FILL of its line within 64 cycles of its RETRY, and every read
+       must end within 4,000 cycles. A partial write to a resident line is
+       then taken amid 1,000 hits issued one a cycle, and its RD_OLD must be
+       taken within 32 cycles and its WR_DATA within 48 cycles of its OLD
+       beat.
+     - 19,944
+     - 0.44
+   * - ``+test=readback_pulls``
+     - With 128 lines resident, a partial write to a resident codeword is
+       followed by 500 full writes through resident lines offered one a
+       cycle, each WR_DATA pulled in the cycle after it is taken, and then
+       the same with 1,500. Both times the partial write's WR_DATA must be
+       taken within 48 cycles of its OLD beat.
+     - 10,354
+     - 0.22
+   * - ``+test=slot_free``
+     - For k from 1 to 8, after a FLUSH, eight HOST misses 20 cycles apart
+       on lines of eight sets start eight fills, whose FILL beats return 150
+       to 290 cycles after their RD_FILL. Each read is issued again 480
+       cycles after its second FILL beat and must hit. A miss on a ninth line
+       30 cycles after the k-th install (33 after its second FILL beat) must
+       have an RD_FILL of its line within 64 cycles of its RETRY.
+     - 33,651
+     - 0.59
+   * - ``+test=miss_sweep``
+     - For each offset d from -6 to +20, after a FLUSH, a partial write
+       (bytes 8 to 23) to an absent line is taken in cycle T, and a HOST read
+       of an absent line of another set arrives in cycle T + d. The read must
+       get RETRY and an RD_FILL of its line within 64 cycles.
+     - 74,802
+     - 1.31
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
 0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
 7,000 cycles of each run are the reset and the three barriers of the
-configuration. The first eleven runs take 2.0 s together. The last four fail
-on the RTL of aaa90ee, and their cycles and times are those of the failing
-runs, which skip the final read-back. All fifteen runs are the plusargs of the extra bench. The runs printed
-these figures.
+configuration. The first eleven runs take 2.0 s together.
+
+The bounds of ``read_stream``, ``readback_pulls``, ``slot_free`` and
+``miss_sweep`` follow the design plan, Pending entries. A
+fill slot puts its RD_FILL pair on fe_mrq 9 cycles after the controller takes
+the request, and eight pairs take 16 cycles of fe_mrq, so 64 cycles from a
+RETRY leave room for both. Eight slots of 132 cycles start a fill every 16.5
+cycles, about 1,200 cycles for the 64 lines of ``read_stream``. A resident
+partial write has its RD_OLD 7 cycles after its allocation, and its WR_DATA
+about 10 cycles after the merge in cycle 10 of its OLD beat.
+
+The runs printed these figures.
 
 .. list-table::
    :header-rows: 1
@@ -953,7 +997,8 @@ these figures.
 
 Every check was seen to fail on a scratch copy of the RTL with one fault,
 on the RTL of commits 8463ffb and 20771ea, and the first nine faults also on
-that of f8ad662. The copies were not kept.
+that of f8ad662. The copies were not kept. The last seven faults are those of the RTL of
+aaa90ee, on which their runs were seen to fail at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -1004,36 +1049,34 @@ that of f8ad662. The copies were not kept.
      - ``grant_evict``
      - The granted way was evicted, and the partial write's old data was
        decoded against another line's slice and dropped
-
-The last four runs fail on the RTL of aaa90ee (seed 1), each on the
-behaviour that it was written for.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Run
-     - First failure
-   * - ``grant_clean``
-     - The partial write taken in the cycle after one full write gives
-       "WR_DATA to 00040323 has mask ffffffff, expected 00000000", then a
-       WRITE_DROPPED report and a later read UNCORRECTABLE. The two cases
-       with full writes in the cycle before and the cycles after fail the
-       same way, and the other 11 pass.
-   * - ``slice_place``
-     - From 5 cycles before the last merge on, "WR_CHECK to 1008010b writes
-       slice 939946bacd469874 for codeword 0004042d, which encodes none of
-       its versions", a slice of one of P's codewords. The case at 4 cycles
-       passes, and the run stops at the error limit in the case at 16.
-   * - ``slice_place_mix``
-     - In the third phase, a written-back slice that encodes none of its
-       codeword's versions, and check slices in DRAM that do not encode
-       their data after each later FLUSH. Seeds 1 to 12 fail except seed 8,
-       and some fail on a WR_DATA that writes data other than the merged
-       value or on a dropped write.
-   * - ``set_pairs``
-     - "1024 full writes through both lines of each set took 1086 cycles
-       with 62 refused, the first in cycle 49 of the stream", in both passes
+   * - A grant evaluated before a slice write's allocation of its way
+     - ``grant_clean``
+     - WR_DATA mask ffffffff, expected 00000000, a WRITE_DROPPED report and
+       a later read UNCORRECTABLE, for the partial write taken in the cycle
+       after a full write (3 of 14 cases)
+   * - A merged slice written into the row that a slow-path slice write
+       opened in the same cycle
+     - ``slice_place``, ``slice_place_mix``
+     - A WR_CHECK slice that encodes none of its codeword's versions (seeds 1
+       to 12 of ``slice_place_mix`` fail except 8)
+   * - A fast slice write makes the next one, to the other line of its set,
+       stale
+     - ``set_pairs``
+     - 1,024 full writes took 1,086 cycles with 62 refused
+   * - Lookups in every cycle keep the controller off the tag macro
+     - ``read_stream``
+     - No RD_FILL for the first eight misses, no fill in 4,000 cycles, and
+       the RD_OLD of the partial write 908 cycles after its take
+   * - Read-back of a merged entry waits for a cycle without a pull
+     - ``readback_pulls``
+     - WR_DATA 392 cycles after the OLD beat beside 500 full writes, 1,392
+       beside 1,500
+   * - A HOST fill's slot kept as its line's reservation
+     - ``slot_free``
+     - No RD_FILL of the ninth line for any k
+   * - A miss in the cycle in which the controller creates a slot
+     - ``miss_sweep``
+     - No RD_FILL for the read at d = +3, a fill at the other 26 offsets
 
 With only the top-level ``drain_done`` term removed, the ``flush`` run still
 passes, because the cache starts its drain only when the write path is idle,
