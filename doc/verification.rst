@@ -1356,9 +1356,9 @@ Not covered
 -----------
 
 Review findings 6 and 11 concern the floorplan and the cell count and are
-not testbench matters. A breach of front-end rules 2 to 6 has an undefined
-result and is not provoked, apart from the HOST_READ_HAZARD and RESPONSE_LOST
-cases. The data and status of a hazard read are not checked, because they are
+not testbench matters. A breach of front-end rules 2, 3, 5 and 6 has an
+undefined result and is not provoked. Breaches of rules 1 and 4 are provoked
+in the HOST_READ_HAZARD and RESPONSE_LOST cases. The data and status of a hazard read are not checked, because they are
 undefined. A write taken within 3 cycles of an OLD beat's cycle 10 may fall on
 either side of the merge, so only the DRAM result is checked there. After a
 ck_mc reset without a FLUSH, codewords written since the last drain are not
