@@ -226,7 +226,13 @@ one row per codeword. Its 64 rows form one pool for entries and write-outs.
 Byte masks, addresses, counts and entry states are kept in flops. The store
 has one write port and one read port. An old-data merge has the write port
 in its cycle, and a pull has the read port, so a read-back waits for a cycle
-without a pull. Every write reaches the macros one cycle after its merge,
+without a pull. Pulls may come in every cycle, so the wait holds back WR_DATA
+requests. Counted from the first cycle in which a pull keeps the read-back
+from the port, no WR_DATA is requested in cycle 5, which frees the port in
+cycle 9 when the front end takes and pulls at once, and none from cycle 10
+until the read-back is made. With room in the encoder, a read-back therefore
+waits at most 10 cycles and one more for each WR_DATA requested and not yet
+pulled. Every write reaches the macros one cycle after its merge,
 through a register placed beside them, so the read-back of a closed entry
 starts no earlier than two cycles after its old-data merge. Read-back data
 has the encoder input, so a full write or a write outside the region waits in

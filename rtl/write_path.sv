@@ -74,6 +74,8 @@ module write_path #(
   localparam int ENCODE_DEPTH = 8;
   localparam int ENCODE_W = $clog2(ENCODE_DEPTH);
   localparam int ROWS = 64;
+  // from a WR_DATA request register load to its pull's store read, with a front end that takes and pulls at once
+  localparam int PULL_DELAY = 4;
 
   localparam logic [1:0] KIND_HOST = 2'd0;
   localparam logic [1:0] KIND_OLD = 2'd1;
@@ -207,6 +209,9 @@ module write_path #(
   logic               readback_head_drop;
   logic               readback_not_empty;
   logic               readback_go;
+  logic               readback_waits;
+  logic [3:0]         readback_age;
+  logic               data_hold;
   logic [ENTRY_W-1:0] readback_entry;
   logic [ENCODE_W:0]  encode_reserved;
   logic               encode_credit;
@@ -533,6 +538,25 @@ module write_path #(
   assign readback_pop = readback_not_empty && encode_credit && (readback_head_drop || !pull_valid);
   assign store_read_en = pull_valid || (readback_pop && !readback_head_drop);
   assign store_read_row = pull_valid ? pull_row : readback_head_row;
+
+  // pulls may come in every cycle, so a read-back that they keep from the port leaves out one WR_DATA
+  // request after PULL_DELAY cycles, and holds back every request once that gap has had time to reach the
+  // port, after which only pulls already requested can come ahead of it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      readback_waits <= 1'b0;
+      readback_age <= '0;
+    end else begin
+      readback_waits <= (readback_waits || (readback_not_empty && !readback_head_drop && pull_valid)) && !readback_pop;
+      if (!readback_waits || readback_pop) begin
+        readback_age <= '0;
+      end else if (readback_age != '1) begin
+        readback_age <= readback_age + 1'b1;
+      end
+    end
+  end
+
+  assign data_hold = readback_waits && ((readback_age == 4'(PULL_DELAY)) || (readback_age > 4'(2 * PULL_DELAY)));
 
   write_path_store u_store (
     .clk           (clk),
@@ -933,7 +957,7 @@ module write_path #(
   // from the cycle after the slice leaves, which is decided from registers because sw_ready comes late
   logic data_ready;
 
-  assign data_ready = data_not_empty && !(sw_busy && (data_entry == cache_entry));
+  assign data_ready = data_not_empty && !data_hold && !(sw_busy && (data_entry == cache_entry));
   assign select_data = data_ready && (!old_pending || prefer_data);
   assign request_load = (data_ready || old_pending) && (!mrq_valid || mrq_ready);
   assign data_pop = request_load && select_data;
