@@ -1344,13 +1344,14 @@ module check_cache (
   logic         x_same;
   logic         x_pick;
   logic [1:0]   touched;
+  logic         fast_touch;
   logic         stale_next;
 
   assign x_leave = ctl_fast | ctl_sw_done;
   assign sw_ready = ~x_valid | x_leave;
   assign sw_busy = x_valid;
   assign x_load = sw_valid & sw_ready;
-  assign x_same = ctl_fast & (sw_line == x_line);
+  assign x_same = sw_valid & ctl_fast & (sw_line == x_line);
   assign x_pick = ~x_load;
 
   // the merge buffer row is compared a cycle ahead, as it will be after a fast slice write of this cycle
@@ -1383,12 +1384,13 @@ module check_cache (
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      touched[e] = (fill_install & fill_line_state_hit[e]) | (fetch_capture & (fetch_entry == e[0]))
-                   | (ctl_fast & ~x_resident & (x_entry == e[0]) & ~x_same);
+      touched[e] = (fill_install & fill_line_state_hit[e]) | (fetch_capture & (fetch_entry == e[0]));
     end
+    // a next write to the line of a fast slice write keeps the way it took
+    fast_touch = ctl_fast & ~x_resident & ~x_same;
     stale_next = (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant;
     if (cand_found[x_pick]) begin
-      stale_next = stale_next | touched[cand_entry[x_pick]];
+      stale_next = stale_next | touched[cand_entry[x_pick]] | (fast_touch & (cand_entry[x_pick] == x_entry));
     end else begin
       stale_next = stale_next | fetch_capture;
     end
@@ -1442,7 +1444,9 @@ module check_cache (
     end
     r_entry <= rq_entry;
     r_way <= rq_hit_way;
-    r_stale <= (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant | rq_done | touched[rq_entry];
+    // a request is evaluated again after every fast slice write to its entry, whatever the next slice write is
+    r_stale <= (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant | rq_done | touched[rq_entry]
+               | (ctl_fast & ~x_resident & (x_entry == rq_entry));
     x_found <= cand_found[x_pick];
     x_entry <= cand_entry[x_pick];
     x_alloc <= cand_alloc[x_pick];
