@@ -1337,6 +1337,24 @@ module check_cache (
     end
   end
 
+  // line acted on: the staged slice write while idle, else the controller's operation
+
+  logic         act_idle;
+  logic [7:0]   act_set;
+  logic [2:0]   act_slice;
+  logic         act_entry;
+  logic         act_merge_match;
+  logic [15:0]  evict_tag;
+  logic [7:0]   evict_dirty;
+
+  assign act_idle = (ctl_state == C_IDLE);
+  assign act_set = act_idle ? x_set : eval_set;
+  assign act_slice = act_idle ? x_slice : eval_slice;
+  assign act_entry = act_idle ? x_entry : eval_entry;
+  assign act_merge_match = act_idle ? x_merge_match : merge_row_match;
+  assign evict_tag = act_idle ? x_victim_tag : evq_tag[op_way];
+  assign evict_dirty = act_idle ? x_victim_dirty : evq_dirty[op_way];
+
   // pin answer, residency grants and slice write stage
 
   logic         x_load;
@@ -1354,7 +1372,7 @@ module check_cache (
   assign x_same = sw_valid & ctl_fast & (sw_line == x_line);
   assign x_pick = ~x_load;
 
-  // the merge buffer row is compared a cycle ahead, as it will be after a fast slice write of this cycle
+  // the merge buffer row is compared a cycle ahead, as it will be after an open or a flush of this cycle
   logic         next_way;
   logic [7:0]   next_set;
   logic [1:0]   next_quarter;
@@ -1373,11 +1391,11 @@ module check_cache (
     end else begin
       next_way = cand_hit[x_pick] ? cand_hit_way[x_pick] : cand_victim_way[x_pick];
     end
-    if (ctl_fast) begin
-      next_holds_victim = (next_set == x_set) & (next_way == x_way);
-      next_merge_match = next_holds_victim & (next_quarter == x_slice[2:1]);
+    if (ctl_merge_open) begin
+      next_holds_victim = (next_set == act_set) & (next_way == ctl_merge_way);
+      next_merge_match = next_holds_victim & (next_quarter == act_slice[2:1]);
     end else begin
-      next_holds_victim = merge_valid & (next_set == merge_set) & (next_way == merge_way);
+      next_holds_victim = merge_valid & ~ctl_merge_flushed & (next_set == merge_set) & (next_way == merge_way);
       next_merge_match = next_holds_victim & (next_quarter == merge_quarter);
     end
   end
@@ -1484,24 +1502,6 @@ module check_cache (
     evq_tag <= eval_way_tag;
     evq_dirty <= eval_dirty;
   end
-
-  // line acted on: the staged slice write while idle, else the controller's operation
-
-  logic         act_idle;
-  logic [7:0]   act_set;
-  logic [2:0]   act_slice;
-  logic         act_entry;
-  logic         act_merge_match;
-  logic [15:0]  evict_tag;
-  logic [7:0]   evict_dirty;
-
-  assign act_idle = (ctl_state == C_IDLE);
-  assign act_set = act_idle ? x_set : eval_set;
-  assign act_slice = act_idle ? x_slice : eval_slice;
-  assign act_entry = act_idle ? x_entry : eval_entry;
-  assign act_merge_match = act_idle ? x_merge_match : merge_row_match;
-  assign evict_tag = act_idle ? x_victim_tag : evq_tag[op_way];
-  assign evict_dirty = act_idle ? x_victim_dirty : evq_dirty[op_way];
 
   // victim reader
 
