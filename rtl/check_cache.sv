@@ -1404,8 +1404,8 @@ module check_cache (
     for (int e = 0; e < 2; e++) begin
       touched[e] = (fill_install & fill_line_state_hit[e]) | (fetch_capture & (fetch_entry == e[0]));
     end
-    // a next write to the line of a fast slice write keeps the way it took
-    fast_touch = ctl_fast & ~x_resident & ~x_same;
+    // a fast slice write changes only its own way, and a next write to its line keeps the way it took
+    fast_touch = ctl_fast & ~x_resident & ~x_same & (next_way == x_way);
     stale_next = (ctl_state != C_IDLE) | ctl_line_state_drop | ctl_rq_grant;
     if (cand_found[x_pick]) begin
       stale_next = stale_next | touched[cand_entry[x_pick]] | (fast_touch & (cand_entry[x_pick] == x_entry));
