@@ -482,10 +482,14 @@ module check_cache (
   // fill slot matches
 
   logic         slot_free_any;
+  logic         slot_free_two;
   logic [2:0]   slot_free_index;
+  logic [2:0]   slot_free_high;
   logic         lookup_line_slot;
   logic         lookup_set_waiting;
+  logic         lookup_want;
   logic         lookup_create;
+  logic         ctl_slot_free;
   logic [SLOTS-1:0] lookup_release;
   logic         eval_line_slot;
   logic [2:0]   eval_line_index;
@@ -499,10 +503,13 @@ module check_cache (
   logic [2:0]   fill_pending_index;
   logic         slots_quiet;
   logic         ctl_slot_create;
+  logic [2:0]   ctl_slot_state;
 
   always_comb begin
     slot_free_any = 1'b0;
+    slot_free_two = 1'b0;
     slot_free_index = 3'd0;
+    slot_free_high = 3'd0;
     lookup_line_slot = 1'b0;
     lookup_set_waiting = 1'b0;
     lookup_release = '0;
@@ -522,6 +529,11 @@ module check_cache (
       busy = slot_state[i] != SLOT_FREE;
       held = slot_state[i] >= SLOT_REQ0;
       if (!busy) begin
+        if (slot_free_any) begin
+          slot_free_two = 1'b1;
+        end else begin
+          slot_free_high = 3'(i);
+        end
         slot_free_any = 1'b1;
         slot_free_index = 3'(i);
       end
@@ -564,8 +576,11 @@ module check_cache (
     end
   end
 
-  assign lookup_create = s4_valid & s4_host & ~(|s4_hit) & ~drain_req & ~lookup_line_slot & ~lookup_set_waiting
-                         & slot_free_any & ~ctl_slot_create;
+  // a host miss has the lowest free slot, and the controller creates in another one or waits
+  assign lookup_want = s4_valid & s4_host & ~(|s4_hit) & ~drain_req & ~lookup_line_slot & ~lookup_set_waiting & slot_free_any;
+  assign lookup_create = lookup_want & ~(ctl_slot_create & ((op_line == s4_line)
+                                                           | ((ctl_slot_state == SLOT_WAITV) & (op_line[7:0] == s4_line[7:0]))));
+  assign ctl_slot_free = slot_free_two | (slot_free_any & ~lookup_want);
 
   // line state of the evaluated set
 
@@ -872,7 +887,6 @@ module check_cache (
   logic         ctl_merge_return;
   logic         ctl_slot_set;
   logic [2:0]   ctl_slot_index;
-  logic [2:0]   ctl_slot_state;
   logic         ctl_slot_way;
   logic         ctl_evict;
   logic         ctl_evict_way;
@@ -1051,10 +1065,10 @@ module check_cache (
                 ctl_next = C_IDLE;
               end else if (evq_present) begin
                 // a new slot is tested first, because it never follows from the fill request in flight
-                if (!evq_slice_valid && !evq_line_slot && slot_free_any) begin
+                if (!evq_slice_valid && !evq_line_slot && ctl_slot_free) begin
                   ctl_slot_set = 1'b1;
                   ctl_slot_create = 1'b1;
-                  ctl_slot_index = slot_free_index;
+                  ctl_slot_index = slot_free_high;
                   ctl_slot_state = SLOT_REQ0;
                   ctl_slot_way = evq_hit_way;
                 end else if (eval_found
@@ -1069,10 +1083,10 @@ module check_cache (
                   ctl_lru_touch = 1'b1;
                   ctl_lru_way = evq_hit_way;
                 end
-              end else if (!evq_line_slot && slot_free_any) begin
+              end else if (!evq_line_slot && ctl_slot_free) begin
                 ctl_slot_set = 1'b1;
                 ctl_slot_create = 1'b1;
-                ctl_slot_index = slot_free_index;
+                ctl_slot_index = slot_free_high;
                 ctl_slot_state = SLOT_WAITV;
                 if (evq_victim_found) begin
                   ctl_slot_state = SLOT_NEW;
