@@ -55,6 +55,7 @@ module check_cache (
 );
 
   localparam int SLOTS = 8;
+  localparam int PLACES = 8;
   localparam int BUFFERS = 2;
 
   localparam logic [1:0] OP_RD_FILL = 2'd1;
@@ -177,6 +178,12 @@ module check_cache (
   logic         slot_way [SLOTS];
   logic         slot_host [SLOTS];
   logic [8:0]   slot_age [SLOTS];
+
+  logic         reserved_valid [PLACES];
+  logic [7:0]   reserved_set [PLACES];
+  logic         reserved_way [PLACES];
+  logic [2:0]   reserved_slice [PLACES];
+  logic [8:0]   reserved_age [PLACES];
 
   logic         victim_valid [BUFFERS];
   logic         victim_armed [BUFFERS];
@@ -485,6 +492,9 @@ module check_cache (
   logic         slot_free_two;
   logic [2:0]   slot_free_index;
   logic [2:0]   slot_free_high;
+  logic         reserve_free_any;
+  logic [2:0]   reserve_free_index;
+  logic [PLACES-1:0] reserve_release;
   logic         lookup_line_slot;
   logic         lookup_set_waiting;
   logic         lookup_want;
@@ -510,6 +520,9 @@ module check_cache (
     slot_free_two = 1'b0;
     slot_free_index = 3'd0;
     slot_free_high = 3'd0;
+    reserve_free_any = 1'b0;
+    reserve_free_index = 3'd0;
+    reserve_release = '0;
     lookup_line_slot = 1'b0;
     lookup_set_waiting = 1'b0;
     lookup_release = '0;
@@ -573,6 +586,17 @@ module check_cache (
       if (busy && slot_state[i] != SLOT_RESV) begin
         slots_quiet = 1'b0;
       end
+    end
+    for (int r = PLACES - 1; r >= 0; r--) begin
+      if (!reserved_valid[r]) begin
+        reserve_free_any = 1'b1;
+        reserve_free_index = 3'(r);
+      end
+      if (reserved_valid[r] && reserved_set[r] == eval_set) begin
+        eval_way_held[reserved_way[r]] = 1'b1;
+      end
+      reserve_release[r] = reserved_valid[r] & s4_valid & s4_host & s4_hit[reserved_way[r]] & (reserved_set[r] == s4_line[7:0])
+                           & (reserved_slice[r] == s4_slice);
     end
   end
 
@@ -734,6 +758,11 @@ module check_cache (
         end
         if (slot_state[i] == SLOT_WAITV && slot_line[i][7:0] == set && slot_line[i][23:8] != tag) begin
           waiting = 1'b1;
+        end
+      end
+      for (int r = 0; r < PLACES; r++) begin
+        if (reserved_valid[r] && reserved_set[r] == set) begin
+          held[reserved_way[r]] = 1'b1;
         end
       end
       for (int w = 0; w < 2; w++) begin
@@ -1758,9 +1787,39 @@ module check_cache (
         if (slot_state[i] == SLOT_BEAT1 && !(fill_install && fill_index == 3'(i))) begin
           slot_state[i] <= SLOT_WAITD;
         end
+        // a host fill's reservation moves to a free place, and the slot keeps it only while all places are taken
         if (fill_install && fill_index == 3'(i)) begin
-          slot_state[i] <= slot_host[i] ? SLOT_RESV : SLOT_FREE;
+          slot_state[i] <= (slot_host[i] && !reserve_free_any) ? SLOT_RESV : SLOT_FREE;
           slot_age[i] <= 9'd0;
+        end
+      end
+    end
+  end
+
+  // reservations of filled lines
+
+  logic         reserve_take;
+
+  assign reserve_take = fill_install & slot_host[fill_index] & reserve_free_any;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PLACES; r++) begin
+      if (rst) begin
+        reserved_valid[r] <= 1'b0;
+        reserved_age[r] <= 9'd0;
+      end else begin
+        if (reserved_valid[r]) begin
+          reserved_age[r] <= reserved_age[r] + 9'd1;
+          if (reserved_age[r] == 9'd511 || drain_req || reserve_release[r]) begin
+            reserved_valid[r] <= 1'b0;
+          end
+        end
+        if (reserve_take && reserve_free_index == 3'(r)) begin
+          reserved_valid[r] <= 1'b1;
+          reserved_set[r] <= fill_set;
+          reserved_way[r] <= fill_way;
+          reserved_slice[r] <= slot_slice[fill_index];
+          reserved_age[r] <= 9'd0;
         end
       end
     end
