@@ -405,7 +405,9 @@ once both RD_FILL requests are out. The cache has eight fill slots. A slot is
 held from its creation to the install of its second FILL beat: 5 cycles in
 the controller from the request's take to the commit, 4 for the RD_FILL pair
 to reach fe_mrq, the 120-cycle round trip, and 3 to install the line and free
-the slot, 132 cycles in all. Eight slots therefore take one miss every 16.5
+the slot, 132 cycles in all. The reservation of a line filled for a HOST miss
+then moves to one of eight reservation places, and it stays in the slot only
+while all eight places are in use. Eight slots therefore take one miss every 16.5
 cycles at any entry count, and the open entries, which live about 148 cycles
 with the RD_FILL pair ahead of the RD_OLD, do not set that rate at 16 or 32
 entries. Each miss also brings two FILL beats, and two WR_CHECK beats when its
@@ -477,8 +479,15 @@ A single-port macro does one access per cycle, and the DFI carries at
 most one beat per cycle in either direction. The tag macro is held to one
 access per DFI beat or idle cycle. A read beat uses the tag macro and the two
 check macros of its quarter in its lookup cycle, which leaves six check macros
-idle. Victim reads, reads of a row's other slice and row write-backs use those
-six macros. The 256x128 macro has no write mask, so a slice update is a row
+idle. A lookup or FILL beat has the tag macro in its own cycle, so the read
+latency does not move. A lookup whose set is in the line-state buffer, and the
+first FILL beat of a line whose set is there, leave the tag macro to the
+cache's own accesses in that cycle. A line-state read of the set that a lookup
+reads is taken from that lookup's read, and a HOST beat that misses leaves the
+row it read in the buffer for the fill of its line. A lookup of another set in
+every cycle therefore holds back the cache's own tag accesses until such a
+cycle comes. Victim reads, reads of a row's other slice and row write-backs
+use those six macros. The 256x128 macro has no write mask, so a slice update is a row
 read-modify-write, and a one-row merge buffer lets the two slices of a row be
 written together. Valid and dirty updates from writes collect in the
 line-state buffer and reach the tag macro once per line.

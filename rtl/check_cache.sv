@@ -159,8 +159,11 @@ module check_cache (
   logic         line_state_recent;
 
   logic         fetch_capture;
+  logic         fetch_lookup;
   logic         fetch_entry;
+  logic         fetch_target;
   logic [7:0]   fetch_set;
+  logic [63:0]  lookup_row;
   logic         ahead_want;
   logic [7:0]   ahead_set;
 
@@ -225,6 +228,8 @@ module check_cache (
   logic [23:0]  lk2_line;
   logic [2:0]   lk2_slice;
   logic [3:0]   lk2_quarter;
+  logic         lk2_buffered;
+  logic         lk_buffered;
   logic         fb2_valid;
   logic         fb2_valid_copy;
   logic         fb2_install;
@@ -262,17 +267,30 @@ module check_cache (
   assign fill_install = fb2_install & ~walk_busy;
   assign fill_set = fb2_line[7:0];
   assign fill_way = fb2_way;
-  assign tag_free = ~walk_busy & ~lookup_go & ~fill_beat;
+
+  // whether the lookup's set is in the line-state buffer is decoded a cycle ahead as well, from entries that
+  // stay, so that the tag macro's owner is known from registers
+  always_comb begin
+    lk_buffered = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (line_state_valid[e] && line_state_set[e] == lk_line[7:0] && !(fetch_capture && fetch_entry == e[0])
+          && !(ctl_state == C_LSBCAP && fetch_target == e[0]) && ctl_state != C_DRAINWB) begin
+        lk_buffered = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lk2_valid <= 1'b0;
+      lk2_buffered <= 1'b0;
       lk2_quarter <= '0;
       fb2_valid <= 1'b0;
       fb2_valid_copy <= 1'b0;
       fb2_install <= 1'b0;
     end else begin
       lk2_valid <= lk_valid;
+      lk2_buffered <= lk_valid & lk_buffered;
       lk2_quarter <= lk_valid ? (4'b0001 << lk_slice[2:1]) : 4'b0000;
       fb2_valid <= fb_valid & (fb_tag[7:4] == 4'b1000);
       fb2_valid_copy <= fb_valid & (fb_tag[7:4] == 4'b1000);
@@ -375,6 +393,24 @@ module check_cache (
     end
   end
 
+  // tag macro owner
+  // a lookup or fill beat has the macro in its own cycle, since the read latency is fixed. a lookup whose set is in
+  // the line-state buffer and the first beat of a fill whose set is there do not need it, and the controller then
+  // has it.
+  logic         lookup_tag;
+  logic         fill_tag_spare;
+
+  assign lookup_tag = lookup_go & ~lk2_buffered;
+  always_comb begin
+    fill_tag_spare = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (fill_line_state_hit[e] && !(fetch_capture && fetch_entry == e[0]) && !(ctl_state == C_LSBCAP && fetch_target == e[0])) begin
+        fill_tag_spare = fill_read & (ctl_state != C_DRAINWB);
+      end
+    end
+  end
+  assign tag_free = ~walk_busy & ~lookup_tag & ~(fill_beat & ~fill_tag_spare);
+
   // lookup cycle 3, tag compare and way select
 
   logic         s3_valid;
@@ -431,6 +467,8 @@ module check_cache (
   logic [23:0]  s4_line;
   logic [2:0]   s4_slice;
   logic [1:0]   s4_hit;
+  logic         s4_row_kept;
+  logic         ctl_fetch_miss;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -442,6 +480,11 @@ module check_cache (
     s4_line <= s3_line;
     s4_slice <= s3_slice;
     s4_hit <= s3_hit;
+    // the row that a lookup read from the macro, held for a fill of its set while no write has changed it
+    s4_row_kept <= ~s3_line_state_select & ~(tag_enable & tag_write & (tag_addr == s3_line[7:0]));
+    if (!ctl_fetch_miss) begin
+      lookup_row <= tag_rdata;
+    end
   end
 
   // operation under evaluation in the controller
@@ -511,6 +554,10 @@ module check_cache (
   logic         rq_blocked;
   logic         fill_pending;
   logic [2:0]   fill_pending_index;
+  logic         fill_unbuffered;
+  logic [7:0]   fill_unbuffered_set;
+  logic [1:0]   entry_pending;
+  logic         lookup_line_pending;
   logic         slots_quiet;
   logic         ctl_slot_create;
   logic [2:0]   ctl_slot_state;
@@ -535,12 +582,26 @@ module check_cache (
     rq_block_slot = '0;
     fill_pending = 1'b0;
     fill_pending_index = 3'd0;
+    fill_unbuffered = 1'b0;
+    fill_unbuffered_set = 8'd0;
+    entry_pending = 2'b00;
+    lookup_line_pending = 1'b0;
     slots_quiet = 1'b1;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       logic busy;
       logic held;
+      logic pending;
+      logic buffered;
       busy = slot_state[i] != SLOT_FREE;
       held = slot_state[i] >= SLOT_REQ0;
+      pending = (slot_state[i] == SLOT_NEW) || (slot_state[i] == SLOT_WAITV && retry_armed);
+      buffered = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (line_state_valid[e] && line_state_set[e] == slot_line[i][7:0] && !(fetch_capture && fetch_entry == e[0])) begin
+          buffered = 1'b1;
+          entry_pending[e] = entry_pending[e] | pending;
+        end
+      end
       if (!busy) begin
         if (slot_free_any) begin
           slot_free_two = 1'b1;
@@ -579,9 +640,17 @@ module check_cache (
       if (slot_line[i] == rq_line && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_REQ0 || slot_state[i] == SLOT_REQ1)) begin
         rq_block_slot[i] = 1'b1;
       end
-      if (slot_state[i] == SLOT_NEW || (slot_state[i] == SLOT_WAITV && retry_armed)) begin
+      // a fill is taken once a fetch has brought its set's line state into the buffer
+      if (pending && buffered) begin
         fill_pending = 1'b1;
         fill_pending_index = 3'(i);
+      end
+      if (pending && !buffered) begin
+        fill_unbuffered = 1'b1;
+        fill_unbuffered_set = slot_line[i][7:0];
+      end
+      if ((slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
+        lookup_line_pending = 1'b1;
       end
       if (busy && slot_state[i] != SLOT_RESV) begin
         slots_quiet = 1'b0;
@@ -841,11 +910,11 @@ module check_cache (
 
   // line-state fetch ahead of the controller
 
-  logic         fetch_target;
   logic         ahead_target;
   logic         wb_entry;
   logic         fetch_for_sw;
   logic         fetch_for_rq;
+  logic         fetch_for_fill;
   logic         fetch_kept;
   logic         ahead_yield;
   logic         ahead_loaded;
@@ -879,13 +948,16 @@ module check_cache (
     // a hint waits while a slice write is still to find its own line state, which it would displace
     ahead_yield = (x_valid & ~x_resident & ~x_found) | (sw_valid & ~sw_resident & ~cand_found[0]);
     fetch_for_rq = rq_live & ~rq_found & ~fetch_capture;
-    // the entries that the staged slice write and the residency request read are not replaced
+    fetch_for_fill = fill_unbuffered & ~fetch_capture;
+    // the entries that the staged slice write, the residency request and waiting fills read are not replaced
     fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == ahead_target))))
-                 | (rq_live & rq_found & (rq_entry == ahead_target));
+                 | (rq_live & rq_found & (rq_entry == ahead_target)) | entry_pending[ahead_target];
     if (fetch_for_sw) begin
       fetch_next = x_set;
     end else if (fetch_for_rq) begin
       fetch_next = rq_line[7:0];
+    end else if (fetch_for_fill) begin
+      fetch_next = fill_unbuffered_set;
     end else begin
       fetch_next = ahead_now_set;
     end
@@ -1039,9 +1111,11 @@ module check_cache (
               ctl_next = C_LSB;
             end
           end
-          if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture && tag_free
+          // a read of the set that this cycle's lookup reads comes with the lookup
+          if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture
+              && (tag_free || (lookup_tag && lk2_line[7:0] == fetch_next))
               && !line_state_dirty[ahead_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == ahead_target)
-              && (fetch_for_sw || fetch_for_rq || (ahead_now && !ahead_loaded && !ahead_yield))) begin
+              && (fetch_for_sw || fetch_for_rq || fetch_for_fill || (ahead_now && !ahead_loaded && !ahead_yield))) begin
             ctl_fetch = 1'b1;
             ctl_tag_read = 1'b1;
             ctl_tag_addr = fetch_next;
@@ -1058,7 +1132,7 @@ module check_cache (
             ctl_tag_addr = line_state_set[fetch_target];
             ctl_line_state_clean = 1'b1;
           end
-        end else if (tag_free) begin
+        end else if (tag_free || (lookup_tag && lk2_line[7:0] == eval_set)) begin
           ctl_tag_read = 1'b1;
           ctl_next = C_LSBCAP;
         end
@@ -1267,6 +1341,27 @@ module check_cache (
     endcase
   end
 
+  // line state of a host miss
+  // the row that the missing lookup read goes into the buffer for the fill of its line, as a fetch that needs no
+  // macro cycle. it is taken only while nothing can have written the set since the read and no other capture
+  // runs, and the controller is not about to read into the buffer.
+  logic         miss_set_buffered;
+
+  always_comb begin
+    miss_set_buffered = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (line_state_valid[e] && line_state_set[e] == s4_line[7:0]) begin
+        miss_set_buffered = 1'b1;
+      end
+    end
+    ctl_fetch_miss = s4_valid & s4_host & ~(|s4_hit) & s4_row_kept & (lookup_create | lookup_line_pending) & ~miss_set_buffered
+                     & ~drain_req & ~walk_busy_copy & ~ctl_tag_read & ~fetch_capture
+                     & ~(tag_enable & tag_write & (tag_addr == s4_line[7:0])) & ~(fb_valid & (fb_tag[7:4] == 4'b1000))
+                     & (ctl_state != C_LSB) & (ctl_state != C_LSBCAP) & (ctl_next != C_LSB)
+                     & ~line_state_dirty[ahead_target] & ~fetch_kept & ~(ctl_grant_mark & (ctl_grant_entry == ahead_target))
+                     & ~((ctl_state != C_IDLE) & eval_found & (eval_entry == ahead_target));
+  end
+
   // background write-back of the line-state entry not in use
   // either entry is written back when the tag macro is free, so that the next fetch finds its target clean
   assign wb_go = tag_free & ~ctl_tag_read & ~ctl_tag_write & line_state_valid[wb_entry] & line_state_dirty[wb_entry];
@@ -1319,7 +1414,7 @@ module check_cache (
         end
       end
 
-      if (ctl_fetch && !fetch_for_sw && !fetch_for_rq) begin
+      if (ctl_fetch && !fetch_for_sw && !fetch_for_rq && !fetch_for_fill) begin
         ahead_want <= 1'b0;
       end else if (hint_valid) begin
         ahead_want <= 1'b1;
@@ -1616,15 +1711,21 @@ module check_cache (
     if (rst) begin
       line_state_recent <= 1'b0;
       fetch_capture <= 1'b0;
+      fetch_lookup <= 1'b0;
       fetch_entry <= 1'b0;
       fetch_set <= 8'd0;
     end else begin
-      fetch_capture <= ctl_fetch;
+      fetch_capture <= ctl_fetch | ctl_fetch_miss;
+      fetch_lookup <= ctl_fetch_miss;
       if (ctl_fetch) begin
         fetch_entry <= ahead_target;
         fetch_set <= fetch_next;
       end
-      if (ctl_fetch && (fetch_for_sw || fetch_for_rq)) begin
+      if (ctl_fetch_miss) begin
+        fetch_entry <= ahead_target;
+        fetch_set <= s4_line[7:0];
+      end
+      if ((ctl_fetch && (fetch_for_sw || fetch_for_rq || fetch_for_fill)) || ctl_fetch_miss) begin
         line_state_recent <= ahead_target;
       end
       if (ctl_grant_mark) begin
@@ -1654,7 +1755,7 @@ module check_cache (
         if ((fetch_capture && fetch_entry == e[0]) || (ctl_line_state_capture && fetch_target == e[0])) begin
           line_state_valid[e] <= 1'b1;
           line_state_set[e] <= fetch_capture ? fetch_set : eval_set;
-          line_state_row[e] <= tag_rdata;
+          line_state_row[e] <= (fetch_capture && fetch_lookup) ? lookup_row : tag_rdata;
           line_state_dirty[e] <= 1'b0;
         end
         if ((ctl_line_state_clean && ctl_wb_entry == e[0]) || (wb_go && wb_entry == e[0])) begin
@@ -2042,10 +2143,10 @@ module check_cache (
       tag_write = 1'b1;
       tag_addr = walk_count[7:0];
       tag_wdata = '0;
-    end else if (lookup_go) begin
+    end else if (lookup_tag) begin
       tag_enable = 1'b1;
       tag_addr = lk2_line[7:0];
-    end else if (fill_read || fill_install) begin
+    end else if ((fill_read && !fill_tag_spare) || fill_install) begin
       tag_enable = 1'b1;
       tag_write = fill_install;
       tag_addr = fill_set;
