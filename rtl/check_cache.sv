@@ -55,6 +55,7 @@ module check_cache (
 );
 
   localparam int SLOTS = 8;
+  localparam int PLACES = 8;
   localparam int BUFFERS = 2;
 
   localparam logic [1:0] OP_RD_FILL = 2'd1;
@@ -158,8 +159,11 @@ module check_cache (
   logic         line_state_recent;
 
   logic         fetch_capture;
+  logic         fetch_lookup;
   logic         fetch_entry;
+  logic         fetch_target;
   logic [7:0]   fetch_set;
+  logic [63:0]  lookup_row;
   logic         ahead_want;
   logic [7:0]   ahead_set;
 
@@ -177,6 +181,12 @@ module check_cache (
   logic         slot_way [SLOTS];
   logic         slot_host [SLOTS];
   logic [8:0]   slot_age [SLOTS];
+
+  logic         reserved_valid [PLACES];
+  logic [7:0]   reserved_set [PLACES];
+  logic         reserved_way [PLACES];
+  logic [2:0]   reserved_slice [PLACES];
+  logic [8:0]   reserved_age [PLACES];
 
   logic         victim_valid [BUFFERS];
   logic         victim_armed [BUFFERS];
@@ -218,6 +228,8 @@ module check_cache (
   logic [23:0]  lk2_line;
   logic [2:0]   lk2_slice;
   logic [3:0]   lk2_quarter;
+  logic         lk2_buffered;
+  logic         lk_buffered;
   logic         fb2_valid;
   logic         fb2_valid_copy;
   logic         fb2_install;
@@ -255,17 +267,30 @@ module check_cache (
   assign fill_install = fb2_install & ~walk_busy;
   assign fill_set = fb2_line[7:0];
   assign fill_way = fb2_way;
-  assign tag_free = ~walk_busy & ~lookup_go & ~fill_beat;
+
+  // whether the lookup's set is in the line-state buffer is decoded a cycle ahead as well, from entries that
+  // stay, so that the tag macro's owner is known from registers
+  always_comb begin
+    lk_buffered = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (line_state_valid[e] && line_state_set[e] == lk_line[7:0] && !(fetch_capture && fetch_entry == e[0])
+          && !(ctl_state == C_LSBCAP && fetch_target == e[0]) && ctl_state != C_DRAINWB) begin
+        lk_buffered = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lk2_valid <= 1'b0;
+      lk2_buffered <= 1'b0;
       lk2_quarter <= '0;
       fb2_valid <= 1'b0;
       fb2_valid_copy <= 1'b0;
       fb2_install <= 1'b0;
     end else begin
       lk2_valid <= lk_valid;
+      lk2_buffered <= lk_valid & lk_buffered;
       lk2_quarter <= lk_valid ? (4'b0001 << lk_slice[2:1]) : 4'b0000;
       fb2_valid <= fb_valid & (fb_tag[7:4] == 4'b1000);
       fb2_valid_copy <= fb_valid & (fb_tag[7:4] == 4'b1000);
@@ -368,6 +393,24 @@ module check_cache (
     end
   end
 
+  // tag macro owner
+  // a lookup or fill beat has the macro in its own cycle, since the read latency is fixed. a lookup whose set is in
+  // the line-state buffer and the first beat of a fill whose set is there do not need it, and the controller then
+  // has it.
+  logic         lookup_tag;
+  logic         fill_tag_spare;
+
+  assign lookup_tag = lookup_go & ~lk2_buffered;
+  always_comb begin
+    fill_tag_spare = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (fill_line_state_hit[e] && !(fetch_capture && fetch_entry == e[0]) && !(ctl_state == C_LSBCAP && fetch_target == e[0])) begin
+        fill_tag_spare = fill_read & (ctl_state != C_DRAINWB);
+      end
+    end
+  end
+  assign tag_free = ~walk_busy & ~lookup_tag & ~(fill_beat & ~fill_tag_spare);
+
   // lookup cycle 3, tag compare and way select
 
   logic         s3_valid;
@@ -424,6 +467,8 @@ module check_cache (
   logic [23:0]  s4_line;
   logic [2:0]   s4_slice;
   logic [1:0]   s4_hit;
+  logic         s4_row_kept;
+  logic         ctl_fetch_miss;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -435,6 +480,11 @@ module check_cache (
     s4_line <= s3_line;
     s4_slice <= s3_slice;
     s4_hit <= s3_hit;
+    // the row that a lookup read from the macro, held for a fill of its set while no write has changed it
+    s4_row_kept <= ~s3_line_state_select & ~(tag_enable & tag_write & (tag_addr == s3_line[7:0]));
+    if (!ctl_fetch_miss) begin
+      lookup_row <= tag_rdata;
+    end
   end
 
   // operation under evaluation in the controller
@@ -482,10 +532,17 @@ module check_cache (
   // fill slot matches
 
   logic         slot_free_any;
+  logic         slot_free_two;
   logic [2:0]   slot_free_index;
+  logic [2:0]   slot_free_high;
+  logic         reserve_free_any;
+  logic [2:0]   reserve_free_index;
+  logic [PLACES-1:0] reserve_release;
   logic         lookup_line_slot;
   logic         lookup_set_waiting;
+  logic         lookup_want;
   logic         lookup_create;
+  logic         ctl_slot_free;
   logic [SLOTS-1:0] lookup_release;
   logic         eval_line_slot;
   logic [2:0]   eval_line_index;
@@ -497,12 +554,22 @@ module check_cache (
   logic         rq_blocked;
   logic         fill_pending;
   logic [2:0]   fill_pending_index;
+  logic         fill_unbuffered;
+  logic [7:0]   fill_unbuffered_set;
+  logic [1:0]   entry_pending;
+  logic         lookup_line_pending;
   logic         slots_quiet;
   logic         ctl_slot_create;
+  logic [2:0]   ctl_slot_state;
 
   always_comb begin
     slot_free_any = 1'b0;
+    slot_free_two = 1'b0;
     slot_free_index = 3'd0;
+    slot_free_high = 3'd0;
+    reserve_free_any = 1'b0;
+    reserve_free_index = 3'd0;
+    reserve_release = '0;
     lookup_line_slot = 1'b0;
     lookup_set_waiting = 1'b0;
     lookup_release = '0;
@@ -515,13 +582,32 @@ module check_cache (
     rq_block_slot = '0;
     fill_pending = 1'b0;
     fill_pending_index = 3'd0;
+    fill_unbuffered = 1'b0;
+    fill_unbuffered_set = 8'd0;
+    entry_pending = 2'b00;
+    lookup_line_pending = 1'b0;
     slots_quiet = 1'b1;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       logic busy;
       logic held;
+      logic pending;
+      logic buffered;
       busy = slot_state[i] != SLOT_FREE;
       held = slot_state[i] >= SLOT_REQ0;
+      pending = (slot_state[i] == SLOT_NEW) || (slot_state[i] == SLOT_WAITV && retry_armed);
+      buffered = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (line_state_valid[e] && line_state_set[e] == slot_line[i][7:0] && !(fetch_capture && fetch_entry == e[0])) begin
+          buffered = 1'b1;
+          entry_pending[e] = entry_pending[e] | pending;
+        end
+      end
       if (!busy) begin
+        if (slot_free_any) begin
+          slot_free_two = 1'b1;
+        end else begin
+          slot_free_high = 3'(i);
+        end
         slot_free_any = 1'b1;
         slot_free_index = 3'(i);
       end
@@ -554,18 +640,40 @@ module check_cache (
       if (slot_line[i] == rq_line && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_REQ0 || slot_state[i] == SLOT_REQ1)) begin
         rq_block_slot[i] = 1'b1;
       end
-      if (slot_state[i] == SLOT_NEW || (slot_state[i] == SLOT_WAITV && retry_armed)) begin
+      // a fill is taken once a fetch has brought its set's line state into the buffer
+      if (pending && buffered) begin
         fill_pending = 1'b1;
         fill_pending_index = 3'(i);
+      end
+      if (pending && !buffered) begin
+        fill_unbuffered = 1'b1;
+        fill_unbuffered_set = slot_line[i][7:0];
+      end
+      if ((slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
+        lookup_line_pending = 1'b1;
       end
       if (busy && slot_state[i] != SLOT_RESV) begin
         slots_quiet = 1'b0;
       end
     end
+    for (int r = PLACES - 1; r >= 0; r--) begin
+      if (!reserved_valid[r]) begin
+        reserve_free_any = 1'b1;
+        reserve_free_index = 3'(r);
+      end
+      if (reserved_valid[r] && reserved_set[r] == eval_set) begin
+        eval_way_held[reserved_way[r]] = 1'b1;
+      end
+      reserve_release[r] = reserved_valid[r] & s4_valid & s4_host & s4_hit[reserved_way[r]] & (reserved_set[r] == s4_line[7:0])
+                           & (reserved_slice[r] == s4_slice);
+    end
   end
 
-  assign lookup_create = s4_valid & s4_host & ~(|s4_hit) & ~drain_req & ~lookup_line_slot & ~lookup_set_waiting
-                         & slot_free_any & ~ctl_slot_create;
+  // a host miss has the lowest free slot, and the controller creates in another one or waits
+  assign lookup_want = s4_valid & s4_host & ~(|s4_hit) & ~drain_req & ~lookup_line_slot & ~lookup_set_waiting & slot_free_any;
+  assign lookup_create = lookup_want & ~(ctl_slot_create & ((op_line == s4_line)
+                                                           | ((ctl_slot_state == SLOT_WAITV) & (op_line[7:0] == s4_line[7:0]))));
+  assign ctl_slot_free = slot_free_two | (slot_free_any & ~lookup_want);
 
   // line state of the evaluated set
 
@@ -721,6 +829,11 @@ module check_cache (
           waiting = 1'b1;
         end
       end
+      for (int r = 0; r < PLACES; r++) begin
+        if (reserved_valid[r] && reserved_set[r] == set) begin
+          held[reserved_way[r]] = 1'b1;
+        end
+      end
       for (int w = 0; w < 2; w++) begin
         present[w] = ((row[32*w +: 16] == tag) & (|row[32*w + 16 +: 8])) | filling[w];
         blocked[w] = pin_ways[w] | held[w] | (pin_answer_set != set) | ((grant_age != 2'd0) & (grant_set == set) & (grant_way == w[0]));
@@ -797,11 +910,11 @@ module check_cache (
 
   // line-state fetch ahead of the controller
 
-  logic         fetch_target;
   logic         ahead_target;
   logic         wb_entry;
   logic         fetch_for_sw;
   logic         fetch_for_rq;
+  logic         fetch_for_fill;
   logic         fetch_kept;
   logic         ahead_yield;
   logic         ahead_loaded;
@@ -835,13 +948,16 @@ module check_cache (
     // a hint waits while a slice write is still to find its own line state, which it would displace
     ahead_yield = (x_valid & ~x_resident & ~x_found) | (sw_valid & ~sw_resident & ~cand_found[0]);
     fetch_for_rq = rq_live & ~rq_found & ~fetch_capture;
-    // the entries that the staged slice write and the residency request read are not replaced
+    fetch_for_fill = fill_unbuffered & ~fetch_capture;
+    // the entries that the staged slice write, the residency request and waiting fills read are not replaced
     fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == ahead_target))))
-                 | (rq_live & rq_found & (rq_entry == ahead_target));
+                 | (rq_live & rq_found & (rq_entry == ahead_target)) | entry_pending[ahead_target];
     if (fetch_for_sw) begin
       fetch_next = x_set;
     end else if (fetch_for_rq) begin
       fetch_next = rq_line[7:0];
+    end else if (fetch_for_fill) begin
+      fetch_next = fill_unbuffered_set;
     end else begin
       fetch_next = ahead_now_set;
     end
@@ -872,7 +988,6 @@ module check_cache (
   logic         ctl_merge_return;
   logic         ctl_slot_set;
   logic [2:0]   ctl_slot_index;
-  logic [2:0]   ctl_slot_state;
   logic         ctl_slot_way;
   logic         ctl_evict;
   logic         ctl_evict_way;
@@ -996,9 +1111,11 @@ module check_cache (
               ctl_next = C_LSB;
             end
           end
-          if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture && tag_free
+          // a read of the set that this cycle's lookup reads comes with the lookup
+          if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture
+              && (tag_free || (lookup_tag && lk2_line[7:0] == fetch_next))
               && !line_state_dirty[ahead_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == ahead_target)
-              && (fetch_for_sw || fetch_for_rq || (ahead_now && !ahead_loaded && !ahead_yield))) begin
+              && (fetch_for_sw || fetch_for_rq || fetch_for_fill || (ahead_now && !ahead_loaded && !ahead_yield))) begin
             ctl_fetch = 1'b1;
             ctl_tag_read = 1'b1;
             ctl_tag_addr = fetch_next;
@@ -1015,7 +1132,7 @@ module check_cache (
             ctl_tag_addr = line_state_set[fetch_target];
             ctl_line_state_clean = 1'b1;
           end
-        end else if (tag_free) begin
+        end else if (tag_free || (lookup_tag && lk2_line[7:0] == eval_set)) begin
           ctl_tag_read = 1'b1;
           ctl_next = C_LSBCAP;
         end
@@ -1051,10 +1168,10 @@ module check_cache (
                 ctl_next = C_IDLE;
               end else if (evq_present) begin
                 // a new slot is tested first, because it never follows from the fill request in flight
-                if (!evq_slice_valid && !evq_line_slot && slot_free_any) begin
+                if (!evq_slice_valid && !evq_line_slot && ctl_slot_free) begin
                   ctl_slot_set = 1'b1;
                   ctl_slot_create = 1'b1;
-                  ctl_slot_index = slot_free_index;
+                  ctl_slot_index = slot_free_high;
                   ctl_slot_state = SLOT_REQ0;
                   ctl_slot_way = evq_hit_way;
                 end else if (eval_found
@@ -1069,10 +1186,10 @@ module check_cache (
                   ctl_lru_touch = 1'b1;
                   ctl_lru_way = evq_hit_way;
                 end
-              end else if (!evq_line_slot && slot_free_any) begin
+              end else if (!evq_line_slot && ctl_slot_free) begin
                 ctl_slot_set = 1'b1;
                 ctl_slot_create = 1'b1;
-                ctl_slot_index = slot_free_index;
+                ctl_slot_index = slot_free_high;
                 ctl_slot_state = SLOT_WAITV;
                 if (evq_victim_found) begin
                   ctl_slot_state = SLOT_NEW;
@@ -1224,6 +1341,27 @@ module check_cache (
     endcase
   end
 
+  // line state of a host miss
+  // the row that the missing lookup read goes into the buffer for the fill of its line, as a fetch that needs no
+  // macro cycle. it is taken only while nothing can have written the set since the read and no other capture
+  // runs, and the controller is not about to read into the buffer.
+  logic         miss_set_buffered;
+
+  always_comb begin
+    miss_set_buffered = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (line_state_valid[e] && line_state_set[e] == s4_line[7:0]) begin
+        miss_set_buffered = 1'b1;
+      end
+    end
+    ctl_fetch_miss = s4_valid & s4_host & ~(|s4_hit) & s4_row_kept & (lookup_create | lookup_line_pending) & ~miss_set_buffered
+                     & ~drain_req & ~walk_busy_copy & ~ctl_tag_read & ~fetch_capture
+                     & ~(tag_enable & tag_write & (tag_addr == s4_line[7:0])) & ~(fb_valid & (fb_tag[7:4] == 4'b1000))
+                     & (ctl_state != C_LSB) & (ctl_state != C_LSBCAP) & (ctl_next != C_LSB)
+                     & ~line_state_dirty[ahead_target] & ~fetch_kept & ~(ctl_grant_mark & (ctl_grant_entry == ahead_target))
+                     & ~((ctl_state != C_IDLE) & eval_found & (eval_entry == ahead_target));
+  end
+
   // background write-back of the line-state entry not in use
   // either entry is written back when the tag macro is free, so that the next fetch finds its target clean
   assign wb_go = tag_free & ~ctl_tag_read & ~ctl_tag_write & line_state_valid[wb_entry] & line_state_dirty[wb_entry];
@@ -1276,7 +1414,7 @@ module check_cache (
         end
       end
 
-      if (ctl_fetch && !fetch_for_sw && !fetch_for_rq) begin
+      if (ctl_fetch && !fetch_for_sw && !fetch_for_rq && !fetch_for_fill) begin
         ahead_want <= 1'b0;
       end else if (hint_valid) begin
         ahead_want <= 1'b1;
@@ -1577,15 +1715,21 @@ module check_cache (
     if (rst) begin
       line_state_recent <= 1'b0;
       fetch_capture <= 1'b0;
+      fetch_lookup <= 1'b0;
       fetch_entry <= 1'b0;
       fetch_set <= 8'd0;
     end else begin
-      fetch_capture <= ctl_fetch;
+      fetch_capture <= ctl_fetch | ctl_fetch_miss;
+      fetch_lookup <= ctl_fetch_miss;
       if (ctl_fetch) begin
         fetch_entry <= ahead_target;
         fetch_set <= fetch_next;
       end
-      if (ctl_fetch && (fetch_for_sw || fetch_for_rq)) begin
+      if (ctl_fetch_miss) begin
+        fetch_entry <= ahead_target;
+        fetch_set <= s4_line[7:0];
+      end
+      if ((ctl_fetch && (fetch_for_sw || fetch_for_rq || fetch_for_fill)) || ctl_fetch_miss) begin
         line_state_recent <= ahead_target;
       end
       if (ctl_grant_mark) begin
@@ -1615,7 +1759,7 @@ module check_cache (
         if ((fetch_capture && fetch_entry == e[0]) || (ctl_line_state_capture && fetch_target == e[0])) begin
           line_state_valid[e] <= 1'b1;
           line_state_set[e] <= fetch_capture ? fetch_set : eval_set;
-          line_state_row[e] <= tag_rdata;
+          line_state_row[e] <= (fetch_capture && fetch_lookup) ? lookup_row : tag_rdata;
           line_state_dirty[e] <= 1'b0;
         end
         if ((ctl_line_state_clean && ctl_wb_entry == e[0]) || (wb_go && wb_entry == e[0])) begin
@@ -1748,9 +1892,39 @@ module check_cache (
         if (slot_state[i] == SLOT_BEAT1 && !(fill_install && fill_index == 3'(i))) begin
           slot_state[i] <= SLOT_WAITD;
         end
+        // a host fill's reservation moves to a free place, and the slot keeps it only while all places are taken
         if (fill_install && fill_index == 3'(i)) begin
-          slot_state[i] <= slot_host[i] ? SLOT_RESV : SLOT_FREE;
+          slot_state[i] <= (slot_host[i] && !reserve_free_any) ? SLOT_RESV : SLOT_FREE;
           slot_age[i] <= 9'd0;
+        end
+      end
+    end
+  end
+
+  // reservations of filled lines
+
+  logic         reserve_take;
+
+  assign reserve_take = fill_install & slot_host[fill_index] & reserve_free_any;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < PLACES; r++) begin
+      if (rst) begin
+        reserved_valid[r] <= 1'b0;
+        reserved_age[r] <= 9'd0;
+      end else begin
+        if (reserved_valid[r]) begin
+          reserved_age[r] <= reserved_age[r] + 9'd1;
+          if (reserved_age[r] == 9'd511 || drain_req || reserve_release[r]) begin
+            reserved_valid[r] <= 1'b0;
+          end
+        end
+        if (reserve_take && reserve_free_index == 3'(r)) begin
+          reserved_valid[r] <= 1'b1;
+          reserved_set[r] <= fill_set;
+          reserved_way[r] <= fill_way;
+          reserved_slice[r] <= slot_slice[fill_index];
+          reserved_age[r] <= 9'd0;
         end
       end
     end
@@ -1973,10 +2147,10 @@ module check_cache (
       tag_write = 1'b1;
       tag_addr = walk_count[7:0];
       tag_wdata = '0;
-    end else if (lookup_go) begin
+    end else if (lookup_tag) begin
       tag_enable = 1'b1;
       tag_addr = lk2_line[7:0];
-    end else if (fill_read || fill_install) begin
+    end else if ((fill_read && !fill_tag_spare) || fill_install) begin
       tag_enable = 1'b1;
       tag_write = fill_install;
       tag_addr = fill_set;
