@@ -11,13 +11,13 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 
 include flow/flow.mk
 
-.PHONY: all ci flow-checks model-test swap-check-test function four-state scan-shift early floorplan-check model signoff clean \
+.PHONY: all ci flow-checks model-test swap-check-test function open-runs open-runs-bad four-state scan-shift early floorplan-check model signoff clean \
   layout-checks clock-report cell-mix skew-schedule views rates rates-bad rates-bad-interleave
 
 all: finish
 
 # checks run on every landing; the sign-off checks of the sources run beside the flow
-ci: model-test swap-check-test four-state function rates rates-bad rates-bad-interleave flow-checks
+ci: model-test swap-check-test four-state function open-runs open-runs-bad rates rates-bad rates-bad-interleave flow-checks
 
 flow-checks: early floorplan-check
 
@@ -36,6 +36,18 @@ swap-check-test:
 
 scan-shift: finish
 	python3 scripts/scan_shift_sim.py --variant $(FLOW_VARIANT)
+
+# revision testbench runs that fail on this RTL, each judged against its row in signoff/pending
+open-runs:
+	python3 scripts/open_runs.py
+
+# without signoff/pending every listed run must fail the check
+open-runs-bad: open-runs
+	status=0; output=$$(python3 scripts/open_runs.py --pending /dev/null 2>&1) || status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL test=read_stream$$' <<< "$$output"; then \
+	  echo "open-runs-bad: the check did not fail on read_stream without its pending row"; exit 1; fi; \
+	echo "open-runs-bad: the check failed without the pending row, as it must"
 
 # write rates at the pins, from a fresh build at 16 and 32 pending entries
 RATES_DIR := build/rates
