@@ -590,14 +590,14 @@ at best. Full rate is not promised for them.
      - One codeword every two cycles (14.4 GB/s)
      - 6.59 GB/s (6.58 to 6.62) and 7.20 GB/s on seeds 1 to 20 at 16 and 32
        entries, one codeword every 4.4 and 4.0 cycles, not met (``make
-       rates``, tests interleave and stride, e5d5278)
+       rates``, tests interleave and stride, 92ab44e)
    * - Bursts of ``PENDING_ENTRIES`` partial writes to resident slices, each
        followed by 64 full writes through resident lines, one write offered
        per cycle
      - 16.70 GB/s at 16 entries, 20.03 GB/s at 32
-     - 11.59 GB/s (11.19 to 11.82) at 16 entries and 10.27 GB/s (10.21 to
-       10.32) at 32 on seeds 1 to 20, a burst every 199 and 269 cycles, not
-       met (``make rates``, test partial_full, e5d5278)
+     - 11.73 GB/s (11.43 to 13.82) at 16 entries and 10.28 GB/s (10.21 to
+       10.37) at 32 on seeds 1 to 20, a burst every 197 and 269 cycles, not
+       met (``make rates``, test partial_full, 92ab44e)
 
 Clocks and modes
 ----------------

@@ -130,9 +130,9 @@ Open, each a row of `signoff/pending` with its figure and cause:
   fixed outline;
 - full-write streams that change line within a check row, 6.59 GB/s for two
   interleaved lines and 7.20 GB/s for a stride through 96 lines, against the
-  design plan's bound of 14.4 GB/s (`make rates` at e5d5278);
-- bursts of partial writes between runs of full writes, 11.59 GB/s at 16
-  entries and 10.27 GB/s at 32, against the plan's bounds of 16.70 and 20.03
+  design plan's bound of 14.4 GB/s (`make rates` at 92ab44e);
+- bursts of partial writes between runs of full writes, 11.73 GB/s at 16
+  entries and 10.28 GB/s at 32 (worst seeds 11.43 and 10.21), against the plan's bounds of 16.70 and 20.03
   GB/s, with full writes refused behind the bursts (same run).
 
 Not yet done for the revised RTL: its layout from the `eco` stage to
