@@ -11,7 +11,8 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 
 include flow/flow.mk
 
-.PHONY: all ci flow-checks model-test swap-check-test function four-state scan-shift early floorplan-check model signoff clean \
+.PHONY: all ci flow-checks model-test swap-check-test function four-state scan-shift early floorplan-check floorplan-check-bad \
+  model signoff clean \
   layout-checks clock-report cell-mix skew-schedule views rates rates-bad rates-bad-interleave
 
 all: finish
@@ -19,7 +20,7 @@ all: finish
 # checks run on every landing; the sign-off checks of the sources run beside the flow
 ci: model-test swap-check-test four-state function rates rates-bad rates-bad-interleave flow-checks
 
-flow-checks: early floorplan-check
+flow-checks: early floorplan-check floorplan-check-bad
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -68,7 +69,28 @@ early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_ODB) -j 4 --out build/signoff/early
 
 floorplan-check: global-place
-	PLACED_DB=$(LEGAL_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+	PLACED_DB=$(LEGAL_ODB) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The scan chain check must fail on the floorplan, where every scan input is still tied to its
+# flop's own output, and on a copy of the legal placement in which one flop of chain 3 is tied
+# back that way (tests/cases/scan_chain_break.tcl).
+BAD_DIR := build/floorplan_bad
+
+floorplan-check-bad: global-place
+	rm -rf $(BAD_DIR)
+	mkdir -p $(BAD_DIR)
+	BREAK_SOURCE=$(LEGAL_ODB) BREAK_RESULT=$(BAD_DIR)/3_3_place_gp_broken.odb \
+	  openroad -exit -no_init tests/cases/scan_chain_break.tcl
+	for placed in $(RESULTS)/2_floorplan.odb $(BAD_DIR)/3_3_place_gp_broken.odb; do \
+	  status=0; output=$$(PLACED_DB=$$placed FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1) || status=$$?; \
+	  echo "$$output"; \
+	  if [ $$status -ne 1 ]; then echo "floorplan-check-bad: the check gave exit $$status on $$placed, expected 1"; exit 1; fi; \
+	  for label in scan_chains scan_chain_members scan_self_shift; do \
+	    if ! grep -q "^FAIL $$label:" <<< "$$output"; then echo "floorplan-check-bad: $$label did not fail on $$placed"; exit 1; fi; \
+	  done; \
+	done; \
+	echo "floorplan-check-bad: the scan chain check failed on both bad databases, as it must"
 
 # protocol models, outside CI
 model:

@@ -301,4 +301,209 @@ result [expr {$scan > 0 && ![llength $plain]}] scan_flops \
   [format "%d scan flops, %d reset synchronizer flops, %d other flops%s" $scan $synchronizer [llength $plain] \
      [expr {[llength $plain] ? ", first [lindex $plain 0]" : ""}]]
 
+# scan chains
+# Each chain is walked from scan_in[k] through buffers and inverters, scan inputs and lockup
+# latches to scan_out[k]. A lockup latch belongs where a chain passes between the ck_mc and
+# ck_safe trees, and only there, on the launching flop's tree.
+set chain_count 16
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Clock roots are traced back through every input of the cells on the way, but only the CLK
+# pin of a clock gate, and the domain is whichever of ck_mc and ck_safe is reached.
+proc clock_domain {net} {
+  global domain_of_net
+  if {$net eq "NULL"} { return none }
+  set id [$net getId]
+  if {[info exists domain_of_net($id)]} { return $domain_of_net($id) }
+  set roots {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] { lappend roots [$bterm getName] }
+    set driver [net_driver $current]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $cell]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[string match ICG* $cell] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend pending [$iterm getNet]
+    }
+  }
+  set mc [expr {"ck_mc" in $roots}]
+  set safe [expr {"ck_safe" in $roots}]
+  set domain_of_net($id) [expr {$mc == $safe ? "none" : ($mc ? "ck_mc" : "ck_safe")}]
+  return $domain_of_net($id)
+}
+
+proc instance_domain {inst} {
+  return [clock_domain [[$inst findITerm CLK] getNet]]
+}
+
+# The chain elements that a net reaches through buffers and inverters: scan inputs of scan
+# flops, data inputs of lockup latches and scan_out ports.
+proc chain_loads {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} continue
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $cell] && $pin eq "SI"} {
+        lappend found [list flop [$inst getName]]
+      } elseif {[string match DLL* $cell] && $pin eq "D"} {
+        lappend found [list latch [$inst getName]]
+      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flop_names {}
+set self_shift {}
+set lockup_names {}
+foreach inst $cells {
+  set cell [[$inst getMaster] getName]
+  if {[string match SDF* $cell]} {
+    lappend scan_flop_names [$inst getName]
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$scan_input ne "NULL" && $scan_input eq [[$inst findITerm QN] getNet]} { lappend self_shift [$inst getName] }
+  } elseif {[string match DLL* $cell] || [string match scan_lockup* [$inst getName]]} {
+    lappend lockup_names [$inst getName]
+  }
+}
+
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} { incr scan_ports }
+}
+
+set in_chain [dict create]
+set open_chains {}
+set misused {}
+set closed_chains {}
+set lengths {}
+set chain_lockups {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  if {$start eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    lappend open_chains "$chain (no scan_in or scan_out port)"
+    continue
+  }
+  set net [$start getNet]
+  set length 0
+  set latches 0
+  set launch {}
+  set latch {}
+  set closed 0
+  while {1} {
+    set loads [expr {$net eq "NULL" ? {} : [chain_loads $net]}]
+    if {[llength $loads] != 1} {
+      set where [expr {$launch eq {} ? "scan_in\[$chain\]" : [$launch getName]}]
+      lappend open_chains [format "%d (%s after %s)" $chain \
+        [expr {[llength $loads] ? "[llength $loads] scan loads" : "no scan load"}] $where]
+      break
+    }
+    lassign [lindex $loads 0] kind name
+    if {$kind eq "port"} {
+      if {$name ne "scan_out\[$chain\]"} {
+        lappend open_chains "$chain (ends at $name)"
+      } else {
+        set closed 1
+      }
+      if {$latch ne {}} {
+        lappend misused "[$latch getName] before $name"
+      }
+      break
+    }
+    if {[dict exists $in_chain $name]} {
+      lappend open_chains "$chain (reaches $name again, of chain [dict get $in_chain $name])"
+      break
+    }
+    dict set in_chain $name $chain
+    set inst [$block findInst $name]
+    if {$kind eq "latch"} {
+      incr latches
+      if {$latch ne {}} {
+        lappend misused "$name right after [$latch getName]"
+      } elseif {$launch ne {} && [instance_domain $inst] ne [instance_domain $launch]} {
+        lappend misused "$name not on the tree of [$launch getName]"
+      }
+      set latch $inst
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {$launch ne {}} {
+      set changes [expr {[instance_domain $launch] ne [instance_domain $inst]}]
+      if {$changes && $latch eq {}} {
+        lappend misused "no lockup latch between [$launch getName] and $name"
+      } elseif {!$changes && $latch ne {}} {
+        lappend misused "[$latch getName] between flops of one tree"
+      }
+    } elseif {$latch ne {}} {
+      lappend misused "[$latch getName] after scan_in\[$chain\]"
+    }
+    set launch $inst
+    set latch {}
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$closed} {
+    lappend closed_chains $chain
+    lappend lengths $length
+    lappend chain_lockups $latches
+  }
+}
+
+set outside {}
+foreach name $scan_flop_names {
+  if {![dict exists $in_chain $name]} { lappend outside $name }
+}
+foreach name $lockup_names {
+  if {![dict exists $in_chain $name]} { lappend misused "$name in no chain" }
+}
+
+result [expr {$scan_ports == 2 * $chain_count && [llength $lengths] == $chain_count}] scan_chains \
+  [format "%d of %d chains close from scan_in to scan_out, %d scan ports%s" [llength $lengths] $chain_count $scan_ports \
+     [expr {[llength $open_chains] ? ", open: [join [lrange $open_chains 0 3] {, }]" : ""}]]
+result [expr {![llength $outside]}] scan_chain_members \
+  [format "%d of %d scan flops outside every chain%s" [llength $outside] [llength $scan_flop_names] \
+     [expr {[llength $outside] ? ", first [lindex $outside 0]" : ""}]]
+result [expr {![llength $self_shift]}] scan_self_shift \
+  [format "%d scan flops with SI on their own QN%s" [llength $self_shift] \
+     [expr {[llength $self_shift] ? ", first [lindex $self_shift 0]" : ""}]]
+result [expr {![llength $misused]}] scan_lockups \
+  [format "%d lockup latches, %d misplaced or missing%s" [llength $lockup_names] [llength $misused] \
+     [expr {[llength $misused] ? ", first [lindex $misused 0]" : ""}]]
+if {[llength $lengths]} {
+  puts [format "scan chains: %d closed, %d to %d flops, %d flops and %d lockup latches in all" [llength $lengths] \
+    [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] [tcl::mathop::+ {*}$lengths] \
+    [tcl::mathop::+ {*}$chain_lockups]]
+  puts "scan chain lengths, chain:flops+lockup latches: [lmap chain $closed_chains length $lengths latches $chain_lockups {
+    expr {$latches ? "$chain:$length+$latches" : "$chain:$length"} }]"
+}
+
 finish

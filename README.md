@@ -187,7 +187,8 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
 | the write-rate check and its failing input (`make rates`, `make rates-bad`, `make rates-bad-interleave`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
-| the floorplan and scan check (`scripts/check_floorplan.tcl`) | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
+| the floorplan and scan check (`scripts/check_floorplan.tcl`): outline, macros and their keep-outs, pins, the scan flops, and each of the 16 chains walked from `scan_in[k]` to `scan_out[k]`, which must hold every scan flop, no flop shifting into itself, and a lockup latch exactly where a chain changes tree | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
+| the same check on bad databases (`make floorplan-check-bad`), which must fail on the chains of each | `2_floorplan.odb`, before the chains are stitched, and a copy of `3_3_place_gp_legal.odb` in which `tests/cases/scan_chain_break.tcl` ties one flop of chain 3 back to its own output |
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
