@@ -7,11 +7,22 @@ set_clock_uncertainty -hold 8 [get_clocks ck_shift]
 # ck_shift runs through both functional trees, which are built to 60 ps of slew at every pin.
 set_max_transition 60 -clock_path [get_clocks ck_shift]
 
-# clock muxes and scan
+# clock muxes
 # scan_mode high puts ck_shift on both root clock muxes, in place of ck_mc and ck_safe.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en high selects the scan input of every flop and the test enable of every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+
+# scan enables
+# The netlist from synthesis has no scan flop yet, so nothing is held there and scan_en stays a
+# timed input.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  # scan_en high is held on the scan flops' SE pins and not on the port, because a clock gate
+  # whose test enable is held at 1 passes no clock in OpenSTA and leaves its registers untimed.
+  # The gates' test enables stay on the free port, whose delays are timed to them.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  puts "shift.sdc: the netlist has no scan flop, so no scan enable is held"
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -20,11 +20,8 @@ foreach corner {slow fast} {
 }
 
 # shift constraints
-# The test enable is left free, as in the flow's functional constraints, because a clock gate
-# whose test enable is held at 1 passes no clock in OpenSTA and its registers would go untimed.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 proc report_shift {stage} {

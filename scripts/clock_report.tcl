@@ -131,7 +131,8 @@ if {[llength [get_clocks -quiet ck_mc]] == 0} {
 
   # tree balance in shift mode
   # One clock reaches both trees through their root muxes, so hold between them and at the
-  # ports follows the difference of their mean arrivals. Offset groups and macros are left out.
+  # ports follows the difference of their mean arrivals. Offset groups and macros are left out
+  # of the means, but not of the count of registers without an arrival.
   set block [ord::get_db_block]
   set tree_means {}
   foreach port {ck_mc ck_safe} {
@@ -141,17 +142,15 @@ if {[llength [get_clocks -quiet ck_mc]] == 0} {
     set arrivals {}
     set unclocked 0
     foreach sink $sinks {
-      if {[offset_group $sink] ne ""} {
-        continue
-      }
-      if {abs([get_property $sink arrival_min_rise]) < 1e9 && abs([get_property $sink arrival_max_rise]) < 1e9} {
-        lappend arrivals [lindex [pin_arrival $sink] 0]
-      } else {
+      if {abs([get_property $sink arrival_min_rise]) >= 1e9 || abs([get_property $sink arrival_max_rise]) >= 1e9} {
         incr unclocked
+      } elseif {[offset_group $sink] eq ""} {
+        lappend arrivals [lindex [pin_arrival $sink] 0]
       }
     }
     if {$unclocked > 0} {
-      puts "$port tree $corner: $unclocked registers have no arrival, since a clock gate held by scan_en passes no edge in the timer"
+      puts "FAIL $port tree $corner: $unclocked registers have no clock arrival"
+      incr failures
     }
     if {[llength $arrivals] == 0} {
       puts "FAIL no register found below the $port root mux [$mux getName]"

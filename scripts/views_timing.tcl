@@ -280,18 +280,54 @@ set handle [open $sdc_file]
 set units [lsearch -all -inline -regexp [split [read $handle] "\n"] {^set_units }]
 close $handle
 
+# inner pins held by case analysis
+# The model is written with them held, and the top level has no such pins, so they are left out
+# of the stand-alone SDC. Each must still come from a recorded call with a reason.
+set held_reasons [dict create]
+foreach call $recorded {
+  lassign $call name flags objects reason
+  if {$name ne "set_case_analysis" || ![dict exists $objects ""]} {
+    continue
+  }
+  foreach item [dict get $objects ""] {
+    if {[string first / $item] >= 0} {
+      dict set held_reasons [string map {\\ ""} $item] $reason
+    }
+  }
+}
+set held_pins 0
+set held_kept {}
+
 set result {}
 lappend result "# $design, corner $corner_tag, mode $mode, written by scripts/views_timing.tcl from"
 lappend result "# [file tail $::env(VIEWS_DB)] and [file tail $::env(VIEWS_SPEF)] with constraints/$mode.sdc. Port"
 lappend result "# delays count from the clock port and hold this corner's clock arrival at the register"
 lappend result "# nearest the mean. Each exception is preceded by its reason from constraints/$mode.sdc."
 lappend result {*}$units
+set header_end [llength $result]
 set resolved 0
 set last_reasons {}
 foreach command $commands {
   lassign $command lines command
   set command_name [lindex [split $command] 0]
   if {[string match "#*" $command_name] || $command_name eq ""} {
+    continue
+  }
+  if {$command_name eq "set_case_analysis" && [string first "\[get_pins " $command] >= 0} {
+    foreach item [dict get [lindex [written_shape $command] 1] ""] {
+      set item [string map {\\ ""} $item]
+      if {![dict exists $held_reasons $item]} {
+        error "views: no recorded call of set_case_analysis covers $item"
+      }
+      set reason [dict get $held_reasons $item]
+      if {$reason eq {}} {
+        error "views: set_case_analysis has no reason above it in [file tail $::sdc_file]: $command"
+      }
+      if {$reason ni $held_kept} {
+        lappend held_kept $reason
+      }
+      incr held_pins
+    }
     continue
   }
   if {[string first "-reference_pin" $command] >= 0} {
@@ -312,10 +348,17 @@ foreach command $commands {
   }
   lappend result $lines
 }
+if {$held_pins > 0} {
+  set note [list "# Case analysis on $held_pins inner pins is held inside the model and left out here. Its reason:"]
+  foreach reason $held_kept {
+    lappend note {*}$reason
+  }
+  set result [linsert $result $header_end {*}$note]
+}
 if {[string first "-reference_pin" [join $result "\n"]] >= 0} {
   error "views: a reference pin is left in the SDC"
 }
 set handle [open $out/$design.$mode.$corner.sdc w]
 puts $handle [join $result "\n"]
 close $handle
-puts "views: $library.lib and $design.$mode.$corner.sdc, $resolved port delays resolved"
+puts "views: $library.lib and $design.$mode.$corner.sdc, $resolved port delays resolved, $held_pins inner pins held in the model"

@@ -204,8 +204,8 @@ The `eco` stage (`flow/eco.tcl`) runs on the routed database with the
 parasitics extracted from it, in sessions of their own, each of which reads
 the constraints after the parasitics, so that the port budgets' reference
 register is chosen on the wired tree as at sign-off. The first repairs
-shift-mode hold with `constraints/shift.sdc`. The second moves the macro
-trunk's far loads to a copy of its root buffer. Links into clock buffers that
+shift-mode hold with `constraints/shift.sdc`, read as sign-off reads it.
+The second moves the macro trunk's far loads to a copy of its root buffer. Links into clock buffers that
 global routing ran off M6 and M7 and whose loads read over 45 ps are then
 timed as a comb of guides on those layers, from their extracted wire
 capacitance scaled to the comb's length (`flow/eco_guides.tcl`). It then
@@ -245,7 +245,7 @@ checked, and what the top level needs to know of the block.
 | netlists | `fellfield_ecc.v` without physical-only cells and supply pins, `fellfield_ecc_physical.v` with every cell and supply pins |
 | parasitics | SPEF at SS and FF |
 | timing models | Liberty at SS and FF in both modes, `func` and `shift`; their header says that the macros behind them have a typical-only model |
-| constraints | one stand-alone SDC a mode and corner, resolved to numbers against the final tree, each exception with its reason |
+| constraints | one stand-alone SDC a mode and corner, resolved to numbers against the final tree, each exception with its reason; the shift mode's case analysis on the scan flops' enables is held inside the model and left out |
 | skew schedule | `doc/skew_schedule.rst`, regenerated |
 
 `build/` may be a link to a scratch folder; the flow and the checks write
