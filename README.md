@@ -187,7 +187,8 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
 | the write-rate check and its failing input (`make rates`, `make rates-bad`, `make rates-bad-interleave`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
-| the floorplan and scan check (`scripts/check_floorplan.tcl`) | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
+| the floorplan and scan check (`scripts/check_floorplan.tcl`): outline, macros and their keep-outs, pins, the scan flops, and each of the 16 chains walked from `scan_in[k]` to `scan_out[k]`, which must hold every scan flop, no flop shifting into itself, and a lockup latch exactly where a chain changes tree | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
+| the same check on bad databases (`make floorplan-check-bad`), which must fail on the chains of each | `2_floorplan.odb`, before the chains are stitched, and a copy of `3_3_place_gp_legal.odb` in which `tests/cases/scan_chain_break.tcl` ties one flop of chain 3 back to its own output |
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
@@ -203,8 +204,8 @@ The `eco` stage (`flow/eco.tcl`) runs on the routed database with the
 parasitics extracted from it, in sessions of their own, each of which reads
 the constraints after the parasitics, so that the port budgets' reference
 register is chosen on the wired tree as at sign-off. The first repairs
-shift-mode hold with `constraints/shift.sdc`. The second moves the macro
-trunk's far loads to a copy of its root buffer. Links into clock buffers that
+shift-mode hold with `constraints/shift.sdc`, read as sign-off reads it.
+The second moves the macro trunk's far loads to a copy of its root buffer. Links into clock buffers that
 global routing ran off M6 and M7 and whose loads read over 45 ps are then
 timed as a comb of guides on those layers, from their extracted wire
 capacitance scaled to the comb's length (`flow/eco_guides.tcl`). It then
@@ -244,7 +245,7 @@ checked, and what the top level needs to know of the block.
 | netlists | `fellfield_ecc.v` without physical-only cells and supply pins, `fellfield_ecc_physical.v` with every cell and supply pins |
 | parasitics | SPEF at SS and FF |
 | timing models | Liberty at SS and FF in both modes, `func` and `shift`; their header says that the macros behind them have a typical-only model |
-| constraints | one stand-alone SDC a mode and corner, resolved to numbers against the final tree, each exception with its reason |
+| constraints | one stand-alone SDC a mode and corner, resolved to numbers against the final tree, each exception with its reason; the shift mode's case analysis on the scan flops' enables is held inside the model and left out |
 | skew schedule | `doc/skew_schedule.rst`, regenerated |
 
 `build/` may be a link to a scratch folder; the flow and the checks write
