@@ -171,6 +171,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its nine tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
 | `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, and must fail it on the file's read latency of 12 cycles |
 | `make rates-bad-interleave` | runs the write-rate check on `tests/cases/rate_figures_bad_interleave.txt` without `signoff/pending`, and must fail it on each of the interleaved, strided and burst rates at both sizes |
+| `make open-runs` | builds `tests/cases/revision_tb.sv` into `build/open_runs` and runs the tests that fail on this RTL (now `read_stream`); each is OPEN while `signoff/pending` has its row, and the check fails when such a test fails without its row or passes with it |
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
 | `make skew-schedule` | regenerates `doc/skew_schedule.rst` from the final database |
@@ -186,6 +187,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `signoff run --only lock,design,bench,coverage,mutants` | the RTL, the testbench, the revised write path's testbench (`tests/cases/revision_tb.sv`, an extra bench) and the locked limits |
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
 | the write-rate check and its failing input (`make rates`, `make rates-bad`, `make rates-bad-interleave`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
+| the runs of the revised write path's testbench that fail on this RTL, each OPEN only under its row of `signoff/pending`, and the same check without that file, which must fail (`make open-runs`, `make open-runs-bad`, `scripts/open_runs.py`) | the RTL, `tests/cases/revision_tb.sv` and `signoff/pending` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
 | the floorplan and scan check (`scripts/check_floorplan.tcl`): outline, macros and their keep-outs, pins, the scan flops, and each of the 16 chains walked from `scan_in[k]` to `scan_out[k]`, which must hold every scan flop, no flop shifting into itself, and a lockup latch exactly where a chain changes tree | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
 | the same check on bad databases (`make floorplan-check-bad`), which must fail on the chains of each | `2_floorplan.odb`, before the chains are stitched, and a copy of `3_3_place_gp_legal.odb` in which `tests/cases/scan_chain_break.tcl` ties one flop of chain 3 back to its own output |
