@@ -733,7 +733,8 @@ end, PHY and DRAM models follow those of ``write_rate_tb``, with these
 additions: RD_OLD and RD_FILL beats can be held back or delayed, ``fe_mrq_ready``
 can be held low from a given RD_OLD on or for WR_DATA alone, WR_DATA pulls can
 be held back, the PHY can add symbol errors to every read of a codeword until
-a write beat replaces it, and a host read can be placed in a given cycle. A
+a write beat replaces it, a host read can be placed in a given cycle, and a
+read can be issued with the PLAIN kind. A
 run selects its sequence with ``+test``, seeds the testbench's random numbers
 with ``+seed`` (1 by default) and prints every refused write and every
 request taken with ``+trace``. The testbench is an extra bench of the
@@ -950,12 +951,29 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        get RETRY and an RD_FILL of its line within 64 cycles.
      - 74,802
      - 1.31
+   * - ``+test=reservation``
+     - In each of eight sets, a HOST miss fills line A while a dirty line B
+       holds the other way. Its read is issued again at a random cycle up to
+       480 cycles after the second FILL beat, behind other lookups on the set
+       and full writes to two absent lines C and D, one at a time or in
+       consecutive cycles. The other lookups differ by set: none, hits on the
+       other codewords of A, hits on B, HOST reads outside the region at the
+       set's offsets, PLAIN reads of the codewords of A, a miss on a line E
+       with its own fill, the OLD beat of a partial write to B, and the hits
+       on B, the reads outside the region, the PLAIN reads and the miss
+       together. The read must hit, and a read of C must then get RETRY.
+       After full writes to two more absent lines, a read of A must get
+       RETRY. Sets, slices and cycles depend on ``+seed``.
+     - 17,556
+     - 0.28
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
 0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
 7,000 cycles of each run are the reset and the three barriers of the
-configuration. The first eleven runs take 2.0 s together.
+configuration. The first eleven runs take 2.0 s together. The
+``reservation`` row was measured on the RTL of dd2799a, and the run also
+passes with seeds 1 to 20.
 
 The bounds of ``read_stream``, ``readback_pulls``, ``slot_free`` and
 ``miss_sweep`` follow the design plan, Pending entries. A

@@ -8,6 +8,7 @@ module revision_tb;
   localparam int KIND_HOST = 0;
   localparam int KIND_OLD = 1;
   localparam int KIND_FILL = 2;
+  localparam int KIND_PLAIN = 3;
 
   localparam int OP_RD_OLD = 0;
   localparam int OP_RD_FILL = 1;
@@ -304,6 +305,7 @@ module revision_tb;
   memory_write_t beats [$];
   host_read_t responses [$];
   int read_queue [$];
+  bit plain_kind [int];
   retry_t retries [$];
   retry_t retry_owner [$];
   directed_read_t directed_reads [$];
@@ -1031,11 +1033,16 @@ module revision_tb;
           beat_address = read_queue.pop_front();
           beat_tag = tag;
           beat_expect = retry_expect(beat_address);
+          if (plain_kind.exists(beat_address)) begin
+            beat_kind = KIND_PLAIN;
+            plain_kind.delete(beat_address);
+          end
         end
       end
     end
 
     if (beat && beat_kind == KIND_HOST) host_beat(beat_address, beat_tag, next, beat_expect, beat_data);
+    else if (beat && beat_kind == KIND_PLAIN) plain_beat(beat_address, beat_tag, next, beat_data);
     else if (beat) beat_data = phy_read(beat_address);
     dfi_rddata_valid <= beat;
     fe_rdd_valid <= beat;
@@ -1091,6 +1098,13 @@ module revision_tb;
     count_up(reads_in_flight, address, 1);
     pending_host_beat = 1;
     pending_host_address = address;
+  endfunction
+
+  // a PLAIN beat is returned as read and is never a hazard
+  function automatic void plain_beat(input int address, input int tag, input longint next, output beat_t delivered);
+    delivered = phy_read(address);
+    responses.push_back('{address: address, tag: tag, beat_cycle: next, expected: delivered, delivered: delivered, outcome: EXPECT_PLAIN});
+    count_up(reads_in_flight, address, 1);
   endfunction
 
   function automatic int retry_expect(int address);
@@ -2126,6 +2140,153 @@ module revision_tb;
     end
   endtask
 
+  // reservation of a filled line
+
+  // A HOST miss fills line A of a set whose other way holds line B, and the read is issued again only after
+  // lookups of other codewords on the set and full writes to two absent lines C and D, each of which needs a
+  // victim. A must still hit, and D must have evicted C. Once the read has looked A up, full writes to two
+  // more absent lines F and G must leave A absent. The bits of `lookups` select the other lookups: hits on
+  // the other codewords of A, hits on B, HOST reads outside the region at the offsets of the set, PLAIN
+  // reads of the codewords of A, a miss on a line E of the set with its own fill, and the OLD beat of a
+  // partial write to B.
+  localparam int RESERVE_HITS_A = 1;
+  localparam int RESERVE_HITS_B = 2;
+  localparam int RESERVE_OUTSIDE = 4;
+  localparam int RESERVE_MISS = 8;
+  localparam int RESERVE_OLD = 16;
+  localparam int RESERVE_PLAIN = 32;
+  localparam int RESERVE_REISSUE = 480;
+  localparam int RESERVE_FILL_WAIT = 400;
+
+  function automatic int retry_count(int address);
+    return retries_of.exists(address) ? retries_of[address] : 0;
+  endfunction
+
+  // a HOST read that must miss, whose RETRY the test answers itself after the line's second FILL beat
+  task automatic reserve_miss(int address, output longint second_beat);
+    int line;
+    int mark;
+    bit retried;
+    longint start;
+    line = line_of(address);
+    mark = fills_done.exists(line) ? fills_done[line] : 0;
+    issue_read(address, EXPECT_DECODE);
+    retried = 0;
+    second_beat = -1;
+    start = cycle;
+    while (second_beat < 0 && cycle < start + RESERVE_FILL_WAIT) begin
+      tick(1);
+      for (int i = retries.size() - 1; i >= 0; i--) begin
+        if (retries[i].address == address) begin
+          retries.delete(i);
+          retried = 1;
+        end
+      end
+      if (retried && fills_done.exists(line) && fills_done[line] > mark) second_beat = cycle;
+    end
+    if (!retried) fail($sformatf("no RETRY for the read of %h on absent line %0d", address, line));
+    else if (second_beat < 0) fail($sformatf("no FILL beats of line %0d within %0d cycles of the read of %h", line, RESERVE_FILL_WAIT, address));
+  endtask
+
+  // a HOST read in cycle `at` whose first response must be RETRY when `absent` is set, and must not be otherwise
+  task automatic reserve_read(int address, longint at, bit absent, string what);
+    int mark;
+    mark = retry_count(address);
+    directed_reads.push_back('{address: address, cycle: at, outcome: EXPECT_DECODE});
+    wait_idle();
+    if (absent && retry_count(address) == mark) fail($sformatf("%s: the read of %h hit, expected RETRY", what, address));
+    if (!absent && retry_count(address) != mark) fail($sformatf("%s: the read of %h got RETRY", what, address));
+  endtask
+
+  task automatic reserve_case(int set, int lookups);
+    int slice_number;
+    int target;
+    int reads [$];
+    int other;
+    int kept;
+    int spare;
+    int evicted;
+    bit paired;
+    longint second_beat;
+    longint spare_beat;
+    longint at;
+    string name;
+
+    slice_number = random_range(0, 7);
+    target = codeword(set, slice_number);
+    name = "";
+    if (lookups & RESERVE_HITS_A) name = {name, ", hits on A"};
+    if (lookups & RESERVE_HITS_B) name = {name, ", hits on B"};
+    if (lookups & RESERVE_OUTSIDE) name = {name, ", reads outside the region"};
+    if (lookups & RESERVE_PLAIN) name = {name, ", PLAIN reads of A"};
+    if (lookups & RESERVE_MISS) name = {name, ", miss on E"};
+    if (lookups & RESERVE_OLD) name = {name, ", OLD beat on B"};
+    name = (lookups == 0) ? "no other lookup" : name.substr(2, name.len() - 1);
+    make_resident(set + 256, 1);
+    reserve_miss(target, second_beat);
+    if (second_beat < 0) return;
+
+    // other lookups on the set
+    if (lookups & RESERVE_OLD) offer(codeword(set + 256, slice_number), random_beat(), 32'h00ff_ff00);
+    for (int k = 0; k < 8; k++) begin
+      if ((lookups & RESERVE_HITS_A) && k != slice_number) reads.push_back(codeword(set, k));
+      if (lookups & RESERVE_HITS_B) reads.push_back(codeword(set + 256, k));
+      if (lookups & RESERVE_OUTSIDE) reads.push_back(OUTSIDE_BASE + 8 * set + k);
+      if (lookups & RESERVE_PLAIN) begin
+        reads.push_back(codeword(set, k));
+        plain_kind[codeword(set, k)] = 1;
+      end
+    end
+    for (int i = reads.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      kept = reads[i];
+      reads[i] = reads[other];
+      reads[other] = kept;
+    end
+    foreach (reads[i]) issue_read(reads[i], (in_region(reads[i]) && !plain_kind.exists(reads[i])) ? EXPECT_HIT : EXPECT_DECODE);
+    if (lookups & RESERVE_MISS) begin
+      spare = codeword(set + 1024, slice_number);
+      reserve_miss(spare, spare_beat);
+      if (spare_beat >= 0) issue_read(spare, EXPECT_HIT);
+    end
+    wait_idle();
+
+    // two allocations while A is reserved
+    evicted = codeword(set + 512, random_range(0, 7));
+    paired = random_range(0, 1);
+    offer(evicted, random_beat(), ALL_BYTES);
+    if (!paired) wait_idle();
+    offer(codeword(set + 768, random_range(0, 7)), random_beat(), ALL_BYTES);
+    wait_idle();
+
+    if (cycle + 2 > second_beat + RESERVE_REISSUE) begin
+      fail($sformatf("testbench: the traffic on set %0d ended %0d cycles after the second FILL beat", set, cycle - second_beat));
+      return;
+    end
+    at = random_range(int'(cycle) + 2, int'(second_beat) + RESERVE_REISSUE);
+    name = $sformatf("set %0d (%s), full writes to C and D %s", set, name, paired ? string'("in consecutive cycles") : string'("one at a time"));
+    $display("reservation: %s, slice %0d, second FILL beat in cycle %0d, read issued again %0d cycles later", name, slice_number,
+             second_beat, at - second_beat);
+    reserve_read(target, at, 0, $sformatf("%s, read issued again %0d cycles after the second FILL beat", name, at - second_beat));
+    reserve_read(evicted, cycle + 2, 1, $sformatf("%s, line C after the full write to D", name));
+
+    // free again after its lookup
+    offer(codeword(set + 1280, random_range(0, 7)), random_beat(), ALL_BYTES);
+    wait_idle();
+    offer(codeword(set + 1536, random_range(0, 7)), random_beat(), ALL_BYTES);
+    wait_idle();
+    reserve_read(target, cycle + 2, 1, $sformatf("%s, line A after full writes to F and G", name));
+  endtask
+
+  task automatic test_reservation();
+    int cases [$];
+    int first_set;
+    cases = '{0, RESERVE_HITS_A, RESERVE_HITS_B, RESERVE_OUTSIDE, RESERVE_PLAIN, RESERVE_MISS, RESERVE_OLD,
+              RESERVE_HITS_B | RESERVE_OUTSIDE | RESERVE_PLAIN | RESERVE_MISS};
+    first_set = random_range(0, 256 - cases.size());
+    foreach (cases[i]) reserve_case(first_set + i, cases[i]);
+  endtask
+
   // dram image of every codeword written, data and check slice
 
   task automatic compare_image(string when);
@@ -2640,6 +2801,7 @@ module revision_tb;
           "readback_pulls": test_readback_pulls();
           "slot_free": test_slot_free();
           "miss_sweep": test_miss_sweep();
+          "reservation": test_reservation();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
