@@ -952,28 +952,29 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - 74,802
      - 1.31
    * - ``+test=reservation``
-     - In each of eight sets, a HOST miss fills line A while a dirty line B
-       holds the other way. Its read is issued again at a random cycle up to
-       480 cycles after the second FILL beat, behind other lookups on the set
-       and full writes to two absent lines C and D, one at a time or in
-       consecutive cycles. The other lookups differ by set: none, hits on the
-       other codewords of A, hits on B, HOST reads outside the region at the
-       set's offsets, PLAIN reads of the codewords of A, a miss on a line E
-       with its own fill, the OLD beat of a partial write to B, and the hits
-       on B, the reads outside the region, the PLAIN reads and the miss
-       together. The read must hit, and a read of C must then get RETRY.
-       After full writes to two more absent lines, a read of A must get
-       RETRY. Sets, slices and cycles depend on ``+seed``.
-     - 17,556
-     - 0.28
+     - In each of seven cases, HOST misses fill a line A in each of eight
+       sets while a dirty line B holds the other way, so that their
+       reservations take all eight places. The reads are issued again, one a
+       cycle, from a random cycle up to 480 cycles after the first second
+       FILL beat, behind other lookups on the sets and full writes to two
+       absent lines C and D of each set, set by set or in consecutive
+       cycles. The other lookups differ by case: none, hits on the other
+       codewords of A, hits on B, HOST reads outside the region at the set's
+       offsets, PLAIN reads of the codewords of A, a miss on a line E with
+       its own fill, and the OLD beat of a partial write to B. Every read of
+       A must hit, and a read of C must then get RETRY. After full writes to
+       two more absent lines, a read of A must get RETRY. Sets, slices and
+       cycles depend on ``+seed``.
+     - 22,810
+     - 0.64
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
 0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
 7,000 cycles of each run are the reset and the three barriers of the
 configuration. The first eleven runs take 2.0 s together. The
-``reservation`` row was measured on the RTL of dd2799a, and the run also
-passes with seeds 1 to 20.
+``reservation`` row was measured on the RTL of dd2799a, with other jobs
+sharing the machine, and the run also passes with seeds 1 to 20.
 
 The bounds of ``read_stream``, ``readback_pulls``, ``slot_free`` and
 ``miss_sweep`` follow the design plan, Pending entries. A
@@ -1095,6 +1096,14 @@ aaa90ee, on which their runs were seen to fail at seed 1.
    * - A miss in the cycle in which the controller creates a slot
      - ``miss_sweep``
      - No RD_FILL for the read at d = +3, a fill at the other 26 offsets
+
+The ``reservation`` run was also seen to fail at seeds 1 to 3 on scratch
+copies of the RTL of dd2799a, not kept, with each of three faults in
+``check_cache``. With no release of a reservation by its lookup, so that only
+the 512 cycles end it, line A still hit after the full writes to F and G. With
+the victim taken only from the least recently used way, line C still hit after
+the full write to D. With no fill started by a HOST miss, the first read's
+RETRY was followed by no FILL beats.
 
 With only the top-level ``drain_done`` term removed, the ``flush`` run still
 passes, because the cache starts its drain only when the write path is idle,

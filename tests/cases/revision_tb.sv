@@ -2142,19 +2142,21 @@ module revision_tb;
 
   // reservation of a filled line
 
-  // A HOST miss fills line A of a set whose other way holds line B, and the read is issued again only after
-  // lookups of other codewords on the set and full writes to two absent lines C and D, each of which needs a
-  // victim. A must still hit, and D must have evicted C. Once the read has looked A up, full writes to two
-  // more absent lines F and G must leave A absent. The bits of `lookups` select the other lookups: hits on
-  // the other codewords of A, hits on B, HOST reads outside the region at the offsets of the set, PLAIN
-  // reads of the codewords of A, a miss on a line E of the set with its own fill, and the OLD beat of a
-  // partial write to B.
+  // In each of eight sets, a HOST miss fills line A while line B holds the other way, so that the eight
+  // reservations take every place. The reads are issued again only after lookups of other codewords on the
+  // sets and full writes to two absent lines C and D of each set, each of which needs a victim. A must
+  // still hit, and D must have evicted C. Once the read has looked A up, full writes to two more absent
+  // lines F and G must leave A absent. The bits of `lookups` select the other lookups: hits on the other
+  // codewords of A, hits on B, HOST reads outside the region at the offsets of the set, PLAIN reads of the
+  // codewords of A, a miss on a line E of the set with its own fill, and the OLD beat of a partial write
+  // to B.
   localparam int RESERVE_HITS_A = 1;
   localparam int RESERVE_HITS_B = 2;
   localparam int RESERVE_OUTSIDE = 4;
-  localparam int RESERVE_MISS = 8;
-  localparam int RESERVE_OLD = 16;
-  localparam int RESERVE_PLAIN = 32;
+  localparam int RESERVE_PLAIN = 8;
+  localparam int RESERVE_MISS = 16;
+  localparam int RESERVE_OLD = 32;
+  localparam int RESERVE_SETS = 8;
   localparam int RESERVE_REISSUE = 480;
   localparam int RESERVE_FILL_WAIT = 400;
 
@@ -2162,58 +2164,77 @@ module revision_tb;
     return retries_of.exists(address) ? retries_of[address] : 0;
   endfunction
 
-  // a HOST read that must miss, whose RETRY the test answers itself after the line's second FILL beat
-  task automatic reserve_miss(int address, output longint second_beat);
+  // HOST reads that must miss, whose RETRY the test answers itself after the second FILL beat of each line
+  task automatic reserve_misses(input int addresses [$], output longint second_beats [$]);
+    int marks [$];
+    bit retried [$];
     int line;
-    int mark;
-    bit retried;
+    int left;
     longint start;
-    line = line_of(address);
-    mark = fills_done.exists(line) ? fills_done[line] : 0;
-    issue_read(address, EXPECT_DECODE);
-    retried = 0;
-    second_beat = -1;
+    second_beats = {};
+    foreach (addresses[i]) begin
+      line = line_of(addresses[i]);
+      marks.push_back(fills_done.exists(line) ? fills_done[line] : 0);
+      retried.push_back(0);
+      second_beats.push_back(-1);
+      issue_read(addresses[i], EXPECT_DECODE);
+    end
+    left = addresses.size();
     start = cycle;
-    while (second_beat < 0 && cycle < start + RESERVE_FILL_WAIT) begin
+    while (left > 0 && cycle < start + RESERVE_FILL_WAIT) begin
       tick(1);
-      for (int i = retries.size() - 1; i >= 0; i--) begin
-        if (retries[i].address == address) begin
-          retries.delete(i);
-          retried = 1;
+      foreach (addresses[i]) begin
+        for (int k = retries.size() - 1; k >= 0; k--) begin
+          if (retries[k].address == addresses[i]) begin
+            retries.delete(k);
+            retried[i] = 1;
+          end
+        end
+        line = line_of(addresses[i]);
+        if (retried[i] && second_beats[i] < 0 && fills_done.exists(line) && fills_done[line] > marks[i]) begin
+          second_beats[i] = cycle;
+          left--;
         end
       end
-      if (retried && fills_done.exists(line) && fills_done[line] > mark) second_beat = cycle;
     end
-    if (!retried) fail($sformatf("no RETRY for the read of %h on absent line %0d", address, line));
-    else if (second_beat < 0) fail($sformatf("no FILL beats of line %0d within %0d cycles of the read of %h", line, RESERVE_FILL_WAIT, address));
+    foreach (addresses[i]) begin
+      if (!retried[i]) fail($sformatf("no RETRY for the read of %h on absent line %0d", addresses[i], line_of(addresses[i])));
+      else if (second_beats[i] < 0)
+        fail($sformatf("no FILL beats of line %0d within %0d cycles of the read of %h", line_of(addresses[i]), RESERVE_FILL_WAIT, addresses[i]));
+    end
   endtask
 
-  // a HOST read in cycle `at` whose first response must be RETRY when `absent` is set, and must not be otherwise
-  task automatic reserve_read(int address, longint at, bit absent, string what);
-    int mark;
-    mark = retry_count(address);
-    directed_reads.push_back('{address: address, cycle: at, outcome: EXPECT_DECODE});
+  // HOST reads from cycle `at` on, one a cycle, whose first responses must be RETRY when `absent` is set,
+  // and must not be otherwise
+  task automatic reserve_reads(int addresses [$], longint at, bit absent, string what);
+    int marks [$];
+    foreach (addresses[i]) begin
+      marks.push_back(retry_count(addresses[i]));
+      directed_reads.push_back('{address: addresses[i], cycle: at + i, outcome: EXPECT_DECODE});
+    end
     wait_idle();
-    if (absent && retry_count(address) == mark) fail($sformatf("%s: the read of %h hit, expected RETRY", what, address));
-    if (!absent && retry_count(address) != mark) fail($sformatf("%s: the read of %h got RETRY", what, address));
+    foreach (addresses[i]) begin
+      if (absent && retry_count(addresses[i]) == marks[i]) fail($sformatf("%s: the read of %h hit, expected RETRY", what, addresses[i]));
+      if (!absent && retry_count(addresses[i]) != marks[i]) fail($sformatf("%s: the read of %h got RETRY", what, addresses[i]));
+    end
   endtask
 
-  task automatic reserve_case(int set, int lookups);
-    int slice_number;
-    int target;
+  task automatic reserve_case(int first_set, int lookups);
+    int set;
+    int slices [RESERVE_SETS];
+    int targets [$];
+    int spares [$];
+    int evicted [$];
     int reads [$];
     int other;
     int kept;
-    int spare;
-    int evicted;
     bit paired;
-    longint second_beat;
-    longint spare_beat;
+    longint second_beats [$];
+    longint spare_beats [$];
+    longint first_beat;
     longint at;
     string name;
 
-    slice_number = random_range(0, 7);
-    target = codeword(set, slice_number);
     name = "";
     if (lookups & RESERVE_HITS_A) name = {name, ", hits on A"};
     if (lookups & RESERVE_HITS_B) name = {name, ", hits on B"};
@@ -2222,20 +2243,32 @@ module revision_tb;
     if (lookups & RESERVE_MISS) name = {name, ", miss on E"};
     if (lookups & RESERVE_OLD) name = {name, ", OLD beat on B"};
     name = (lookups == 0) ? "no other lookup" : name.substr(2, name.len() - 1);
-    make_resident(set + 256, 1);
-    reserve_miss(target, second_beat);
-    if (second_beat < 0) return;
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      slices[p] = random_range(0, 7);
+      targets.push_back(codeword(first_set + p, slices[p]));
+    end
+    make_resident(first_set + 256, RESERVE_SETS);
+    reserve_misses(targets, second_beats);
+    first_beat = second_beats[0];
+    foreach (second_beats[p]) begin
+      if (second_beats[p] < 0) return;
+      if (second_beats[p] < first_beat) first_beat = second_beats[p];
+    end
 
-    // other lookups on the set
-    if (lookups & RESERVE_OLD) offer(codeword(set + 256, slice_number), random_beat(), 32'h00ff_ff00);
-    for (int k = 0; k < 8; k++) begin
-      if ((lookups & RESERVE_HITS_A) && k != slice_number) reads.push_back(codeword(set, k));
-      if (lookups & RESERVE_HITS_B) reads.push_back(codeword(set + 256, k));
-      if (lookups & RESERVE_OUTSIDE) reads.push_back(OUTSIDE_BASE + 8 * set + k);
-      if (lookups & RESERVE_PLAIN) begin
-        reads.push_back(codeword(set, k));
-        plain_kind[codeword(set, k)] = 1;
+    // other lookups on the sets
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      set = first_set + p;
+      if (lookups & RESERVE_OLD) offer(codeword(set + 256, slices[p]), random_beat(), 32'h00ff_ff00);
+      for (int k = 0; k < 8; k++) begin
+        if ((lookups & RESERVE_HITS_A) && k != slices[p]) reads.push_back(codeword(set, k));
+        if (lookups & RESERVE_HITS_B) reads.push_back(codeword(set + 256, k));
+        if (lookups & RESERVE_OUTSIDE) reads.push_back(OUTSIDE_BASE + 8 * set + k);
+        if (lookups & RESERVE_PLAIN) begin
+          reads.push_back(codeword(set, k));
+          plain_kind[codeword(set, k)] = 1;
+        end
       end
+      if (lookups & RESERVE_MISS) spares.push_back(codeword(set + 1024, slices[p]));
     end
     for (int i = reads.size() - 1; i > 0; i--) begin
       other = random_range(0, i);
@@ -2244,47 +2277,49 @@ module revision_tb;
       reads[other] = kept;
     end
     foreach (reads[i]) issue_read(reads[i], (in_region(reads[i]) && !plain_kind.exists(reads[i])) ? EXPECT_HIT : EXPECT_DECODE);
-    if (lookups & RESERVE_MISS) begin
-      spare = codeword(set + 1024, slice_number);
-      reserve_miss(spare, spare_beat);
-      if (spare_beat >= 0) issue_read(spare, EXPECT_HIT);
+    if (spares.size() > 0) begin
+      reserve_misses(spares, spare_beats);
+      foreach (spares[p]) if (spare_beats[p] >= 0) issue_read(spares[p], EXPECT_HIT);
     end
     wait_idle();
 
-    // two allocations while A is reserved
-    evicted = codeword(set + 512, random_range(0, 7));
+    // two allocations in each set while A is reserved
     paired = random_range(0, 1);
-    offer(evicted, random_beat(), ALL_BYTES);
-    if (!paired) wait_idle();
-    offer(codeword(set + 768, random_range(0, 7)), random_beat(), ALL_BYTES);
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      evicted.push_back(codeword(first_set + p + 512, random_range(0, 7)));
+      offer(evicted[p], random_beat(), ALL_BYTES);
+      if (paired) offer(codeword(first_set + p + 768, random_range(0, 7)), random_beat(), ALL_BYTES);
+    end
+    wait_idle();
+    for (int p = 0; p < RESERVE_SETS && !paired; p++) offer(codeword(first_set + p + 768, random_range(0, 7)), random_beat(), ALL_BYTES);
     wait_idle();
 
-    if (cycle + 2 > second_beat + RESERVE_REISSUE) begin
-      fail($sformatf("testbench: the traffic on set %0d ended %0d cycles after the second FILL beat", set, cycle - second_beat));
+    if (cycle + 2 + RESERVE_SETS > first_beat + RESERVE_REISSUE) begin
+      fail($sformatf("testbench: the traffic on sets %0d to %0d ended %0d cycles after the first second FILL beat", first_set,
+                     first_set + RESERVE_SETS - 1, cycle - first_beat));
       return;
     end
-    at = random_range(int'(cycle) + 2, int'(second_beat) + RESERVE_REISSUE);
-    name = $sformatf("set %0d (%s), full writes to C and D %s", set, name, paired ? string'("in consecutive cycles") : string'("one at a time"));
-    $display("reservation: %s, slice %0d, second FILL beat in cycle %0d, read issued again %0d cycles later", name, slice_number,
-             second_beat, at - second_beat);
-    reserve_read(target, at, 0, $sformatf("%s, read issued again %0d cycles after the second FILL beat", name, at - second_beat));
-    reserve_read(evicted, cycle + 2, 1, $sformatf("%s, line C after the full write to D", name));
+    at = random_range(int'(cycle) + 2, int'(first_beat) + RESERVE_REISSUE - RESERVE_SETS);
+    name = $sformatf("sets %0d to %0d (%s), full writes to C and D %s", first_set, first_set + RESERVE_SETS - 1, name,
+                     paired ? string'("in consecutive cycles") : string'("one set after another"));
+    $display("reservation: %s, second FILL beats from cycle %0d, reads issued again %0d cycles later", name, first_beat, at - first_beat);
+    reserve_reads(targets, at, 0, $sformatf("%s, reads issued again from %0d cycles after the first second FILL beat", name, at - first_beat));
+    reserve_reads(evicted, cycle + 2, 1, $sformatf("%s, line C after the full write to D", name));
 
     // free again after its lookup
-    offer(codeword(set + 1280, random_range(0, 7)), random_beat(), ALL_BYTES);
+    for (int p = 0; p < RESERVE_SETS; p++) offer(codeword(first_set + p + 1280, random_range(0, 7)), random_beat(), ALL_BYTES);
     wait_idle();
-    offer(codeword(set + 1536, random_range(0, 7)), random_beat(), ALL_BYTES);
+    for (int p = 0; p < RESERVE_SETS; p++) offer(codeword(first_set + p + 1536, random_range(0, 7)), random_beat(), ALL_BYTES);
     wait_idle();
-    reserve_read(target, cycle + 2, 1, $sformatf("%s, line A after full writes to F and G", name));
+    reserve_reads(targets, cycle + 2, 1, $sformatf("%s, line A after full writes to F and G", name));
   endtask
 
   task automatic test_reservation();
     int cases [$];
     int first_set;
-    cases = '{0, RESERVE_HITS_A, RESERVE_HITS_B, RESERVE_OUTSIDE, RESERVE_PLAIN, RESERVE_MISS, RESERVE_OLD,
-              RESERVE_HITS_B | RESERVE_OUTSIDE | RESERVE_PLAIN | RESERVE_MISS};
-    first_set = random_range(0, 256 - cases.size());
-    foreach (cases[i]) reserve_case(first_set + i, cases[i]);
+    cases = '{0, RESERVE_HITS_A, RESERVE_HITS_B, RESERVE_OUTSIDE, RESERVE_PLAIN, RESERVE_MISS, RESERVE_OLD};
+    first_set = random_range(0, 256 - RESERVE_SETS * cases.size());
+    foreach (cases[i]) reserve_case(first_set + RESERVE_SETS * i, cases[i]);
   endtask
 
   // dram image of every codeword written, data and check slice
