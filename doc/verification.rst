@@ -954,19 +954,20 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``+test=reservation``
      - In each of seven cases, HOST misses fill a line A in each of eight
        sets while a dirty line B holds the other way, so that their
-       reservations take all eight places. The reads are issued again, one a
-       cycle, from a random cycle up to 480 cycles after the first second
-       FILL beat, behind other lookups on the sets and full writes to two
-       absent lines C and D of each set, set by set or in consecutive
-       cycles. The other lookups differ by case: none, hits on the other
-       codewords of A, hits on B, HOST reads outside the region at the set's
-       offsets, PLAIN reads of the codewords of A, a miss on a line E with
-       its own fill, and the OLD beat of a partial write to B. Every read of
-       A must hit, and a read of C must then get RETRY. After full writes to
-       two more absent lines, a read of A must get RETRY. Sets, slices and
-       cycles depend on ``+seed``.
-     - 22,810
-     - 0.64
+       reservations take all eight places. Other lookups on the sets and
+       full writes to two absent lines C and D of each set, set by set or in
+       consecutive cycles, come before the reads are issued again, one a
+       cycle, within 480 cycles of the first second FILL beat (at a random
+       cycle up to 400 where the traffic allows). The other lookups differ by
+       case: none, hits on the other codewords of A, hits on B, HOST reads
+       outside the region at the set's offsets, PLAIN reads of the codewords
+       of A, a miss on a line E with its own fill, and the OLD beat of a
+       partial write to B. Every read of A must hit, and a read of C just
+       after it must get RETRY. After full writes to two more absent lines,
+       a read of A must get RETRY. Sets, slices and cycles depend on
+       ``+seed``.
+     - 22,284
+     - 0.67
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge

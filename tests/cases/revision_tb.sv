@@ -2143,13 +2143,12 @@ module revision_tb;
   // reservation of a filled line
 
   // In each of eight sets, a HOST miss fills line A while line B holds the other way, so that the eight
-  // reservations take every place. The reads are issued again only after lookups of other codewords on the
-  // sets and full writes to two absent lines C and D of each set, each of which needs a victim. A must
-  // still hit, and D must have evicted C. Once the read has looked A up, full writes to two more absent
-  // lines F and G must leave A absent. The bits of `lookups` select the other lookups: hits on the other
-  // codewords of A, hits on B, HOST reads outside the region at the offsets of the set, PLAIN reads of the
-  // codewords of A, a miss on a line E of the set with its own fill, and the OLD beat of a partial write
-  // to B.
+  // reservations take every place. The reads are issued again only after lookups of other codewords on the sets
+  // and full writes to two absent lines C and D of each set, each of which needs a victim. A must still hit, and
+  // a read of C just after it must miss. Once the read has looked A up, full writes to two more absent lines F
+  // and G must leave A absent. The bits of `lookups` select the other lookups: hits on the other codewords of A,
+  // hits on B, HOST reads outside the region at the offsets of the set, PLAIN reads of the codewords of A, a
+  // miss on a line E of the set with its own fill, and the OLD beat of a partial write to B.
   localparam int RESERVE_HITS_A = 1;
   localparam int RESERVE_HITS_B = 2;
   localparam int RESERVE_OUTSIDE = 4;
@@ -2157,8 +2156,13 @@ module revision_tb;
   localparam int RESERVE_MISS = 16;
   localparam int RESERVE_OLD = 32;
   localparam int RESERVE_SETS = 8;
-  localparam int RESERVE_REISSUE = 480;
   localparam int RESERVE_FILL_WAIT = 400;
+
+  // The reads come back within 480 cycles of the first second FILL beat, and where the traffic allows within
+  // 400, so that F and G are taken inside the 512 cycles that would end a reservation which the lookup left in
+  // place.
+  localparam int RESERVE_REISSUE = 480;
+  localparam int RESERVE_LATEST = 400;
 
   function automatic int retry_count(int address);
     return retries_of.exists(address) ? retries_of[address] : 0;
@@ -2225,6 +2229,8 @@ module revision_tb;
     int targets [$];
     int spares [$];
     int evicted [$];
+    int target_marks [$];
+    int evicted_marks [$];
     int reads [$];
     int other;
     int kept;
@@ -2299,18 +2305,29 @@ module revision_tb;
                      first_set + RESERVE_SETS - 1, cycle - first_beat));
       return;
     end
-    at = random_range(int'(cycle) + 2, int'(first_beat) + RESERVE_REISSUE - RESERVE_SETS);
+    at = random_range(int'(cycle) + 2, int'(first_beat) + RESERVE_LATEST - RESERVE_SETS);
     name = $sformatf("sets %0d to %0d (%s), full writes to C and D %s", first_set, first_set + RESERVE_SETS - 1, name,
                      paired ? string'("in consecutive cycles") : string'("one set after another"));
     $display("reservation: %s, second FILL beats from cycle %0d, reads issued again %0d cycles later", name, first_beat, at - first_beat);
-    reserve_reads(targets, at, 0, $sformatf("%s, reads issued again from %0d cycles after the first second FILL beat", name, at - first_beat));
-    reserve_reads(evicted, cycle + 2, 1, $sformatf("%s, line C after the full write to D", name));
+    foreach (targets[p]) begin
+      target_marks.push_back(retry_count(targets[p]));
+      evicted_marks.push_back(retry_count(evicted[p]));
+      directed_reads.push_back('{address: targets[p], cycle: at + p, outcome: EXPECT_DECODE});
+    end
+    foreach (evicted[p]) directed_reads.push_back('{address: evicted[p], cycle: at + RESERVE_SETS + p, outcome: EXPECT_DECODE});
 
     // free again after its lookup
+    wait_cycle(at + 2 * RESERVE_SETS + READ_LATENCY);
     for (int p = 0; p < RESERVE_SETS; p++) offer(codeword(first_set + p + 1280, random_range(0, 7)), random_beat(), ALL_BYTES);
-    wait_idle();
+    while (write_queue.size() > 0 || write_presented || writes_held > 0) tick(1);
     for (int p = 0; p < RESERVE_SETS; p++) offer(codeword(first_set + p + 1536, random_range(0, 7)), random_beat(), ALL_BYTES);
     wait_idle();
+    foreach (targets[p]) begin
+      if (retry_count(targets[p]) != target_marks[p])
+        fail($sformatf("%s, reads issued again from %0d cycles after the first second FILL beat: the read of %h got RETRY", name, at - first_beat, targets[p]));
+      if (retry_count(evicted[p]) == evicted_marks[p])
+        fail($sformatf("%s, line C after the full write to D: the read of %h hit, expected RETRY", name, evicted[p]));
+    end
     reserve_reads(targets, cycle + 2, 1, $sformatf("%s, line A after full writes to F and G", name));
   endtask
 
