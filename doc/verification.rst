@@ -1098,13 +1098,14 @@ aaa90ee, on which their runs were seen to fail at seed 1.
      - ``miss_sweep``
      - No RD_FILL for the read at d = +3, a fill at the other 26 offsets
 
-The ``reservation`` run was also seen to fail at seeds 1 to 3 on scratch
-copies of the RTL of dd2799a, not kept, with each of three faults in
-``check_cache``. With no release of a reservation by its lookup, so that only
-the 512 cycles end it, line A still hit after the full writes to F and G. With
-the victim taken only from the least recently used way, line C still hit after
-the full write to D. With no fill started by a HOST miss, the first read's
-RETRY was followed by no FILL beats.
+The ``reservation`` run was also seen to fail on scratch copies of the RTL
+of dd2799a, not kept, with each of three faults in ``check_cache``. With no
+release of a reservation by its lookup, so that only the 512 cycles end it,
+line A still hit after the full writes to F and G (seeds 1 to 20). With the
+victim taken only from the least recently used way, line C still hit after
+the full write to D (seeds 1 to 20). With no fill started by a HOST miss, the
+first reads' RETRY was followed by no FILL beats (seeds 1 to 3, with the run
+of commit 1f988b4).
 
 With only the top-level ``drain_done`` term removed, the ``flush`` run still
 passes, because the cache starts its drain only when the write path is idle,
@@ -1169,7 +1170,8 @@ cache, and the specification gives no test that tells them apart.
        leaves the cycle of the WR_DATA free.
    * - 28, ``check_cache.sv`` line 1710, the value that ``slot_slice`` holds
        in reset inverted
-     - Equivalent, as on 8f5413a (argued, not proved)
+     - Caught. Drawn as 29 (line 1858) on dd2799a, it fails the
+       ``reservation`` run and is not equivalent (see below).
    * - 90, ``check_cache.sv`` line 1601, a line-state capture left out of
        ``line_state_dirty``
      - The buffer takes a set from the tag macro only into a clean place,
@@ -1178,6 +1180,26 @@ cache, and the specification gives no test that tells them apart.
        copy of the RTL of 8463ffb, the mutant passes every run of this
        testbench, and the ``+trace`` lines (requests taken and writes
        refused, by cycle) are the same as without it. Argued, not proved.
+
+The check on dd2799a drew 22, 29 (the ``slot_slice`` mutant, line 1858) and 90
+(line 1749) as survivors again, and a new one in control logic, 98, in which
+``reserved_valid[r] & s4_valid & s4_host & s4_hit[reserved_way[r]]`` is stuck
+at 1 in ``reserve_release`` (``check_cache.sv`` line 667), so that any beat in
+the lookup stage whose set and slice match a reservation ends it, valid or
+not, HOST or not, hit or not. The sign-off check applies it to reservation
+place 3 alone, which is why the ``reservation`` run fills eight sets at once.
+Applied by hand to a copy of the RTL, at place 3 alone and at every place,
+mutant 98 fails that run on seeds 1 to 20. At seed 1 the first failure is
+"sets 180 to 187 (hits on B), ... the read of 000405b2 got RETRY", a read of A
+issued again after hits on B of the same slice. Mutant 29 inverts the enable
+with which fill slot 5 takes its slice from the lookup, so the slot takes the
+slice of whatever beat passes the lookup stage and usually hands a wrong slice
+to the reservation of its line. The line's own read then leaves the reservation in
+place, and a read of another codeword of the line can end it, both of which
+the run sees. The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
+mutants -j 2`` at commit acaa0e1 counts 98 and 29 as caught by
+``reservation``, and catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic. Survivors 22 and 90 remain, for the reasons in the table.
 
 The counterexample notes of the revised protocol models,
 ``model_hazard_in_release_cycle`` and ``model_flush_before_merge``, are the
@@ -1379,6 +1401,9 @@ cycles given are those of the first request at the ports that differs.
        pair of its own line either way. An RD_OLD leaves 3 to 63 cycles later
        in the ``cache``, ``write``, ``random``, ``reset_mc`` and
        ``reset_random`` runs.
+
+The ``slot_slice`` mutant as drawn on dd2799a is not equivalent, and the
+``reservation`` run catches it (see Revised write path).
 
 Not covered
 -----------
