@@ -733,7 +733,8 @@ end, PHY and DRAM models follow those of ``write_rate_tb``, with these
 additions: RD_OLD and RD_FILL beats can be held back or delayed, ``fe_mrq_ready``
 can be held low from a given RD_OLD on or for WR_DATA alone, WR_DATA pulls can
 be held back, the PHY can add symbol errors to every read of a codeword until
-a write beat replaces it, and a host read can be placed in a given cycle. A
+a write beat replaces it, a host read can be placed in a given cycle, and a
+read can be issued with the PLAIN kind. A
 run selects its sequence with ``+test``, seeds the testbench's random numbers
 with ``+seed`` (1 by default) and prints every refused write and every
 request taken with ``+trace``. The testbench is an extra bench of the
@@ -950,12 +951,31 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        get RETRY and an RD_FILL of its line within 64 cycles.
      - 74,802
      - 1.31
+   * - ``+test=reservation``
+     - In each of seven cases, HOST misses fill a line A in each of eight
+       sets while a dirty line B holds the other way, so that their
+       reservations take all eight places. Other lookups on the sets and
+       full writes to two absent lines C and D of each set, set by set or in
+       consecutive cycles, come before the reads are issued again, one a
+       cycle, within 480 cycles of the first second FILL beat (at a random
+       cycle up to 400 where the traffic allows). The other lookups differ by
+       case: none, hits on the other codewords of A, hits on B, HOST reads
+       outside the region at the set's offsets, PLAIN reads of the codewords
+       of A, a miss on a line E with its own fill, and the OLD beat of a
+       partial write to B. Every read of A must hit, and a read of C just
+       after it must get RETRY. After full writes to two more absent lines,
+       a read of A must get RETRY. Sets, slices and cycles depend on
+       ``+seed``.
+     - 22,284
+     - 0.67
 
 Cycles and times are those of a Verilator build of the testbench at commit
 55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
 0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
 7,000 cycles of each run are the reset and the three barriers of the
-configuration. The first eleven runs take 2.0 s together.
+configuration. The first eleven runs take 2.0 s together. The
+``reservation`` row was measured on the RTL of dd2799a, with other jobs
+sharing the machine, and the run also passes with seeds 1 to 20.
 
 The bounds of ``read_stream``, ``readback_pulls``, ``slot_free`` and
 ``miss_sweep`` follow the design plan, Pending entries. A
@@ -1078,6 +1098,15 @@ aaa90ee, on which their runs were seen to fail at seed 1.
      - ``miss_sweep``
      - No RD_FILL for the read at d = +3, a fill at the other 26 offsets
 
+The ``reservation`` run was also seen to fail on scratch copies of the RTL
+of dd2799a, not kept, with each of three faults in ``check_cache``. With no
+release of a reservation by its lookup, so that only the 512 cycles end it,
+line A still hit after the full writes to F and G (seeds 1 to 20). With the
+victim taken only from the least recently used way, line C still hit after
+the full write to D (seeds 1 to 20). With no fill started by a HOST miss, the
+first reads' RETRY was followed by no FILL beats (seeds 1 to 3, with the run
+of commit 1f988b4).
+
 With only the top-level ``drain_done`` term removed, the ``flush`` run still
 passes, because the cache starts its drain only when the write path is idle,
 so that term repeats a condition that the cache already holds.
@@ -1141,7 +1170,8 @@ cache, and the specification gives no test that tells them apart.
        leaves the cycle of the WR_DATA free.
    * - 28, ``check_cache.sv`` line 1710, the value that ``slot_slice`` holds
        in reset inverted
-     - Equivalent, as on 8f5413a (argued, not proved)
+     - Caught. Drawn as 29 (line 1858) on dd2799a, it fails the
+       ``reservation`` run and is not equivalent (see below).
    * - 90, ``check_cache.sv`` line 1601, a line-state capture left out of
        ``line_state_dirty``
      - The buffer takes a set from the tag macro only into a clean place,
@@ -1150,6 +1180,26 @@ cache, and the specification gives no test that tells them apart.
        copy of the RTL of 8463ffb, the mutant passes every run of this
        testbench, and the ``+trace`` lines (requests taken and writes
        refused, by cycle) are the same as without it. Argued, not proved.
+
+The check on dd2799a drew 22, 29 (the ``slot_slice`` mutant, line 1858) and 90
+(line 1749) as survivors again, and a new one in control logic, 98, in which
+``reserved_valid[r] & s4_valid & s4_host & s4_hit[reserved_way[r]]`` is stuck
+at 1 in ``reserve_release`` (``check_cache.sv`` line 667), so that any beat in
+the lookup stage whose set and slice match a reservation ends it, valid or
+not, HOST or not, hit or not. The sign-off check applies it to reservation
+place 3 alone, which is why the ``reservation`` run fills eight sets at once.
+Applied by hand to a copy of the RTL, at place 3 alone and at every place,
+mutant 98 fails that run on seeds 1 to 20. At seed 1 the first failure is
+"sets 180 to 187 (hits on B), ... the read of 000405b2 got RETRY", a read of A
+issued again after hits on B of the same slice. Mutant 29 inverts the enable
+with which fill slot 5 takes its slice from the lookup, so the slot takes the
+slice of whatever beat passes the lookup stage and usually hands a wrong slice
+to the reservation of its line. The line's own read then leaves the reservation in
+place, and a read of another codeword of the line can end it, both of which
+the run sees. The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
+mutants -j 2`` at commit acaa0e1 counts 98 and 29 as caught by
+``reservation``, and catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic. Survivors 22 and 90 remain, for the reasons in the table.
 
 The counterexample notes of the revised protocol models,
 ``model_hazard_in_release_cycle`` and ``model_flush_before_merge``, are the
@@ -1351,6 +1401,9 @@ cycles given are those of the first request at the ports that differs.
        pair of its own line either way. An RD_OLD leaves 3 to 63 cycles later
        in the ``cache``, ``write``, ``random``, ``reset_mc`` and
        ``reset_random`` runs.
+
+The ``slot_slice`` mutant as drawn on dd2799a is not equivalent, and the
+``reservation`` run catches it (see Revised write path).
 
 Not covered
 -----------

@@ -8,6 +8,7 @@ module revision_tb;
   localparam int KIND_HOST = 0;
   localparam int KIND_OLD = 1;
   localparam int KIND_FILL = 2;
+  localparam int KIND_PLAIN = 3;
 
   localparam int OP_RD_OLD = 0;
   localparam int OP_RD_FILL = 1;
@@ -304,6 +305,7 @@ module revision_tb;
   memory_write_t beats [$];
   host_read_t responses [$];
   int read_queue [$];
+  bit plain_kind [int];
   retry_t retries [$];
   retry_t retry_owner [$];
   directed_read_t directed_reads [$];
@@ -1031,11 +1033,16 @@ module revision_tb;
           beat_address = read_queue.pop_front();
           beat_tag = tag;
           beat_expect = retry_expect(beat_address);
+          if (plain_kind.exists(beat_address)) begin
+            beat_kind = KIND_PLAIN;
+            plain_kind.delete(beat_address);
+          end
         end
       end
     end
 
     if (beat && beat_kind == KIND_HOST) host_beat(beat_address, beat_tag, next, beat_expect, beat_data);
+    else if (beat && beat_kind == KIND_PLAIN) plain_beat(beat_address, beat_tag, next, beat_data);
     else if (beat) beat_data = phy_read(beat_address);
     dfi_rddata_valid <= beat;
     fe_rdd_valid <= beat;
@@ -1091,6 +1098,13 @@ module revision_tb;
     count_up(reads_in_flight, address, 1);
     pending_host_beat = 1;
     pending_host_address = address;
+  endfunction
+
+  // a PLAIN beat is returned as read and is never a hazard
+  function automatic void plain_beat(input int address, input int tag, input longint next, output beat_t delivered);
+    delivered = phy_read(address);
+    responses.push_back('{address: address, tag: tag, beat_cycle: next, expected: delivered, delivered: delivered, outcome: EXPECT_PLAIN});
+    count_up(reads_in_flight, address, 1);
   endfunction
 
   function automatic int retry_expect(int address);
@@ -2126,6 +2140,205 @@ module revision_tb;
     end
   endtask
 
+  // reservation of a filled line
+
+  // In each of eight sets, a HOST miss fills line A while line B holds the other way, so that the eight
+  // reservations take every place. The reads are issued again only after lookups of other codewords on the sets
+  // and full writes to two absent lines C and D of each set, each of which needs a victim. A must still hit, and
+  // a read of C just after it must miss. Once the read has looked A up, full writes to two more absent lines F
+  // and G must leave A absent. The bits of `lookups` select the other lookups: hits on the other codewords of A,
+  // hits on B, HOST reads outside the region at the offsets of the set, PLAIN reads of the codewords of A, a
+  // miss on a line E of the set with its own fill, and the OLD beat of a partial write to B.
+  localparam int RESERVE_HITS_A = 1;
+  localparam int RESERVE_HITS_B = 2;
+  localparam int RESERVE_OUTSIDE = 4;
+  localparam int RESERVE_PLAIN = 8;
+  localparam int RESERVE_MISS = 16;
+  localparam int RESERVE_OLD = 32;
+  localparam int RESERVE_SETS = 8;
+  localparam int RESERVE_FILL_WAIT = 400;
+
+  // The reads come back within 480 cycles of the first second FILL beat, and where the traffic allows within
+  // 400, so that F and G are taken inside the 512 cycles that would end a reservation which the lookup left in
+  // place.
+  localparam int RESERVE_REISSUE = 480;
+  localparam int RESERVE_LATEST = 400;
+
+  function automatic int retry_count(int address);
+    return retries_of.exists(address) ? retries_of[address] : 0;
+  endfunction
+
+  // HOST reads that must miss, whose RETRY the test answers itself after the second FILL beat of each line
+  task automatic reserve_misses(input int addresses [$], output longint second_beats [$]);
+    int marks [$];
+    bit retried [$];
+    int line;
+    int left;
+    longint start;
+    second_beats = {};
+    foreach (addresses[i]) begin
+      line = line_of(addresses[i]);
+      marks.push_back(fills_done.exists(line) ? fills_done[line] : 0);
+      retried.push_back(0);
+      second_beats.push_back(-1);
+      issue_read(addresses[i], EXPECT_DECODE);
+    end
+    left = addresses.size();
+    start = cycle;
+    while (left > 0 && cycle < start + RESERVE_FILL_WAIT) begin
+      tick(1);
+      foreach (addresses[i]) begin
+        for (int k = retries.size() - 1; k >= 0; k--) begin
+          if (retries[k].address == addresses[i]) begin
+            retries.delete(k);
+            retried[i] = 1;
+          end
+        end
+        line = line_of(addresses[i]);
+        if (retried[i] && second_beats[i] < 0 && fills_done.exists(line) && fills_done[line] > marks[i]) begin
+          second_beats[i] = cycle;
+          left--;
+        end
+      end
+    end
+    foreach (addresses[i]) begin
+      if (!retried[i]) fail($sformatf("no RETRY for the read of %h on absent line %0d", addresses[i], line_of(addresses[i])));
+      else if (second_beats[i] < 0)
+        fail($sformatf("no FILL beats of line %0d within %0d cycles of the read of %h", line_of(addresses[i]), RESERVE_FILL_WAIT, addresses[i]));
+    end
+  endtask
+
+  // HOST reads from cycle `at` on, one a cycle, whose first responses must be RETRY when `absent` is set,
+  // and must not be otherwise
+  task automatic reserve_reads(int addresses [$], longint at, bit absent, string what);
+    int marks [$];
+    foreach (addresses[i]) begin
+      marks.push_back(retry_count(addresses[i]));
+      directed_reads.push_back('{address: addresses[i], cycle: at + i, outcome: EXPECT_DECODE});
+    end
+    wait_idle();
+    foreach (addresses[i]) begin
+      if (absent && retry_count(addresses[i]) == marks[i]) fail($sformatf("%s: the read of %h hit, expected RETRY", what, addresses[i]));
+      if (!absent && retry_count(addresses[i]) != marks[i]) fail($sformatf("%s: the read of %h got RETRY", what, addresses[i]));
+    end
+  endtask
+
+  task automatic reserve_case(int first_set, int lookups);
+    int set;
+    int slices [RESERVE_SETS];
+    int targets [$];
+    int spares [$];
+    int evicted [$];
+    int target_marks [$];
+    int evicted_marks [$];
+    int reads [$];
+    int other;
+    int kept;
+    bit paired;
+    longint second_beats [$];
+    longint spare_beats [$];
+    longint first_beat;
+    longint at;
+    string name;
+
+    name = "";
+    if (lookups & RESERVE_HITS_A) name = {name, ", hits on A"};
+    if (lookups & RESERVE_HITS_B) name = {name, ", hits on B"};
+    if (lookups & RESERVE_OUTSIDE) name = {name, ", reads outside the region"};
+    if (lookups & RESERVE_PLAIN) name = {name, ", PLAIN reads of A"};
+    if (lookups & RESERVE_MISS) name = {name, ", miss on E"};
+    if (lookups & RESERVE_OLD) name = {name, ", OLD beat on B"};
+    name = (lookups == 0) ? "no other lookup" : name.substr(2, name.len() - 1);
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      slices[p] = random_range(0, 7);
+      targets.push_back(codeword(first_set + p, slices[p]));
+    end
+    make_resident(first_set + 256, RESERVE_SETS);
+    reserve_misses(targets, second_beats);
+    first_beat = second_beats[0];
+    foreach (second_beats[p]) begin
+      if (second_beats[p] < 0) return;
+      if (second_beats[p] < first_beat) first_beat = second_beats[p];
+    end
+
+    // other lookups on the sets
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      set = first_set + p;
+      if (lookups & RESERVE_OLD) offer(codeword(set + 256, slices[p]), random_beat(), 32'h00ff_ff00);
+      for (int k = 0; k < 8; k++) begin
+        if ((lookups & RESERVE_HITS_A) && k != slices[p]) reads.push_back(codeword(set, k));
+        if (lookups & RESERVE_HITS_B) reads.push_back(codeword(set + 256, k));
+        if (lookups & RESERVE_OUTSIDE) reads.push_back(OUTSIDE_BASE + 8 * set + k);
+        if (lookups & RESERVE_PLAIN) begin
+          reads.push_back(codeword(set, k));
+          plain_kind[codeword(set, k)] = 1;
+        end
+      end
+      if (lookups & RESERVE_MISS) spares.push_back(codeword(set + 1024, slices[p]));
+    end
+    for (int i = reads.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      kept = reads[i];
+      reads[i] = reads[other];
+      reads[other] = kept;
+    end
+    foreach (reads[i]) issue_read(reads[i], (in_region(reads[i]) && !plain_kind.exists(reads[i])) ? EXPECT_HIT : EXPECT_DECODE);
+    if (spares.size() > 0) begin
+      reserve_misses(spares, spare_beats);
+      foreach (spares[p]) if (spare_beats[p] >= 0) issue_read(spares[p], EXPECT_HIT);
+    end
+    wait_idle();
+
+    // two allocations in each set while A is reserved
+    paired = random_range(0, 1);
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      evicted.push_back(codeword(first_set + p + 512, random_range(0, 7)));
+      offer(evicted[p], random_beat(), ALL_BYTES);
+      if (paired) offer(codeword(first_set + p + 768, random_range(0, 7)), random_beat(), ALL_BYTES);
+    end
+    wait_idle();
+    for (int p = 0; p < RESERVE_SETS && !paired; p++) offer(codeword(first_set + p + 768, random_range(0, 7)), random_beat(), ALL_BYTES);
+    wait_idle();
+
+    if (cycle + 2 + RESERVE_SETS > first_beat + RESERVE_REISSUE) begin
+      fail($sformatf("testbench: the traffic on sets %0d to %0d ended %0d cycles after the first second FILL beat", first_set,
+                     first_set + RESERVE_SETS - 1, cycle - first_beat));
+      return;
+    end
+    at = random_range(int'(cycle) + 2, int'(first_beat) + RESERVE_LATEST - RESERVE_SETS);
+    name = $sformatf("sets %0d to %0d (%s), full writes to C and D %s", first_set, first_set + RESERVE_SETS - 1, name,
+                     paired ? string'("in consecutive cycles") : string'("one set after another"));
+    $display("reservation: %s, second FILL beats from cycle %0d, reads issued again %0d cycles later", name, first_beat, at - first_beat);
+    foreach (targets[p]) begin
+      target_marks.push_back(retry_count(targets[p]));
+      evicted_marks.push_back(retry_count(evicted[p]));
+      directed_reads.push_back('{address: targets[p], cycle: at + p, outcome: EXPECT_DECODE});
+    end
+    foreach (evicted[p]) directed_reads.push_back('{address: evicted[p], cycle: at + RESERVE_SETS + p, outcome: EXPECT_DECODE});
+
+    // free again after its lookup
+    wait_cycle(at + 2 * RESERVE_SETS + READ_LATENCY);
+    for (int p = 0; p < RESERVE_SETS; p++) offer(codeword(first_set + p + 1280, random_range(0, 7)), random_beat(), ALL_BYTES);
+    while (write_queue.size() > 0 || write_presented || writes_held > 0) tick(1);
+    for (int p = 0; p < RESERVE_SETS; p++) offer(codeword(first_set + p + 1536, random_range(0, 7)), random_beat(), ALL_BYTES);
+    wait_idle();
+    foreach (targets[p]) begin
+      if (retry_count(targets[p]) != target_marks[p])
+        fail($sformatf("%s, reads issued again from %0d cycles after the first second FILL beat: the read of %h got RETRY", name, at - first_beat, targets[p]));
+      if (retry_count(evicted[p]) == evicted_marks[p])
+        fail($sformatf("%s, line C after the full write to D: the read of %h hit, expected RETRY", name, evicted[p]));
+    end
+    reserve_reads(targets, cycle + 2, 1, $sformatf("%s, line A after full writes to F and G", name));
+  endtask
+
+  task automatic test_reservation();
+    int cases [$];
+    int first_set;
+    cases = '{0, RESERVE_HITS_A, RESERVE_HITS_B, RESERVE_OUTSIDE, RESERVE_PLAIN, RESERVE_MISS, RESERVE_OLD};
+    first_set = random_range(0, 256 - RESERVE_SETS * cases.size());
+    foreach (cases[i]) reserve_case(first_set + RESERVE_SETS * i, cases[i]);
+  endtask
+
   // dram image of every codeword written, data and check slice
 
   task automatic compare_image(string when);
@@ -2640,6 +2853,7 @@ module revision_tb;
           "readback_pulls": test_readback_pulls();
           "slot_free": test_slot_free();
           "miss_sweep": test_miss_sweep();
+          "reservation": test_reservation();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
