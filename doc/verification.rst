@@ -785,14 +785,14 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        consecutive cycles must share an entry and one RD_OLD, and of two
        partial writes to two new codewords the second must wait for a merge.
      - 11,107
-     - 0.13
+     - 0.26
    * - ``+test=outside_partial``
      - As ``open_full``, with 32 of the writes outside the region carrying
        some byte enables. Each of them may cost one cycle, because the region
        compare is not decoded before the register (design plan, Write path),
        and no other write may be refused.
      - 11,137
-     - 0.13
+     - 0.27
    * - ``+test=closed_entry``
      - A partial write merges while its WR_DATA is held back 16 cycles with
        ``fe_mrq_ready`` low from its RD_OLD on. Host reads in cycles 1, 5, 15
@@ -808,7 +808,7 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        the second write must wait for that WR_DATA. Each codeword is read
        back.
      - 24,158
-     - 0.29
+     - 0.41
    * - ``+test=reuse``
      - Forty-eight partial writes on resident lines, with every WR_DATA held
        back. More than 16 merged writes must wait for their WR_DATA at once,
@@ -816,7 +816,7 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        write held on the port) with ``fe_wr_ready`` low, and every write must
        land after the release.
      - 10,988
-     - 0.14
+     - 0.30
    * - ``+test=uncorrectable``
      - Two partial writes merge over a codeword with three symbol errors in
        every read, on a line that is resident and clean and on a missing line.
@@ -825,8 +825,8 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        unchanged, and a later read UNCORRECTABLE with READ_UNCORRECTABLE.
        Then a full write to such a codeword in each cycle from 4 before to 4
        after the merge must end with its own data in DRAM and read CLEAN.
-     - 17,041
-     - 0.17
+     - 16,971
+     - 0.40
    * - ``+test=flush``
      - Eight partial writes on resident lines wait for their old data, and
        full writes and writes outside the region for the pulls of their
@@ -834,14 +834,14 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        and the pulls 4,000 cycles more, longer than the cache alone takes to
        drain, and ``fe_wr_ready`` must stay low throughout. Afterwards the
        DRAM image must match and reads of flushed lines must get RETRY.
-     - 20,489
-     - 0.21
+     - 20,469
+     - 0.35
    * - ``+test=scatter``
      - Full writes through 128 resident lines in two shuffled orders, eight
        a line, must be taken one a cycle, as the plan's access budget allows
        in any set order
      - 13,726
-     - 0.23
+     - 0.47
    * - ``+test=grant_evict``
      - Lines A and B fill both ways of a set, A the least recently used. A
        partial write to A and a full write to a third line of the set are
@@ -849,8 +849,8 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        before the grant, the full write evicts A and the partial write fills
        it again. Taken after it, B is evicted. Both writes must read back
        and match in DRAM.
-     - 13,566
-     - 0.17
+     - 13,396
+     - 0.23
    * - ``+test=entry_sweep``
      - With every WR_DATA held back, n full writes fill n entries, for n
        from 0 to 30, and the next write takes each place of the table in
@@ -859,14 +859,14 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        which must wait for the first WR_DATA, or a partial write that must
        end with a count of 1.
      - 24,905
-     - 0.28
+     - 0.42
    * - ``+test=hazard_release``
      - ``model_hazard_in_release_cycle``: the WR_DATA of a full write is
        taken in one cycle T alone, and a host beat of the codeword in cycle
        T + k, for k from -2 to +1, must be a hazard for k <= 0 and hit CLEAN
        for k = +1. The pull comes no earlier than T + 2.
      - 10,099
-     - 0.10
+     - 0.24
    * - ``+test=flush_resident``
      - ``model_flush_before_merge``: a partial write on a missing line, a
        FLUSH in the next cycle, and the OLD beat held back 60 cycles past the
@@ -875,7 +875,7 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        when ``fe_wr_ready`` rises, and the next read must get RETRY and then
        CLEAN.
      - 12,277
-     - 0.11
+     - 0.18
    * - ``+test=grant_clean``
      - After a FLUSH, lines L and M of a set are filled by host reads, L the
        least recently used. A partial write (bytes 8 to 23) to L is taken
@@ -886,8 +886,8 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        must end with a count of 1 and its merged codeword written with mask 0
        and held in DRAM, with no report, and every codeword must read back
        CLEAN.
-     - 16,935
-     - 0.37
+     - 18,943
+     - 0.30
    * - ``+test=slice_place``
      - Two lines of a set are made dirty by full writes and a line P of
        another set is filled by a host read. Partial writes to P's eight
@@ -896,8 +896,8 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        cycle go to slice 4 of absent lines of the first set, each evicting a
        dirty line, and a FLUSH follows. Every written-back slice must encode
        a version of its own codeword, and the DRAM image must match.
-     - 42,309
-     - 0.80
+     - 62,505
+     - 1.34
    * - ``+test=slice_place_mix``
      - Eight phases, each with 16 lines and two dirty lines in each of four
        sets made resident. Rounds of 1 to 8 partial writes to the 16 lines,
@@ -905,16 +905,16 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        cycles 4 to 32 full writes to absent lines of the four sets, make
        about 500 writes. A FLUSH and a compare of the DRAM image end each
        phase. The sequence depends on ``+seed``.
-     - 53,795
-     - 1.17
+     - 57,701
+     - 1.75
    * - ``+test=set_pairs``
      - All 512 lines are made resident by full writes. Each line's eight
        codewords are then written in turn, the lines in the order s + 256, s
        for sets 0 to 63 and then s, s + 256 for sets 64 to 127. Each pass of
        1,024 full writes must be taken one a cycle with no refused cycle, as
        the design plan allows under Cache policy.
-     - 13,576
-     - 0.35
+     - 20,132
+     - 0.80
    * - ``+test=read_stream``
      - After a FLUSH, 64 HOST reads of absent lines in 64 sets are issued one
        a cycle. A read whose RETRY is not followed by an RD_FILL of its line
@@ -925,16 +925,16 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        then taken amid 1,000 hits issued one a cycle, and its RD_OLD must be
        taken within 32 cycles and its WR_DATA within 48 cycles of its OLD
        beat.
-     - 19,944
-     - 0.44
+     - 16,272
+     - 0.36
    * - ``+test=readback_pulls``
      - With 128 lines resident, a partial write to a resident codeword is
        followed by 500 full writes through resident lines offered one a
        cycle, each WR_DATA pulled in the cycle after it is taken, and then
        the same with 1,500. Both times the partial write's WR_DATA must be
        taken within 48 cycles of its OLD beat.
-     - 10,354
-     - 0.22
+     - 13,690
+     - 0.41
    * - ``+test=slot_free``
      - For k from 1 to 8, after a FLUSH, eight HOST misses 20 cycles apart
        on lines of eight sets start eight fills, whose FILL beats return 150
@@ -942,15 +942,15 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        cycles after its second FILL beat and must hit. A miss on a ninth line
        30 cycles after the k-th install (33 after its second FILL beat) must
        have an RD_FILL of its line within 64 cycles of its RETRY.
-     - 33,651
-     - 0.59
+     - 35,599
+     - 0.66
    * - ``+test=miss_sweep``
      - For each offset d from -6 to +20, after a FLUSH, a partial write
        (bytes 8 to 23) to an absent line is taken in cycle T, and a HOST read
        of an absent line of another set arrives in cycle T + d. The read must
        get RETRY and an RD_FILL of its line within 64 cycles.
-     - 74,802
-     - 1.31
+     - 77,430
+     - 1.15
    * - ``+test=reservation``
      - In each of seven cases, HOST misses fill a line A in each of eight
        sets while a dirty line B holds the other way, so that their
@@ -967,15 +967,15 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        a read of A must get RETRY. Sets, slices and cycles depend on
        ``+seed``.
      - 22,284
-     - 0.67
+     - 0.57
 
 Cycles and times are those of a Verilator build of the testbench at commit
-55c18da, whose RTL is that of 8463ffb, one run at a time. The build of merge
-0767f79, with the RTL of 20771ea, gives the same cycles and figures. About
-7,000 cycles of each run are the reset and the three barriers of the
-configuration. The first eleven runs take 2.0 s together. The
-``reservation`` row was measured on the RTL of dd2799a, with other jobs
-sharing the machine, and the run also passes with seeds 1 to 20.
+0cf45b9, one run at a time, with flow runs sharing the machine. About 7,000
+cycles of each run are the reset and the three barriers of the
+configuration. The nineteen runs of the extra bench take 10.7 s together.
+``read_stream`` fails on this RTL (see Not covered), so it runs outside the
+extra bench, in ``make open-runs``, and its cycles are those of the failing
+run. ``reservation`` also passes with seeds 1 to 20.
 
 The bounds of ``read_stream``, ``readback_pulls``, ``slot_free`` and
 ``miss_sweep`` follow the design plan, Pending entries. A
@@ -1426,3 +1426,32 @@ pass or fail. Mixed streams with writes in a scattered line order were
 measured only in scratch copies of the testbench. The split of an entry's cycles inside the engine (residency, slice
 queue, slice-write stage) comes from probes that are not part of the
 testbench, on seed 1 only.
+
+``read_stream`` fails on this RTL, and ``tag_macro_progress`` in
+``signoff/pending`` holds its figures. A HOST beat in every cycle to sets
+outside the line-state buffer takes the single-port tag macro in every cycle,
+so the cache's own line-state fetches and write-backs wait for a cycle that
+the lookups leave free. Six of the first eight misses of the stream had no
+RD_FILL within 64 cycles of their RETRY, and the RD_OLD of a partial write
+amid hits came 34 cycles after its take against the run's 32. The 64 reads
+of the stream ended within 2,810 cycles, inside the run's 4,000.
+
+The reservation of a filled line moves to one of eight places at the
+install, and stays in its fill slot while all eight are in use. No run makes
+more than eight reservations live at once, so that fallback is not reached.
+``reservation`` does not test the end of a reservation after 512 cycles, at a
+barrier or FLUSH, or that a fill started by a residency request reserves no
+line.
+
+``grant_clean`` catches the form of the grant fault in which a full write is
+taken in the cycle before the partial write. The form in which a second slice
+write of the same line hides the allocation was not provoked on its own.
+``slice_place`` and ``slice_place_mix`` need a merged slice and a slow-path
+slice write to meet in one cycle, so an engine with other internal timing may
+pass them without being free of the fault. ``readback_pulls`` does not check
+refused write cycles.
+
+``write_rate_tb`` judges a WR_CHECK beat against the codeword's newest
+version, so a WR_CHECK pulled after a newer WR_DATA of the same codeword was
+taken in the same cycle can fail a correct write-back. Its own tests do not
+make that case.
