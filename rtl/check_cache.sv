@@ -163,6 +163,7 @@ module check_cache (
   logic         fetch_entry;
   logic         fetch_target;
   logic [7:0]   fetch_set;
+  logic [63:0]  s4_row;
   logic [63:0]  lookup_row;
   logic         ahead_want;
   logic [7:0]   ahead_set;
@@ -482,9 +483,10 @@ module check_cache (
     s4_hit <= s3_hit;
     // the row that a lookup read from the macro, held for a fill of its set while no write has changed it
     s4_row_kept <= ~s3_line_state_select & ~(tag_enable & tag_write & (tag_addr == s3_line[7:0]));
-    if (!ctl_fetch_miss) begin
-      lookup_row <= tag_rdata;
-    end
+    // the row is kept two cycles, since the capture of a missing lookup's row comes a cycle after the
+    // decision, and an enable from that decision was too slow for its 64 flops
+    s4_row <= tag_rdata;
+    lookup_row <= s4_row;
   end
 
   // operation under evaluation in the controller
