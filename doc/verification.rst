@@ -1119,10 +1119,9 @@ open place is tested for every write, which the plan narrows to writes whose
 byte enables are not all set.
 
 The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
-lock,design,bench,coverage,mutants -j 4`` at merge 0767f79 (RTL of 20771ea)
-passed with these figures, and the run at 55c18da (RTL of 8463ffb) gave the
-same mutant counts with 1,785 of 1,795 lines and 774 of 783 branches. The revision testbench raises branch coverage
-slightly and catches two mutants that the design's own testbench misses.
+lock,design,bench,coverage,mutants -j 3`` at commit 2ffdee7 passed with these
+figures. The revision testbench raises coverage and catches two mutants that
+the design's own testbench misses.
 
 .. list-table::
    :header-rows: 1
@@ -1132,14 +1131,14 @@ slightly and catches two mutants that the design's own testbench misses.
      - Both testbenches
      - ``fellfield_ecc_tb`` alone
    * - Lines
-     - 99.45% (1,796 of 1,806)
-     - 99.4%
+     - 99.37% (1,889 of 1,901)
+     - 99.1%
    * - Branches
-     - 98.86% (778 of 787)
-     - 98.6%
+     - 98.79% (815 of 825)
+     - 97.9%
    * - Mutants, all modules
+     - 29 of 30
      - 28 of 30
-     - 27 of 30
    * - Mutants, control logic
      - 19 of 20
      - 18 of 20

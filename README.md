@@ -87,11 +87,11 @@ and `make signoff` give it again.
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
 | Starting utilization of a 1.5:1 outline | 54% | 57.8% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,556 fanout buffers (59.5% with them, run 49); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 55 and CI of a53e9e2; run 49 |
 
-The coverage check gives 99.45% of lines and 98.86% of branches, and the
-mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with
+The coverage check gives 99.37% of lines and 98.79% of branches, and the
+mutant check catches 29 of 30 mutants and 19 of 20 in control logic, with
 the testbench and the revised write path's own testbench
-(`tests/cases/revision_tb.sv`) on the RTL of 20771ea (`doc/verification.rst`
-lists the survivors). The testbench alone catches 27 of 30 and 18 of 20 there.
+(`tests/cases/revision_tb.sv`) at commit 2ffdee7 (`doc/verification.rst`
+lists the survivors). The testbench alone catches 28 of 30 and 18 of 20 there.
 CI runs both on every landing.
 
 The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
