@@ -518,6 +518,33 @@ means that the stage did not produce the figure.
      - 0 edges, 1,438,386 um of wire
      - 0 after the sixth pass and after the ``eco`` stage's route
      - 118,061 cells after the placement's repair
+   * - 56
+     - aaa90ee, old, ``make cts``, then global and detailed routing alone
+     - detailed routing (see the record)
+     - +0.5 (after the tree), -0.6 (global-route estimate)
+     - 0.00
+     - +10.0 (after the tree)
+     - 0 edges, 1,438,386 um of wire, as run 55
+     - see the record
+     - 118,061 cells after the placement's repair
+   * - 57
+     - 0cf45b9, base, ``make cts``, stopped in the placement's repair
+     - placement repair
+     - -236.5 (from -759.4, placement parasitics)
+     - -81.9
+     - \-
+     - \-
+     - \-
+     - 119,848 cells after synthesis
+   * - 58
+     - 2ffdee7, base, ``make cts``
+     - see the record
+     - see the record
+     - \-
+     - \-
+     - \-
+     - \-
+     - 119,888 cells after synthesis
 
 Records:
 
@@ -581,3 +608,7 @@ Records:
 - Run 54, run 53's global route routed in detail once more, and run 55, the
   revised RTL with ABC's fanout buffers removed before placement:
   ``run55.rst``.
+- Run 56, the RTL of aaa90ee repeated to time the placement's repair and to
+  set the global route's estimate against extraction, run 57, the mended RTL
+  stopped at its placement, and run 58, the mended RTL from synthesis:
+  ``run56.rst``.

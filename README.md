@@ -27,25 +27,50 @@ path and Pending entries). The layout of the revised RTL is not yet closed,
 so the hand-off database is still release 1.2, which commit 70b8162 builds
 with the RTL of that commit. The layout figures below are release 1.2's.
 `git checkout 70b8162` and `make signoff` give release 1.2 again, while
-`make finish` on this commit builds the revised RTL. With the fanout buffers
-that ABC inserts removed before placement (a53e9e2), its setup after global
-routing is +8.3 ps and its detailed route ends clean after six passes (run
-55, `runs/run55.rst`). On the extracted parasitics that route reads -74.7 ps
-of setup, and the `eco` stage ends at -76.3 ps: its repair reached -9.1 ps on
-its own reading, and the route of every net took that back. The worst paths
-run from select registers of several hundred loads, such as the way select of
-the cache's fill buffer, through chains of up to twelve buffers that
-`repair_design` built in place of ABC's trees. `signoff` has not been run on
-the revised RTL.
+`make finish` on this commit builds the revised RTL. `signoff` has not been
+run on a layout of the revised RTL.
+
+The RTL also mends seven faults of the revision, each with a run of the
+revision testbench that failed before the mend (`doc/verification.rst`):
+
+- a residency grant made from a line-state evaluation older than a slice
+  write's allocation of the same way, which dropped the partial write as
+  UNCORRECTABLE (`grant_clean`);
+- a merged slice written into the row that a slow-path slice write opened in
+  the same cycle, which left the codeword's own slice old in DRAM
+  (`slice_place`, `slice_place_mix`);
+- a refused cycle at each change between the two lines of a set in a
+  full-write stream (`set_pairs`);
+- a read-back of a merged entry kept from the store by a pull in every
+  cycle, now bounded by holding back WR_DATA requests (`readback_pulls`);
+- a fill slot held as its line's reservation, which moves at the install to
+  one of eight reservation places (`slot_free`, `reservation`);
+- a HOST miss lost in the cycle in which the controller creates a slot
+  (`miss_sweep`);
+- lookups in every cycle keeping the cache controller off the tag macro
+  (`read_stream`). This one is mended only in part. A lookup whose set is in
+  the line-state buffer now leaves the macro to the controller, and a miss
+  hands its row to the fill of its line, but a HOST beat in every cycle to
+  other sets still holds the controller's own accesses back, because the
+  single-port macro serves one lookup a cycle. `read_stream` fails on this
+  RTL and stays a listed miss, `tag_macro_progress` in `signoff/pending`,
+  run by `make open-runs`.
+
+Run 55 took the RTL before these mends through the `eco` stage, 76 ps short
+of setup on high-fanout selects buffered as chains (`runs/run55.rst`). Runs
+56 to 58 (`runs/run56.rst`) repeated that flow on a new machine, timed the
+placement's repair (1 h 41 min, most of it on nets of about 1,000 loads),
+and started this RTL from synthesis.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
-partial writes make one RD_OLD every 8.62 cycles at the hardened 16 entries
-and every 4.29 cycles on a build with 32 (`make rates`). The specification
-asks for one every 4 cycles at 32 entries, which the merge in cycle 10 of the
-OLD beat and the 120-cycle round trip put out of reach (one every 4.06 at
-best). That row stays open in `signoff/pending`, so the design is not signed
-off against the partial-write rate, whatever the verdict of `signoff`.
+partial writes make one RD_OLD every 8.63 cycles at the hardened 16 entries
+and every 4.29 cycles on a build with 32 (`make rates` at 92ab44e). The
+specification asks for one every 4 cycles at 32 entries, which the merge in
+cycle 10 of the OLD beat and the 120-cycle round trip put out of reach (one
+every 4.06 at best). That row stays open in `signoff/pending`, so the design
+is not signed off against the partial-write rate, whatever the verdict of
+`signoff`.
 
 ## Release 1.2
 
@@ -71,10 +96,10 @@ and `make signoff` give it again.
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 63201de |
-| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 20771ea |
+| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 92ab44e |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
-| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.62 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 20771ea |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 116,944 cells after synthesis of the revised RTL at 16 entries, 21,731 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 49, runs 20 and 1 |
+| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 92ab44e |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 119,888 cells after synthesis of the revised RTL at 16 entries, 24,675 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 58, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
 | Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
@@ -85,7 +110,7 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 57.8% by the floorplan check with the revised RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,556 fanout buffers (59.5% with them, run 49); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 55 and CI of a53e9e2; run 49 |
+| Starting utilization of a 1.5:1 outline | 54% | 58.5% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,715 fanout buffers (57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of a837739; run 55 |
 
 The coverage check gives 99.37% of lines and 98.79% of branches, and the
 mutant check catches 29 of 30 mutants and 19 of 20 in control logic, with
@@ -99,11 +124,10 @@ The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
 which 11,892.7 um2 are standard cells and 13,487.3 um2 macros. The revision
 of the write path and the check-line cache (from 8149d30) doubles the pending
 table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
-gives 116,944 cells after synthesis and 27,983.8 um2, of which 14,496.5 um2
-are standard cells (run 49, commit 20771ea). That is 21,731 cells and
-2,603.9 um2 more. The floorplan removes the 11,556 fanout buffers that ABC
-inserts, since their trees are built without positions, and starts at 57.8%
-in the same outline (run 55; 59.5% with them).
+gives 119,888 cells after synthesis and 28,319.1 um2, of which 14,831.8 um2
+are standard cells (run 58, commit 2ffdee7). That is 24,675 cells and
+2,939.2 um2 more. The floorplan removes the 11,715 fanout buffers that ABC
+inserts, since their trees are built without positions.
 
 ## Closed and open
 
@@ -126,34 +150,29 @@ Open, each a row of `signoff/pending` with its figure and cause:
 
 - the partial-write rate at 32 entries, one RD_OLD every 4.29 cycles against
   four, which the specified merge timing puts out of reach (4.06 at best);
-- the starting utilization of the revised RTL, 57.8% against 54% in the
-  fixed outline;
+- the starting utilization of the revised RTL against 54% in the fixed
+  outline (figure in the row);
 - full-write streams that change line within a check row, 6.59 GB/s for two
   interleaved lines and 7.20 GB/s for a stride through 96 lines, against the
   design plan's bound of 14.4 GB/s (`make rates` at 92ab44e);
 - bursts of partial writes between runs of full writes, 11.73 GB/s at 16
-  entries and 10.28 GB/s at 32 (worst seeds 11.43 and 10.21), against the plan's bounds of 16.70 and 20.03
-  GB/s, with full writes refused behind the bursts (same run).
+  entries and 10.28 GB/s at 32 (worst seeds 11.43 and 10.21), against the
+  plan's bounds of 16.70 and 20.03 GB/s, with full writes refused behind the
+  bursts (same run);
+- progress of the cache's own tag-macro accesses under a HOST beat in every
+  cycle, the `read_stream` run (`tag_macro_progress`).
 
-Not yet done for the revised RTL: its layout from the `eco` stage to
-sign-off, the hand-off views, the integration notes and the skew schedule,
-which all still describe release 1.2. Runs 45 to 51 (`runs/run45.rst`) took
-it through placement (setup met) and the clock tree (-20.0 ps at SS with
-placement parasitics) to global routing. With the platform's 25% routing
-capacity reduction that ended with 151 overflowing edges around the write
-path's registers (run 49). With 12% it ended without overflow (run 51, 1.85 m
-of wire), but detailed routing still had 62,076 violations after its second
-pass, five times release 1.2's (run 52). Run 53 reduces M2 to M4 by 25% to
-30% and M5 to M7 by 5% to 10%, which moved wiring up to M5 to M7 without
-overflow and cut the violations after the first two passes from 139,711 and
-62,076 to 80,676 and 25,346 (release 1.2: 55,571 and 12,204), but its setup after global routing fell to -73.5 ps,
-at the west-edge compares (`runs/run52.rst`). Those compares were reached
-through ABC's fanout buffers, placed 20 to 90 um apart. Run 55 removes them
-in the floorplan step and rebuilds the trees from positions: 19% less wire at
-placement, 1.44 m of global route without overflow, +8.3 ps after global
-routing, and a detailed route that is clean after six passes, but ends the
-`eco` stage 76 ps short of setup on high-fanout selects that are now buffered
-as chains (`runs/run55.rst`).
+Not yet done for the revised RTL: its layout from the clock tree to
+sign-off in both modes at both corners, the clock report, the cell mix, the
+scan-shift simulation of its layout, the hand-off views, the integration
+notes and the skew schedule, which all still describe release 1.2. Runs 45
+to 55 took the RTL before the mends to the `eco` stage: routing capacity
+reductions by layer (`runs/run52.rst`) and ABC's fanout buffers removed in
+the floorplan step (`runs/run55.rst`) gave a global route without overflow
+and a clean detailed route, but setup stayed 76 ps short on extracted
+parasitics, on selects of several hundred loads that `repair_design`
+buffers as chains, and the global route's estimate read those paths 83 ps
+faster than extraction.
 
 ## Building and testing
 
