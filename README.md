@@ -213,7 +213,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 774 s on a clean clone of 35fcc87 at 8 threads, with a flow run beside it.
+`make finish` and `make signoff` only. `.ci/run` took 1,694 s on a clean clone of a837739 at 8 threads, with two flow runs beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
