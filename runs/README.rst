@@ -538,9 +538,9 @@ means that the stage did not produce the figure.
      - 119,848 cells after synthesis
    * - 58
      - 2ffdee7, base, ``make cts``
-     - see the record
-     - see the record
-     - \-
+     - placement repair, running
+     - -213.5 after 190 iterations (from -545.0, placement parasitics)
+     - -71.2
      - \-
      - \-
      - \-
