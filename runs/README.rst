@@ -520,12 +520,12 @@ means that the stage did not produce the figure.
      - 118,061 cells after the placement's repair
    * - 56
      - aaa90ee, old, ``make cts``, then global and detailed routing alone
-     - detailed routing (see the record)
+     - detailed routing, in its second pass
      - +0.5 (after the tree), -0.6 (global-route estimate)
      - 0.00
      - +10.0 (after the tree)
      - 0 edges, 1,438,386 um of wire, as run 55
-     - see the record
+     - 47,555 after the first pass, as run 55
      - 118,061 cells after the placement's repair
    * - 57
      - 0cf45b9, base, ``make cts``, stopped in the placement's repair

@@ -28,6 +28,9 @@ stages took:
        buffers
    * - Global route with its repairs (``5_1``)
      - 40.5 min, 953 buffers for 630 slew misses, 195 hold buffers
+   * - Detailed route (``5_2``)
+     - first pass 72 min, 47,555 violations as in run 55; still in its
+       second pass when this record was written
 
 ``repair_design`` alone took about 50 minutes. It passed its first 96,000
 driver nets in 11 minutes and the next 1,000 in 22, where the flops that
@@ -59,6 +62,17 @@ Steiner estimate of the net being rebuilt after each buffer. Probes on run
 The trees by position take no account of which loads are critical, which
 is the likely cause. Their paths were not read, and the probe was not taken
 further.
+
+``make route`` for the variant found the RTL changed and started again from
+synthesis, over run 56's placement files, and was stopped in the placement.
+Run 56's clock tree database (``4_cts.odb``) was left, and its global and
+detailed routes were run from it with the flow's own step targets
+(``do-5_1_grt``, ``do-5_2_route``).
+
+On ``5_1_grt.odb`` with the global route's estimate, and the constraints
+read after the parasitics as the ``eco`` stage reads them, setup reads
+-0.6 ps. The same endpoints on the extracted route, which run 55 read 83 ps
+lower, were not read again, because the detailed route had not ended.
 
 Run 57
 ------
