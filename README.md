@@ -59,8 +59,10 @@ revision testbench that failed before the mend (`doc/verification.rst`):
 Run 55 took the RTL before these mends through the `eco` stage, 76 ps short
 of setup on high-fanout selects buffered as chains (`runs/run55.rst`). Runs
 56 to 58 (`runs/run56.rst`) repeated that flow on a new machine, timed the
-placement's repair (1 h 41 min, most of it on nets of about 1,000 loads),
-and started this RTL from synthesis.
+placement's repair (1 h 41 min, about 50 of them in `repair_design`), and
+started this RTL from synthesis. Run 58's setup repair at placement started
+at -545.0 ps, on the write path's request mask, where the RTL before the
+mends started at -325.2 ps, so the mends add paths to close before routing.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
