@@ -539,8 +539,8 @@ means that the stage did not produce the figure.
    * - 58
      - 2ffdee7, base, ``make cts``
      - placement repair, running
-     - -213.5 after 190 iterations (from -545.0, placement parasitics)
-     - -71.2
+     - -141.8 after 380 iterations (from -545.0, placement parasitics)
+     - -52.2
      - \-
      - \-
      - \-

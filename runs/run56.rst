@@ -96,8 +96,8 @@ floorplan step, and a routability weighted congestion of 1.123 after global
 placement (862,327 um of HPWL).
 
 The placement's setup repair started at -545.0 ps on 990 endpoints (TNS
--122.4 ns), on ``u_write_path.request_mask``, and stood at -213.5 ps after
-190 iterations, where run 56 (the RTL before the mends) started at -325.2 ps
+-122.4 ns), on ``u_write_path.request_mask``, and stood at -141.8 ps after
+380 iterations, where run 56 (the RTL before the mends) started at -325.2 ps
 on 595 endpoints and ended at +0.4 ps. The path into ``request_mask`` runs
 through the WR_DATA request's readiness, to which the read-back hold of the
 write path's mend adds a term; the path itself was not read. Run 58 was
