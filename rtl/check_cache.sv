@@ -237,6 +237,7 @@ module check_cache (
   logic         fb2_second;
   logic [2:0]   fb2_index;
   logic         fb2_way;
+  logic         fb2_way_tag;
   logic [23:0]  fb2_line;
 
   // macro ownership this cycle
@@ -303,6 +304,7 @@ module check_cache (
     fb2_second <= fb_tag[0];
     fb2_index <= fb_tag[3:1];
     fb2_way <= slot_way[fb_tag[3:1]];
+    fb2_way_tag <= slot_way[fb_tag[3:1]];
     fb2_line <= slot_line[fb_tag[3:1]];
   end
 
@@ -341,7 +343,9 @@ module check_cache (
     if (fill_line_state_hit[1]) begin
       fill_base = line_state_row[1];
     end
-    fill_old_valid = fill_way ? fill_base[55:48] : fill_base[23:16];
+    // the fill's way is kept twice: the copy serves the tag row and the valid bits, the first the
+    // 512-bit row select
+    fill_old_valid = fb2_way_tag ? fill_base[55:48] : fill_base[23:16];
     for (int j = 0; j < 8; j++) begin
       logic [127:0] old_row;
       old_row = row_rdata[{fill_way, j[2:1]}];
@@ -354,7 +358,7 @@ module check_cache (
       end
     end
     fill_tag_row = fill_base;
-    if (fill_way) begin
+    if (fb2_way_tag) begin
       fill_tag_row[47:32] = fb2_line[23:8];
       fill_tag_row[55:48] = 8'hff;
     end else begin
@@ -418,6 +422,7 @@ module check_cache (
   logic         s3_host;
   logic [23:0]  s3_line;
   logic [2:0]   s3_slice;
+  logic [2:0]   s3_slice_way [2];
   logic         s3_line_state_select;
   logic [1:0]   s3_line_state_hit;
   logic [1:0]   s3_merge_select;
@@ -432,6 +437,8 @@ module check_cache (
     s3_host <= lk2_host;
     s3_line <= lk2_line;
     s3_slice <= lk2_slice;
+    s3_slice_way[0] <= lk2_slice;
+    s3_slice_way[1] <= lk2_slice;
     s3_line_state_select <= s2_line_state_select;
     s3_line_state_hit <= s2_line_state_hit;
     s3_merge_select <= s2_merge_select;
@@ -441,14 +448,15 @@ module check_cache (
   logic [1:0]   s3_hit;
   logic [63:0]  s3_data [2];
 
+  // each way's 512-bit row select has its own copy of the slice number, and the tag compare the first
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic [127:0] row;
       logic         macro_hit;
-      row = row_rdata[{w[0], s3_slice[2:1]}];
+      row = row_rdata[{w[0], s3_slice_way[w][2:1]}];
       macro_hit = (tag_rdata[32*w +: 16] == s3_line[23:8]) & tag_rdata[32*w + 16 + int'(s3_slice)];
       s3_hit[w] = s3_line_state_select ? s3_line_state_hit[w] : macro_hit;
-      s3_data[w] = s3_merge_select[w] ? s3_merge_data : (s3_slice[0] ? row[127:64] : row[63:0]);
+      s3_data[w] = s3_merge_select[w] ? s3_merge_data : (s3_slice_way[w][0] ? row[127:64] : row[63:0]);
     end
   end
 

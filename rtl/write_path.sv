@@ -821,11 +821,17 @@ module write_path #(
     .not_empty (readback_not_empty)
   );
 
+  // four copies of the read-back flag select the encoder's input, a quarter of its 256 bits each, so
+  // that each copy can sit by its part of the select
+  logic [3:0]         readback_go_copy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       readback_go <= 1'b0;
+      readback_go_copy <= '0;
     end else begin
       readback_go <= readback_pop;
+      readback_go_copy <= {4{readback_pop}};
     end
   end
 
@@ -845,7 +851,9 @@ module write_path #(
   assign encode_credit = (encode_reserved <= (ENCODE_W+1)'(ENCODE_DEPTH - 2));
 
   assign encode_in_valid = readback_go || (alloc_go && new_closed);
-  assign encode_in_data = readback_go ? store_read_data : w2_data;
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_encode_in
+    assign encode_in_data[64*quarter +: 64] = readback_go_copy[quarter] ? store_read_data[64*quarter +: 64] : w2_data[64*quarter +: 64];
+  end
   assign encode_in_entry = readback_go ? readback_entry : free_entry;
 
   rs_encoder #(

@@ -44,7 +44,24 @@ module write_path_fifo #(
     end
   end
 
-  assign head = slots[read_pointer];
+  // The head is a register that always holds slots[read_pointer] while the FIFO is not empty, so the
+  // wide selects behind it start from flops instead of the slot multiplexer. A pop loads the next slot,
+  // or the word pushed in the same cycle when that slot is being written; a push into an empty FIFO
+  // loads the word pushed.
+  logic [WIDTH-1:0]     head_q;
+  logic [POINTER_W-1:0] next_pointer;
+
+  assign next_pointer = read_pointer + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (pop && (count > (POINTER_W+1)'(1))) begin
+      head_q <= slots[next_pointer];
+    end else if (push && (pop || (count == '0))) begin
+      head_q <= push_data;
+    end
+  end
+
+  assign head = head_q;
   assign not_empty = (count != '0);
 
 endmodule
