@@ -170,6 +170,7 @@ module check_cache (
 
   logic         merge_valid;
   logic         merge_way;
+  logic [2:0]   merge_row_copy [2];
   logic [1:0]   merge_quarter;
   logic [7:0]   merge_set;
   logic [127:0] merge_data;
@@ -238,6 +239,7 @@ module check_cache (
   logic [2:0]   fb2_index;
   logic         fb2_way;
   logic         fb2_way_tag;
+  logic [3:0]   fb2_way_row;
   logic [23:0]  fb2_line;
 
   // macro ownership this cycle
@@ -305,6 +307,7 @@ module check_cache (
     fb2_index <= fb_tag[3:1];
     fb2_way <= slot_way[fb_tag[3:1]];
     fb2_way_tag <= slot_way[fb_tag[3:1]];
+    fb2_way_row <= {4{slot_way[fb_tag[3:1]]}};
     fb2_line <= slot_line[fb_tag[3:1]];
   end
 
@@ -343,12 +346,12 @@ module check_cache (
     if (fill_line_state_hit[1]) begin
       fill_base = line_state_row[1];
     end
-    // the fill's way is kept twice: the copy serves the tag row and the valid bits, the first the
-    // 512-bit row select
+    // the fill's way is kept in six registers: one for the tag row and the valid bits, one for each
+    // quarter's 128-bit row select, which feeds that quarter's row macros, and the first for the rest
     fill_old_valid = fb2_way_tag ? fill_base[55:48] : fill_base[23:16];
     for (int j = 0; j < 8; j++) begin
       logic [127:0] old_row;
-      old_row = row_rdata[{fill_way, j[2:1]}];
+      old_row = row_rdata[{fb2_way_row[j / 2], j[2:1]}];
       if (fill_old_valid[j]) begin
         fill_slice[j] = old_row[64*j[0] +: 64];
       end else if (j < 4) begin
@@ -1818,6 +1821,8 @@ module check_cache (
       merge_new <= 2'b00;
       merge_have <= 2'b00;
       merge_read_pending <= 1'b0;
+      merge_row_copy[0] <= 3'd0;
+      merge_row_copy[1] <= 3'd0;
     end else begin
       merge_read_pending <= merge_read_go;
       if (merge_fill_hit) begin
@@ -1837,6 +1842,8 @@ module check_cache (
           merge_valid <= 1'b1;
           merge_way <= ctl_merge_way;
           merge_quarter <= act_slice[2:1];
+          merge_row_copy[0] <= {ctl_merge_way, act_slice[2:1]};
+          merge_row_copy[1] <= {ctl_merge_way, act_slice[2:1]};
           merge_set <= act_set;
           merge_new <= 2'b01 << act_slice[0];
           merge_have <= 2'b01 << act_slice[0];
@@ -1848,7 +1855,8 @@ module check_cache (
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (merge_read_pending && !merge_have[h]) begin
-        merge_data[64*h +: 64] <= row_rdata[{merge_way, merge_quarter}][64*h +: 64];
+        // each half takes its row through its own copy of the buffered row's way and quarter
+        merge_data[64*h +: 64] <= row_rdata[merge_row_copy[h]][64*h +: 64];
       end
       if (ctl_merge_open && act_slice[0] == h[0]) begin
         merge_data[64*h +: 64] <= x_data;
