@@ -1121,7 +1121,13 @@ byte enables are not all set.
 The sign-off run ``signoff run signoff/fellfield_ecc.toml --only
 lock,design,bench,coverage,mutants -j 3`` at commit 2ffdee7 passed with these
 figures. The revision testbench raises coverage and catches two mutants that
-the design's own testbench misses.
+the design's own testbench misses. The same run with ``-j 4`` at commits
+51d9f62 and 48064a3, which give the write path's queues a registered head and
+copy five select registers of the write path and the check-line cache for
+timing, passed with the same figures (at 48064a3, 1,904 of 1,916 lines); both
+draw the ``cand_victim_way`` survivor as 23 instead of 22, and the bench
+figures, the ``make rates`` figures and the cycles of the failing
+``read_stream`` run are unchanged there.
 
 .. list-table::
    :header-rows: 1
