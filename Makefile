@@ -11,14 +11,14 @@ FINAL_SPEF = $(RESULTS)/6_final.spef
 
 include flow/flow.mk
 
-.PHONY: all ci flow-checks model-test swap-check-test function open-runs open-runs-bad four-state scan-shift early \
+.PHONY: all ci flow-checks model-test swap-check-test function open-runs open-runs-bad tag-write-check tag-write-check-bad four-state scan-shift early \
   floorplan-check floorplan-check-bad model signoff clean \
   layout-checks clock-report cell-mix skew-schedule views rates rates-bad rates-bad-interleave
 
 all: finish
 
 # checks run on every landing; the sign-off checks of the sources run beside the flow
-ci: model-test swap-check-test four-state function open-runs open-runs-bad rates rates-bad rates-bad-interleave flow-checks
+ci: model-test swap-check-test four-state function open-runs open-runs-bad tag-write-check tag-write-check-bad rates rates-bad rates-bad-interleave flow-checks
 
 flow-checks: early floorplan-check floorplan-check-bad
 
@@ -49,6 +49,14 @@ open-runs-bad: open-runs
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL test=read_stream$$' <<< "$$output"; then \
 	  echo "open-runs-bad: the check did not fail on read_stream without its pending row"; exit 1; fi; \
 	echo "open-runs-bad: the check failed without the pending row, as it must"
+
+# the tag macro's write data, chosen ahead of the cache controller's decision, against the decision
+tag-write-check:
+	python3 scripts/tag_write_check.py
+
+# the same check must fail on a copy of the RTL whose own write-backs take the wrong row
+tag-write-check-bad:
+	python3 scripts/tag_write_check.py --bad --build build/tag_write_check_bad
 
 # write rates at the pins, from a fresh build at 16 and 32 pending entries
 RATES_DIR := build/rates

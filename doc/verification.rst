@@ -977,6 +977,23 @@ configuration. The nineteen runs of the extra bench take 10.7 s together.
 extra bench, in ``make open-runs``, and its cycles are those of the failing
 run. ``reservation`` also passes with seeds 1 to 20.
 
+The tag macro's write data is chosen ahead of the cache controller's
+decision (``check_cache.sv``, ``tag_write_entry``), since the decision's cone
+reaches back through the row owners to the fill and merge registers and made
+the tag macro's write data the worst endpoints of run 59's placement. Built
+with ``TAG_WRITE_CHECK``, the testbench checks in every cycle that writes a
+line-state row to the tag macro that the row is the one the decision names.
+The check reads the cache's signals by their hierarchical names, so it stays
+out of the extra bench, which the sign-off command's mutant check builds on a
+flattened netlist; ``make tag-write-check`` runs it on eight tests. On the
+RTL that brought the change, those runs wrote 60,750 rows, 93 of
+them by the controller, every one in its drain (``C_DRAINWB``); none of the
+runs makes the controller write a row in ``C_LSB``, so that case of
+``tag_write_entry`` rests on reading the controller and on the design's own
+testbench, which passes. ``make tag-write-check-bad`` inverts the buffer's
+own write-back row in a copy of the RTL and sees the check fail on
+``flush``.
+
 The bounds of ``read_stream``, ``readback_pulls``, ``slot_free`` and
 ``miss_sweep`` follow the design plan, Pending entries. A
 fill slot puts its RD_FILL pair on fe_mrq 9 cycles after the controller takes
@@ -1127,7 +1144,10 @@ copy five select registers of the write path and the check-line cache for
 timing, passed with the same figures (at 48064a3, 1,904 of 1,916 lines); both
 draw the ``cand_victim_way`` survivor as 23 instead of 22, and the bench
 figures, the ``make rates`` figures and the cycles of the failing
-``read_stream`` run are unchanged there.
+``read_stream`` run are unchanged there. The change that chooses the tag
+macro's write data ahead of the cache controller's decision passed it with
+99.38% of lines (1,913 of 1,925), 98.80% of branches (824 of 834), 29 of 30
+mutants and 19 of 20, the same survivors, and the same bench figures.
 
 .. list-table::
    :header-rows: 1

@@ -2155,16 +2155,40 @@ module check_cache (
 
   // macro ports
 
+  // The tag macro's write data does not wait for the controller's decision, whose cone reaches
+  // back through the row owners to the fill and merge registers. A line-state row is written by
+  // the controller only in C_LSB, from fetch_target while that entry is dirty and the set not
+  // found, and in C_DRAINWB, from entry 0 while it is dirty and else from entry 1; the buffer's
+  // own write-back (wb_go) takes wb_entry in a free tag cycle that the controller leaves. In those
+  // two cases of C_LSB and C_DRAINWB the controller takes every free tag cycle, so wb_go cannot
+  // come, and tag_write_entry names the row of every write that is not the walk's or a fill's.
+  logic tag_write_entry;
+
+  always_comb begin
+    if (ctl_state == C_DRAINWB) begin
+      tag_write_entry = ~(line_state_valid[0] & line_state_dirty[0]);
+    end else if (ctl_state == C_LSB && !eval_found && line_state_valid[fetch_target] && line_state_dirty[fetch_target]) begin
+      tag_write_entry = fetch_target;
+    end else begin
+      tag_write_entry = wb_entry;
+    end
+  end
+
   always_comb begin
     tag_enable = 1'b0;
     tag_write = 1'b0;
     tag_addr = ctl_tag_addr;
-    tag_wdata = line_state_row[ctl_wb_entry];
+    if (walk_busy) begin
+      tag_wdata = '0;
+    end else if (fill_install) begin
+      tag_wdata = fill_tag_row;
+    end else begin
+      tag_wdata = line_state_row[tag_write_entry];
+    end
     if (walk_busy) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_addr = walk_count[7:0];
-      tag_wdata = '0;
     end else if (lookup_tag) begin
       tag_enable = 1'b1;
       tag_addr = lk2_line[7:0];
@@ -2172,7 +2196,6 @@ module check_cache (
       tag_enable = 1'b1;
       tag_write = fill_install;
       tag_addr = fill_set;
-      tag_wdata = fill_tag_row;
     end else if (ctl_tag_read || ctl_tag_write) begin
       tag_enable = 1'b1;
       tag_write = ctl_tag_write;
@@ -2180,7 +2203,6 @@ module check_cache (
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_addr = line_state_set[wb_entry];
-      tag_wdata = line_state_row[wb_entry];
     end
   end
 

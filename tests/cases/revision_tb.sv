@@ -885,6 +885,31 @@ module revision_tb;
     expected_reports.push_back('{kind: kind, address: address, info: info, optional: optional});
   endfunction
 
+`ifdef TAG_WRITE_CHECK
+  // The tag macro's write data is chosen ahead of the cache controller's decision (check_cache.sv,
+  // tag_write_entry). In every cycle that writes a line-state row to the tag macro, the row must be
+  // the one that the decision names: the controller's write-back entry when the controller writes,
+  // else the buffer's own write-back entry. The check reads the cache's own signals, so it is built
+  // only by scripts/tag_write_check.py: the sign-off command's mutant check builds this bench on a
+  // flattened netlist.
+  int tag_row_writes;
+  int tag_row_writes_controller;
+
+  always @(posedge ck_mc) begin
+    if (running && dut.u_cache.tag_write && !dut.u_cache.walk_busy && !dut.u_cache.fill_install) begin
+      automatic logic entry = dut.u_cache.ctl_tag_write ? dut.u_cache.ctl_wb_entry : dut.u_cache.wb_entry;
+      tag_row_writes++;
+      if (dut.u_cache.ctl_tag_write) tag_row_writes_controller++;
+      if (dut.u_cache.tag_wdata !== dut.u_cache.line_state_row[entry]) begin
+        fail($sformatf("tag macro write of set %0d carries line-state entry %0d's row, not entry %0d's",
+                       dut.u_cache.tag_addr, dut.u_cache.tag_write_entry, entry));
+      end
+    end
+  end
+
+  final $display("TAG ROW WRITES %0d, %0d by the controller", tag_row_writes, tag_row_writes_controller);
+`endif
+
   always @(posedge ck_safe) begin
     if (safe_running && safe_rpt_valid === 1'b1 && safe_rpt_ack === 1'b1) take_report();
   end

@@ -193,6 +193,8 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, and must fail it on the file's read latency of 12 cycles |
 | `make rates-bad-interleave` | runs the write-rate check on `tests/cases/rate_figures_bad_interleave.txt` without `signoff/pending`, and must fail it on each of the interleaved, strided and burst rates at both sizes |
 | `make open-runs` | builds `tests/cases/revision_tb.sv` into `build/open_runs` and runs the tests that fail on this RTL (now `read_stream`); each is OPEN while `signoff/pending` has its row, and the check fails when such a test fails without its row or passes with it |
+| `make tag-write-check` | builds `tests/cases/revision_tb.sv` with its tag-write check into `build/tag_write_check` and runs eight of its tests: in every cycle that writes a line-state row to the tag macro, the row chosen ahead of the cache controller's decision must be the one that the decision names (`scripts/tag_write_check.py`) |
+| `make tag-write-check-bad` | the same check on a copy of the RTL whose own write-backs take the other row, which must fail |
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
 | `make skew-schedule` | regenerates `doc/skew_schedule.rst` from the final database |
@@ -209,6 +211,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | the four-state reset simulation (`scripts/four_state_sim.sh`) | the RTL, with the kit's flop models |
 | the write-rate check and its failing input (`make rates`, `make rates-bad`, `make rates-bad-interleave`) | the RTL, `tests/cases/write_rate_tb.sv` and `signoff/pending` |
 | the runs of the revised write path's testbench that fail on this RTL, each OPEN only under its row of `signoff/pending`, and the same check without that file, which must fail (`make open-runs`, `make open-runs-bad`, `scripts/open_runs.py`) | the RTL, `tests/cases/revision_tb.sv` and `signoff/pending` |
+| the tag macro's write data against the cache controller's decision, and the same check on a copy of the RTL with the wrong row, which must fail (`make tag-write-check`, `make tag-write-check-bad`) | the RTL and `tests/cases/revision_tb.sv` built with `TAG_WRITE_CHECK` |
 | `signoff run --early` | `3_3_place_gp.odb`, the global placement of the scan netlist with the grid, before legalization and repair |
 | the floorplan and scan check (`scripts/check_floorplan.tcl`): outline, macros and their keep-outs, pins, the scan flops, and each of the 16 chains walked from `scan_in[k]` to `scan_out[k]`, which must hold every scan flop, no flop shifting into itself, and a lockup latch exactly where a chain changes tree | `3_3_place_gp_legal.odb`, a copy of that placement that is only legalized, and the flow's settings |
 | the same check on bad databases (`make floorplan-check-bad`), which must fail on the chains of each | `2_floorplan.odb`, before the chains are stitched, and a copy of `3_3_place_gp_legal.odb` in which `tests/cases/scan_chain_break.tcl` ties one flop of chain 3 back to its own output |
