@@ -29,6 +29,25 @@ def sources():
     return design["files"] + models + [CELL_MODEL, CODE_PACKAGE, BENCH]
 
 
+def build_bench(folder, files, options=()):
+    """Builds the revision testbench into folder/obj; gives its binary, or None after printing a FAIL line."""
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
+               *options, "--top-module", "revision_tb", "--Mdir", str(folder / "obj")] + list(files)
+    log = folder / "build.log"
+    try:
+        with log.open("w") as output:
+            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
+    except subprocess.TimeoutExpired:
+        print(f"FAIL build passed {BUILD_SECONDS} s ({log})")
+        return None
+    binary = folder / "obj" / "Vrevision_tb"
+    if result.returncode != 0 or not binary.exists():
+        print(f"FAIL build failed with exit {result.returncode} ({log})")
+        return None
+    return binary
+
+
 def pending_keys(path):
     if not path.exists():
         return set()
@@ -44,19 +63,8 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     keys = pending_keys(options.pending)
 
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
-               "--top-module", "revision_tb", "--Mdir", str(folder / "obj")] + sources()
-    log = folder / "build.log"
-    try:
-        with log.open("w") as output:
-            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
-    except subprocess.TimeoutExpired:
-        print(f"FAIL build passed {BUILD_SECONDS} s ({log})")
-        return 1
-    binary = folder / "obj" / "Vrevision_tb"
-    if result.returncode != 0 or not binary.exists():
-        print(f"FAIL build failed with exit {result.returncode} ({log})")
+    binary = build_bench(folder, sources())
+    if binary is None:
         return 1
 
     verdicts = []

@@ -17,7 +17,6 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import open_runs  # noqa: E402
 
 ROOT = open_runs.ROOT
-BUILD_SECONDS = 1200
 RUN_SECONDS = 300
 TESTS = ["flush", "scatter", "grant_evict", "slice_place", "slice_place_mix", "slot_free", "miss_sweep",
          "reservation"]
@@ -25,24 +24,6 @@ MESSAGE = "tag macro write of set"
 # the default choice of tag_write_entry, and its inversion for the bad input
 GOOD = "      tag_write_entry = wb_entry;\n    end"
 BAD = "      tag_write_entry = ~wb_entry;\n    end"
-
-
-def build(folder, sources):
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
-               "+define+TAG_WRITE_CHECK", "--top-module", "revision_tb", "--Mdir", str(folder / "obj")] + sources
-    log = folder / "build.log"
-    try:
-        with log.open("w") as output:
-            result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)
-    except subprocess.TimeoutExpired:
-        print(f"FAIL build passed {BUILD_SECONDS} s ({log})")
-        return None
-    binary = folder / "obj" / "Vrevision_tb"
-    if result.returncode != 0 or not binary.exists():
-        print(f"FAIL build failed with exit {result.returncode} ({log})")
-        return None
-    return binary
 
 
 def run(binary, folder, test):
@@ -78,7 +59,7 @@ def main():
         (copy / "check_cache.sv").write_text(text.replace(GOOD, BAD))
         sources = [str(copy / "check_cache.sv") if source == "rtl/check_cache.sv" else source for source in sources]
 
-    binary = build(folder, sources)
+    binary = open_runs.build_bench(folder, sources, ["+define+TAG_WRITE_CHECK"])
     if binary is None:
         return 1
 
