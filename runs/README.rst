@@ -538,13 +538,40 @@ means that the stage did not produce the figure.
      - 119,848 cells after synthesis
    * - 58
      - 2ffdee7, base, ``make cts``
-     - placement repair, running
+     - placement repair, stopped
      - -141.8 after 380 iterations (from -545.0, placement parasitics)
      - -52.2
      - \-
      - \-
      - \-
      - 119,888 cells after synthesis
+   * - 59
+     - 51d9f62, base, ``make cts``, then the flow's step targets
+     - detailed routing, in its second pass at the stop
+     - +0.04 (placement), -60.4 (after the tree), -26.9 (global-route estimate)
+     - -0.47 (global-route estimate)
+     - +10.0 (after the tree)
+     - 0 edges, 1,471,144 um of wire
+     - 49,544 after the first pass
+     - 120,598 cells after synthesis
+   * - 60
+     - 48064a3, r60, ``make cts``, stopped in the placement's repair
+     - placement repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 61
+     - a71c74d, r61, ``make cts``, then the flow's step targets
+     - global routing with its repairs
+     - +0.08 (placement), -11.3 (after the tree), +13.1 (global route's repair, its own estimate, from -102.4)
+     - -0.10 (after the tree), 0 (global route's repair)
+     - +10.0 (after the tree and after global routing)
+     - 0 edges, 1,448,047 um of wire
+     - \-
+     - 120,025 cells after synthesis
 
 Records:
 
@@ -612,3 +639,5 @@ Records:
   set the global route's estimate against extraction, run 57, the mended RTL
   stopped at its placement, and run 58, the mended RTL from synthesis:
   ``run56.rst``.
+- Runs 59 to 61, the timing changes of the mended RTL, run 59 routed:
+  ``run59.rst``.

@@ -107,4 +107,22 @@ check that tests it). Synthesis gave 120,025 cells.
        ``u_cache.evq_slice_valid``, with no tag-macro endpoint among the
        worst, and ended at +0.08 ps with no failing endpoint (placement
        parasitics)
+   * - Clock tree (``4_1``)
+     - 16.2 min
+     - setup from -98.8 ps (at the tag macro's clock gate enable) to
+       -11.3 ps (TNS -0.10 ns) after its repair; 4,303 hold buffers
+   * - Global route with its repairs (``5_1``), by ``do-5_1_grt``
+     - 48 min
+     - no overflow, 1,448,047 um of wire; 793 buffers in 383 nets for slew;
+       setup repair (20 ps margin) from -102.4 ps on 599 endpoints to
+       +13.1 ps on its own estimate; 203 hold buffers
+
+Run 59's detailed route (``do-5_2_route``) left 49,544 violations after its
+first pass (62 min), against run 55's 47,555, and was in its second pass at
+the end of the session; no extraction of run 59 was read. Run 61 was not
+routed in detail, and its global route's estimate was not read in a session
+of its own. Run 56's detailed route on variant ``old``, restarted for the
+extraction comparison, was stopped in its second pass to free memory for run
+59's, so the global route's estimate has still not been set against
+extraction on this RTL.
 

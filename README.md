@@ -64,6 +64,16 @@ started this RTL from synthesis. Run 58's setup repair at placement started
 at -545.0 ps, on the write path's request mask, where the RTL before the
 mends started at -325.2 ps, so the mends add paths to close before routing.
 
+Runs 59 to 61 (`runs/run59.rst`) change the RTL for timing only, with the
+same cycles in every simulation: the write path's queues hold their head in
+a register, five select registers of wide multiplexers get copies, and the
+tag macro's write data is chosen ahead of the cache controller's decision
+(checked by `make tag-write-check`). Run 59 (51d9f62) closed its placement
+(+0.04 ps from -645.7) and read -26.9 ps after global routing, at the tag
+macro's write data that run 61 changes. Its detailed route left 49,544 violations after the first pass (run 55: 47,555) and was in its second pass at the end of the session, so the extracted reading of run 59 was not taken. Run 61 (a71c74d), the RTL
+of this commit, started its placement repair at -468.9 ps with the tag paths
+gone. It closed its placement at +0.08 ps, read -11.3 ps after the tree's repair, and ended global routing with no overflow, 1,448,047 um of wire and +13.1 ps on the repair's own estimate (from -102.4 ps on 599 endpoints). Run 61 was not routed in detail; its clock-tree stage is stamped, so `make finish` on a copy of variant `r61` goes on from there.
+
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
 partial writes make one RD_OLD every 8.63 cycles at the hardened 16 entries
@@ -101,7 +111,7 @@ and `make signoff` give it again.
 | Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 92ab44e |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 92ab44e |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 119,888 cells after synthesis of the revised RTL at 16 entries, 24,675 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 58, runs 20 and 1 |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 120,025 cells after synthesis of the revised RTL at 16 entries, 24,812 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 61, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
 | Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
@@ -112,12 +122,12 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 58.5% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,715 fanout buffers (57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of a837739; run 55 |
+| Starting utilization of a 1.5:1 outline | 54% | 58.6% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,760 fanout buffers (57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of a71c74d; run 55 |
 
-The coverage check gives 99.37% of lines and 98.79% of branches, and the
+The coverage check gives 99.38% of lines and 98.80% of branches, and the
 mutant check catches 29 of 30 mutants and 19 of 20 in control logic, with
 the testbench and the revised write path's own testbench
-(`tests/cases/revision_tb.sv`) at commit 2ffdee7 (`doc/verification.rst`
+(`tests/cases/revision_tb.sv`) at commit a71c74d (`doc/verification.rst`
 lists the survivors). The testbench alone catches 28 of 30 and 18 of 20 there.
 CI runs both on every landing.
 
@@ -126,10 +136,11 @@ The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
 which 11,892.7 um2 are standard cells and 13,487.3 um2 macros. The revision
 of the write path and the check-line cache (from 8149d30) doubles the pending
 table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
-gives 119,888 cells after synthesis and 28,319.1 um2, of which 14,831.8 um2
-are standard cells (run 58, commit 2ffdee7). That is 24,675 cells and
-2,939.2 um2 more. The floorplan removes the 11,715 fanout buffers that ABC
-inserts, since their trees are built without positions.
+gives 120,025 cells after synthesis and 28,364.7 um2, of which 14,877.4 um2
+are standard cells (run 61, commit a71c74d, with the mends and the timing
+copies). That is 24,812 cells and 2,984.8 um2 more. The floorplan removes the
+11,760 fanout buffers that ABC inserts, since their trees are built without
+positions.
 
 ## Closed and open
 
@@ -218,7 +229,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 1,694 s on a clean clone of a837739 at 8 threads, with two flow runs beside it.
+`make finish` and `make signoff` only. `.ci/run` took 2,017 s on a clean clone of a71c74d at 8 threads, with two flow runs beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
