@@ -55,7 +55,6 @@ module check_cache (
 );
 
   localparam int SLOTS = 8;
-  localparam int PLACES = 8;
   localparam int BUFFERS = 2;
 
   localparam logic [1:0] OP_RD_FILL = 2'd1;
@@ -68,7 +67,6 @@ module check_cache (
   localparam logic [2:0] SLOT_REQ1 = 3'd4;
   localparam logic [2:0] SLOT_WAITD = 3'd5;
   localparam logic [2:0] SLOT_BEAT1 = 3'd6;
-  localparam logic [2:0] SLOT_RESV = 3'd7;
 
   localparam logic [3:0] C_IDLE = 4'd0;
   localparam logic [3:0] C_LSB = 4'd1;
@@ -182,13 +180,10 @@ module check_cache (
   logic [2:0]   slot_slice [SLOTS];
   logic         slot_way [SLOTS];
   logic         slot_host [SLOTS];
-  logic [8:0]   slot_age [SLOTS];
 
-  logic         reserved_valid [PLACES];
-  logic [7:0]   reserved_set [PLACES];
-  logic         reserved_way [PLACES];
-  logic [2:0]   reserved_slice [PLACES];
-  logic [8:0]   reserved_age [PLACES];
+  logic [1:0]   reserved_ways [256];
+  logic [2:0]   reserved_slice [256][2];
+  logic [1:0]   reserved_epoch [256][2];
 
   logic         victim_valid [BUFFERS];
   logic         victim_armed [BUFFERS];
@@ -548,15 +543,11 @@ module check_cache (
   logic         slot_free_two;
   logic [2:0]   slot_free_index;
   logic [2:0]   slot_free_high;
-  logic         reserve_free_any;
-  logic [2:0]   reserve_free_index;
-  logic [PLACES-1:0] reserve_release;
   logic         lookup_line_slot;
   logic         lookup_set_waiting;
   logic         lookup_want;
   logic         lookup_create;
   logic         ctl_slot_free;
-  logic [SLOTS-1:0] lookup_release;
   logic         eval_line_slot;
   logic [2:0]   eval_line_index;
   logic [2:0]   eval_line_state;
@@ -580,12 +571,8 @@ module check_cache (
     slot_free_two = 1'b0;
     slot_free_index = 3'd0;
     slot_free_high = 3'd0;
-    reserve_free_any = 1'b0;
-    reserve_free_index = 3'd0;
-    reserve_release = '0;
     lookup_line_slot = 1'b0;
     lookup_set_waiting = 1'b0;
-    lookup_release = '0;
     eval_line_slot = 1'b0;
     eval_line_index = 3'd0;
     eval_line_state = SLOT_FREE;
@@ -630,9 +617,6 @@ module check_cache (
       if (slot_state[i] == SLOT_WAITV && slot_line[i][7:0] == s4_line[7:0]) begin
         lookup_set_waiting = 1'b1;
       end
-      if (slot_state[i] == SLOT_RESV && slot_line[i] == s4_line && slot_slice[i] == s4_slice) begin
-        lookup_release[i] = s4_valid & s4_host & (|s4_hit);
-      end
       if (busy && slot_line[i] == eval_line) begin
         eval_line_slot = 1'b1;
         eval_line_index = 3'(i);
@@ -665,21 +649,11 @@ module check_cache (
       if ((slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
         lookup_line_pending = 1'b1;
       end
-      if (busy && slot_state[i] != SLOT_RESV) begin
+      if (busy) begin
         slots_quiet = 1'b0;
       end
     end
-    for (int r = PLACES - 1; r >= 0; r--) begin
-      if (!reserved_valid[r]) begin
-        reserve_free_any = 1'b1;
-        reserve_free_index = 3'(r);
-      end
-      if (reserved_valid[r] && reserved_set[r] == eval_set) begin
-        eval_way_held[reserved_way[r]] = 1'b1;
-      end
-      reserve_release[r] = reserved_valid[r] & s4_valid & s4_host & s4_hit[reserved_way[r]] & (reserved_set[r] == s4_line[7:0])
-                           & (reserved_slice[r] == s4_slice);
-    end
+    eval_way_held = eval_way_held | reserved_ways[eval_set];
   end
 
   // a host miss has the lowest free slot, and the controller creates in another one or waits
@@ -842,11 +816,7 @@ module check_cache (
           waiting = 1'b1;
         end
       end
-      for (int r = 0; r < PLACES; r++) begin
-        if (reserved_valid[r] && reserved_set[r] == set) begin
-          held[reserved_way[r]] = 1'b1;
-        end
-      end
+      held = held | reserved_ways[set];
       for (int w = 0; w < 2; w++) begin
         present[w] = ((row[32*w +: 16] == tag) & (|row[32*w + 16 +: 8])) | filling[w];
         blocked[w] = pin_ways[w] | held[w] | (pin_answer_set != set) | ((grant_age != 2'd0) & (grant_set == set) & (grant_way == w[0]));
@@ -1022,12 +992,14 @@ module check_cache (
   logic         ctl_grant_entry;
   logic         ctl_grant_way;
   logic [2:0]   ctl_grant_slice;
+  logic         ctl_rq_no_slot;
+  logic         rq_slot_wait;
   logic         drain_ready;
   logic         others_waiting;
   logic         wb_go;
 
   assign drain_ready = drain_req & ~drain_done & wp_idle & ~sw_valid & ~x_valid & ~rq_valid & slots_quiet;
-  assign others_waiting = fill_pending | (rq_live & ~rq_blocked);
+  assign others_waiting = fill_pending | (rq_live & ~rq_blocked & ~rq_slot_wait);
 
   always_comb begin
     ctl_next = ctl_state;
@@ -1076,6 +1048,7 @@ module check_cache (
     ctl_grant_entry = r_entry;
     ctl_grant_way = r_way;
     ctl_grant_slice = rq_slice;
+    ctl_rq_no_slot = 1'b0;
 
     case (ctl_state)
       C_IDLE: begin
@@ -1113,7 +1086,7 @@ module check_cache (
               if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill) begin
                 if (pick == OP_SW && x_valid && !x_stale && x_found && !x_hit) begin
                   ctl_take_sw = 1'b1;
-                end else if (pick == OP_RQ && rq_live && !rq_blocked && !r_ready && (r_found || rq_unfound == 2'd3)) begin
+                end else if (pick == OP_RQ && rq_live && !rq_blocked && !rq_slot_wait && !r_ready && (r_found || rq_unfound == 2'd3)) begin
                   ctl_take_rq = 1'b1;
                 end else if (pick == OP_FILL && fill_pending) begin
                   ctl_take_fill = 1'b1;
@@ -1198,6 +1171,8 @@ module check_cache (
                   ctl_grant_slice = eval_slice;
                   ctl_lru_touch = 1'b1;
                   ctl_lru_way = evq_hit_way;
+                end else if (!evq_slice_valid && !evq_line_slot) begin
+                  ctl_rq_no_slot = 1'b1;
                 end
               end else if (!evq_line_slot && ctl_slot_free) begin
                 ctl_slot_set = 1'b1;
@@ -1212,6 +1187,8 @@ module check_cache (
                   ctl_entry = {16'd0, eval_tag};
                   ctl_next = C_EVICT;
                 end
+              end else if (!evq_line_slot) begin
+                ctl_rq_no_slot = 1'b1;
               end
             end
             OP_FILL: begin
@@ -1605,6 +1582,15 @@ module check_cache (
     x_stale <= stale_next;
     r_ready <= rq_valid_now;
     r_found <= rq_found;
+    // a request that found every slot taken is not taken again until one frees, so that the fetches of the
+    // waiting fills get the controller's idle cycles
+    if (rst || !rq_live) begin
+      rq_slot_wait <= 1'b0;
+    end else if (ctl_rq_no_slot) begin
+      rq_slot_wait <= 1'b1;
+    end else if (slot_free_any) begin
+      rq_slot_wait <= 1'b0;
+    end
     // the controller takes a request whose line state is not in the buffer only after it has waited for it
     if (rst || !rq_live || rq_found) begin
       rq_unfound <= 2'd0;
@@ -1875,17 +1861,7 @@ module check_cache (
     for (int i = 0; i < SLOTS; i++) begin
       if (rst) begin
         slot_state[i] <= SLOT_FREE;
-        slot_age[i] <= 9'd0;
       end else begin
-        if (slot_state[i] == SLOT_RESV) begin
-          slot_age[i] <= slot_age[i] + 9'd1;
-          if (slot_age[i] == 9'd511 || drain_req) begin
-            slot_state[i] <= SLOT_FREE;
-          end
-        end
-        if (lookup_release[i]) begin
-          slot_state[i] <= SLOT_FREE;
-        end
         if (lookup_create && slot_free_index == 3'(i)) begin
           slot_state[i] <= SLOT_NEW;
           slot_line[i] <= s4_line;
@@ -1910,39 +1886,54 @@ module check_cache (
         if (slot_state[i] == SLOT_BEAT1 && !(fill_install && fill_index == 3'(i))) begin
           slot_state[i] <= SLOT_WAITD;
         end
-        // a host fill's reservation moves to a free place, and the slot keeps it only while all places are taken
         if (fill_install && fill_index == 3'(i)) begin
-          slot_state[i] <= (slot_host[i] && !reserve_free_any) ? SLOT_RESV : SLOT_FREE;
-          slot_age[i] <= 9'd0;
+          slot_state[i] <= SLOT_FREE;
         end
       end
     end
   end
 
   // reservations of filled lines
+  // each line has its own place. a reservation ends at the end of the second epoch of 256 cycles after the one
+  // in which it was made, 513 to 768 cycles after its install, so that a read issued again within 512 cycles
+  // still finds it.
 
   logic         reserve_take;
+  logic [7:0]   epoch_clock;
+  logic [1:0]   epoch;
+  logic         epoch_end;
+  logic [1:0]   epoch_expiring;
 
-  assign reserve_take = fill_install & slot_host[fill_index] & reserve_free_any;
+  assign reserve_take = fill_install & slot_host[fill_index];
+  assign epoch_end = (epoch_clock == 8'hff);
+  assign epoch_expiring = epoch + 2'd2;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < PLACES; r++) begin
-      if (rst) begin
-        reserved_valid[r] <= 1'b0;
-        reserved_age[r] <= 9'd0;
-      end else begin
-        if (reserved_valid[r]) begin
-          reserved_age[r] <= reserved_age[r] + 9'd1;
-          if (reserved_age[r] == 9'd511 || drain_req || reserve_release[r]) begin
-            reserved_valid[r] <= 1'b0;
-          end
+    if (rst) begin
+      epoch_clock <= 8'd0;
+      epoch <= 2'd0;
+    end else begin
+      epoch_clock <= epoch_clock + 8'd1;
+      if (epoch_end) begin
+        epoch <= epoch + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 256; set++) begin
+      for (int w = 0; w < 2; w++) begin
+        if (rst || drain_req) begin
+          reserved_ways[set][w] <= 1'b0;
+        end else if (reserve_take && fill_set == 8'(set) && fill_way == w[0]) begin
+          reserved_ways[set][w] <= 1'b1;
+        end else if ((epoch_end && reserved_epoch[set][w] == epoch_expiring)
+                     || (s4_valid && s4_host && s4_hit[w] && s4_line[7:0] == 8'(set) && reserved_slice[set][w] == s4_slice)) begin
+          reserved_ways[set][w] <= 1'b0;
         end
-        if (reserve_take && reserve_free_index == 3'(r)) begin
-          reserved_valid[r] <= 1'b1;
-          reserved_set[r] <= fill_set;
-          reserved_way[r] <= fill_way;
-          reserved_slice[r] <= slot_slice[fill_index];
-          reserved_age[r] <= 9'd0;
+        if (reserve_take && fill_set == 8'(set) && fill_way == w[0]) begin
+          reserved_slice[set][w] <= slot_slice[fill_index];
+          reserved_epoch[set][w] <= epoch;
         end
       end
     end
