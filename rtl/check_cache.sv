@@ -180,6 +180,8 @@ module check_cache (
   logic [2:0]   slot_slice [SLOTS];
   logic         slot_way [SLOTS];
   logic         slot_host [SLOTS];
+  logic [63:0]  slot_row [SLOTS];
+  logic         slot_row_valid [SLOTS];
 
   logic [1:0]   reserved_ways [256];
   logic [2:0]   reserved_slice [256][2];
@@ -218,6 +220,22 @@ module check_cache (
 
   logic [255:0] fill_first_beat;
   logic [255:0] fill_second_beat;
+
+  // a row read from the tag macro, with the ways of committed fills as they will be once written. the commit
+  // of a fill taken without its line state reaches the macro only with its install.
+  function automatic logic [63:0] with_commits(input logic [63:0] row, input logic [7:0] set);
+    logic [63:0] result;
+    result = row;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int w = 0; w < 2; w++) begin
+        if (slot_state[i] >= SLOT_REQ0 && slot_way[i] == w[0] && slot_line[i][7:0] == set
+            && row[32*w +: 16] != slot_line[i][23:8]) begin
+          result[32*w +: 32] = {16'd0, slot_line[i][23:8]};
+        end
+      end
+    end
+    return result;
+  endfunction
 
   // lookups and fill beats are registered once more before they reach the macros
   logic         lk2_valid;
@@ -334,7 +352,7 @@ module check_cache (
   logic [63:0]  fill_tag_row;
 
   always_comb begin
-    fill_base = tag_rdata;
+    fill_base = with_commits(tag_rdata, fill_set);
     if (fill_line_state_hit[0]) begin
       fill_base = line_state_row[0];
     end
@@ -637,12 +655,12 @@ module check_cache (
       if (slot_line[i] == rq_line && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_REQ0 || slot_state[i] == SLOT_REQ1)) begin
         rq_block_slot[i] = 1'b1;
       end
-      // a fill is taken once a fetch has brought its set's line state into the buffer
-      if (pending && buffered) begin
+      // a fill is taken once its set's line state is in the buffer, or with the row that its miss read
+      if (pending && (buffered || slot_row_valid[i])) begin
         fill_pending = 1'b1;
         fill_pending_index = 3'(i);
       end
-      if (pending && !buffered) begin
+      if (pending && !buffered && !slot_row_valid[i]) begin
         fill_unbuffered = 1'b1;
         fill_unbuffered_set = slot_line[i][7:0];
       end
@@ -686,6 +704,9 @@ module check_cache (
       end
     end
     eval_row = line_state_row[eval_entry];
+    if (!eval_found && op_kind == OP_FILL) begin
+      eval_row = with_commits(slot_row[op_slot], eval_set);
+    end
     for (int w = 0; w < 2; w++) begin
       eval_way_tag[w] = eval_row[32*w +: 16];
       eval_valid[w] = eval_row[32*w + 16 +: 8];
@@ -1110,7 +1131,7 @@ module check_cache (
       end
 
       C_LSB: begin
-        if (eval_found) begin
+        if (eval_found || (op_kind == OP_FILL && slot_row_valid[op_slot])) begin
           ctl_next = C_EVAL;
         end else if (line_state_valid[fetch_target] && line_state_dirty[fetch_target]) begin
           if (tag_free) begin
@@ -1232,9 +1253,11 @@ module check_cache (
         end
       end
 
+      // a fill evaluated from its miss's row commits in its slot alone, and waits while a capture, which could
+      // bring its set into the buffer without the commit, completes
       C_COMMIT: begin
-        if (!fill_beat) begin
-          ctl_line_state_entry = 1'b1;
+        if (!fill_beat && !(op_kind == OP_FILL && !eval_found && fetch_capture)) begin
+          ctl_line_state_entry = eval_found | (op_kind != OP_FILL);
           case (op_kind)
             OP_SW: begin
               ctl_lru_touch = 1'b1;
@@ -1758,7 +1781,7 @@ module check_cache (
         if ((fetch_capture && fetch_entry == e[0]) || (ctl_line_state_capture && fetch_target == e[0])) begin
           line_state_valid[e] <= 1'b1;
           line_state_set[e] <= fetch_capture ? fetch_set : eval_set;
-          line_state_row[e] <= (fetch_capture && fetch_lookup) ? lookup_row : tag_rdata;
+          line_state_row[e] <= with_commits((fetch_capture && fetch_lookup) ? lookup_row : tag_rdata, fetch_capture ? fetch_set : eval_set);
           line_state_dirty[e] <= 1'b0;
         end
         if ((ctl_line_state_clean && ctl_wb_entry == e[0]) || (wb_go && wb_entry == e[0])) begin
@@ -1861,12 +1884,25 @@ module check_cache (
     for (int i = 0; i < SLOTS; i++) begin
       if (rst) begin
         slot_state[i] <= SLOT_FREE;
+        slot_row_valid[i] <= 1'b0;
       end else begin
+        // the row that a host miss read stands for its set's line state while every tag write to the set
+        // is applied to it
+        if (tag_enable && tag_write && tag_addr == slot_line[i][7:0]) begin
+          slot_row[i] <= tag_wdata;
+        end
+        if (s4_valid && s4_host && !(|s4_hit) && s4_row_kept && !(tag_enable && tag_write && tag_addr == s4_line[7:0])
+            && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
+          slot_row[i] <= s4_row;
+          slot_row_valid[i] <= 1'b1;
+        end
         if (lookup_create && slot_free_index == 3'(i)) begin
           slot_state[i] <= SLOT_NEW;
           slot_line[i] <= s4_line;
           slot_slice[i] <= s4_slice;
           slot_host[i] <= 1'b1;
+          slot_row[i] <= s4_row;
+          slot_row_valid[i] <= s4_row_kept & ~(tag_enable & tag_write & (tag_addr == s4_line[7:0]));
         end
         if (ctl_slot_set && ctl_slot_index == 3'(i)) begin
           slot_state[i] <= ctl_slot_state;
@@ -1875,6 +1911,7 @@ module check_cache (
             slot_line[i] <= op_line;
             slot_slice[i] <= op_slice;
             slot_host[i] <= 1'b0;
+            slot_row_valid[i] <= 1'b0;
           end
         end
         if (cq_load && cq_pick_fill && cq_fill_index == 3'(i)) begin
