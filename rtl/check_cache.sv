@@ -463,6 +463,21 @@ module check_cache (
 
   logic [1:0]   s3_hit;
   logic [63:0]  s3_data [2];
+  logic [1:0]   s3_way_replaced;
+
+  // a way that a committed fill has taken still shows its victim in the macro until the install, and the
+  // victim's writes since the commit have gone around the cache, so the victim does not hit there
+  always_comb begin
+    s3_way_replaced = 2'b00;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int w = 0; w < 2; w++) begin
+        if (slot_state[i] >= SLOT_REQ0 && slot_way[i] == w[0] && slot_line[i][7:0] == s3_line[7:0]
+            && slot_line[i][23:8] != s3_line[23:8]) begin
+          s3_way_replaced[w] = 1'b1;
+        end
+      end
+    end
+  end
 
   // each way's 512-bit row select has its own copy of the slice number, and the tag compare the first
   always_comb begin
@@ -470,7 +485,7 @@ module check_cache (
       logic [127:0] row;
       logic         macro_hit;
       row = row_rdata[{w[0], s3_slice_way[w][2:1]}];
-      macro_hit = (tag_rdata[32*w +: 16] == s3_line[23:8]) & tag_rdata[32*w + 16 + int'(s3_slice)];
+      macro_hit = (tag_rdata[32*w +: 16] == s3_line[23:8]) & tag_rdata[32*w + 16 + int'(s3_slice)] & ~s3_way_replaced[w];
       s3_hit[w] = s3_line_state_select ? s3_line_state_hit[w] : macro_hit;
       s3_data[w] = s3_merge_select[w] ? s3_merge_data : (s3_slice_way[w][0] ? row[127:64] : row[63:0]);
     end
