@@ -182,6 +182,7 @@ module check_cache (
   logic         slot_host [SLOTS];
   logic [63:0]  slot_row [SLOTS];
   logic         slot_row_valid [SLOTS];
+  logic         slot_commit_pending [SLOTS];
 
   logic [1:0]   reserved_ways [256];
   logic [2:0]   reserved_slice [256][2];
@@ -221,15 +222,15 @@ module check_cache (
   logic [255:0] fill_first_beat;
   logic [255:0] fill_second_beat;
 
-  // a row read from the tag macro, with the ways of committed fills as they will be once written. the commit
-  // of a fill taken without its line state reaches the macro only with its install.
+  // a row read from the tag macro, with the ways of committed fills as they will be once written. a commit
+  // reaches the macro with the next tag write to its set, which for a fill taken without its line state is
+  // often its own install.
   function automatic logic [63:0] with_commits(input logic [63:0] row, input logic [7:0] set);
     logic [63:0] result;
     result = row;
     for (int i = 0; i < SLOTS; i++) begin
       for (int w = 0; w < 2; w++) begin
-        if (slot_state[i] >= SLOT_REQ0 && slot_way[i] == w[0] && slot_line[i][7:0] == set
-            && row[32*w +: 16] != slot_line[i][23:8]) begin
+        if (slot_commit_pending[i] && slot_way[i] == w[0] && slot_line[i][7:0] == set) begin
           result[32*w +: 32] = {16'd0, slot_line[i][23:8]};
         end
       end
@@ -1900,11 +1901,13 @@ module check_cache (
       if (rst) begin
         slot_state[i] <= SLOT_FREE;
         slot_row_valid[i] <= 1'b0;
+        slot_commit_pending[i] <= 1'b0;
       end else begin
         // the row that a host miss read stands for its set's line state while every tag write to the set
         // is applied to it
         if (tag_enable && tag_write && tag_addr == slot_line[i][7:0]) begin
           slot_row[i] <= tag_wdata;
+          slot_commit_pending[i] <= 1'b0;
         end
         if (s4_valid && s4_host && !(|s4_hit) && s4_row_kept && !(tag_enable && tag_write && tag_addr == s4_line[7:0])
             && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
@@ -1918,10 +1921,12 @@ module check_cache (
           slot_host[i] <= 1'b1;
           slot_row[i] <= s4_row;
           slot_row_valid[i] <= s4_row_kept & ~(tag_enable & tag_write & (tag_addr == s4_line[7:0]));
+          slot_commit_pending[i] <= 1'b0;
         end
         if (ctl_slot_set && ctl_slot_index == 3'(i)) begin
           slot_state[i] <= ctl_slot_state;
           slot_way[i] <= ctl_slot_way;
+          slot_commit_pending[i] <= (ctl_state == C_COMMIT);
           if (ctl_slot_create) begin
             slot_line[i] <= op_line;
             slot_slice[i] <= op_slice;
