@@ -244,6 +244,7 @@ module revision_tb;
   longint cycle;
   int errors;
   string test_name;
+  int run_seed;
   longint unsigned random_state;
   bit released;
   bit running;
@@ -2743,6 +2744,517 @@ module revision_tb;
     end
   endtask
 
+  // fill slots beside slice writes
+
+  // After a FLUSH, lines La and Lb of two sets are filled by host reads and left clean. Full writes to La
+  // and Lb are taken in cycles T and T + 1, HOST misses on absent lines of eight other sets come one a cycle
+  // from T + 2, and a partial write (bytes 8 to 23) to an absent line of an eleventh set is taken in T + 6.
+  // The test issues each read that got RETRY again FETCH_REISSUE cycles later.
+  localparam int FETCH_LINE = 600;
+  localparam int FETCH_REISSUE = 3000;
+
+  // eight slots created 5 cycles apart, each pair on fe_mrq 4 cycles later, beside the writes' requests (plan, Pending entries)
+  localparam int FETCH_FILL_LIMIT = 64;
+  // a full write holds its entry about 7 cycles, and its slice may wait behind the slot creations and one line-state fetch
+  localparam int FETCH_FULL_LIMIT = 64;
+  // the first miss's slot frees a round trip and an install after its RD_FILL, and the write's own fill then starts as a miss's would
+  localparam int FETCH_RD_OLD_LIMIT = 2 * FETCH_FILL_LIMIT + ROUND_TRIP + 32;
+  // a read whose RETRY found no slot free starts its fill when it is issued again, and hits the next time
+  localparam int FETCH_END_LIMIT = 2 * FETCH_REISSUE + 500;
+
+  // random mix after a FLUSH
+  localparam int MIX_CYCLES = 400;
+  localparam int MIX_FIRST_SET = 160;
+  localparam int MIX_SETS = 32;
+  localparam int MIX_WAYS = 2;
+  localparam int MIX_READ_PERCENT = 48;
+  localparam int MIX_WRITE_PERCENT = 10;
+  localparam int MIX_IDLE = 0;
+  localparam int MIX_READ = 1;
+  localparam int MIX_WRITE = 2;
+  // 64 lines through eight slots of 132 cycles take about 1,060 cycles, and a read left without a fill waits RETRY_FALLBACK each time
+  localparam int MIX_DRAIN_LIMIT = 3000;
+
+  function automatic string delay_text(bit seen, longint delay);
+    return seen ? $sformatf("%0d", delay) : "none";
+  endfunction
+
+  task automatic test_fill_fetch();
+    int resident [2];
+    int misses [$];
+    int retry_counts [$];
+    longint reissue_at [$];
+    longint second_beat [$];
+    longint taken [3];
+    int partial;
+    int partial_line;
+    int line;
+    int index;
+    int late;
+    int first_late;
+    int allowed;
+    int again;
+    longint base;
+    longint first_install;
+    bit settled;
+    bit seen;
+    string delays;
+
+    configure(REG_FLUSH, 0);
+    for (int k = 0; k < 2; k++) begin
+      resident[k] = codeword(FETCH_LINE + k, 3);
+      read_back(codeword(FETCH_LINE + k, 6));
+      if (!fills_done.exists(FETCH_LINE + k)) fail($sformatf("testbench: line %0d was not filled by its read", FETCH_LINE + k));
+      wr_data_cycle.delete(resident[k]);
+    end
+    for (int i = 0; i < FILL_SLOTS; i++) begin
+      misses.push_back(codeword(FETCH_LINE + 10 + i, i));
+      retry_counts.push_back(0);
+      reissue_at.push_back(-1);
+      second_beat.push_back(-1);
+    end
+    partial_line = FETCH_LINE + 20;
+    partial = codeword(partial_line, 4);
+
+    // writes in T, T + 1 and T + 6, misses from T + 2
+    base = cycle + 10;
+    foreach (misses[i]) directed_reads.push_back('{address: misses[i], cycle: base + 2 + i, outcome: EXPECT_MISS});
+    taken = '{-1, -1, -1};
+    for (longint at = base - 1; at <= base + 10; at++) begin
+      wait_cycle(at - 1);
+      if (at == base) begin
+        offer(resident[0], random_beat(), ALL_BYTES);
+        offer(resident[1], random_beat(), ALL_BYTES);
+      end
+      if (at == base + 6) offer(partial, random_beat(), 32'h00ff_ff00);
+      for (int k = 0; k < 2; k++) if (taken[k] < 0 && write_inside(resident[k])) taken[k] = held[resident[k]][0].taken;
+      if (taken[2] < 0 && write_inside(partial)) taken[2] = held[partial][0].taken;
+    end
+    if (taken[0] != base || taken[1] != base + 1 || taken[2] != base + 6)
+      fail($sformatf("testbench: the writes were taken in cycles %0d, %0d and %0d, not %0d, %0d and %0d", taken[0], taken[1], taken[2],
+                     base, base + 1, base + 6));
+
+    // RETRYs answered by the test
+    settled = 0;
+    while (cycle < base + FETCH_END_LIMIT) begin
+      tick(1);
+      for (int k = retries.size() - 1; k >= 0; k--) begin
+        index = -1;
+        foreach (misses[i]) if (retries[k].address == misses[i]) index = i;
+        if (index >= 0) begin
+          retry_counts[index]++;
+          reissue_at[index] = retries[k].fallback - RETRY_FALLBACK + FETCH_REISSUE;
+          retries.delete(k);
+        end
+      end
+      foreach (misses[i]) begin
+        if (second_beat[i] < 0 && fills_done.exists(line_of(misses[i]))) second_beat[i] = cycle;
+        if (reissue_at[i] >= 0 && cycle >= reissue_at[i]) begin
+          issue_read(misses[i], EXPECT_DECODE);
+          reissue_at[i] = -1;
+        end
+      end
+      settled = directed_reads.size() == 0 && read_queue.size() == 0 && responses.size() == 0 && writes_held == 0;
+      foreach (reissue_at[i]) settled = settled && reissue_at[i] < 0;
+      if (settled) break;
+    end
+
+    // fills of the misses, one of which may find no slot when the partial write's fill took one first
+    first_install = -1;
+    foreach (second_beat[i]) begin
+      if (second_beat[i] >= 0 && (first_install < 0 || second_beat[i] + INSTALL_DELAY < first_install)) first_install = second_beat[i] + INSTALL_DELAY;
+    end
+    allowed = (fill_request_cycle.exists(partial_line) && first_install >= 0 && fill_request_cycle[partial_line] < first_install) ? 1 : 0;
+    late = 0;
+    first_late = -1;
+    delays = "";
+    foreach (misses[i]) begin
+      line = line_of(misses[i]);
+      if (!first_retry.exists(misses[i])) begin
+        fail($sformatf("no RETRY for the read of %h on absent line %0d", misses[i], line));
+        continue;
+      end
+      seen = fill_since(line, first_retry[misses[i]] - READ_LATENCY);
+      delays = {delays, " ", delay_text(seen, seen ? fill_request_cycle[line] - first_retry[misses[i]] : 0)};
+      if (!seen || fill_request_cycle[line] > first_retry[misses[i]] + FETCH_FILL_LIMIT) begin
+        late++;
+        if (first_late < 0) first_late = i;
+      end
+    end
+    if (late > allowed)
+      fail($sformatf("%0d of %0d HOST misses after full writes to two resident lines had no RD_FILL within %0d cycles of the RETRY (line %0d: RETRY in cycle %0d, %s), the partial write's fill %s",
+                     late, FILL_SLOTS, FETCH_FILL_LIMIT, line_of(misses[first_late]), first_retry[misses[first_late]],
+                     fill_request_cycle.exists(line_of(misses[first_late])) ? $sformatf("RD_FILL in cycle %0d", fill_request_cycle[line_of(misses[first_late])]) : "no RD_FILL",
+                     allowed ? "took a slot first" : "took no slot of theirs"));
+
+    // the three writes
+    for (int k = 0; k < 2; k++) begin
+      if (!wr_data_cycle.exists(resident[k]))
+        fail($sformatf("no WR_DATA of the full write to %h of resident line %0d, taken in cycle %0d", resident[k], line_of(resident[k]), taken[k]));
+      else if (wr_data_cycle[resident[k]] - taken[k] > FETCH_FULL_LIMIT)
+        fail($sformatf("WR_DATA of the full write to %h %0d cycles after its take, bound %0d", resident[k], wr_data_cycle[resident[k]] - taken[k], FETCH_FULL_LIMIT));
+    end
+    if (!rd_old_cycle.exists(partial))
+      fail($sformatf("no RD_OLD of the partial write to %h on absent line %0d, taken in cycle %0d", partial, partial_line, taken[2]));
+    else if (rd_old_cycle[partial] - taken[2] > FETCH_RD_OLD_LIMIT)
+      fail($sformatf("RD_OLD of the partial write to %h %0d cycles after its take, bound %0d", partial, rd_old_cycle[partial] - taken[2], FETCH_RD_OLD_LIMIT));
+    if (!wr_data_cycle.exists(partial))
+      fail($sformatf("no WR_DATA of the partial write to %h, taken in cycle %0d", partial, taken[2]));
+    else if (old_beat_cycle.exists(partial) && wr_data_cycle[partial] - old_beat_cycle[partial] > WRITE_OUT_LIMIT)
+      fail($sformatf("WR_DATA of the partial write to %h %0d cycles after its OLD beat, bound %0d", partial,
+                     wr_data_cycle[partial] - old_beat_cycle[partial], WRITE_OUT_LIMIT));
+
+    // every read ends decoded
+    again = 0;
+    foreach (retry_counts[i]) if (retry_counts[i] > 1) again += retry_counts[i] - 1;
+    if (!settled)
+      fail($sformatf("the %0d HOST misses and three writes did not all end within %0d cycles, %0d RETRYs for reads issued again, %0d writes inside",
+                     FILL_SLOTS, FETCH_END_LIMIT, again, writes_held));
+    $display("fill_fetch: full writes taken in cycles %0d and %0d, WR_DATA %s and %s cycles later; misses from cycle %0d, RD_FILL%s cycles after the RETRY; partial write taken in cycle %0d, RD_OLD %s cycles later, WR_DATA %s; %0d RETRYs of reads issued again",
+             taken[0], taken[1], delay_text(wr_data_cycle.exists(resident[0]), wr_data_cycle.exists(resident[0]) ? wr_data_cycle[resident[0]] - taken[0] : 0),
+             delay_text(wr_data_cycle.exists(resident[1]), wr_data_cycle.exists(resident[1]) ? wr_data_cycle[resident[1]] - taken[1] : 0), base + 2, delays,
+             taken[2], delay_text(rd_old_cycle.exists(partial), rd_old_cycle.exists(partial) ? rd_old_cycle[partial] - taken[2] : 0),
+             wr_data_cycle.exists(partial) ? $sformatf("%0d cycles later", wr_data_cycle[partial] - taken[2]) : "none", again);
+
+    // a hung engine cannot take the FLUSH of the mix
+    if (settled) fill_mix();
+  endtask
+
+  // Reads of slices 0 to 3 and partial and full writes to slices 4 to 7 of two lines in each of 32 sets,
+  // offered at random for MIX_CYCLES cycles just after a FLUSH, so that no read meets a write of its
+  // codeword. Each codeword is read once, since the bench counts RETRYs by address, and reads that get
+  // RETRY are issued again by the bench's own front end. The mix is drawn in full from the run's seed
+  // before it starts, so that it does not depend on how many cycles the engine took before it.
+  task automatic fill_mix();
+    int unread [$];
+    int kinds [$];
+    int addresses [$];
+    beat_t values [$];
+    logic [31:0] enables [$];
+    int other;
+    int kept;
+    int line;
+    int choice;
+    int reads;
+    int partials;
+    int fulls;
+    longint start;
+    longint stop;
+    longint fills_before;
+
+    // the script
+    random_state = 64'h2545_f491_4f6c_dd1d ^ (64'(run_seed) << 17) ^ 64'(run_seed);
+    for (int set = MIX_FIRST_SET; set < MIX_FIRST_SET + MIX_SETS; set++) begin
+      for (int way = 0; way < MIX_WAYS; way++) begin
+        for (int slice_number = 0; slice_number < 4; slice_number++) unread.push_back(codeword(set + 256 * way, slice_number));
+      end
+    end
+    for (int i = unread.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      kept = unread[i];
+      unread[i] = unread[other];
+      unread[other] = kept;
+    end
+    reads = 0;
+    partials = 0;
+    fulls = 0;
+    for (int step = 0; step < MIX_CYCLES; step++) begin
+      line = MIX_FIRST_SET + random_range(0, MIX_SETS - 1) + 256 * random_range(0, MIX_WAYS - 1);
+      choice = random_range(0, 99);
+      values.push_back(random_beat());
+      if (choice < MIX_READ_PERCENT && unread.size() > 0) begin
+        kinds.push_back(MIX_READ);
+        addresses.push_back(unread.pop_back());
+        enables.push_back(0);
+        reads++;
+      end else if (choice >= MIX_READ_PERCENT && choice < MIX_READ_PERCENT + MIX_WRITE_PERCENT) begin
+        kinds.push_back(MIX_WRITE);
+        addresses.push_back(codeword(line, random_range(4, 7)));
+        if (choice < MIX_READ_PERCENT + MIX_WRITE_PERCENT / 2) begin
+          enables.push_back(ALL_BYTES);
+          fulls++;
+        end else begin
+          enables.push_back(random_partial_enables());
+          partials++;
+        end
+      end else begin
+        kinds.push_back(MIX_IDLE);
+        addresses.push_back(0);
+        enables.push_back(0);
+      end
+    end
+
+    configure(REG_FLUSH, 0);
+    fills_before = rd_fill_total;
+    start = cycle + 1;
+    foreach (kinds[step]) begin
+      if (kinds[step] == MIX_READ) read_queue.push_back(addresses[step]);
+      if (kinds[step] == MIX_WRITE) offer(addresses[step], values[step], enables[step]);
+      tick(1);
+    end
+    stop = cycle;
+    while (!engine_idle() && cycle < stop + MIX_DRAIN_LIMIT) tick(1);
+    if (!engine_idle()) begin
+      fail($sformatf("a mix of %0d reads, %0d partial and %0d full writes from cycle %0d after a FLUSH did not end within %0d cycles: %0d writes inside, %0d engine reads, %0d reads queued, %0d retries, %0d fills started",
+                     reads, partials, fulls, start, MIX_DRAIN_LIMIT, writes_held, engine_reads.size(), read_queue.size(), retries.size(),
+                     (rd_fill_total - fills_before) / 2));
+    end else begin
+      $display("fill_fetch: mix of %0d reads, %0d partial and %0d full writes from cycle %0d, engine idle %0d cycles after the last offer", reads,
+               partials, fulls, start, cycle - stop);
+    end
+  endtask
+
+  // reservations beyond the eight places
+
+  // After a FLUSH, HOST misses fill lines A1 to A8 of eight sets, and once those fills are in, misses fill
+  // B1 to B8 of eight more sets while A's reservations hold every place. A's reads are issued again
+  // SPILL_A_REISSUE cycles after their second FILL beats and hit, and SPILL_GAP cycles after the last of
+  // them a HOST read misses on line C of another set. Full writes to two absent lines of each B set then
+  // want a victim there, and B's reads, issued again SPILL_B_REISSUE cycles after their second FILL beats,
+  // must still hit.
+  localparam int SPILL_SET = 200;
+  localparam int SPILL_A_REISSUE = 400;
+  localparam int SPILL_B_REISSUE = 480;
+  localparam int SPILL_GAP = 20;
+  localparam int RESERVATION_LIFE = 512;
+
+  // one fill with every slot free: 5 cycles in the controller and 4 to fe_mrq (plan, Pending entries), with room for a line-state fetch
+  localparam int SPILL_FILL_LIMIT = 24;
+
+  function automatic bit read_outstanding(int address);
+    if (reads_in_flight.exists(address) && reads_in_flight[address] > 0) return 1;
+    foreach (read_queue[i]) if (read_queue[i] == address) return 1;
+    return 0;
+  endfunction
+
+  task automatic test_reservation_spill();
+    int reads_a [$];
+    int reads_b [$];
+    int marks_a [$];
+    int marks_b [$];
+    bit issued_a [$];
+    longint issued_b [$];
+    longint beats_a [$];
+    longint beats_b [$];
+    int read_c;
+    int line_c;
+    longint at_c;
+    longint limit;
+    longint evictions_done;
+    longint last_b;
+    bit judged_c;
+    bit late_c;
+    bit evictions_offered;
+    bit done;
+
+    configure(REG_FLUSH, 0);
+    for (int p = 0; p < RESERVE_SETS; p++) begin
+      reads_a.push_back(codeword(SPILL_SET + p, p));
+      reads_b.push_back(codeword(SPILL_SET + RESERVE_SETS + p, 7 - p));
+      marks_a.push_back(0);
+      marks_b.push_back(0);
+      issued_a.push_back(0);
+      issued_b.push_back(-1);
+    end
+    line_c = SPILL_SET + 2 * RESERVE_SETS;
+    read_c = codeword(line_c, 3);
+
+    reserve_misses(reads_a, beats_a);
+    reserve_misses(reads_b, beats_b);
+    foreach (beats_a[p]) if (beats_a[p] < 0) return;
+    foreach (beats_b[p]) if (beats_b[p] < 0) return;
+    last_b = beats_b[0];
+    foreach (beats_b[p]) if (beats_b[p] > last_b) last_b = beats_b[p];
+    foreach (beats_a[p]) begin
+      if (last_b + INSTALL_DELAY >= beats_a[p] + SPILL_A_REISSUE)
+        fail($sformatf("testbench: the fills of B ended in cycle %0d, after the read of %h was due again", last_b, reads_a[p]));
+    end
+
+    at_c = -1;
+    judged_c = 0;
+    late_c = 0;
+    evictions_offered = 0;
+    evictions_done = -1;
+    done = 0;
+    limit = last_b + SPILL_B_REISSUE + 400;
+    while (!done && cycle < limit) begin
+      tick(1);
+
+      // A again, then C
+      foreach (reads_a[p]) begin
+        if (!issued_a[p] && cycle >= beats_a[p] + SPILL_A_REISSUE) begin
+          marks_a[p] = retry_count(reads_a[p]);
+          issue_read(reads_a[p], EXPECT_DECODE);
+          issued_a[p] = 1;
+        end
+      end
+      if (at_c < 0) begin
+        done = 1;
+        foreach (reads_a[p]) done = done && issued_a[p] && !read_outstanding(reads_a[p]);
+        if (done) begin
+          at_c = cycle + SPILL_GAP;
+          directed_reads.push_back('{address: read_c, cycle: at_c, outcome: EXPECT_MISS});
+        end
+        done = 0;
+      end
+      if (cycle == at_c && (engine_reads.size() != 0 || fill_second_due)) fail("testbench: a fill was in flight at the miss on C");
+
+      // C's fill
+      if (!judged_c && first_retry.exists(read_c)) begin
+        if (fill_since(line_c, first_retry[read_c] - READ_LATENCY)) begin
+          judged_c = 1;
+        end else if (cycle > first_retry[read_c] + SPILL_FILL_LIMIT) begin
+          fail($sformatf("no RD_FILL of line %0d within %0d cycles of the RETRY in cycle %0d of its miss, read %0d cycles after the reads of A hit, with no fill in flight and the reservations of B live",
+                         line_c, SPILL_FILL_LIMIT, first_retry[read_c], SPILL_GAP));
+          judged_c = 1;
+          late_c = 1;
+        end
+      end
+
+      // victims wanted on B's sets
+      if (judged_c && !evictions_offered) begin
+        foreach (reads_b[p]) offer(codeword(line_of(reads_b[p]) + 512, p), random_beat(), ALL_BYTES);
+        foreach (reads_b[p]) offer(codeword(line_of(reads_b[p]) + 768, p), random_beat(), ALL_BYTES);
+        evictions_offered = 1;
+      end
+      if (evictions_offered && evictions_done < 0 && write_queue.size() == 0 && !write_presented && writes_held == 0) evictions_done = cycle;
+
+      // B again
+      foreach (reads_b[p]) begin
+        if (issued_b[p] < 0 && cycle >= beats_b[p] + SPILL_B_REISSUE) begin
+          if (evictions_done < 0) fail($sformatf("testbench: the full writes on the sets of B had not ended when the read of %h was due again", reads_b[p]));
+          marks_b[p] = retry_count(reads_b[p]);
+          issue_read(reads_b[p], EXPECT_DECODE);
+          issued_b[p] = cycle;
+        end
+      end
+      done = judged_c && evictions_done >= 0;
+      foreach (reads_b[p]) done = done && issued_b[p] >= 0 && !read_outstanding(reads_b[p]);
+    end
+    if (!done) fail("testbench: the reservation case did not finish");
+
+    foreach (reads_a[p]) begin
+      if (retry_count(reads_a[p]) != marks_a[p])
+        fail($sformatf("the read of %h issued again %0d cycles after its second FILL beat got RETRY", reads_a[p], SPILL_A_REISSUE));
+    end
+    foreach (reads_b[p]) begin
+      if (issued_b[p] - beats_b[p] + 2 > RESERVATION_LIFE)
+        fail($sformatf("testbench: the read of %h was issued again %0d cycles after its second FILL beat", reads_b[p], issued_b[p] - beats_b[p]));
+      else if (retry_count(reads_b[p]) != marks_b[p])
+        fail($sformatf("the read of %h issued again %0d cycles after its second FILL beat got RETRY, the fill made while every reservation place was in use",
+                       reads_b[p], issued_b[p] - beats_b[p]));
+    end
+    wait_idle();
+    $display("reservation_spill: second FILL beats of A from cycle %0d, of B up to %0d, miss on C in cycle %0d, RETRY in %0d, RD_FILL %s",
+             beats_a[0], last_b, at_c, first_retry.exists(read_c) ? first_retry[read_c] : -1,
+             fill_request_cycle.exists(line_c) ? $sformatf("in cycle %0d%s", fill_request_cycle[line_c], late_c ? ", late" : "") : "none");
+  endtask
+
+  // a read beat in every cycle
+
+  // After a FLUSH, one line in each of sets 0 to 49 is made resident by full writes. HOST beats then come in
+  // every cycle for STREAM_BEATS cycles: misses on absent lines of eight other sets in cycles 0, 5, 10 and so
+  // on to 35 of the stream, and hits that go round the resident lines in every other cycle. Every miss finds a slot
+  // free and must start its fill within FILL_START_LIMIT cycles of its RETRY, however long the stream.
+  localparam int STREAM_SETS = 50;
+  localparam int STREAM_BEATS = 300;
+  localparam int STREAM_MISS_GAP = 5;
+
+  task automatic test_stream_fills();
+    int misses [$];
+    int hits;
+    int line;
+    int late;
+    int first_late;
+    longint start;
+    bit seen;
+    string delays;
+
+    configure(REG_FLUSH, 0);
+    make_resident(0, STREAM_SETS);
+    for (int i = 0; i < FILL_SLOTS; i++) misses.push_back(codeword(256 + STREAM_SETS + i, i));
+    start = cycle + 10;
+    hits = 0;
+    for (int slot = 0; slot < STREAM_BEATS; slot++) begin
+      if (slot % STREAM_MISS_GAP == 0 && slot / STREAM_MISS_GAP < FILL_SLOTS) begin
+        directed_reads.push_back('{address: misses[slot / STREAM_MISS_GAP], cycle: start + slot, outcome: EXPECT_MISS});
+      end else begin
+        directed_reads.push_back('{address: codeword(hits % STREAM_SETS, (hits / STREAM_SETS) % 8), cycle: start + slot, outcome: EXPECT_HIT});
+        hits++;
+      end
+    end
+    wait_cycle(start + STREAM_BEATS);
+
+    late = 0;
+    first_late = -1;
+    delays = "";
+    foreach (misses[i]) begin
+      line = line_of(misses[i]);
+      if (!first_retry.exists(misses[i])) begin
+        fail($sformatf("no RETRY for the read of %h on absent line %0d", misses[i], line));
+        continue;
+      end
+      seen = fill_since(line, first_retry[misses[i]] - READ_LATENCY);
+      delays = {delays, " ", delay_text(seen, seen ? fill_request_cycle[line] - first_retry[misses[i]] : 0)};
+      if (!seen || fill_request_cycle[line] > first_retry[misses[i]] + FILL_START_LIMIT) begin
+        late++;
+        if (first_late < 0) first_late = i;
+      end
+    end
+    if (late > 0)
+      fail($sformatf("%0d of %0d misses amid a HOST beat in every cycle had no RD_FILL within %0d cycles of the RETRY (line %0d: RETRY in cycle %0d of the stream, %s; RD_FILL after each RETRY:%s by cycle %0d of the stream)",
+                     late, FILL_SLOTS, FILL_START_LIMIT, line_of(misses[first_late]), first_retry[misses[first_late]] - start,
+                     fill_request_cycle.exists(line_of(misses[first_late])) ? $sformatf("RD_FILL in cycle %0d", fill_request_cycle[line_of(misses[first_late])] - start) : "no RD_FILL",
+                     delays, STREAM_BEATS));
+    $display("stream_fills: %0d HOST beats from cycle %0d, %0d misses, RD_FILL after each RETRY:%s", STREAM_BEATS, start, FILL_SLOTS, delays);
+    wait_idle();
+  endtask
+
+  // HOST hits one a cycle for GRANT_READS cycles on the resident lines of sets 0 to 49, and a partial write
+  // to a resident codeword of a further line taken GRANT_WRITE_AT cycles in. The further line was written
+  // first, so its set is not in the line-state buffer. The RD_OLD and WR_DATA must keep the bounds of a
+  // resident partial write, however long the stream. The front end returns the OLD beat ahead of its reads.
+  localparam int GRANT_READS = 3000;
+  localparam int GRANT_WRITE_AT = 100;
+
+  task automatic test_stream_grant();
+    int address;
+    longint start;
+    longint taken;
+    longint rd_old_delay;
+    longint write_out;
+    int hits_left;
+
+    configure(REG_FLUSH, 0);
+    make_resident(STREAM_SETS, 1);
+    make_resident(0, STREAM_SETS);
+    address = codeword(STREAM_SETS, 5);
+    rd_old_cycle.delete(address);
+    old_beat_cycle.delete(address);
+    wr_data_cycle.delete(address);
+    for (int i = 0; i < GRANT_READS; i++) read_queue.push_back(codeword(i % STREAM_SETS, (i / STREAM_SETS) % 8));
+    start = cycle + 1;
+    wait_cycle(start + GRANT_WRITE_AT - 1);
+    offer(address, random_beat(), 32'h00ff_ff00);
+    while (!write_inside(address)) tick(1);
+    taken = held[address][0].taken;
+    hits_left = -1;
+    while (!wr_data_cycle.exists(address) && cycle < taken + GRANT_READS + 2000) begin
+      tick(1);
+      if (hits_left < 0 && rd_old_cycle.exists(address)) hits_left = read_queue.size();
+    end
+    rd_old_delay = rd_old_cycle.exists(address) ? rd_old_cycle[address] - taken : -1;
+    write_out = (wr_data_cycle.exists(address) && old_beat_cycle.exists(address)) ? wr_data_cycle[address] - old_beat_cycle[address] : -1;
+    if (rd_old_delay < 0 || rd_old_delay > RD_OLD_LIMIT)
+      fail($sformatf("RD_OLD of a partial write to a resident codeword amid %0d hits, one a cycle, %0d cycles after its take in cycle %0d, bound %0d (hits from cycle %0d, %0d still queued at the RD_OLD)",
+                     GRANT_READS, rd_old_delay, taken, RD_OLD_LIMIT, start, hits_left));
+    if (write_out < 0 || write_out > WRITE_OUT_LIMIT)
+      fail($sformatf("WR_DATA of a partial write amid hits %0d cycles after its OLD beat, bound %0d", write_out, WRITE_OUT_LIMIT));
+    $display("stream_grant: partial write taken in cycle %0d amid %0d hits from cycle %0d, RD_OLD %0d cycles later, WR_DATA %0d cycles after the OLD beat and %0d after the take",
+             taken, GRANT_READS, start, rd_old_delay, write_out, wr_data_cycle.exists(address) ? wr_data_cycle[address] - taken : -1);
+    wait_idle();
+  endtask
+
   // read back every written codeword, then flush and compare the dram image with the model
 
   task automatic finish_run();
@@ -2843,6 +3355,7 @@ module revision_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "open_full";
     init_state(seed);
+    run_seed = seed;
     trace = $test$plusargs("trace");
     fork
       forever #(MC_PERIOD_NS / 2.0) ck_mc = ~ck_mc;
@@ -2879,6 +3392,10 @@ module revision_tb;
           "slot_free": test_slot_free();
           "miss_sweep": test_miss_sweep();
           "reservation": test_reservation();
+          "fill_fetch": test_fill_fetch();
+          "reservation_spill": test_reservation_spill();
+          "stream_fills": test_stream_fills();
+          "stream_grant": test_stream_grant();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
