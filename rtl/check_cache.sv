@@ -633,7 +633,7 @@ module check_cache (
       for (int e = 0; e < 2; e++) begin
         if (line_state_valid[e] && line_state_set[e] == slot_line[i][7:0] && !(fetch_capture && fetch_entry == e[0])) begin
           buffered = 1'b1;
-          entry_pending[e] = entry_pending[e] | pending;
+          entry_pending[e] = entry_pending[e] | (pending & ~slot_row_valid[i]);
         end
       end
       if (!busy) begin
@@ -952,8 +952,8 @@ module check_cache (
     // fetches outside the controller go to the entry that the waiting request or slice write does not read
     if (rq_live && rq_found) begin
       ahead_target = ~rq_entry;
-    end else if (x_valid && !x_resident && !x_stale && x_found) begin
-      ahead_target = ~x_entry;
+    end else if (x_valid && !x_resident && cand_found[1]) begin
+      ahead_target = ~cand_entry[1];
     end else begin
       ahead_target = ~line_state_recent;
     end
@@ -964,13 +964,13 @@ module check_cache (
         ahead_loaded = 1'b1;
       end
     end
-    fetch_for_sw = x_valid & ~x_resident & ~x_stale & ~x_found;
+    fetch_for_sw = x_valid & ~x_resident & ~cand_found[1];
     // a hint waits while a slice write is still to find its own line state, which it would displace
     ahead_yield = (x_valid & ~x_resident & ~x_found) | (sw_valid & ~sw_resident & ~cand_found[0]);
     fetch_for_rq = rq_live & ~rq_found & ~fetch_capture;
     fetch_for_fill = fill_unbuffered & ~fetch_capture;
     // the entries that the staged slice write, the residency request and waiting fills read are not replaced
-    fetch_kept = (x_valid & ~x_resident & (x_stale | (x_found & (x_entry == ahead_target))))
+    fetch_kept = (x_valid & ~x_resident & cand_found[1] & (cand_entry[1] == ahead_target))
                  | (rq_live & rq_found & (rq_entry == ahead_target)) | entry_pending[ahead_target];
     if (fetch_for_sw) begin
       fetch_next = x_set;
@@ -1030,11 +1030,15 @@ module check_cache (
   logic         ctl_grant_way;
   logic [2:0]   ctl_grant_slice;
   logic         ctl_rq_no_slot;
+  logic         sw_turn_wait;
+  logic         fetch_open;
   logic         rq_slot_wait;
   logic         drain_ready;
   logic         others_waiting;
   logic         wb_go;
 
+  assign fetch_open = ~fetch_capture & (tag_free | (lookup_tag & (lk2_line[7:0] == fetch_next))) & ~line_state_dirty[ahead_target]
+                      & ~fetch_kept;
   assign drain_ready = drain_req & ~drain_done & wp_idle & ~sw_valid & ~x_valid & ~rq_valid & slots_quiet;
   assign others_waiting = fill_pending | (rq_live & ~rq_blocked & ~rq_slot_wait);
 
@@ -1086,6 +1090,7 @@ module check_cache (
     ctl_grant_way = r_way;
     ctl_grant_slice = rq_slice;
     ctl_rq_no_slot = 1'b0;
+    sw_turn_wait = 1'b0;
 
     case (ctl_state)
       C_IDLE: begin
@@ -1117,12 +1122,16 @@ module check_cache (
             ctl_take_drain = 1'b1;
             ctl_next = merge_valid ? C_MBF : C_LSB;
           end else begin
+            // the staged slice write's turn goes to its line-state fetch while it has none, or is left idle while
+            // its flags are stale, so that a run of fills taken from their own rows does not hold it back
             for (int k = 0; k < 3; k++) begin
               logic [1:0] pick;
               pick = 2'((int'(turn) + k) % 3);
-              if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill) begin
+              if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !sw_turn_wait) begin
                 if (pick == OP_SW && x_valid && !x_stale && x_found && !x_hit) begin
                   ctl_take_sw = 1'b1;
+                end else if (pick == OP_SW && ((fetch_for_sw && fetch_open) || (x_valid && !x_resident && x_stale))) begin
+                  sw_turn_wait = 1'b1;
                 end else if (pick == OP_RQ && rq_live && !rq_blocked && !rq_slot_wait && !r_ready && (r_found || rq_unfound == 2'd3)) begin
                   ctl_take_rq = 1'b1;
                 end else if (pick == OP_FILL && fill_pending) begin
@@ -1135,9 +1144,8 @@ module check_cache (
             end
           end
           // a read of the set that this cycle's lookup reads comes with the lookup
-          if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && !fetch_capture
-              && (tag_free || (lookup_tag && lk2_line[7:0] == fetch_next))
-              && !line_state_dirty[ahead_target] && !fetch_kept && !(ctl_grant_mark && ctl_grant_entry == ahead_target)
+          if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !ctl_take_drain && fetch_open
+              && !(ctl_grant_mark && ctl_grant_entry == ahead_target)
               && (fetch_for_sw || fetch_for_rq || fetch_for_fill || (ahead_now && !ahead_loaded && !ahead_yield))) begin
             ctl_fetch = 1'b1;
             ctl_tag_read = 1'b1;
@@ -1450,6 +1458,9 @@ module check_cache (
         ahead_set <= hint_set;
       end
 
+      if (sw_turn_wait) begin
+        turn <= OP_RQ;
+      end
       if (ctl_take_sw) begin
         op_kind <= OP_SW;
         op_line <= x_line;
