@@ -46,8 +46,9 @@ open-runs:
 open-runs-bad: open-runs
 	status=0; output=$$(python3 scripts/open_runs.py --pending /dev/null 2>&1) || status=$$?; \
 	echo "$$output"; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL test=read_stream$$' <<< "$$output"; then \
-	  echo "open-runs-bad: the check did not fail on read_stream without its pending row"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "open-runs-bad: the check gave exit $$status, expected 1"; exit 1; fi; \
+	for run in read_stream stream_grant; do if ! grep -q "^FAIL test=$$run$$" <<< "$$output"; then \
+	  echo "open-runs-bad: the check did not fail on $$run without its pending row"; exit 1; fi; done; \
 	echo "open-runs-bad: the check failed without the pending row, as it must"
 
 # the tag macro's write data, chosen ahead of the cache controller's decision, against the decision

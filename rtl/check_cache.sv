@@ -1031,6 +1031,7 @@ module check_cache (
   logic [2:0]   ctl_grant_slice;
   logic         ctl_rq_no_slot;
   logic         sw_turn_wait;
+  logic [2:0]   x_wait;
   logic         fetch_open;
   logic         rq_slot_wait;
   logic         drain_ready;
@@ -1040,7 +1041,7 @@ module check_cache (
   assign fetch_open = ~fetch_capture & (tag_free | (lookup_tag & (lk2_line[7:0] == fetch_next))) & ~line_state_dirty[ahead_target]
                       & ~fetch_kept;
   assign drain_ready = drain_req & ~drain_done & wp_idle & ~sw_valid & ~x_valid & ~rq_valid & slots_quiet;
-  assign others_waiting = fill_pending | (rq_live & ~rq_blocked & ~rq_slot_wait);
+  assign others_waiting = fill_pending | (rq_live & ~rq_blocked & (~rq_slot_wait | slot_free_any | fill_install));
 
   always_comb begin
     ctl_next = ctl_state;
@@ -1122,17 +1123,18 @@ module check_cache (
             ctl_take_drain = 1'b1;
             ctl_next = merge_valid ? C_MBF : C_LSB;
           end else begin
-            // the staged slice write's turn goes to its line-state fetch while it has none, or is left idle while
-            // its flags are stale, so that a run of fills taken from their own rows does not hold it back
+            // the staged slice write's turn goes to its line-state fetch while it has none, or, once it has waited
+            // seven cycles, is left idle while its flags are stale, so that a run of fills taken from their own
+            // rows does not hold it back
             for (int k = 0; k < 3; k++) begin
               logic [1:0] pick;
               pick = 2'((int'(turn) + k) % 3);
               if (!ctl_take_sw && !ctl_take_rq && !ctl_take_fill && !sw_turn_wait) begin
                 if (pick == OP_SW && x_valid && !x_stale && x_found && !x_hit) begin
                   ctl_take_sw = 1'b1;
-                end else if (pick == OP_SW && ((fetch_for_sw && fetch_open) || (x_valid && !x_resident && x_stale))) begin
+                end else if (pick == OP_SW && ((fetch_for_sw && fetch_open) || (x_valid && !x_resident && x_stale && x_wait == 3'd7))) begin
                   sw_turn_wait = 1'b1;
-                end else if (pick == OP_RQ && rq_live && !rq_blocked && !rq_slot_wait && !r_ready && (r_found || rq_unfound == 2'd3)) begin
+                end else if (pick == OP_RQ && rq_live && !rq_blocked && (!rq_slot_wait || slot_free_any || fill_install) && !r_ready && (r_found || rq_unfound == 2'd3)) begin
                   ctl_take_rq = 1'b1;
                 end else if (pick == OP_FILL && fill_pending) begin
                   ctl_take_fill = 1'b1;
@@ -1599,6 +1601,7 @@ module check_cache (
       rq_done <= 1'b0;
       x_valid <= 1'b0;
       x_resident <= 1'b0;
+      x_wait <= 3'd0;
     end else begin
       pin_answer_set <= pin_set;
       if (ctl_rq_grant) begin
@@ -1614,6 +1617,11 @@ module check_cache (
       end
       if (x_load) begin
         x_resident <= sw_resident;
+      end
+      if (x_load || !x_valid) begin
+        x_wait <= 3'd0;
+      end else if (x_wait != 3'd7) begin
+        x_wait <= x_wait + 3'd1;
       end
     end
   end
@@ -1632,14 +1640,12 @@ module check_cache (
     x_stale <= stale_next;
     r_ready <= rq_valid_now;
     r_found <= rq_found;
-    // a request that found every slot taken is not taken again until one frees, so that the fetches of the
-    // waiting fills get the controller's idle cycles
-    if (rst || !rq_live) begin
+    // a request that found every slot taken is taken again only in the cycle of an install or with a slot
+    // free, so that the fetches of the waiting fills get the controller's idle cycles
+    if (rst || !rq_live || ctl_take_rq) begin
       rq_slot_wait <= 1'b0;
     end else if (ctl_rq_no_slot) begin
       rq_slot_wait <= 1'b1;
-    end else if (slot_free_any) begin
-      rq_slot_wait <= 1'b0;
     end
     // the controller takes a request whose line state is not in the buffer only after it has waited for it
     if (rst || !rq_live || rq_found) begin

@@ -19,6 +19,7 @@ RUN_SECONDS = 300
 #   plusargs, pending key
 RUNS = [
     ("+test=read_stream", "tag_macro_progress"),
+    ("+test=stream_grant", "tag_macro_progress"),
 ]
 
 
