@@ -759,8 +759,10 @@ Requests that meet
        kept, and one written after it replaces the filled value.
    * - Reservation of a filled line
      - The line is reserved from its second FILL beat until a HOST beat of
-       the codeword whose miss started the fill has looked it up, or for 512
-       cycles. Lookups of other codewords do not end it, and the
+       the codeword whose miss started the fill has looked it up, or for 513
+       to 768 cycles, at the end of the second 256-cycle period after the one
+       that holds the install, counted from the end of reset. Lookups of other codewords
+       do not end it, and the
        invalidation of a barrier or FLUSH does. A fill that a residency
        request started reserves no line. Only the first lookup is protected,
        so another read of the codeword that is outstanding at the same time

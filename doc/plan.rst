@@ -412,8 +412,8 @@ held from its creation to the install of its second FILL beat: 5 cycles in
 the controller from the request's take to the commit, 4 for the RD_FILL pair
 to reach fe_mrq, the 120-cycle round trip, and 3 to install the line and free
 the slot, 132 cycles in all. The reservation of a line filled for a HOST miss
-then moves to one of eight reservation places, and it stays in the slot only
-while all eight places are in use. Eight slots therefore take one miss every 16.5
+is kept in a table with a place for each of the 512 lines, so the slot is free
+at every install. Eight slots therefore take one miss every 16.5
 cycles at any entry count, and the open entries, which live about 148 cycles
 with the RD_FILL pair ahead of the RD_OLD, do not set that rate at 16 or 32
 entries. Each miss also brings two FILL beats, and two WR_CHECK beats when its
@@ -465,7 +465,11 @@ request marks its slice dirty, so the entry's slice write later changes no
 line state. An entry dropped after an UNCORRECTABLE old codeword leaves a
 slice that is marked dirty and holds the value in DRAM, which its write-back
 writes again unchanged. The controller grants residency and chooses victims
-one at a time. A grant in its idle state is not made in a cycle in which the
+one at a time, taking the staged slice write, the residency request and a
+waiting fill in turn. A residency request that found every fill slot taken is
+taken again only when a slot frees or a fill installs, and the staged slice
+write's turn goes to its line-state fetch while it has none, so that work
+which cannot finish never holds back the fetches that others need. A grant in its idle state is not made in a cycle in which the
 staged slice write is applied, and that slice write is evaluated again after
 a grant, so no victim is chosen from a line state that does not know the
 grant. A FLUSH or barrier starts its drain only when the write path holds no
@@ -489,10 +493,14 @@ idle. A lookup or FILL beat has the tag macro in its own cycle, so the read
 latency does not move. A lookup whose set is in the line-state buffer, and the
 first FILL beat of a line whose set is there, leave the tag macro to the
 cache's own accesses in that cycle. A line-state read of the set that a lookup
-reads is taken from that lookup's read, and a HOST beat that misses leaves the
-row it read in the buffer for the fill of its line. A lookup of another set in
-every cycle therefore holds back the cache's own tag accesses until such a
-cycle comes. Victim reads, reads of a row's other slice and row write-backs
+reads is taken from that lookup's read. A HOST beat that misses keeps the row
+it read in the fill slot of its line, and every later tag write to that set is
+applied to the copy, so the fill is evaluated and committed without a tag
+access. Such a commit reaches the tag macro with the install, and every row
+read from the macro is taken with the ways of committed fills applied.
+Residency requests and slice writes whose set is not in the buffer need a tag
+cycle that the lookups leave free, so a lookup of another set in every cycle
+holds them back until such a cycle comes. Victim reads, reads of a row's other slice and row write-backs
 use those six macros. The 256x128 macro has no write mask, so a slice update is a row
 read-modify-write, and a one-row merge buffer lets the two slices of a row be
 written together. Valid and dirty updates from writes collect in the
@@ -588,16 +596,16 @@ at best. Full rate is not promised for them.
    * - Two streams through resident lines, interleaved codeword by codeword,
        and a stream through one codeword of each of 96 lines in set order
      - One codeword every two cycles (14.4 GB/s)
-     - 6.59 GB/s (6.58 to 6.62) and 7.20 GB/s on seeds 1 to 20 at 16 and 32
-       entries, one codeword every 4.4 and 4.0 cycles, not met (``make
-       rates``, tests interleave and stride, 92ab44e)
+     - 7.32 GB/s (7.31 to 7.35) and 7.20 GB/s on seeds 1 to 20 at 16 and 32
+       entries, one codeword every 3.9 and 4.0 cycles, not met (``make
+       rates``, tests interleave and stride, 376bb74)
    * - Bursts of ``PENDING_ENTRIES`` partial writes to resident slices, each
        followed by 64 full writes through resident lines, one write offered
        per cycle
      - 16.70 GB/s at 16 entries, 20.03 GB/s at 32
-     - 11.73 GB/s (11.43 to 13.82) at 16 entries and 10.28 GB/s (10.21 to
-       10.37) at 32 on seeds 1 to 20, a burst every 197 and 269 cycles, not
-       met (``make rates``, test partial_full, 92ab44e)
+     - 11.76 GB/s (11.51 to 12.14) at 16 entries and 10.52 GB/s (10.37 to
+       10.63) at 32 on seeds 1 to 20, a burst every 196 and 263 cycles, not
+       met (``make rates``, test partial_full, 376bb74)
 
 Clocks and modes
 ----------------

@@ -590,7 +590,7 @@ burst rates set just outside their tolerances at both sizes, without
    :header-rows: 1
    :widths: 36 10 26 16 12
 
-   * - Figure (``make rates``, commit 92ab44e, seeds 1 to 20)
+   * - Figure (``make rates``, commit 376bb74, seeds 1 to 20)
      - Entries
      - Mean (min to max)
      - Target
@@ -636,7 +636,7 @@ burst rates set just outside their tolerances at both sizes, without
      - 11
      - PASS
 
-The check took 201 s with its two builds and ended RATE CHECK OPEN. With
+The check took 179 s with its two builds and ended RATE CHECK OPEN. With
 slices resident a write waits 13.7 cycles at 16 entries and 9.4 at 32 from
 being taken to its RD_OLD. With slices missing the test makes no WR_CHECK in
 its window, and each seed gives the same interval, because the line order is
@@ -659,14 +659,14 @@ OPEN in the same run.
    :header-rows: 1
    :widths: 36 10 26 16 12
 
-   * - Figure (``make rates``, commit 92ab44e, seeds 1 to 20)
+   * - Figure (``make rates``, commit 376bb74, seeds 1 to 20)
      - Entries
      - Mean (min to max)
      - Target
      - Verdict
    * - ``interleave_gbps``
      - 16, 32
-     - 6.59 (6.58 to 6.62)
+     - 7.32 (7.31 to 7.35)
      - 14.4, derived
      - OPEN
    * - ``stride_gbps``
@@ -676,22 +676,22 @@ OPEN in the same run.
      - OPEN
    * - ``partial_full_gbps``
      - 16
-     - 11.73 (11.43 to 13.82)
+     - 11.76 (11.51 to 12.14)
      - 16.70, derived
      - OPEN
    * - ``partial_full_gbps``
      - 32
-     - 10.28 (10.21 to 10.37)
+     - 10.52 (10.37 to 10.63)
      - 20.03, derived
      - OPEN
    * - ``partial_full_burst_cycles``
      - 16, 32
-     - 196.7 (166.7 to 201.6), 269.0 (266.7 to 270.9)
+     - 195.9 (189.8 to 200.3), 263.0 (260.0 to 266.5)
      - 138, derived
      - reported
    * - ``partial_full_refused_full_cycles``
      - 16, 32
-     - 588 (389 to 640), 1,151 (1,120 to 1,174), in 12 bursts of 64 full
+     - 570 (512 to 614), 1,071 (1,034 to 1,110), in 12 bursts of 64 full
        writes
      -
      - reported
@@ -968,6 +968,46 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        ``+seed``.
      - 22,284
      - 0.57
+   * - ``+test=fill_fetch +seed=36``
+     - Lines La and Lb of two sets are made resident. Full writes to La and
+       Lb are taken in cycles T and T + 1, HOST reads of absent lines of
+       eight other sets arrive in cycles T + 2 to T + 9, and a partial write
+       (bytes 8 to 23) to an absent line of an eleventh set is taken in cycle
+       T + 6. The reads are issued again 3,000 cycles later. Each miss must
+       have its RD_FILL within 64 cycles of its RETRY, both full writes their
+       WR_DATA within 64 cycles of their take, and the partial write its
+       RD_OLD within 280 cycles of its take, one slot life after the first
+       miss's RD_FILL and then its own fill. A random mix of reads and partial
+       and full writes after a FLUSH follows, and the engine must be idle
+       within 3,000 cycles of its last offer.
+     - 19,395
+     - 0.72
+   * - ``+test=reservation_spill``
+     - HOST misses fill lines A1 to A8 in eight sets, and their reads are
+       issued again 400 cycles after each second FILL beat. Lines B1 to B8 of
+       other sets are filled while A's reservations live, and full writes to
+       two absent lines of each B set follow. A's reads hit, and 20 cycles
+       later a HOST read misses on a line C of another set. C must have its
+       RD_FILL within 24 cycles of its RETRY, and every read of B issued again
+       480 cycles after its second FILL beat must hit.
+     - 13,097
+     - 0.41
+   * - ``+test=stream_fills``
+     - One line in each of sets 0 to 49 is made resident by full writes of
+       its eight codewords. A HOST beat comes in every cycle for 300 cycles,
+       misses on lines of eight other sets in cycles 0, 5, 10 up to 35 and
+       hits on the 50 lines in the others. Each miss must have its RD_FILL
+       within 64 cycles of its RETRY.
+     - 13,060
+     - 0.45
+   * - ``+test=stream_grant``
+     - HOST reads of codewords of 50 resident lines, one a cycle for 3,000
+       cycles, and a partial write to a resident codeword of a further line
+       taken 100 cycles into them. Its RD_OLD must come within 32 cycles of
+       its take and its WR_DATA within 48 cycles of its OLD beat. Fails on
+       this RTL (see Not covered).
+     - 13,036
+     - 0.47
 
 Cycles and times are those of a Verilator build of the testbench at commit
 0cf45b9, one run at a time, with flow runs sharing the machine. About 7,000
@@ -1034,8 +1074,10 @@ The runs printed these figures.
 
 Every check was seen to fail on a scratch copy of the RTL with one fault,
 on the RTL of commits 8463ffb and 20771ea, and the first nine faults also on
-that of f8ad662. The copies were not kept. The last seven faults are those of the RTL of
-aaa90ee, on which their runs were seen to fail at seed 1.
+that of f8ad662. The copies were not kept. The seven faults after the first
+ones are those of the RTL of aaa90ee, on which their runs were seen to fail at
+seed 1, and the last three those of the RTL of 9e34959, on which their runs
+were seen to fail (``fill_fetch`` at seeds 1 and 36).
 
 .. list-table::
    :header-rows: 1
@@ -1114,6 +1156,20 @@ aaa90ee, on which their runs were seen to fail at seed 1.
    * - A miss in the cycle in which the controller creates a slot
      - ``miss_sweep``
      - No RD_FILL for the read at d = +3, a fill at the other 26 offsets
+   * - A residency request taken again in every idle cycle while every slot
+       is taken, ahead of the fetches of the fills that hold them
+     - ``fill_fetch``
+     - No RD_FILL within 64 cycles for 8 of 8 misses, the partial write's
+       RD_OLD 3,167 cycles after its take, and with seed 36 a mix that took
+       no fill and did not end within 3,000 cycles
+   * - A reservation kept in its fill slot while the eight places are in use
+     - ``reservation_spill``
+     - No RD_FILL of C within 24 cycles of its RETRY, with no fill in flight
+   * - Fills of HOST misses waiting for a line-state fetch under a HOST beat
+       in every cycle
+     - ``stream_fills``
+     - No RD_FILL within 64 cycles for 6 of 8 misses, none at all for the
+       last six during the stream
 
 The ``reservation`` run was also seen to fail on scratch copies of the RTL
 of dd2799a, not kept, with each of three faults in ``check_cache``. With no
@@ -1452,21 +1508,24 @@ measured only in scratch copies of the testbench. The split of an entry's cycles
 queue, slice-write stage) comes from probes that are not part of the
 testbench, on seed 1 only.
 
-``read_stream`` fails on this RTL, and ``tag_macro_progress`` in
-``signoff/pending`` holds its figures. A HOST beat in every cycle to sets
-outside the line-state buffer takes the single-port tag macro in every cycle,
-so the cache's own line-state fetches and write-backs wait for a cycle that
-the lookups leave free. Six of the first eight misses of the stream had no
-RD_FILL within 64 cycles of their RETRY, and the RD_OLD of a partial write
-amid hits came 34 cycles after its take against the run's 32. The 64 reads
-of the stream ended within 2,810 cycles, inside the run's 4,000.
+``read_stream`` and ``stream_grant`` fail on this RTL, and
+``tag_macro_progress`` in ``signoff/pending`` holds their figures. A HOST
+beat in every cycle to sets outside the line-state buffer takes the
+single-port tag macro in every cycle, so a residency request or slice write
+whose set is not in the buffer waits for a cycle that the lookups leave free.
+The RD_OLD of a partial write amid hits came 34 cycles after its take in
+``read_stream`` and 56 in ``stream_grant``, against 32. Fills of HOST misses
+no longer wait: every miss of both streams had its RD_FILL within 64 cycles of
+its RETRY. In ``stream_grant`` the testbench returns the OLD beat ahead of the
+queued hits, so the hits are not one a cycle throughout, and the run does not
+show the wait for the whole stream.
 
-The reservation of a filled line moves to one of eight places at the
-install, and stays in its fill slot while all eight are in use. No run makes
-more than eight reservations live at once, so that fallback is not reached.
-``reservation`` does not test the end of a reservation after 512 cycles, at a
-barrier or FLUSH, or that a fill started by a residency request reserves no
-line.
+``reservation`` and ``reservation_spill`` do not test the end of a
+reservation by time, at a barrier or FLUSH, or that a fill started by a
+residency request reserves no line. ``fill_fetch`` fails on the RTL before
+its mend through its bounds, not through a lasting stop: in this testbench
+the engine recovers when the reads are issued again, and the mix hangs only
+with seeds 36 and 68 of 1 to 100.
 
 ``grant_clean`` catches the form of the grant fault in which a full write is
 taken in the cycle before the partial write. The form in which a second slice

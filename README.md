@@ -43,15 +43,20 @@ revision testbench that failed before the mend (`doc/verification.rst`):
   full-write stream (`set_pairs`);
 - a read-back of a merged entry kept from the store by a pull in every
   cycle, now bounded by holding back WR_DATA requests (`readback_pulls`);
-- a fill slot held as its line's reservation, which moves at the install to
-  one of eight reservation places (`slot_free`, `reservation`);
+- a fill slot held as its line's reservation; a reservation now has a place
+  for each of the 512 lines, so a slot is free at every install (`slot_free`,
+  `reservation`);
+- a residency request that found every fill slot taken and was taken again
+  in every idle cycle, so that the fills holding the slots never fetched
+  their line state and the cache hung;
 - a HOST miss lost in the cycle in which the controller creates a slot
   (`miss_sweep`);
 - lookups in every cycle keeping the cache controller off the tag macro
   (`read_stream`). This one is mended only in part. A lookup whose set is in
-  the line-state buffer now leaves the macro to the controller, and a miss
-  hands its row to the fill of its line, but a HOST beat in every cycle to
-  other sets still holds the controller's own accesses back, because the
+  the line-state buffer leaves the macro to the controller, and a HOST miss
+  keeps the row it read in its fill slot, so that its fill starts with no tag
+  access. Residency requests and slice writes whose set is not in the buffer
+  still wait for a cycle that the lookups leave free, because the
   single-port macro serves one lookup a cycle. `read_stream` fails on this
   RTL and stays a listed miss, `tag_macro_progress` in `signoff/pending`,
   run by `make open-runs`.
@@ -77,7 +82,7 @@ gone. It closed its placement at +0.08 ps, read -11.3 ps after the tree's repair
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
 partial writes make one RD_OLD every 8.63 cycles at the hardened 16 entries
-and every 4.29 cycles on a build with 32 (`make rates` at 92ab44e). The
+and every 4.29 cycles on a build with 32 (`make rates` at 376bb74). The
 specification asks for one every 4 cycles at 32 entries, which the merge in
 cycle 10 of the OLD beat and the 120-cycle round trip put out of reach (one
 every 4.06 at best). That row stays open in `signoff/pending`, so the design
@@ -108,9 +113,9 @@ and `make signoff` give it again.
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Read latency on a hit, east pin to west pin | 12 cycles at most | 11 cycles | bench, every run that reads, 63201de |
-| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 92ab44e |
+| Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 376bb74 |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
-| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 92ab44e |
+| Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 376bb74 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 120,025 cells after synthesis of the revised RTL at 16 entries, 24,812 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 61, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
@@ -165,15 +170,16 @@ Open, each a row of `signoff/pending` with its figure and cause:
   four, which the specified merge timing puts out of reach (4.06 at best);
 - the starting utilization of the revised RTL against 54% in the fixed
   outline (figure in the row);
-- full-write streams that change line within a check row, 6.59 GB/s for two
+- full-write streams that change line within a check row, 7.32 GB/s for two
   interleaved lines and 7.20 GB/s for a stride through 96 lines, against the
-  design plan's bound of 14.4 GB/s (`make rates` at 92ab44e);
-- bursts of partial writes between runs of full writes, 11.73 GB/s at 16
-  entries and 10.28 GB/s at 32 (worst seeds 11.43 and 10.21), against the
+  design plan's bound of 14.4 GB/s (`make rates` at 376bb74);
+- bursts of partial writes between runs of full writes, 11.76 GB/s at 16
+  entries and 10.52 GB/s at 32 (worst seeds 11.51 and 10.37), against the
   plan's bounds of 16.70 and 20.03 GB/s, with full writes refused behind the
   bursts (same run);
-- progress of the cache's own tag-macro accesses under a HOST beat in every
-  cycle, the `read_stream` run (`tag_macro_progress`).
+- progress of residency requests and slice writes whose set is not in the
+  line-state buffer under a HOST beat in every cycle, the `read_stream` and
+  `stream_grant` runs (`tag_macro_progress`).
 
 Not yet done for the revised RTL: its layout from the clock tree to
 sign-off in both modes at both corners, the clock report, the cell mix, the
