@@ -281,6 +281,8 @@ module revision_tb;
   longint old_beat_cycle [int];
   longint merge_cycle [int];
   longint wr_data_cycle [int];
+  int answer_status [int];
+  longint answer_cycle [int];
   int wr_data_count [int];
   longint rd_old_total;
   longint rd_fill_total;
@@ -739,6 +741,8 @@ module revision_tb;
       read = responses.pop_front();
       latency = int'(now - read.beat_cycle);
       status = int'(fe_rsp_status);
+      answer_status[read.address] = status;
+      answer_cycle[read.address] = now;
       if (latency != READ_LATENCY) fail($sformatf("response for %h in cycle %0d of its beat, expected %0d", read.address, latency, READ_LATENCY));
       if (fe_rsp_tag !== 8'(read.tag)) fail($sformatf("response for %h has tag %h, expected %h", read.address, fe_rsp_tag, read.tag));
       finish_read(read);
@@ -3255,6 +3259,442 @@ module revision_tb;
     wait_idle();
   endtask
 
+  // end of a reservation by time
+
+  // A line filled for a HOST miss whose read is not issued again stays reserved for 513 to 768 cycles after
+  // its second FILL beat. A write whose WR_DATA is taken within RESERVATION_LIFE cycles of that beat must
+  // still find the line reserved. A write meant to find it free is taken more than RESERVATION_END cycles
+  // after the install, which follows the beat by INSTALL_DELAY cycles.
+  localparam int RESERVATION_END = 768;
+  localparam int ANSWER_WAIT = 400;
+  localparam int EXPIRY_SETS = 8;
+  localparam int EXPIRY_SPACING = 64;
+  localparam int LONE_WRITE_FIRST = 8;
+  localparam int LONE_WRITE_LAST = 460;
+  localparam int LONE_REISSUE = 64;
+  localparam int LATE_SPREAD = 32;
+  localparam int PAIR_MISS_FIRST = 170;
+  localparam int PAIR_MISS_LAST = 300;
+  localparam int PAIR_WRITE_OUT = 24;
+
+  // status of the first response to a HOST read of `address` after cycle `after`, -1 for none
+  task automatic await_answer(input int address, input longint after, output int status);
+    longint limit;
+    limit = after + ANSWER_WAIT;
+    while (!(answer_cycle.exists(address) && answer_cycle[address] > after) && cycle < limit) tick(1);
+    status = (answer_cycle.exists(address) && answer_cycle[address] > after) ? answer_status[address] : -1;
+  endtask
+
+  // a HOST read that the test issues again itself after a RETRY
+  task automatic read_status(input int address, output int status);
+    longint issued;
+    issued = cycle;
+    retry_policy[address] = RETRY_HOLD;
+    issue_read(address, EXPECT_DECODE);
+    await_answer(address, issued, status);
+    if (status < 0) fail($sformatf("no response to the read of %h within %0d cycles", address, ANSWER_WAIT));
+  endtask
+
+  // HOST misses on `address` until one starts a fill of its line, issued again when no RD_FILL follows the
+  // RETRY. Gives the cycle of the second FILL beat, or -1.
+  task automatic fill_for_miss(input int address, input string what, output longint beat);
+    int line;
+    int mark;
+    int status;
+    longint issued;
+    longint limit;
+    line = line_of(address);
+    mark = fills_done.exists(line) ? fills_done[line] : 0;
+    beat = -1;
+    for (int attempt = 0; attempt < RETRY_LIMIT; attempt++) begin
+      issued = cycle;
+      read_status(address, status);
+      if (status != STATUS_RETRY) begin
+        if (status >= 0) fail($sformatf("%s: the read of %h on absent line %0d got status %0d, expected RETRY", what, address, line, status));
+        return;
+      end
+      while (!fill_since(line, issued) && cycle <= answer_cycle[address] + FILL_START_LIMIT) tick(1);
+      if (fill_since(line, issued)) begin
+        limit = cycle + 2 * ROUND_TRIP;
+        while (!(fills_done.exists(line) && fills_done[line] > mark) && cycle < limit) tick(1);
+        if (fills_done.exists(line) && fills_done[line] > mark) beat = cycle;
+        else fail($sformatf("%s: no FILL beats of line %0d within %0d cycles of its RD_FILL", what, line, 2 * ROUND_TRIP));
+        return;
+      end
+    end
+    fail($sformatf("%s: %0d reads of %h got RETRY and none started a fill of line %0d", what, RETRY_LIMIT, address, line));
+  endtask
+
+  // full writes offered together, and the cycle in which the last WR_DATA is taken (-1 for none)
+  task automatic full_writes(input int addresses [$], output longint write_out);
+    longint offered;
+    offered = cycle;
+    foreach (addresses[i]) offer(addresses[i], random_beat(), ALL_BYTES);
+    write_out = -1;
+    foreach (addresses[i]) begin
+      while (!(wr_data_cycle.exists(addresses[i]) && wr_data_cycle[addresses[i]] > offered) && cycle < offered + ANSWER_WAIT) tick(1);
+      if (!(wr_data_cycle.exists(addresses[i]) && wr_data_cycle[addresses[i]] > offered)) begin
+        fail($sformatf("no WR_DATA of the full write to %h within %0d cycles", addresses[i], ANSWER_WAIT));
+        write_out = -1;
+        return;
+      end
+      write_out = wr_data_cycle[addresses[i]];
+    end
+  endtask
+
+  // Line A of the set is filled for a HOST miss whose read is not issued again, and a full write to line P
+  // then leaves A's way the least recently used. Full writes to absent lines B and C, written out within
+  // RESERVATION_LIFE cycles of A's second FILL beat, must pass A over, so C hits and B gets RETRY. B's read
+  // is issued again after the fill that its RETRY starts. Full writes to absent lines D and E taken after A's
+  // reservation has run out must then evict A.
+  task automatic lone_set(int set, int delay);
+    int a;
+    int p;
+    int b;
+    int c;
+    int d;
+    int e;
+    int mark;
+    int status;
+    longint beat_a;
+    longint beat_b;
+    longint early;
+    longint late;
+    longint issued;
+    longint write_out;
+    string name;
+
+    a = codeword(set, random_range(0, 7));
+    p = codeword(set + 256, random_range(0, 7));
+    b = codeword(set + 512, random_range(0, 7));
+    c = codeword(set + 768, random_range(0, 7));
+    d = codeword(set + 1024, random_range(0, 7));
+    e = codeword(set + 1280, random_range(0, 7));
+    tick(delay);
+    fill_for_miss(a, $sformatf("set %0d, line A", set), beat_a);
+    if (beat_a < 0) return;
+
+    // A passed over
+    wait_cycle(beat_a + INSTALL_DELAY + 1);
+    offer(p, random_beat(), ALL_BYTES);
+    early = beat_a + random_range(LONE_WRITE_FIRST, LONE_WRITE_LAST);
+    wait_cycle(early);
+    full_writes('{b, c}, write_out);
+    if (write_out < 0) return;
+    name = $sformatf("set %0d, full writes to absent lines B and C offered %0d cycles after the second FILL beat of line A, which a HOST miss filled",
+                     set, early - beat_a);
+    if (write_out > beat_a + RESERVATION_LIFE) begin
+      fail($sformatf("testbench: %s, WR_DATA of C %0d cycles after that beat", name, write_out - beat_a));
+      return;
+    end
+    read_status(c, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of C (%h) got RETRY", name, c));
+    issued = cycle;
+    mark = fills_done.exists(line_of(b)) ? fills_done[line_of(b)] : 0;
+    read_status(b, status);
+    if (status != STATUS_RETRY) begin
+      if (status >= 0) fail($sformatf("%s: the read of B (%h) hit, expected RETRY because C's only victim was B while A was reserved", name, b));
+    end else begin
+      while (!fill_since(line_of(b), issued) && cycle <= answer_cycle[b] + FILL_START_LIMIT) tick(1);
+      if (fill_since(line_of(b), issued)) begin
+        while (!(fills_done.exists(line_of(b)) && fills_done[line_of(b)] > mark) && cycle < answer_cycle[b] + 3 * ROUND_TRIP) tick(1);
+        if (!(fills_done.exists(line_of(b)) && fills_done[line_of(b)] > mark)) begin
+          fail($sformatf("set %0d: no FILL beats of line B within %0d cycles of its RETRY", set, 3 * ROUND_TRIP));
+          return;
+        end
+        beat_b = cycle;
+        wait_cycle(beat_b + random_range(1, LONE_REISSUE));
+        issued = cycle;
+        read_status(b, status);
+        if (status == STATUS_RETRY)
+          fail($sformatf("set %0d: the read of B (%h), issued again %0d cycles after the second FILL beat that its miss started, got RETRY", set, b,
+                         issued - beat_b));
+      end
+    end
+
+    // A evicted
+    late = beat_a + INSTALL_DELAY + RESERVATION_END + random_range(1, LATE_SPREAD);
+    if (cycle >= late) begin
+      fail($sformatf("testbench: set %0d, the reads of B ended %0d cycles after the second FILL beat of A", set, cycle - beat_a));
+      return;
+    end
+    wait_cycle(late);
+    full_writes('{d, e}, write_out);
+    if (write_out < 0) return;
+    name = $sformatf("set %0d, full writes to absent lines D and E offered %0d cycles after the second FILL beat of line A, whose read was not issued again",
+                     set, late - beat_a);
+    read_status(d, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of D (%h) got RETRY", name, d));
+    read_status(e, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of E (%h) got RETRY", name, e));
+    read_status(a, status);
+    if (status >= 0 && status != STATUS_RETRY) fail($sformatf("%s: the read of A (%h) hit, expected RETRY because its reservation had ended", name, a));
+    $display("reservation_expiry: set %0d, A filled in cycle %0d, B and C offered %0d cycles later, D and E %0d cycles later", set, beat_a,
+             early - beat_a, late - beat_a);
+  endtask
+
+  // Line X of the set is filled for a HOST miss whose read is not issued again, and a miss on line Y some
+  // 300 cycles later fills the other way. A full write to an absent line Z, taken after X's reservation has
+  // run out and written out while Y's still holds, must evict X: Z and Y hit, and X gets RETRY.
+  task automatic pair_set(int set, int delay);
+    int x;
+    int y;
+    int z;
+    int status;
+    longint beat_x;
+    longint beat_y;
+    longint early;
+    longint latest;
+    longint at;
+    longint write_out;
+    string name;
+
+    x = codeword(set, random_range(0, 7));
+    y = codeword(set + 256, random_range(0, 7));
+    z = codeword(set + 512, random_range(0, 7));
+    tick(delay);
+    fill_for_miss(x, $sformatf("set %0d, line X", set), beat_x);
+    if (beat_x < 0) return;
+    wait_cycle(beat_x + random_range(PAIR_MISS_FIRST, PAIR_MISS_LAST));
+    fill_for_miss(y, $sformatf("set %0d, line Y", set), beat_y);
+    if (beat_y < 0) return;
+
+    early = beat_x + INSTALL_DELAY + RESERVATION_END + 1;
+    latest = beat_y + RESERVATION_LIFE - PAIR_WRITE_OUT;
+    if (latest < early || cycle >= latest) begin
+      fail($sformatf("testbench: set %0d, second FILL beats of X and Y %0d cycles apart leave no room for the write to Z", set, beat_y - beat_x));
+      return;
+    end
+    at = random_range(int'((cycle + 1 > early) ? cycle + 1 : early), int'(latest));
+    wait_cycle(at);
+    full_writes('{z}, write_out);
+    if (write_out < 0) return;
+    name = $sformatf("set %0d, line X filled for a HOST miss whose read was not issued again, line Y filled %0d cycles later, full write to absent line Z offered %0d cycles after X's second FILL beat and written out %0d cycles after Y's",
+                     set, beat_y - beat_x, at - beat_x, write_out - beat_y);
+    if (write_out > beat_y + RESERVATION_LIFE) begin
+      fail($sformatf("testbench: %s", name));
+      return;
+    end
+    read_status(z, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of Z (%h) got RETRY, expected a hit because X's reservation had ended", name, z));
+    read_status(y, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of Y (%h) got RETRY", name, y));
+    read_status(x, status);
+    if (status >= 0 && status != STATUS_RETRY) fail($sformatf("%s: the read of X (%h) hit, expected RETRY", name, x));
+    $display("reservation_expiry: set %0d, X filled in cycle %0d, Y %0d cycles later, Z offered %0d cycles after X and written out %0d after Y", set,
+             beat_x, beat_y - beat_x, at - beat_x, write_out - beat_y);
+  endtask
+
+  // Lone and pair sets alternate, each starting at a random offset in its own step of EXPIRY_SPACING
+  // cycles, so that the installs fall at various points of the engine's count.
+  task automatic test_reservation_expiry();
+    int sets [$];
+    int delays [EXPIRY_SETS];
+    int set;
+    int finished;
+    bit taken;
+
+    while (sets.size() < EXPIRY_SETS) begin
+      set = random_range(0, 255);
+      taken = 0;
+      foreach (sets[i]) if (sets[i] == set) taken = 1;
+      if (!taken) sets.push_back(set);
+    end
+    foreach (delays[i]) delays[i] = EXPIRY_SPACING * i + random_range(0, EXPIRY_SPACING - 1);
+    finished = 0;
+    for (int i = 0; i < EXPIRY_SETS; i++) begin
+      fork
+        automatic int index = i;
+        begin
+          if (index % 2 == 0) lone_set(sets[index], delays[index]);
+          else pair_set(sets[index], delays[index]);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < EXPIRY_SETS) tick(1);
+    wait_idle();
+    retry_policy.delete();
+  endtask
+
+  // every line reserved and evicted
+
+  // HOST misses fill both ways of every set, at most FILL_SLOTS at a time, so that each of the 512 lines is
+  // reserved once. About half of the reads are issued again within RESERVE_REISSUE cycles of their second
+  // FILL beat and must hit, which ends their reservations, and the others end by time. A read of another
+  // codeword of each line, which ends no reservation, must hit. Once the last reservation has run out, full
+  // writes to two absent lines of each set must evict both old lines, so the new codewords hit and the old
+  // reads get RETRY.
+  localparam int SWEEP_LINES = 512;
+  localparam int SWEEP_LIMIT = 20000;
+
+  task automatic test_reservation_sweep();
+    int order [$];
+    int sets [$];
+    int addresses [SWEEP_LINES];
+    int others [SWEEP_LINES];
+    int fresh [SWEEP_LINES];
+    bit again [SWEEP_LINES];
+    longint issued [SWEEP_LINES];
+    longint fill_beats [SWEEP_LINES];
+    longint reissue_at [SWEEP_LINES];
+    longint reissued [SWEEP_LINES];
+    int attempts [SWEEP_LINES];
+    int flight [$];
+    int due [$];
+    int next;
+    int filled;
+    int waiting;
+    int line;
+    int other;
+    int kept;
+    int address;
+    int absent;
+    int present;
+    longint start;
+    longint last_beat;
+    longint writes_from;
+    longint reads_from;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      sets.delete();
+      for (int set = 0; set < 256; set++) sets.push_back(set);
+      for (int i = 255; i > 0; i--) begin
+        other = random_range(0, i);
+        kept = sets[i];
+        sets[i] = sets[other];
+        sets[other] = kept;
+      end
+      foreach (sets[i]) order.push_back(sets[i] + 256 * pass);
+    end
+    for (line = 0; line < SWEEP_LINES; line++) begin
+      kept = random_range(0, 7);
+      addresses[line] = codeword(line, kept);
+      others[line] = codeword(line, (kept + random_range(1, 7)) % 8);
+      fresh[line] = codeword(line + SWEEP_LINES, random_range(0, 7));
+      again[line] = random_range(0, 1);
+      fill_beats[line] = -1;
+      reissue_at[line] = -1;
+      reissued[line] = -1;
+      attempts[line] = 0;
+      retry_policy[addresses[line]] = RETRY_HOLD;
+      retry_policy[others[line]] = RETRY_HOLD;
+      retry_policy[fresh[line]] = RETRY_HOLD;
+    end
+
+    // misses, each issued again while no RD_FILL follows its RETRY
+    next = 0;
+    filled = 0;
+    waiting = 0;
+    start = cycle + 1;
+    while ((filled < SWEEP_LINES || waiting > 0) && cycle < start + SWEEP_LIMIT) begin
+      tick(1);
+      for (int k = flight.size() - 1; k >= 0; k--) begin
+        line = flight[k];
+        address = addresses[line];
+        if (fills_done.exists(line)) begin
+          fill_beats[line] = cycle;
+          filled++;
+          flight.delete(k);
+          if (again[line]) begin
+            reissue_at[line] = cycle + random_range(1, RESERVE_REISSUE);
+            due.push_back(line);
+            waiting++;
+          end
+        end else if (answer_cycle.exists(address) && answer_cycle[address] > issued[line]) begin
+          if (answer_status[address] != STATUS_RETRY) begin
+            fail($sformatf("the read of %h on absent line %0d got status %0d, expected RETRY", address, line, answer_status[address]));
+            flight.delete(k);
+            filled++;
+          end else if (!fill_since(line, issued[line]) && cycle > answer_cycle[address] + FILL_START_LIMIT) begin
+            if (++attempts[line] > RETRY_LIMIT) begin
+              fail($sformatf("%0d reads of %h got RETRY and none started a fill of line %0d", RETRY_LIMIT, address, line));
+              flight.delete(k);
+              filled++;
+            end else begin
+              issued[line] = cycle;
+              issue_read(address, EXPECT_DECODE);
+            end
+          end
+        end
+      end
+      if (next < SWEEP_LINES && flight.size() < FILL_SLOTS) begin
+        line = order[next++];
+        issued[line] = cycle;
+        issue_read(addresses[line], EXPECT_DECODE);
+        flight.push_back(line);
+      end
+      for (int k = due.size() - 1; k >= 0; k--) begin
+        line = due[k];
+        if (reissued[line] < 0 && cycle >= reissue_at[line]) begin
+          reissued[line] = cycle;
+          issue_read(addresses[line], EXPECT_DECODE);
+        end else if (reissued[line] >= 0 && answer_cycle[addresses[line]] > reissued[line]) begin
+          if (answer_status[addresses[line]] == STATUS_RETRY)
+            fail($sformatf("the read of %h, issued again %0d cycles after the second FILL beat of line %0d that its miss started, got RETRY",
+                           addresses[line], reissued[line] - fill_beats[line], line));
+          due.delete(k);
+          waiting--;
+        end
+      end
+    end
+    if (filled < SWEEP_LINES || waiting > 0) begin
+      fail($sformatf("%0d of %0d lines filled and %0d reads issued again still open after %0d cycles", filled, SWEEP_LINES, waiting, SWEEP_LIMIT));
+      return;
+    end
+    last_beat = fill_beats[0];
+    foreach (fill_beats[i]) if (fill_beats[i] > last_beat) last_beat = fill_beats[i];
+    $display("reservation_sweep: %0d lines filled from cycle %0d to %0d", SWEEP_LINES, start, last_beat);
+
+    // every line resident
+    reads_from = cycle;
+    for (line = 0; line < SWEEP_LINES; line++) issue_read(others[line], EXPECT_DECODE);
+    wait_idle();
+    absent = 0;
+    for (line = 0; line < SWEEP_LINES; line++) begin
+      if (!(answer_cycle.exists(others[line]) && answer_cycle[others[line]] > reads_from)) begin
+        fail($sformatf("no response to the read of %h", others[line]));
+      end else if (answer_status[others[line]] == STATUS_RETRY) begin
+        if (absent++ < 4) fail($sformatf("after all %0d lines were filled, the read of %h, another codeword of line %0d (set %0d), got RETRY", SWEEP_LINES,
+                                         others[line], line, line % 256));
+      end
+    end
+    if (absent > 0) fail($sformatf("%0d of %0d filled lines absent after the fills", absent, SWEEP_LINES));
+
+    // two new lines in each set
+    wait_cycle(last_beat + INSTALL_DELAY + RESERVATION_END + 1);
+    writes_from = cycle + 1;
+    for (line = 0; line < SWEEP_LINES; line++) offer(fresh[line], random_beat(), ALL_BYTES);
+    while (write_queue.size() > 0 || write_presented || writes_held > 0 || pulls.size() > 0 || beats.size() > 0) tick(1);
+    reads_from = cycle;
+    for (line = 0; line < SWEEP_LINES; line++) issue_read(fresh[line], EXPECT_DECODE);
+    for (line = 0; line < SWEEP_LINES; line++) issue_read(addresses[line], EXPECT_DECODE);
+    wait_idle();
+    absent = 0;
+    present = 0;
+    for (line = 0; line < SWEEP_LINES; line++) begin
+      if (!(answer_cycle.exists(fresh[line]) && answer_cycle[fresh[line]] > reads_from)
+          || !(answer_cycle.exists(addresses[line]) && answer_cycle[addresses[line]] > reads_from)) begin
+        fail($sformatf("no response to the reads of line %0d or %0d", line, line + SWEEP_LINES));
+        continue;
+      end
+      if (answer_status[fresh[line]] == STATUS_RETRY) begin
+        if (absent++ < 4) fail($sformatf("full writes to two absent lines of set %0d from cycle %0d: the read of new line %0d (%h) got RETRY", line % 256,
+                                         writes_from, line + SWEEP_LINES, fresh[line]));
+      end
+      if (answer_status[addresses[line]] != STATUS_RETRY) begin
+        if (present++ < 4) fail($sformatf("full writes to two absent lines of set %0d from cycle %0d, %0d cycles after the last second FILL beat: the read of old line %0d (%h), whose reservation ended %s, hit, expected RETRY",
+                                       line % 256, writes_from, writes_from - last_beat, line, addresses[line], again[line] ? string'("at its lookup") : string'("by time")));
+      end
+    end
+    if (absent > 0 || present > 0) fail($sformatf("%0d new lines absent and %0d old lines still present after two full writes in each set", absent, present));
+    kept = 0;
+    foreach (again[i]) kept += again[i];
+    $display("reservation_sweep: %0d lines filled, %0d of them with their reads issued again, and evicted by %0d full writes from cycle %0d", SWEEP_LINES,
+             kept, SWEEP_LINES, writes_from);
+    retry_policy.delete();
+  endtask
+
   // read back every written codeword, then flush and compare the dram image with the model
 
   task automatic finish_run();
@@ -3396,6 +3836,8 @@ module revision_tb;
           "reservation_spill": test_reservation_spill();
           "stream_fills": test_stream_fills();
           "stream_grant": test_stream_grant();
+          "reservation_expiry": test_reservation_expiry();
+          "reservation_sweep": test_reservation_sweep();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
