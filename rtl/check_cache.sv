@@ -184,9 +184,9 @@ module check_cache (
   logic         slot_row_valid [SLOTS];
   logic         slot_commit_pending [SLOTS];
 
+  logic [1:0]   reserved_age [256][2];
   logic [1:0]   reserved_ways [256];
   logic [2:0]   reserved_slice [256][2];
-  logic [1:0]   reserved_epoch [256][2];
 
   logic         victim_valid [BUFFERS];
   logic         victim_armed [BUFFERS];
@@ -1968,46 +1968,43 @@ module check_cache (
   end
 
   // reservations of filled lines
-  // each line has its own place. a reservation ends at the end of the second epoch of 256 cycles after the one
-  // in which it was made, 513 to 768 cycles after its install, so that a read issued again within 512 cycles
+  // each line has its own place, whose age counts the ends of 256-cycle periods from 1 at the install. the
+  // third end frees it, 513 to 768 cycles after the install, so that a read issued again within 512 cycles
   // still finds it.
 
   logic         reserve_take;
-  logic [7:0]   epoch_clock;
-  logic [1:0]   epoch;
-  logic         epoch_end;
-  logic [1:0]   epoch_expiring;
+  logic [7:0]   period_clock;
+  logic         period_end;
 
   assign reserve_take = fill_install & slot_host[fill_index];
-  assign epoch_end = (epoch_clock == 8'hff);
-  assign epoch_expiring = epoch + 2'd2;
+  assign period_end = (period_clock == 8'hff);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      epoch_clock <= 8'd0;
-      epoch <= 2'd0;
+      period_clock <= 8'd0;
     end else begin
-      epoch_clock <= epoch_clock + 8'd1;
-      if (epoch_end) begin
-        epoch <= epoch + 2'd1;
-      end
+      period_clock <= period_clock + 8'd1;
     end
+  end
+
+  for (genvar set = 0; set < 256; set++) begin : g_reserved
+    assign reserved_ways[set] = {|reserved_age[set][1], |reserved_age[set][0]};
   end
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 256; set++) begin
       for (int w = 0; w < 2; w++) begin
         if (rst || drain_req) begin
-          reserved_ways[set][w] <= 1'b0;
+          reserved_age[set][w] <= 2'd0;
         end else if (reserve_take && fill_set == 8'(set) && fill_way == w[0]) begin
-          reserved_ways[set][w] <= 1'b1;
-        end else if ((epoch_end && reserved_epoch[set][w] == epoch_expiring)
-                     || (s4_valid && s4_host && s4_hit[w] && s4_line[7:0] == 8'(set) && reserved_slice[set][w] == s4_slice)) begin
-          reserved_ways[set][w] <= 1'b0;
+          reserved_age[set][w] <= 2'd1;
+        end else if (s4_valid && s4_host && s4_hit[w] && s4_line[7:0] == 8'(set) && reserved_slice[set][w] == s4_slice) begin
+          reserved_age[set][w] <= 2'd0;
+        end else if (period_end && reserved_age[set][w] != 2'd0) begin
+          reserved_age[set][w] <= reserved_age[set][w] + 2'd1;
         end
         if (reserve_take && fill_set == 8'(set) && fill_way == w[0]) begin
           reserved_slice[set][w] <= slot_slice[fill_index];
-          reserved_epoch[set][w] <= epoch;
         end
       end
     end
