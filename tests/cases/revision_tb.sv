@@ -3465,7 +3465,8 @@ module revision_tb;
       fail($sformatf("testbench: set %0d, second FILL beats of X and Y %0d cycles apart leave no room for the write to Z", set, beat_y - beat_x));
       return;
     end
-    at = random_range(int'((cycle + 1 > early) ? cycle + 1 : early), int'(latest));
+    at = (cycle + 1 > early) ? cycle + 1 : early + random_range(0, ORDER_SPREAD);
+    if (at > latest) at = latest;
     wait_cycle(at);
     full_writes('{z}, write_out);
     if (write_out < 0) return;
@@ -3517,182 +3518,285 @@ module revision_tb;
     retry_policy.delete();
   endtask
 
-  // every line reserved and evicted
+  // every line reserved, passed over and evicted
 
-  // HOST misses fill both ways of every set, at most FILL_SLOTS at a time, so that each of the 512 lines is
-  // reserved once. About half of the reads are issued again within RESERVE_REISSUE cycles of their second
-  // FILL beat and must hit, which ends their reservations, and the others end by time. A read of another
-  // codeword of each line, which ends no reservation, must hit. Once the last reservation has run out, full
-  // writes to two absent lines of each set must evict both old lines, so the new codewords hit and the old
-  // reads get RETRY.
-  localparam int SWEEP_LINES = 512;
-  localparam int SWEEP_LIMIT = 20000;
+  // Sets are taken in random order by a pool of workers, one set at a time each. The misses of all workers
+  // together hold at most FILL_SLOTS fills, counted until a cycle after the install, so that the RETRY of a
+  // first read finds a free slot. A write that must fall inside a reservation has the cycle of its WR_DATA
+  // checked, and fails as a testbench error when the traffic has pushed it out.
+  //
+  // The second FILL beat of Y is aimed ORDER_GAP_FIRST to ORDER_GAP_LAST cycles after that of X, because Z
+  // is offered no sooner than 772 cycles after X's beat and must be written out within RESERVATION_LIFE cycles
+  // of Y's. That needs 260 cycles plus the write's own latency, which under this load reaches some 80 cycles.
+  localparam int HOLD_WORKERS = 28;
+  localparam int ORDER_WORKERS = 24;
+  localparam int WORKER_STAGGER = 64;
+  localparam int AROUND_WAIT = 100;
+  localparam int ORDER_GAP_FIRST = 340;
+  localparam int ORDER_GAP_LAST = 370;
+  localparam int ORDER_WRITE_OUT = 16;
+  localparam int ORDER_SPREAD = 8;
 
-  task automatic test_reservation_sweep();
-    int order [$];
-    int sets [$];
-    int addresses [SWEEP_LINES];
-    int others [SWEEP_LINES];
-    int fresh [SWEEP_LINES];
-    bit again [SWEEP_LINES];
-    longint issued [SWEEP_LINES];
-    longint fill_beats [SWEEP_LINES];
-    longint reissue_at [SWEEP_LINES];
-    longint reissued [SWEEP_LINES];
-    int attempts [SWEEP_LINES];
-    int flight [$];
-    int due [$];
-    int next;
-    int filled;
-    int waiting;
-    int line;
+  int fills_open;
+  longint figure_low [string];
+  longint figure_high [string];
+  longint check_request_cycle [int];
+
+  always @(negedge ck_mc) begin
+    if (running && fe_mrq_valid === 1'b1 && fe_mrq_ready === 1'b1 && int'(fe_mrq_op) == OP_WR_CHECK)
+      check_request_cycle[int'(fe_mrq_addr)] = cycle;
+  end
+
+  function automatic void note(string name, longint value);
+    if (!figure_low.exists(name) || value < figure_low[name]) figure_low[name] = value;
+    if (!figure_high.exists(name) || value > figure_high[name]) figure_high[name] = value;
+  endfunction
+
+  function automatic void show_figures(string run);
+    foreach (figure_low[name]) $display("%s: %s from %0d to %0d", run, name, figure_low[name], figure_high[name]);
+    figure_low.delete();
+    figure_high.delete();
+  endfunction
+
+  task automatic release_slot();
+    fork
+      begin
+        tick(INSTALL_DELAY + 1);
+        fills_open--;
+      end
+    join_none
+  endtask
+
+  // Misses wait for a slot in the order they come, and those that must follow an earlier fill closely go first.
+  int slot_waiting [2][$];
+  int slot_tickets;
+
+  task automatic take_slot(input bit urgent, output longint taken);
+    int ticket;
+    ticket = slot_tickets++;
+    slot_waiting[urgent].push_back(ticket);
+    while (!(fills_open < FILL_SLOTS && slot_waiting[urgent][0] == ticket && (urgent || slot_waiting[1].size() == 0))) tick(1);
+    void'(slot_waiting[urgent].pop_front());
+    fills_open++;
+    taken = cycle;
+  endtask
+
+  // fill_for_miss with a slot held from the first read to the install
+  task automatic slot_fill(input int address, input string what, input bit urgent, output longint beat, output longint lead);
+    longint taken;
+    take_slot(urgent, taken);
+    fill_for_miss(address, what, beat);
+    lead = beat - taken;
+    if (beat >= 0) note("cycles from a first read to its second FILL beat", lead);
+    release_slot();
+  endtask
+
+  task automatic random_sets(output int sets [$]);
     int other;
     int kept;
-    int address;
-    int absent;
-    int present;
+    sets.delete();
+    for (int set = 0; set < 256; set++) sets.push_back(set);
+    for (int i = 255; i > 0; i--) begin
+      other = random_range(0, i);
+      kept = sets[i];
+      sets[i] = sets[other];
+      sets[other] = kept;
+    end
+  endtask
+
+  // Lines A0 and A1 fill both ways of the set, one after the other, for HOST misses whose reads wait, and reads
+  // of other codewords of the two lines, which end no reservation, must hit. A full write to an absent line Z,
+  // written out within RESERVATION_LIFE cycles of the earlier second FILL beat, then finds no victim and must go
+  // around the cache as a WR_CHECK of its slice, and the waiting reads of A0 and A1 must hit. Lines B0 and B1 then fill both
+  // ways again for misses whose reads are never issued again. Once both reservations have run out, full writes
+  // to Z and another absent line W must take both ways, so that Z and W hit.
+  task automatic hold_set(int set);
+    int first [2];
+    int other [2];
+    int later [2];
+    int z;
+    int w;
+    int pick;
+    int status;
+    longint beats [2];
+    longint ends [2];
     longint start;
-    longint last_beat;
-    longint writes_from;
-    longint reads_from;
+    longint last;
+    longint lead;
+    longint offered;
+    longint write_out;
+    string name;
 
-    for (int pass = 0; pass < 2; pass++) begin
-      sets.delete();
-      for (int set = 0; set < 256; set++) sets.push_back(set);
-      for (int i = 255; i > 0; i--) begin
-        other = random_range(0, i);
-        kept = sets[i];
-        sets[i] = sets[other];
-        sets[other] = kept;
-      end
-      foreach (sets[i]) order.push_back(sets[i] + 256 * pass);
+    for (int k = 0; k < 2; k++) begin
+      pick = random_range(0, 7);
+      first[k] = codeword(set + 256 * k, pick);
+      other[k] = codeword(set + 256 * k, (pick + random_range(1, 7)) % 8);
+      later[k] = codeword(set + 768 + 256 * k, random_range(0, 7));
     end
-    for (line = 0; line < SWEEP_LINES; line++) begin
-      kept = random_range(0, 7);
-      addresses[line] = codeword(line, kept);
-      others[line] = codeword(line, (kept + random_range(1, 7)) % 8);
-      fresh[line] = codeword(line + SWEEP_LINES, random_range(0, 7));
-      again[line] = random_range(0, 1);
-      fill_beats[line] = -1;
-      reissue_at[line] = -1;
-      reissued[line] = -1;
-      attempts[line] = 0;
-      retry_policy[addresses[line]] = RETRY_HOLD;
-      retry_policy[others[line]] = RETRY_HOLD;
-      retry_policy[fresh[line]] = RETRY_HOLD;
+    z = codeword(set + 512, random_range(0, 7));
+    w = codeword(set + 1280, random_range(0, 7));
+
+    // both ways reserved
+    for (int k = 0; k < 2; k++) begin
+      slot_fill(first[k], $sformatf("set %0d, line A%0d", set, k), k == 1, beats[k], lead);
+      if (beats[k] < 0) return;
+    end
+    start = (beats[0] < beats[1]) ? beats[0] : beats[1];
+    name = $sformatf("set %0d, lines A0 and A1 filled for HOST misses whose reads wait, second FILL beats in cycles %0d and %0d", set, beats[0], beats[1]);
+    for (int k = 0; k < 2; k++) begin
+      read_status(other[k], status);
+      if (status == STATUS_RETRY) fail($sformatf("%s: the read of %h, another codeword of A%0d, got RETRY", name, other[k], k));
     end
 
-    // misses, each issued again while no RD_FILL follows its RETRY
-    next = 0;
-    filled = 0;
-    waiting = 0;
-    start = cycle + 1;
-    while ((filled < SWEEP_LINES || waiting > 0) && cycle < start + SWEEP_LIMIT) begin
-      tick(1);
-      for (int k = flight.size() - 1; k >= 0; k--) begin
-        line = flight[k];
-        address = addresses[line];
-        if (fills_done.exists(line)) begin
-          fill_beats[line] = cycle;
-          filled++;
-          flight.delete(k);
-          if (again[line]) begin
-            reissue_at[line] = cycle + random_range(1, RESERVE_REISSUE);
-            due.push_back(line);
-            waiting++;
-          end
-        end else if (answer_cycle.exists(address) && answer_cycle[address] > issued[line]) begin
-          if (answer_status[address] != STATUS_RETRY) begin
-            fail($sformatf("the read of %h on absent line %0d got status %0d, expected RETRY", address, line, answer_status[address]));
-            flight.delete(k);
-            filled++;
-          end else if (!fill_since(line, issued[line]) && cycle > answer_cycle[address] + FILL_START_LIMIT) begin
-            if (++attempts[line] > RETRY_LIMIT) begin
-              fail($sformatf("%0d reads of %h got RETRY and none started a fill of line %0d", RETRY_LIMIT, address, line));
-              flight.delete(k);
-              filled++;
-            end else begin
-              issued[line] = cycle;
-              issue_read(address, EXPECT_DECODE);
-            end
-          end
-        end
-      end
-      if (next < SWEEP_LINES && flight.size() < FILL_SLOTS) begin
-        line = order[next++];
-        issued[line] = cycle;
-        issue_read(addresses[line], EXPECT_DECODE);
-        flight.push_back(line);
-      end
-      for (int k = due.size() - 1; k >= 0; k--) begin
-        line = due[k];
-        if (reissued[line] < 0 && cycle >= reissue_at[line]) begin
-          reissued[line] = cycle;
-          issue_read(addresses[line], EXPECT_DECODE);
-        end else if (reissued[line] >= 0 && answer_cycle[addresses[line]] > reissued[line]) begin
-          if (answer_status[addresses[line]] == STATUS_RETRY)
-            fail($sformatf("the read of %h, issued again %0d cycles after the second FILL beat of line %0d that its miss started, got RETRY",
-                           addresses[line], reissued[line] - fill_beats[line], line));
-          due.delete(k);
-          waiting--;
-        end
-      end
-    end
-    if (filled < SWEEP_LINES || waiting > 0) begin
-      fail($sformatf("%0d of %0d lines filled and %0d reads issued again still open after %0d cycles", filled, SWEEP_LINES, waiting, SWEEP_LIMIT));
+    // Z around the cache
+    offered = cycle;
+    full_writes('{z}, write_out);
+    if (write_out < 0) return;
+    if (write_out > start + RESERVATION_LIFE) begin
+      fail($sformatf("testbench: %s, WR_DATA of the full write to Z %0d cycles after the earlier one", name, write_out - start));
       return;
     end
-    last_beat = fill_beats[0];
-    foreach (fill_beats[i]) if (fill_beats[i] > last_beat) last_beat = fill_beats[i];
-    $display("reservation_sweep: %0d lines filled from cycle %0d to %0d", SWEEP_LINES, start, last_beat);
+    note("cycles from the earlier second FILL beat to the WR_DATA of Z", write_out - start);
+    while (!(check_request_cycle.exists(check_beat_of(z)) && check_request_cycle[check_beat_of(z)] > offered) && cycle < write_out + AROUND_WAIT) tick(1);
+    if (!(check_request_cycle.exists(check_beat_of(z)) && check_request_cycle[check_beat_of(z)] > offered))
+      fail($sformatf("%s: no WR_CHECK of the full write to absent line Z (%h), WR_DATA %0d cycles after the earlier beat, within %0d cycles, so Z took a reserved way",
+                     name, z, write_out - start, AROUND_WAIT));
+    else note("cycles from the WR_DATA of Z to its WR_CHECK", check_request_cycle[check_beat_of(z)] - write_out);
+    for (int k = 0; k < 2; k++) begin
+      read_status(first[k], status);
+      if (status == STATUS_RETRY)
+        fail($sformatf("%s: after a full write to absent line Z %0d cycles after the earlier beat, the read of A%0d (%h) issued again got RETRY",
+                       name, write_out - start, k, first[k]));
+    end
 
-    // every line resident
-    reads_from = cycle;
-    for (line = 0; line < SWEEP_LINES; line++) issue_read(others[line], EXPECT_DECODE);
-    wait_idle();
-    absent = 0;
-    for (line = 0; line < SWEEP_LINES; line++) begin
-      if (!(answer_cycle.exists(others[line]) && answer_cycle[others[line]] > reads_from)) begin
-        fail($sformatf("no response to the read of %h", others[line]));
-      end else if (answer_status[others[line]] == STATUS_RETRY) begin
-        if (absent++ < 4) fail($sformatf("after all %0d lines were filled, the read of %h, another codeword of line %0d (set %0d), got RETRY", SWEEP_LINES,
-                                         others[line], line, line % 256));
+    // both ways reserved again, ended by time
+    for (int k = 0; k < 2; k++) begin
+      slot_fill(later[k], $sformatf("set %0d, line B%0d", set, k), 0, ends[k], lead);
+      if (ends[k] < 0) return;
+    end
+    last = (ends[0] > ends[1]) ? ends[0] : ends[1];
+    wait_cycle(last + INSTALL_DELAY + RESERVATION_END + 1 + random_range(0, LATE_SPREAD));
+    offered = cycle;
+    full_writes('{z, w}, write_out);
+    if (write_out < 0) return;
+    note("cycles from the later second FILL beat of B0 and B1 to the offer of Z and W", offered - last);
+    name = $sformatf("set %0d, lines B0 and B1 filled for HOST misses whose reads were not issued again, second FILL beats in cycles %0d and %0d, full writes to absent lines Z and W offered %0d cycles after the later one",
+                     set, ends[0], ends[1], offered - last);
+    read_status(z, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of Z (%h) got RETRY, so a reservation had not ended", name, z));
+    read_status(w, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of W (%h) got RETRY, so a reservation had not ended", name, w));
+  endtask
+
+  // Line X is filled for a HOST miss whose read is not issued again, and line Y about ORDER_GAP_FIRST to
+  // ORDER_GAP_LAST cycles later for another. A full write to the absent line Z, offered after X's reservation
+  // has run out and written out while Y's still holds, must evict X, so Z and Y hit.
+  task automatic order_pair(input int set, input string what, input int x, input int y, input int z);
+    int status;
+    longint beat_x;
+    longint beat_y;
+    longint lead;
+    longint early;
+    longint latest;
+    longint at;
+    longint write_out;
+    string name;
+
+    slot_fill(x, $sformatf("set %0d, %s, line X", set, what), 0, beat_x, lead);
+    if (beat_x < 0) return;
+    wait_cycle(beat_x + random_range(ORDER_GAP_FIRST, ORDER_GAP_LAST) - lead);
+    slot_fill(y, $sformatf("set %0d, %s, line Y", set, what), 1, beat_y, lead);
+    if (beat_y < 0) return;
+    note("cycles between the second FILL beats of X and Y", beat_y - beat_x);
+
+    early = beat_x + INSTALL_DELAY + RESERVATION_END + 1;
+    latest = beat_y + RESERVATION_LIFE - ORDER_WRITE_OUT;
+    if (latest < early || cycle >= latest) begin
+      fail($sformatf("testbench: set %0d, %s, second FILL beats of X and Y %0d cycles apart leave no room for the write to Z", set, what, beat_y - beat_x));
+      return;
+    end
+    at = (cycle + 1 > early) ? cycle + 1 : early + random_range(0, ORDER_SPREAD);
+    if (at > latest) at = latest;
+    wait_cycle(at);
+    full_writes('{z}, write_out);
+    if (write_out < 0) return;
+    note("cycles from the offer of Z to its WR_DATA", write_out - at);
+    name = $sformatf("set %0d, %s: line X filled for a HOST miss whose read was not issued again, line Y filled %0d cycles later, full write to absent line Z offered %0d cycles after X's second FILL beat and written out %0d cycles after Y's",
+                     set, what, beat_y - beat_x, at - beat_x, write_out - beat_y);
+    if (write_out > beat_y + RESERVATION_LIFE) begin
+      fail($sformatf("testbench: %s", name));
+      return;
+    end
+    note("cycles from X's second FILL beat to the offer of Z", at - beat_x);
+    note("cycles from Y's second FILL beat to the WR_DATA of Z", write_out - beat_y);
+    read_status(y, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of Y (%h) got RETRY", name, y));
+    read_status(z, status);
+    if (status == STATUS_RETRY) fail($sformatf("%s: the read of Z (%h) got RETRY, expected a hit because X's reservation had ended", name, z));
+  endtask
+
+  // A full write to line P leaves it in a way of the empty set, so that X1 takes the other way and Y1 evicts P.
+  // Z is then P again, and with Y1 read before it, the least recently used way is Y1's. X2 therefore takes Y1's
+  // way and Y2 the way of X1, and the second pair is reserved in the opposite order.
+  task automatic order_set(int set);
+    int p;
+    longint write_out;
+    p = codeword(set, random_range(0, 7));
+    full_writes('{p}, write_out);
+    if (write_out < 0) return;
+    order_pair(set, "first order", codeword(set + 256, random_range(0, 7)), codeword(set + 512, random_range(0, 7)), p);
+    order_pair(set, "second order", codeword(set + 768, random_range(0, 7)), codeword(set + 1024, random_range(0, 7)), p);
+  endtask
+
+  // The workers are separate initial blocks rather than forks of one task, because Verilator can share the locals
+  // of a task between processes forked in a loop.
+  int sweep_sets_left [$];
+  int sweep_workers;
+  int sweep_finished;
+  bit sweep_ordered;
+
+  for (genvar worker = 0; worker < ((ORDER_WORKERS > HOLD_WORKERS) ? ORDER_WORKERS : HOLD_WORKERS); worker++) begin : sweep_worker
+    initial begin
+      int set;
+      forever begin
+        wait (worker < sweep_workers);
+        tick(random_range(0, WORKER_STAGGER));
+        while (sweep_sets_left.size() > 0) begin
+          set = sweep_sets_left.pop_front();
+          if (sweep_ordered) order_set(set);
+          else hold_set(set);
+        end
+        sweep_finished++;
+        wait (sweep_workers == 0);
       end
     end
-    if (absent > 0) fail($sformatf("%0d of %0d filled lines absent after the fills", absent, SWEEP_LINES));
+  end
 
-    // two new lines in each set
-    wait_cycle(last_beat + INSTALL_DELAY + RESERVATION_END + 1);
-    writes_from = cycle + 1;
-    for (line = 0; line < SWEEP_LINES; line++) offer(fresh[line], random_beat(), ALL_BYTES);
-    while (write_queue.size() > 0 || write_presented || writes_held > 0 || pulls.size() > 0 || beats.size() > 0) tick(1);
-    reads_from = cycle;
-    for (line = 0; line < SWEEP_LINES; line++) issue_read(fresh[line], EXPECT_DECODE);
-    for (line = 0; line < SWEEP_LINES; line++) issue_read(addresses[line], EXPECT_DECODE);
+  task automatic sweep_sets(bit ordered);
+    random_sets(sweep_sets_left);
+    sweep_ordered = ordered;
+    sweep_finished = 0;
+    sweep_workers = ordered ? ORDER_WORKERS : HOLD_WORKERS;
+    while (sweep_finished < sweep_workers) tick(1);
+    sweep_workers = 0;
     wait_idle();
-    absent = 0;
-    present = 0;
-    for (line = 0; line < SWEEP_LINES; line++) begin
-      if (!(answer_cycle.exists(fresh[line]) && answer_cycle[fresh[line]] > reads_from)
-          || !(answer_cycle.exists(addresses[line]) && answer_cycle[addresses[line]] > reads_from)) begin
-        fail($sformatf("no response to the reads of line %0d or %0d", line, line + SWEEP_LINES));
-        continue;
-      end
-      if (answer_status[fresh[line]] == STATUS_RETRY) begin
-        if (absent++ < 4) fail($sformatf("full writes to two absent lines of set %0d from cycle %0d: the read of new line %0d (%h) got RETRY", line % 256,
-                                         writes_from, line + SWEEP_LINES, fresh[line]));
-      end
-      if (answer_status[addresses[line]] != STATUS_RETRY) begin
-        if (present++ < 4) fail($sformatf("full writes to two absent lines of set %0d from cycle %0d, %0d cycles after the last second FILL beat: the read of old line %0d (%h), whose reservation ended %s, hit, expected RETRY",
-                                       line % 256, writes_from, writes_from - last_beat, line, addresses[line], again[line] ? string'("at its lookup") : string'("by time")));
-      end
-    end
-    if (absent > 0 || present > 0) fail($sformatf("%0d new lines absent and %0d old lines still present after two full writes in each set", absent, present));
-    kept = 0;
-    foreach (again[i]) kept += again[i];
-    $display("reservation_sweep: %0d lines filled, %0d of them with their reads issued again, and evicted by %0d full writes from cycle %0d", SWEEP_LINES,
-             kept, SWEEP_LINES, writes_from);
     retry_policy.delete();
+  endtask
+
+  task automatic test_reservation_sweep();
+    longint start;
+    start = cycle;
+    sweep_sets(0);
+    show_figures("reservation_sweep");
+    $display("reservation_sweep: 256 sets from cycle %0d to %0d", start, cycle);
+  endtask
+
+  task automatic test_reservation_order();
+    longint start;
+    start = cycle;
+    sweep_sets(1);
+    show_figures("reservation_order");
+    $display("reservation_order: 256 sets from cycle %0d to %0d", start, cycle);
   endtask
 
   // read back every written codeword, then flush and compare the dram image with the model
@@ -3838,6 +3942,7 @@ module revision_tb;
           "stream_grant": test_stream_grant();
           "reservation_expiry": test_reservation_expiry();
           "reservation_sweep": test_reservation_sweep();
+          "reservation_order": test_reservation_order();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
