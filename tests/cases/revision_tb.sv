@@ -3695,6 +3695,286 @@ module revision_tb;
     retry_policy.delete();
   endtask
 
+  // every line's own reservation place
+
+  // Both ways of every set are filled for HOST misses, two sets at a time with four different slice numbers
+  // (lines A and B of each set), while at most FILL_SLOTS fills of the run are in flight. While the four
+  // lines are reserved, each gets hits on its codewords of the other three slice numbers, which are also
+  // hits with the same slice numbers in the other set, and a full write to an absent line C of each set
+  // must go around the cache, so A must hit. That hit ends A's reservation, so a full write to line D must
+  // evict A while B is reserved, and B must hit. After a hit on D a full write to C's codeword must evict B.
+  // Every step ends within RELEASE_WINDOW cycles of the pair's first second FILL beat, so only the lookups
+  // can have ended the reservations. A and B are read once every pair of the round is done and must get
+  // RETRY. Each set has line P written before its misses in one of the two rounds, which installs its two
+  // ways in one order in one round and in the other order in the other.
+  localparam int RELEASE_WORKERS = 4;
+  localparam int RELEASE_PAIRS = 128;
+  localparam int RELEASE_WINDOW = 480;
+  localparam int RELEASE_FILL_WAIT = 2000;
+
+  int release_fills;
+  longint release_longest;
+  int release_spare [256];
+  bit release_early [256];
+  int release_absent [$];
+
+  // HOST misses on the codewords, each issued while fewer than FILL_SLOTS fills of the run are in flight
+  // and again while no RD_FILL follows its RETRY. Gives the cycle of each line's second FILL beat, or -1.
+  task automatic release_misses(input int addresses [4], output longint beats [4]);
+    int marks [4];
+    int attempts [4];
+    int state [4];
+    longint issued [4];
+    int address;
+    int line;
+    int left;
+    longint start;
+
+    foreach (addresses[i]) begin
+      line = line_of(addresses[i]);
+      marks[i] = fills_done.exists(line) ? fills_done[line] : 0;
+      attempts[i] = 0;
+      state[i] = 0;
+      issued[i] = -1;
+      beats[i] = -1;
+      retry_policy[addresses[i]] = RETRY_HOLD;
+    end
+    left = 4;
+    start = cycle;
+    while (left > 0 && cycle < start + RELEASE_FILL_WAIT) begin
+      foreach (addresses[i]) begin
+        address = addresses[i];
+        line = line_of(address);
+        if (state[i] == 0 && release_fills < FILL_SLOTS) begin
+          release_fills++;
+          state[i] = 1;
+          attempts[i] = 1;
+          issued[i] = cycle;
+          issue_read(address, EXPECT_DECODE);
+        end else if (state[i] == 1 && fills_done.exists(line) && fills_done[line] > marks[i]) begin
+          beats[i] = cycle;
+          state[i] = 2;
+        end else if (state[i] == 1 && answer_cycle.exists(address) && answer_cycle[address] > issued[i] && !fill_since(line, issued[i])) begin
+          if (answer_status[address] != STATUS_RETRY) begin
+            fail($sformatf("the read of %h on absent line %0d (set %0d) got status %0d, expected RETRY", address, line, line % 256,
+                           answer_status[address]));
+            state[i] = 2;
+          end else if (cycle > answer_cycle[address] + FILL_START_LIMIT) begin
+            if (attempts[i]++ >= RETRY_LIMIT) begin
+              fail($sformatf("%0d reads of %h got RETRY and none started a fill of line %0d", RETRY_LIMIT, address, line));
+              state[i] = 2;
+            end else begin
+              issued[i] = cycle;
+              issue_read(address, EXPECT_DECODE);
+            end
+          end
+        end
+        if (state[i] == 2) begin
+          release_fills--;
+          state[i] = 3;
+          left--;
+        end
+      end
+      if (left > 0) tick(1);
+    end
+    foreach (addresses[i]) begin
+      if (state[i] < 3) begin
+        fail($sformatf("no FILL beats of line %0d within %0d cycles of the misses of its pair", line_of(addresses[i]), RELEASE_FILL_WAIT));
+        if (state[i] == 1) release_fills--;
+      end
+    end
+  endtask
+
+  // Messages are built in a function at the failure, because Verilator keeps the strings of a waiting task
+  // in one place for all of its calls, and the pairs run side by side.
+  function automatic string release_name(int round, int sets [2], int slices [8], int step);
+    string written [2];
+    string steps [4];
+    steps = '{"hits on other codewords of the four lines", "line A after those hits and a full write to absent line C",
+              "lines B and D after A's hit and a full write to absent line D", "full writes to lines D and C"};
+    foreach (sets[p]) written[p] = (release_early[sets[p]] == (round == 0)) ? string'(" (P written first)") : string'("");
+    return $sformatf("round %0d, sets %0d%s and %0d%s, lines A and B reserved for slices %0d, %0d and %0d, %0d, %s", round, sets[0], written[0],
+                     sets[1], written[1], slices[0], slices[1], slices[2], slices[3], steps[step]);
+  endfunction
+
+  // HOST reads issued together, each of which must hit
+  task automatic release_hits(input int addresses [$], input int round, input int sets [2], input int slices [8], input int step);
+    longint issued;
+    int status;
+    issued = cycle;
+    foreach (addresses[i]) begin
+      retry_policy[addresses[i]] = RETRY_HOLD;
+      issue_read(addresses[i], EXPECT_DECODE);
+    end
+    foreach (addresses[i]) begin
+      await_answer(addresses[i], issued, status);
+      if (status < 0)
+        fail($sformatf("%s: no response to the read of %h within %0d cycles", release_name(round, sets, slices, step), addresses[i], ANSWER_WAIT));
+      else if (status == STATUS_RETRY)
+        fail($sformatf("%s: the read of %h (line %0d, set %0d, slice %0d) got RETRY, expected a hit", release_name(round, sets, slices, step),
+                       addresses[i], line_of(addresses[i]), line_of(addresses[i]) % 256, (addresses[i] - region_base) & 7));
+    end
+  endtask
+
+  task automatic release_pair(int round, int first_set, int second_set);
+    int sets [2];
+    int slices [8];
+    int a [2];
+    int b [2];
+    int c [2];
+    int d [2];
+    int lines [4];
+    int others [$];
+    int other;
+    int kept;
+    longint beats [4];
+    longint first_beat;
+    longint write_out;
+
+    sets = '{first_set, second_set};
+    foreach (slices[k]) slices[k] = k;
+    for (int k = 7; k > 0; k--) begin
+      other = random_range(0, k);
+      kept = slices[k];
+      slices[k] = slices[other];
+      slices[other] = kept;
+    end
+    foreach (sets[p]) begin
+      a[p] = codeword(sets[p], slices[2 * p]);
+      b[p] = codeword(sets[p] + 256, slices[2 * p + 1]);
+      c[p] = release_spare[sets[p]] + 8 * 256;
+      d[p] = release_spare[sets[p]];
+    end
+    lines = '{a[0], b[0], a[1], b[1]};
+    release_misses(lines, beats);
+    first_beat = beats[0];
+    foreach (beats[i]) begin
+      if (beats[i] < 0) return;
+      if (beats[i] < first_beat) first_beat = beats[i];
+    end
+
+    // hits on other codewords of the lines
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++) if (k != i) others.push_back(codeword(line_of(lines[i]), slices[k]));
+      others.push_back(codeword(line_of(lines[i]), slices[4 + random_range(0, 3)]));
+    end
+    for (int i = others.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      kept = others[i];
+      others[i] = others[other];
+      others[other] = kept;
+    end
+    release_hits(others, round, sets, slices, 0);
+
+    // both ways reserved, so C goes around
+    full_writes('{c[0], c[1]}, write_out);
+    if (write_out < 0) return;
+    release_hits('{a[0], a[1]}, round, sets, slices, 1);
+
+    // A free after its hit, B still reserved
+    full_writes('{d[0], d[1]}, write_out);
+    if (write_out < 0) return;
+    if (write_out > first_beat + RELEASE_WINDOW) begin
+      fail($sformatf("testbench: %s, WR_DATA of line D %0d cycles after the first second FILL beat", release_name(round, sets, slices, 3),
+                     write_out - first_beat));
+      return;
+    end
+    release_hits('{b[0], b[1], d[0], d[1]}, round, sets, slices, 2);
+
+    // B free after its hit
+    full_writes('{c[0], c[1]}, write_out);
+    if (write_out < 0) return;
+    if (write_out > first_beat + RELEASE_WINDOW) begin
+      fail($sformatf("testbench: %s, WR_DATA of line C again %0d cycles after the first second FILL beat", release_name(round, sets, slices, 3),
+                     write_out - first_beat));
+      return;
+    end
+    if (write_out - first_beat > release_longest) release_longest = write_out - first_beat;
+    foreach (sets[p]) begin
+      release_absent.push_back(a[p]);
+      release_absent.push_back(b[p]);
+    end
+  endtask
+
+  task automatic test_reservation_release();
+    int sets [256];
+    int other;
+    int kept;
+    int next;
+    int finished;
+    int present;
+    int address;
+    int written;
+    longint start;
+    longint reads_from;
+
+    foreach (sets[set]) begin
+      sets[set] = set;
+      release_spare[set] = codeword(set + 512, random_range(0, 7));
+      release_early[set] = random_range(0, 1);
+    end
+    release_fills = 0;
+    release_longest = 0;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) configure(REG_FLUSH, 0);
+      for (int i = 255; i > 0; i--) begin
+        other = random_range(0, i);
+        kept = sets[i];
+        sets[i] = sets[other];
+        sets[other] = kept;
+      end
+
+      // line P in about half of the sets
+      start = cycle;
+      written = 0;
+      for (int set = 0; set < 256; set++) begin
+        if (release_early[set] == (round == 0)) begin
+          offer(release_spare[set], random_beat(), ALL_BYTES);
+          written++;
+        end
+      end
+      wait_idle();
+
+      release_absent.delete();
+      next = 0;
+      finished = 0;
+      for (int w = 0; w < RELEASE_WORKERS; w++) begin
+        fork
+          begin
+            automatic int index;
+            while (next < RELEASE_PAIRS) begin
+              index = next++;
+              release_pair(round, sets[2 * index], sets[2 * index + 1]);
+            end
+            finished++;
+          end
+        join_none
+      end
+      while (finished < RELEASE_WORKERS) tick(1);
+
+      // A and B of every set absent
+      reads_from = cycle;
+      foreach (release_absent[i]) issue_read(release_absent[i], EXPECT_DECODE);
+      wait_idle();
+      present = 0;
+      foreach (release_absent[i]) begin
+        address = release_absent[i];
+        if (!(answer_cycle.exists(address) && answer_cycle[address] > reads_from)) begin
+          fail($sformatf("no response to the read of %h", address));
+        end else if (answer_status[address] != STATUS_RETRY) begin
+          if (present++ < 4)
+            fail($sformatf("round %0d, set %0d, line %s (%h, slice %0d) after its own hit and full writes to absent lines D and C: the read hit, expected RETRY",
+                           round, line_of(address) % 256, (line_of(address) < 256) ? string'("A") : string'("B"), address, (address - region_base) & 7));
+        end
+      end
+      if (present > 0) fail($sformatf("round %0d: %0d of %0d lines still present after their hits and two full writes in their sets", round, present,
+                                      release_absent.size()));
+      $display("reservation_release: round %0d, %0d sets with line P written first, %0d lines filled and released from cycle %0d, read again from cycle %0d, last full write of a pair at most %0d cycles after its first second FILL beat",
+               round, written, release_absent.size(), start, reads_from, release_longest);
+    end
+    retry_policy.delete();
+  endtask
+
   // read back every written codeword, then flush and compare the dram image with the model
 
   task automatic finish_run();
@@ -3838,6 +4118,7 @@ module revision_tb;
           "stream_grant": test_stream_grant();
           "reservation_expiry": test_reservation_expiry();
           "reservation_sweep": test_reservation_sweep();
+          "reservation_release": test_reservation_release();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
