@@ -953,8 +953,7 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
      - 1.15
    * - ``+test=reservation``
      - In each of seven cases, HOST misses fill a line A in each of eight
-       sets while a dirty line B holds the other way, so that their
-       reservations take all eight places. Other lookups on the sets and
+       sets while a dirty line B holds the other way. Other lookups on the sets and
        full writes to two absent lines C and D of each set, set by set or in
        consecutive cycles, come before the reads are issued again, one a
        cycle, within 480 cycles of the first second FILL beat (at a random
@@ -1008,14 +1007,60 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        this RTL (see Not covered).
      - 13,036
      - 0.47
+   * - ``+test=reservation_expiry``
+     - In eight sets, at random offsets within the 256-cycle period, a line A
+       is filled for a HOST miss whose read is never issued again, and a full
+       write makes A's way the least recently used. Full writes to two absent
+       lines B and C, the second taken out within 512 cycles of A's second
+       FILL beat, must leave A resident and evict B. Full writes to D and E
+       772 cycles or more after the beat must evict A. In alternate sets two
+       lines X and Y are reserved 170 to 300 cycles apart, and a full write
+       after X's 768 cycles but within Y's 512 must evict X and keep Y.
+     - 12,246
+     - 0.36
+   * - ``+test=reservation_sweep``
+     - In every set, lines A0 and A1 are filled for HOST misses, so both
+       ways are reserved, and reads of their other codewords must hit. A full
+       write to an absent line, taken out within 512 cycles of the earlier
+       second FILL beat, must go around the cache (a WR_CHECK of its check
+       beat within 100 cycles), and the reads of A0's and A1's own codewords
+       must then hit. Two more lines B0 and B1 then fill both ways and are
+       never read again, and full writes to two absent lines offered 772 to
+       804 cycles after the later second FILL beat must both hit.
+     - 30,779
+     - 1.52
+   * - ``+test=reservation_order``
+     - In every set, a full write puts a line P in one way, a HOST miss
+       fills X into the other (way 1), and a second miss fills Y 331 to 433
+       cycles later, evicting P. A full write to P offered 772 cycles or
+       more after X's second FILL beat and taken out within 512 cycles of
+       Y's must leave P and Y resident, so X was evicted. The second pair of
+       each set runs the other order (way 0 first).
+     - 31,744
+     - 1.64
+   * - ``+test=reservation_release``
+     - Both ways of every set are filled for HOST misses in two rounds, two
+       sets at a time with four different slice numbers, and each set has a
+       line written first in one round only, so its ways are installed in
+       opposite orders in the two rounds. While lines A and B of a set are
+       reserved, hits on the other codewords of the pair come first. A full
+       write to an absent line must then leave A resident, A's hit must end
+       its reservation so that the next full write evicts A and keeps B, and
+       B's hit must let a further full write evict B. Every A and B is read
+       at the end of its round and must get RETRY.
+     - 39,442
+     - 1.99
 
 Cycles and times are those of a Verilator build of the testbench at commit
 0cf45b9, one run at a time, with flow runs sharing the machine. About 7,000
 cycles of each run are the reset and the three barriers of the
-configuration. The nineteen runs of the extra bench take 10.7 s together.
-``read_stream`` fails on this RTL (see Not covered), so it runs outside the
-extra bench, in ``make open-runs``, and its cycles are those of the failing
-run. ``reservation`` also passes with seeds 1 to 20.
+configuration. The nineteen runs of the extra bench at commit 0cf45b9 took
+10.7 s together, and the eight runs added with the reservation table and the
+fills from their miss's row take 8.7 s more (commit 7556e28, the figures in
+the table).
+``read_stream`` and ``stream_grant`` fail on this RTL (see Not covered), so
+they run outside the extra bench, in ``make open-runs``, and their cycles are
+those of the failing runs. ``reservation`` also passes with seeds 1 to 20.
 
 The tag macro's write data is chosen ahead of the cache controller's
 decision (``check_cache.sv``, ``tag_write_entry``), since the decision's cone
@@ -1204,6 +1249,25 @@ figures, the ``make rates`` figures and the cycles of the failing
 macro's write data ahead of the cache controller's decision passed it with
 99.38% of lines (1,913 of 1,925), 98.80% of branches (824 of 834), 29 of 30
 mutants and 19 of 20, the same survivors, and the same bench figures.
+
+At commit 7556e28, with the reservation places by line, the fills from their
+miss's row and the controller's turns, the same run with ``-j 7`` passed with
+99.49% of lines (1,944 of 1,954), 98.93% of branches (829 of 838), 29 of 30
+mutants over all modules and 19 of 20 in control logic. The survivors are
+``cand_victim_way`` (drawn as 24) and 90, both in the table below. The
+bench figures are those above except the random-write interval of
+``+test=write``, 3.98 cycles against 3.96, and the interval of partial
+writes with slices missing in ``+test=workload``, 12.30 cycles against
+12.24, which the controller's new turns move. The draws of the same run at
+376bb74 and 97bae91 left survivors in single places of the reservation table (a place
+never held, never ending by time, ended by the lookup of another codeword
+or set, or given the slice of the other way) and one in the slice write's
+idle turn (``turn <= OP_RQ`` with a bit inverted). ``reservation_sweep``,
+``reservation_order`` and ``reservation_release`` were written for the
+first four and were seen to fail on copies of the RTL with each of them
+applied to two lines each. The turn mutant was not drawn at 7556e28. It
+changes only which of the waiting operations the controller takes first
+after the slice write's idle turn, and no run was written for it.
 
 .. list-table::
    :header-rows: 1
@@ -1520,9 +1584,23 @@ its RETRY. In ``stream_grant`` the testbench returns the OLD beat ahead of the
 queued hits, so the hits are not one a cycle throughout, and the run does not
 show the wait for the whole stream.
 
-``reservation`` and ``reservation_spill`` do not test the end of a
-reservation by time, at a barrier or FLUSH, or that a fill started by a
-residency request reserves no line. ``fill_fetch`` fails on the RTL before
+No run tests the end of a reservation at a barrier or FLUSH, or that a fill
+started by a residency request reserves no line. ``reservation_expiry`` checks
+that a reservation holds for 512 cycles after the second FILL beat and has
+ended 772 cycles after it, so an end anywhere between the two passes. The
+phase of the 256-cycle count is not seen at the pins, so the spread of
+installs over it is random, not measured. ``reservation_sweep`` and
+``reservation_order`` put every one of the 512 lines through a victim choice
+while it is reserved and after its reservation has ended by time, so that a
+fault in one line's place is seen whichever line it is. They show an eviction
+by the hits of the two other lines of a 2-way set, and do not read the
+evicted line, whose miss would start new fills. ``reservation_release``
+does the same for the end by lookup, and reads A and B only at the end of
+each round, so a line kept by mistake could be evicted by the refill of
+another line's RETRY before its read. Verilator keeps one copy of a waiting
+task's string locals for all its calls, so the failure lines of
+``reservation`` and ``reservation_expiry``, whose cases run in parallel, can
+name the wrong set. ``fill_fetch`` fails on the RTL before
 its mend through its bounds, not through a lasting stop: in this testbench
 the engine recovers when the reads are issued again, and the mix hangs only
 with seeds 36 and 68 of 1 to 100.

@@ -572,6 +572,24 @@ means that the stage did not produce the figure.
      - 0 edges, 1,448,047 um of wire
      - \-
      - 120,025 cells after synthesis
+   * - 62
+     - 376bb74, base, ``make finish``, stopped in the placement's repair
+     - placement repair
+     - \-
+     - \-
+     - \-
+     - 3.63% (global placement's estimate)
+     - \-
+     - 142,650 cells after synthesis, 66.6% utilization
+   * - 63
+     - 97bae91, base, ``make finish``
+     - placement repair, running
+     - \-
+     - \-
+     - \-
+     - 3.61% (global placement's estimate)
+     - \-
+     - 142,364 cells after synthesis, 66.0% utilization
 
 Records:
 
@@ -641,3 +659,5 @@ Records:
   ``run56.rst``.
 - Runs 59 to 61, the timing changes of the mended RTL, run 59 routed:
   ``run59.rst``.
+- Runs 62 and 63, the reservation places by line and the fills from their
+  miss's row, from synthesis: ``run62.rst``.

@@ -30,7 +30,7 @@ with the RTL of that commit. The layout figures below are release 1.2's.
 `make finish` on this commit builds the revised RTL. `signoff` has not been
 run on a layout of the revised RTL.
 
-The RTL also mends seven faults of the revision, each with a run of the
+The RTL also mends eight faults of the revision, each with a run of the
 revision testbench that failed before the mend (`doc/verification.rst`):
 
 - a residency grant made from a line-state evaluation older than a slice
@@ -45,20 +45,21 @@ revision testbench that failed before the mend (`doc/verification.rst`):
   cycle, now bounded by holding back WR_DATA requests (`readback_pulls`);
 - a fill slot held as its line's reservation; a reservation now has a place
   for each of the 512 lines, so a slot is free at every install (`slot_free`,
-  `reservation`);
+  `reservation`, `reservation_spill`, `reservation_expiry`,
+  `reservation_sweep`);
 - a residency request that found every fill slot taken and was taken again
   in every idle cycle, so that the fills holding the slots never fetched
-  their line state and the cache hung;
+  their line state and the cache hung (`fill_fetch`);
 - a HOST miss lost in the cycle in which the controller creates a slot
   (`miss_sweep`);
 - lookups in every cycle keeping the cache controller off the tag macro
   (`read_stream`). This one is mended only in part. A lookup whose set is in
   the line-state buffer leaves the macro to the controller, and a HOST miss
   keeps the row it read in its fill slot, so that its fill starts with no tag
-  access. Residency requests and slice writes whose set is not in the buffer
+  access (`stream_fills`). Residency requests and slice writes whose set is not in the buffer
   still wait for a cycle that the lookups leave free, because the
-  single-port macro serves one lookup a cycle. `read_stream` fails on this
-  RTL and stays a listed miss, `tag_macro_progress` in `signoff/pending`,
+  single-port macro serves one lookup a cycle. `read_stream` and
+  `stream_grant` fail on this RTL and stay a listed miss, `tag_macro_progress` in `signoff/pending`,
   run by `make open-runs`.
 
 Run 55 took the RTL before these mends through the `eco` stage, 76 ps short
@@ -75,9 +76,16 @@ a register, five select registers of wide multiplexers get copies, and the
 tag macro's write data is chosen ahead of the cache controller's decision
 (checked by `make tag-write-check`). Run 59 (51d9f62) closed its placement
 (+0.04 ps from -645.7) and read -26.9 ps after global routing, at the tag
-macro's write data that run 61 changes. Its detailed route left 49,544 violations after the first pass (run 55: 47,555) and was in its second pass at the end of the session, so the extracted reading of run 59 was not taken. Run 61 (a71c74d), the RTL
-of this commit, started its placement repair at -468.9 ps with the tag paths
-gone. It closed its placement at +0.08 ps, read -11.3 ps after the tree's repair, and ended global routing with no overflow, 1,448,047 um of wire and +13.1 ps on the repair's own estimate (from -102.4 ps on 599 endpoints). Run 61 was not routed in detail; its clock-tree stage is stamped, so `make finish` on a copy of variant `r61` goes on from there.
+macro's write data that run 61 changes. Its detailed route left 49,544 violations after the first pass (run 55: 47,555) and was stopped in its second pass, so the extracted reading of run 59 was not taken. Run 61 (a71c74d) started its placement repair at -468.9 ps with the tag paths
+gone. It closed its placement at +0.08 ps, read -11.3 ps after the tree's repair, and ended global routing with no overflow, 1,448,047 um of wire and +13.1 ps on the repair's own estimate (from -102.4 ps on 599 endpoints). Run 61 was not routed in detail, and the mends above replaced its RTL.
+
+Runs 62 and 63 (`runs/run62.rst`) take the RTL with the reservation places
+by line and the fills from their miss's row from synthesis. The new places
+and rows raise the cells to 142,364 and the utilization at the floorplan to
+66.0%, and the global placement's congestion estimate to 1.7 times run 61's.
+Run 63 (97bae91, the RTL of this commit) was in its placement's repair when
+this commit was made, so nothing after global placement has been seen on
+this RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
@@ -116,7 +124,7 @@ and `make signoff` give it again.
 | Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 376bb74 |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 376bb74 |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 120,025 cells after synthesis of the revised RTL at 16 entries, 24,812 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 61, runs 20 and 1 |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 142,364 cells after synthesis of the revised RTL at 16 entries, 47,151 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 63, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
 | Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
@@ -127,7 +135,7 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 58.6% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 11,760 fanout buffers (57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of a71c74d; run 55 |
+| Starting utilization of a 1.5:1 outline | 54% | 66.0% at the floorplan with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 14,142 fanout buffers (58.6% before the reservation places by line, run 61; 57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 63; runs 61 and 55 |
 
 The coverage check gives 99.38% of lines and 98.80% of branches, and the
 mutant check catches 29 of 30 mutants and 19 of 20 in control logic, with
@@ -141,10 +149,11 @@ The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
 which 11,892.7 um2 are standard cells and 13,487.3 um2 macros. The revision
 of the write path and the check-line cache (from 8149d30) doubles the pending
 table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
-gives 120,025 cells after synthesis and 28,364.7 um2, of which 14,877.4 um2
-are standard cells (run 61, commit a71c74d, with the mends and the timing
-copies). That is 24,812 cells and 2,984.8 um2 more. The floorplan removes the
-11,760 fanout buffers that ABC inserts, since their trees are built without
+gives 142,364 cells after synthesis and 31,097.5 um2, of which 17,610.2 um2
+are standard cells (run 63, commit 97bae91, with the mends, the timing copies,
+a reservation place for each of the 512 lines and a row in each fill slot).
+That is 47,151 cells and 5,717.6 um2 more. The floorplan removes the 14,142
+fanout buffers that ABC inserts, since their trees are built without
 positions.
 
 ## Closed and open
