@@ -63,7 +63,8 @@ Run 63 is the RTL of 97bae91.
      - 142,364 cells, 31,100 um2 with macros, 18,912 flip-flops
    * - Floorplan
      - 3 min
-     - 14,142 ABC buffers removed, utilization 66.0% (19,369 um2 of cells)
+     - 14,142 ABC buffers removed, utilization 66.0% in the floorplan's report
+       (19,369 um2 of cells), 64.1% by the floorplan check (CI of 7556e28)
    * - Global placement
      - 4 min
      - routing overflow estimate 327.1, 5,731 tiles (3.61%)
@@ -71,7 +72,7 @@ Run 63 is the RTL of 97bae91.
      - \-
      - running in ``repair_design`` when this record was written
 
-The utilization is 12 points over the specification's 54% in the fixed
+The utilization is 10 points over the specification's 54% in the fixed
 outline, and the congestion estimate of the global placement is 1.7 times
 run 61's. Whether the detailed route converges at this density was not
 seen. The ``floorplan_utilization`` row of ``signoff/pending`` gives the

@@ -82,7 +82,7 @@ gone. It closed its placement at +0.08 ps, read -11.3 ps after the tree's repair
 Runs 62 and 63 (`runs/run62.rst`) take the RTL with the reservation places
 by line and the fills from their miss's row from synthesis. The new places
 and rows raise the cells to 142,364 and the utilization at the floorplan to
-66.0%, and the global placement's congestion estimate to 1.7 times run 61's.
+64.1% by the floorplan check (66.0% in the floorplan's own report), and the global placement's congestion estimate to 1.7 times run 61's.
 Run 63 (97bae91, the RTL of this commit) was in its placement's repair when
 this commit was made, so nothing after global placement has been seen on
 this RTL.
@@ -135,13 +135,13 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 66.0% at the floorplan with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 14,142 fanout buffers (58.6% before the reservation places by line, run 61; 57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | run 63; runs 61 and 55 |
+| Starting utilization of a 1.5:1 outline | 54% | 64.1% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 14,142 fanout buffers (66.0% in the floorplan's own report; 58.6% by the check before the reservation places by line, CI of a71c74d; 57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of 7556e28; run 63; run 55 |
 
-The coverage check gives 99.38% of lines and 98.80% of branches, and the
+The coverage check gives 99.49% of lines and 98.93% of branches, and the
 mutant check catches 29 of 30 mutants and 19 of 20 in control logic, with
 the testbench and the revised write path's own testbench
-(`tests/cases/revision_tb.sv`) at commit a71c74d (`doc/verification.rst`
-lists the survivors). The testbench alone catches 28 of 30 and 18 of 20 there.
+(`tests/cases/revision_tb.sv`) at commit 7556e28 (`doc/verification.rst`
+lists the survivors). The testbench alone catches 26 of 30 and 11 of 20 there.
 CI runs both on every landing.
 
 The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
@@ -244,7 +244,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 2,017 s on a clean clone of a71c74d at 8 threads, with two flow runs beside it.
+`make finish` and `make signoff` only. `.ci/run` took 3,521 s on a clean clone of 7556e28 at 8 threads, with a flow run and a function sign-off run beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
