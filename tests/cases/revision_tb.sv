@@ -2172,8 +2172,9 @@ module revision_tb;
 
   // reservation of a filled line
 
-  // In each of eight sets, a HOST miss fills line A while line B holds the other way. The reads are issued again only after lookups of other codewords on the sets
-  // and full writes to two absent lines C and D of each set, each of which needs a victim. A must still hit, and
+  // In each of eight sets, a HOST miss fills line A while line B holds the other way. The reads are issued
+  // again only after lookups of other codewords on the sets and full writes to two absent lines C and D of
+  // each set, each of which needs a victim. A must still hit, and
   // a read of C just after it must miss. Once the read has looked A up, full writes to two more absent lines F
   // and G must leave A absent. The bits of `lookups` select the other lookups: hits on the other codewords of A,
   // hits on B, HOST reads outside the region at the offsets of the set, PLAIN reads of the codewords of A, a
