@@ -68,9 +68,24 @@ Run 63 is the RTL of 97bae91.
    * - Global placement
      - 4 min
      - routing overflow estimate 327.1, 5,731 tiles (3.61%)
-   * - Placement repair
+   * - Placement repair, ``repair_design``
+     - 84 min
+     - 116 slew violations, 236 buffers inserted
+   * - Placement repair, setup
      - \-
-     - running in ``repair_design`` when this record was written
+     - from -728.2 ps on 3,016 endpoints (TNS -214.8 ns), at
+       ``u_cache.slot_row[7][0]``; -564.7 ps after 184 passes, then at
+       ``u_cache.g_row[4].row_ram.u_macro/wd_in[66]``, still running when
+       this record was written
+
+The worst endpoints are new. A fill slot's row takes the tag macro's write
+data in the cycle of every tag write to its set, and on an install that data
+comes from the tag macro's output through the install's row (``fill_base``,
+now with the committed ways applied) into 512 flip-flops. The check rows'
+write data takes the same install row's valid bits to choose between old and
+filled slices. Run 61 started its setup repair at -468.9 ps with neither
+path among its worst. The paths were not read in an STA session, and no
+change was tried.
 
 The utilization is 10 points over the specification's 54% in the fixed
 outline, and the congestion estimate of the global placement is 1.7 times

@@ -83,9 +83,11 @@ Runs 62 and 63 (`runs/run62.rst`) take the RTL with the reservation places
 by line and the fills from their miss's row from synthesis. The new places
 and rows raise the cells to 142,364 and the utilization at the floorplan to
 64.1% by the floorplan check (66.0% in the floorplan's own report), and the global placement's congestion estimate to 1.7 times run 61's.
-Run 63 (97bae91, the RTL of this commit) was in its placement's repair when
-this commit was made, so nothing after global placement has been seen on
-this RTL.
+Run 63 (97bae91, the RTL of this commit) started its placement's setup
+repair at -728.2 ps on 3,016 endpoints, at the fill slots' copies of the tag
+macro's write data and the check rows' write data on an install, and was
+still in that repair when this commit was made, so nothing after placement
+has been seen on this RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
