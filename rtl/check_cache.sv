@@ -183,6 +183,9 @@ module check_cache (
   logic [63:0]  slot_row [SLOTS];
   logic         slot_row_valid [SLOTS];
   logic         slot_commit_pending [SLOTS];
+  logic         tag_written;
+  logic [7:0]   tag_written_set;
+  logic [63:0]  tag_written_row;
 
   logic [1:0]   reserved_age [256][2];
   logic [1:0]   reserved_ways [256];
@@ -225,14 +228,26 @@ module check_cache (
   // a row read from the tag macro, with the ways of committed fills as they will be once written. a commit
   // reaches the macro with the next tag write to its set, which for a fill taken without its line state is
   // often its own install.
+  // the override is decided from registers first, so the row passes a single mux
   function automatic logic [63:0] with_commits(input logic [63:0] row, input logic [7:0] set);
     logic [63:0] result;
-    result = row;
+    logic [1:0]  take;
+    logic [15:0] tag [2];
+    take = 2'b00;
+    tag[0] = '0;
+    tag[1] = '0;
     for (int i = 0; i < SLOTS; i++) begin
       for (int w = 0; w < 2; w++) begin
         if (slot_commit_pending[i] && slot_way[i] == w[0] && slot_line[i][7:0] == set) begin
-          result[32*w +: 32] = {16'd0, slot_line[i][23:8]};
+          take[w] = 1'b1;
+          tag[w] = slot_line[i][23:8];
         end
+      end
+    end
+    result = row;
+    for (int w = 0; w < 2; w++) begin
+      if (take[w]) begin
+        result[32*w +: 32] = {16'd0, tag[w]};
       end
     end
     return result;
@@ -721,7 +736,7 @@ module check_cache (
     end
     eval_row = line_state_row[eval_entry];
     if (!eval_found && op_kind == OP_FILL) begin
-      eval_row = with_commits(slot_row[op_slot], eval_set);
+      eval_row = with_commits((tag_written && tag_written_set == eval_set) ? tag_written_row : slot_row[op_slot], eval_set);
     end
     for (int w = 0; w < 2; w++) begin
       eval_way_tag[w] = eval_row[32*w +: 16];
@@ -1908,6 +1923,16 @@ module check_cache (
 
   // fill slots
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_written <= 1'b0;
+    end else begin
+      tag_written <= tag_enable & tag_write;
+    end
+    tag_written_set <= tag_addr;
+    tag_written_row <= tag_wdata;
+  end
+
   logic         cq_load;
   logic         cq_pick_fill;
   logic [2:0]   cq_fill_index;
@@ -1921,10 +1946,13 @@ module check_cache (
         slot_commit_pending[i] <= 1'b0;
       end else begin
         // the row that a host miss read stands for its set's line state while every tag write to the set
-        // is applied to it
+        // is applied to it. the row is copied a cycle after the write, from registers, and the evaluation
+        // takes the written row itself in that cycle.
         if (tag_enable && tag_write && tag_addr == slot_line[i][7:0]) begin
-          slot_row[i] <= tag_wdata;
           slot_commit_pending[i] <= 1'b0;
+        end
+        if (tag_written && tag_written_set == slot_line[i][7:0]) begin
+          slot_row[i] <= tag_written_row;
         end
         if (s4_valid && s4_host && !(|s4_hit) && s4_row_kept && !(tag_enable && tag_write && tag_addr == s4_line[7:0])
             && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
