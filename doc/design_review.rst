@@ -50,8 +50,8 @@ Review of the plan
        writes leave no victim for a third.
      - High
      - A filled line is reserved until the read that missed has looked it up,
-       or for 512 cycles. A fill with no victim waits, and new entries on its
-       set wait behind it.
+       or for 513 to 768 cycles. A fill with no victim waits, and new entries
+       on its set wait behind it.
      - ``test=cache``, five lines in one set and two held lines with a third,
        and the progress property of the protocol models
    * - 4

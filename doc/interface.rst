@@ -433,7 +433,9 @@ and closed from then on. The
 entry of a full write, or of a write outside the region, is closed from the
 start. A write is inside the engine from the cycle in which it is taken until
 its WR_DATA is taken. The cache takes the check slice of an encoded codeword
-before its WR_DATA is requested.
+before its WR_DATA is requested. While a HOST beat comes in every cycle, a
+partial write may make no request and a write's check slice may not enter the
+cache; each goes on once a cycle without a HOST beat comes.
 
 Besides resets and barriers, ``fe_wr_ready`` is low in the cycle after a
 write is taken that may have to wait for one of these, and stays low until
@@ -451,7 +453,7 @@ the write has moved on:
 * the write is full or outside the region, and read-back data of a closed
   entry enters the encoder in its cycle
 * the queue of encoded slices is nearly full, because the cache waits for
-  room in its victim buffer
+  room in its victim buffer or for a free tag cycle
 
 Memory requests and pulls
 -------------------------
