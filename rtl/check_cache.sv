@@ -1954,17 +1954,24 @@ module check_cache (
         if (tag_written && tag_written_set == slot_line[i][7:0]) begin
           slot_row[i] <= tag_written_row;
         end
-        if (s4_valid && s4_host && !(|s4_hit) && s4_row_kept && !(tag_enable && tag_write && tag_addr == s4_line[7:0])
+        // the rows are loaded on conditions known from registers, and only the valid flags wait for this
+        // cycle's tag write and the controller. a row loaded in a tag write's cycle is replaced by the
+        // written row in the next.
+        if (s4_valid && s4_host && !(|s4_hit) && s4_row_kept
             && (slot_state[i] == SLOT_NEW || slot_state[i] == SLOT_WAITV) && slot_line[i] == s4_line) begin
           slot_row[i] <= s4_row;
-          slot_row_valid[i] <= 1'b1;
+          if (!(tag_enable && tag_write && tag_addr == s4_line[7:0])) begin
+            slot_row_valid[i] <= 1'b1;
+          end
+        end
+        if (lookup_want && slot_free_index == 3'(i)) begin
+          slot_row[i] <= s4_row;
         end
         if (lookup_create && slot_free_index == 3'(i)) begin
           slot_state[i] <= SLOT_NEW;
           slot_line[i] <= s4_line;
           slot_slice[i] <= s4_slice;
           slot_host[i] <= 1'b1;
-          slot_row[i] <= s4_row;
           slot_row_valid[i] <= s4_row_kept & ~(tag_enable & tag_write & (tag_addr == s4_line[7:0]));
           slot_commit_pending[i] <= 1'b0;
         end
