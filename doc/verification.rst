@@ -1050,6 +1050,19 @@ run at 200,000 cycles, and the last line is ``BENCH PASS`` or ``BENCH FAIL``.
        at the end of its round and must get RETRY.
      - 39,442
      - 1.99
+   * - ``+test=lsb_writeback``
+     - After a FLUSH, the eight codewords of lines 150 to 199, 1322 (set 42)
+       and 1618 (set 82) are written in full, and codeword 0 of line 1618
+       once more. HOST beats come one a cycle from cycle -20 to 60, hits on
+       lines 150 to 199 apart from a hit on line 1322 in cycle 2, a miss on
+       the absent line 890 (set 122) in cycle 7 and no beat in cycle 11. A
+       partial write (bytes 8 to 23) to the absent line 810 of set 42 must
+       be taken in cycle 0 and a full write to line 1618 in cycle 6. Line
+       810 must have its RD_FILL before line 890, which must have its
+       RD_FILL within 64 cycles of its RETRY. After a FLUSH the DRAM image
+       must match, the check slices of line 1618 included.
+     - 16,140
+     - 0.94
 
 Cycles and times are those of a Verilator build of the testbench at commit
 0cf45b9, one run at a time, with flow runs sharing the machine. About 7,000
@@ -1057,7 +1070,8 @@ cycles of each run are the reset and the three barriers of the
 configuration. The nineteen runs of the extra bench at commit 0cf45b9 took
 10.7 s together, and the eight runs added with the reservation table and the
 fills from their miss's row take 8.7 s more (commit 7556e28, the figures in
-the table).
+the table). The figures of ``lsb_writeback`` are those of the commit that adds
+it.
 ``read_stream`` and ``stream_grant`` fail on this RTL (see Not covered), so
 they run outside the extra bench, in ``make open-runs``, and their cycles are
 those of the failing runs. ``reservation`` also passes with seeds 1 to 20.
@@ -1070,7 +1084,7 @@ with ``TAG_WRITE_CHECK``, the testbench checks in every cycle that writes a
 line-state row to the tag macro that the row is the one the decision names.
 The check reads the cache's signals by their hierarchical names, so it stays
 out of the extra bench, which the sign-off command's mutant check builds on a
-flattened netlist; ``make tag-write-check`` runs it on eight tests. On the
+flattened netlist; ``make tag-write-check`` runs it on nine tests. On the
 RTL that brought the change, those runs wrote 60,750 rows, 93 of
 them by the controller, every one in its drain (``C_DRAINWB``); none of the
 runs makes the controller write a row in ``C_LSB``, so that case of
@@ -1121,8 +1135,9 @@ Every check was seen to fail on a scratch copy of the RTL with one fault,
 on the RTL of commits 8463ffb and 20771ea, and the first nine faults also on
 that of f8ad662. The copies were not kept. The seven faults after the first
 ones are those of the RTL of aaa90ee, on which their runs were seen to fail at
-seed 1, and the last three those of the RTL of 9e34959, on which their runs
-were seen to fail (``fill_fetch`` at seeds 1 and 36).
+seed 1, and the three after them those of the RTL of 9e34959, on which their
+runs were seen to fail (``fill_fetch`` at seeds 1 and 36). The last fault is
+that of the RTL of a42abc5, on which ``lsb_writeback`` was seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -1215,6 +1230,19 @@ were seen to fail (``fill_fetch`` at seeds 1 and 36).
      - ``stream_fills``
      - No RD_FILL within 64 cycles for 6 of 8 misses, none at all for the
        last six during the stream
+   * - A line-state write-back in the cycle after the controller takes a
+       fill writes the other buffer entry's row to the tag macro
+     - ``lsb_writeback``
+     - A WR_CHECK of line 1362 (set 82), which was never written, and after
+       the FLUSH 8 codewords of line 1618 whose check slices in DRAM do not
+       encode their data
+
+``lsb_writeback`` reaches its fault only with the cycles as given. On the
+RTL of a42abc5 the run passes with the gap anywhere else from cycle 8 to 20
+or with no gap, with the miss outside cycles 6 and 7, or with the full write
+outside cycles 4 to 7. Its own checks see a take in another cycle and the two
+fills in the other order, but not every change in the engine's timing, so a
+later RTL can pass the run without reaching the case.
 
 The ``reservation`` run was also seen to fail on scratch copies of the RTL
 of dd2799a, not kept, with each of three faults in ``check_cache``. With no

@@ -1052,6 +1052,14 @@ module check_cache (
   logic         drain_ready;
   logic         others_waiting;
   logic         wb_go;
+  logic         lsb_row_known;
+  logic         lsb_write_back;
+
+  // in C_LSB the operation is evaluated without a tag access when its set is in the buffer, or when
+  // it is a fill whose slot keeps the row that its miss read; else a dirty fetch_target is written
+  // back first. The tag write data below is chosen from the same signal.
+  assign lsb_row_known = eval_found | (op_kind == OP_FILL & slot_row_valid[op_slot]);
+  assign lsb_write_back = ~lsb_row_known & line_state_valid[fetch_target] & line_state_dirty[fetch_target];
 
   assign fetch_open = ~fetch_capture & (tag_free | (lookup_tag & (lk2_line[7:0] == fetch_next))) & ~line_state_dirty[ahead_target]
                       & ~fetch_kept;
@@ -1172,9 +1180,9 @@ module check_cache (
       end
 
       C_LSB: begin
-        if (eval_found || (op_kind == OP_FILL && slot_row_valid[op_slot])) begin
+        if (lsb_row_known) begin
           ctl_next = C_EVAL;
-        end else if (line_state_valid[fetch_target] && line_state_dirty[fetch_target]) begin
+        end else if (lsb_write_back) begin
           if (tag_free) begin
             ctl_tag_write = 1'b1;
             ctl_tag_addr = line_state_set[fetch_target];
@@ -2254,17 +2262,18 @@ module check_cache (
 
   // The tag macro's write data does not wait for the controller's decision, whose cone reaches
   // back through the row owners to the fill and merge registers. A line-state row is written by
-  // the controller only in C_LSB, from fetch_target while that entry is dirty and the set not
-  // found, and in C_DRAINWB, from entry 0 while it is dirty and else from entry 1; the buffer's
-  // own write-back (wb_go) takes wb_entry in a free tag cycle that the controller leaves. In those
-  // two cases of C_LSB and C_DRAINWB the controller takes every free tag cycle, so wb_go cannot
-  // come, and tag_write_entry names the row of every write that is not the walk's or a fill's.
+  // the controller only in C_LSB, from fetch_target where lsb_write_back holds, and in C_DRAINWB,
+  // from entry 0 while it is dirty and else from entry 1; the buffer's own write-back (wb_go) takes
+  // wb_entry in every free tag cycle that the controller leaves, in any state, C_LSB included
+  // where the row is known without a tag access. In the two cases of C_LSB and C_DRAINWB above the
+  // controller takes every free tag cycle, so wb_go cannot come, and tag_write_entry names the row
+  // of every write that is not the walk's or a fill's.
   logic tag_write_entry;
 
   always_comb begin
     if (ctl_state == C_DRAINWB) begin
       tag_write_entry = ~(line_state_valid[0] & line_state_dirty[0]);
-    end else if (ctl_state == C_LSB && !eval_found && line_state_valid[fetch_target] && line_state_dirty[fetch_target]) begin
+    end else if (ctl_state == C_LSB && lsb_write_back) begin
       tag_write_entry = fetch_target;
     end else begin
       tag_write_entry = wb_entry;

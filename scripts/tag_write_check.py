@@ -19,7 +19,7 @@ import open_runs  # noqa: E402
 ROOT = open_runs.ROOT
 RUN_SECONDS = 300
 TESTS = ["flush", "scatter", "grant_evict", "slice_place", "slice_place_mix", "slot_free", "miss_sweep",
-         "reservation"]
+         "reservation", "lsb_writeback"]
 MESSAGE = "tag macro write of set"
 # the default choice of tag_write_entry, and its inversion for the bad input
 GOOD = "      tag_write_entry = wb_entry;\n    end"

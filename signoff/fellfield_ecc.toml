@@ -85,4 +85,4 @@ reason = "scan_out is read only in shift mode, where ck_shift clocks both domain
 [[extra_bench]]
 top = "revision_tb"
 files = ["tb/rs_code_pkg.sv", "tests/cases/revision_tb.sv"]
-plusargs = ["+test=open_full", "+test=outside_partial", "+test=closed_entry", "+test=reuse", "+test=uncorrectable", "+test=flush", "+test=scatter", "+test=grant_evict", "+test=entry_sweep", "+test=hazard_release", "+test=flush_resident", "+test=grant_clean", "+test=slice_place", "+test=slice_place_mix", "+test=set_pairs", "+test=readback_pulls", "+test=slot_free", "+test=miss_sweep", "+test=reservation", "+test=fill_fetch +seed=36", "+test=reservation_spill", "+test=stream_fills", "+test=reservation_expiry", "+test=reservation_sweep", "+test=reservation_order", "+test=reservation_release"]
+plusargs = ["+test=open_full", "+test=outside_partial", "+test=closed_entry", "+test=reuse", "+test=uncorrectable", "+test=flush", "+test=scatter", "+test=grant_evict", "+test=entry_sweep", "+test=hazard_release", "+test=flush_resident", "+test=grant_clean", "+test=slice_place", "+test=slice_place_mix", "+test=set_pairs", "+test=readback_pulls", "+test=slot_free", "+test=miss_sweep", "+test=reservation", "+test=fill_fetch +seed=36", "+test=reservation_spill", "+test=stream_fills", "+test=reservation_expiry", "+test=reservation_sweep", "+test=reservation_order", "+test=reservation_release", "+test=lsb_writeback"]

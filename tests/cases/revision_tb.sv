@@ -4079,6 +4079,88 @@ module revision_tb;
     retry_policy.delete();
   endtask
 
+  // line-state write-back beside a fetch
+
+  // After a FLUSH, the eight codewords of lines 150 to 199, 1322 (set 42) and 1618 (set 82) are written in
+  // full, and codeword 0 of line 1618 once more. HOST beats come one a cycle from cycle -20 to 60, hits on
+  // lines 150 to 199 apart from a hit on line 1322 in cycle 2, a miss on the absent line 890 (set 122) in
+  // cycle 7 and no beat in cycle 11. A partial write to the absent line 810 of set 42 is taken in cycle 0
+  // and a full write to line 1618 in cycle 6. After a FLUSH every slice of line 1618 must be in DRAM.
+  localparam int WRITEBACK_HIT_FIRST = 150;
+  localparam int WRITEBACK_HIT_LINES = 50;
+  localparam int WRITEBACK_SET_LINE = 1322;
+  localparam int WRITEBACK_DIRTY_LINE = 1618;
+  localparam int WRITEBACK_PARTIAL_LINE = 810;
+  localparam int WRITEBACK_MISS_LINE = 890;
+  localparam int WRITEBACK_LEAD = 20;
+  localparam int WRITEBACK_BEATS = 60;
+  localparam int WRITEBACK_SET_AT = 2;
+  localparam int WRITEBACK_FULL_AT = 6;
+  localparam int WRITEBACK_MISS_AT = 7;
+  localparam int WRITEBACK_GAP_AT = 11;
+
+  task automatic test_lsb_writeback();
+    int partial;
+    int full;
+    int miss;
+    int set_read;
+    longint start;
+    longint partial_taken;
+    longint full_taken;
+    longint miss_fill;
+    longint partial_fill;
+
+    configure(REG_FLUSH, 0);
+    make_resident(WRITEBACK_HIT_FIRST, WRITEBACK_HIT_LINES);
+    make_resident(WRITEBACK_SET_LINE, 1);
+    make_resident(WRITEBACK_DIRTY_LINE, 1);
+    offer(codeword(WRITEBACK_DIRTY_LINE, 0), random_beat(), ALL_BYTES);
+    wait_idle();
+
+    partial = codeword(WRITEBACK_PARTIAL_LINE, 1);
+    full = codeword(WRITEBACK_DIRTY_LINE, 2);
+    miss = codeword(WRITEBACK_MISS_LINE, 4);
+    set_read = codeword(WRITEBACK_SET_LINE, 3);
+    fill_request_cycle.delete(WRITEBACK_PARTIAL_LINE);
+    fill_request_cycle.delete(WRITEBACK_MISS_LINE);
+    start = cycle + WRITEBACK_LEAD + 10;
+    for (longint at = start - WRITEBACK_LEAD; at <= start + WRITEBACK_BEATS; at++) begin
+      if (at == start + WRITEBACK_SET_AT) directed_reads.push_back('{address: set_read, cycle: at, outcome: EXPECT_HIT});
+      else if (at == start + WRITEBACK_MISS_AT) directed_reads.push_back('{address: miss, cycle: at, outcome: EXPECT_MISS});
+      else if (at != start + WRITEBACK_GAP_AT)
+        directed_reads.push_back('{address: codeword(WRITEBACK_HIT_FIRST + random_range(0, WRITEBACK_HIT_LINES - 1), random_range(0, 7)),
+                                   cycle: at, outcome: EXPECT_HIT});
+    end
+
+    wait_cycle(start - 1);
+    offer(partial, random_beat(), 32'h00ff_ff00);
+    wait_cycle(start + WRITEBACK_FULL_AT - 1);
+    offer(full, random_beat(), ALL_BYTES);
+    wait_cycle(start + WRITEBACK_FULL_AT + 1);
+    partial_taken = write_inside(partial) ? held[partial][0].taken - start : -1;
+    full_taken = write_inside(full) ? held[full][0].taken - start : -1;
+    if (partial_taken != 0 || full_taken != WRITEBACK_FULL_AT)
+      fail($sformatf("testbench: the partial write to line %0d was taken in cycle %0d and the full write to line %0d in cycle %0d, meant for 0 and %0d",
+                     WRITEBACK_PARTIAL_LINE, partial_taken, WRITEBACK_DIRTY_LINE, full_taken, WRITEBACK_FULL_AT));
+
+    wait_cycle(start + WRITEBACK_BEATS + FILL_START_LIMIT);
+    miss_fill = fill_request_cycle.exists(WRITEBACK_MISS_LINE) ? fill_request_cycle[WRITEBACK_MISS_LINE] - start : -1;
+    partial_fill = fill_request_cycle.exists(WRITEBACK_PARTIAL_LINE) ? fill_request_cycle[WRITEBACK_PARTIAL_LINE] - start : -1;
+    if (!first_retry.exists(miss) || miss_fill < 0 || miss_fill + start > first_retry[miss] + FILL_START_LIMIT)
+      fail($sformatf("the miss on line %0d in cycle %0d had no RD_FILL of its line within %0d cycles of its RETRY", WRITEBACK_MISS_LINE, WRITEBACK_MISS_AT,
+                     FILL_START_LIMIT));
+    if (partial_fill < 0 || (miss_fill >= 0 && partial_fill > miss_fill))
+      fail($sformatf("testbench: the RD_FILL of line %0d for the partial write came in cycle %0d, meant to come ahead of line %0d's in cycle %0d",
+                     WRITEBACK_PARTIAL_LINE, partial_fill, WRITEBACK_MISS_LINE, miss_fill));
+    $display("lsb_writeback: cycle 0 is %0d, partial write to line %0d taken in cycle %0d, full write to line %0d in cycle %0d, RD_FILL of line %0d in cycle %0d and of line %0d in cycle %0d",
+             start, WRITEBACK_PARTIAL_LINE, partial_taken, WRITEBACK_DIRTY_LINE, full_taken, WRITEBACK_PARTIAL_LINE, partial_fill,
+             WRITEBACK_MISS_LINE, miss_fill);
+
+    wait_idle();
+    configure(REG_FLUSH, 0);
+    compare_image("after the FLUSH");
+  endtask
+
   // read back every written codeword, then flush and compare the dram image with the model
 
   task automatic finish_run();
@@ -4224,6 +4306,7 @@ module revision_tb;
           "reservation_sweep": test_reservation_sweep();
           "reservation_order": test_reservation_order();
           "reservation_release": test_reservation_release();
+          "lsb_writeback": test_lsb_writeback();
           default: fail($sformatf("no test named %s", test_name));
         endcase
         finish_run();
