@@ -583,13 +583,31 @@ means that the stage did not produce the figure.
      - 142,650 cells after synthesis, 66.6% utilization
    * - 63
      - 97bae91, base, ``make finish``
-     - placement repair, running
+     - placement repair, stopped
      - \-
      - \-
      - \-
      - 3.61% (global placement's estimate)
      - \-
      - 142,364 cells after synthesis, 66.0% utilization
+   * - 64
+     - a42abc5, base, ``make finish``, stopped in the placement's repair
+     - placement repair
+     - -520 (start of the setup repair)
+     - about -138
+     - \-
+     - 3.52% (global placement's estimate)
+     - \-
+     - 142,488 cells after synthesis, 66.0% utilization
+   * - 65
+     - 061e763, base, ``make finish``; the placement again with 773eb1f
+     - placement repair, stopped by RSZ-0025
+     - -695.4 (start of the setup repair), -247.6 (its end)
+     - -272.6, -28.9
+     - \-
+     - 3.40% (global placement's estimate)
+     - \-
+     - 142,219 cells after synthesis, 66.0% utilization
 
 Records:
 
@@ -661,3 +679,5 @@ Records:
   ``run59.rst``.
 - Runs 62 and 63, the reservation places by line and the fills from their
   miss's row, from synthesis: ``run62.rst``.
+- Runs 64 and 65, the fill slots' rows loaded from registers and the tag
+  write data of ``C_LSB``, from synthesis: ``run64.rst``.

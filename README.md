@@ -30,7 +30,7 @@ with the RTL of that commit. The layout figures below are release 1.2's.
 `make finish` on this commit builds the revised RTL. `signoff` has not been
 run on a layout of the revised RTL.
 
-The RTL also mends eight faults of the revision, each with a run of the
+The RTL also mends nine faults of the revision, each with a run of the
 revision testbench that failed before the mend (`doc/verification.rst`):
 
 - a residency grant made from a line-state evaluation older than a slice
@@ -52,6 +52,10 @@ revision testbench that failed before the mend (`doc/verification.rst`):
   their line state and the cache hung (`fill_fetch`);
 - a HOST miss lost in the cycle in which the controller creates a slot
   (`miss_sweep`);
+- a line-state write-back in a tag cycle that the controller left free while
+  evaluating a fill from its slot's row, which wrote one set's row at the
+  other set's address and lost a resident line with its dirty check slices
+  (`lsb_writeback`);
 - lookups in every cycle keeping the cache controller off the tag macro
   (`read_stream`). This one is mended only in part. A lookup whose set is in
   the line-state buffer leaves the macro to the controller, and a HOST miss
@@ -83,11 +87,16 @@ Runs 62 and 63 (`runs/run62.rst`) take the RTL with the reservation places
 by line and the fills from their miss's row from synthesis. The new places
 and rows raise the cells to 142,364 and the utilization at the floorplan to
 64.1% by the floorplan check (66.0% in the floorplan's own report), and the global placement's congestion estimate to 1.7 times run 61's.
-Run 63 (97bae91, the RTL of this commit) started its placement's setup
-repair at -728.2 ps on 3,016 endpoints, at the fill slots' copies of the tag
-macro's write data and the check rows' write data on an install, and was
-still in that repair when this commit was made, so nothing after placement
-has been seen on this RTL.
+Run 63 (97bae91) started its placement's setup repair at -728.2 ps on 3,016
+endpoints, at the fill slots' copies of the tag macro's write data and the
+check rows' write data on an install. Runs 64 and 65 (`runs/run64.rst`)
+load those copies from registers, with the same cycles in every simulation.
+Run 65 is the RTL of 061e763, the RTL of this commit. Its setup repair at placement
+started at -695.4 ps on 2,566 endpoints, at control registers of the cache,
+and stopped at -247.6 ps with RSZ-0025, because the design had passed the
+repair's utilization cap of 64% before the repair began. With the cap at
+72% the placement stage runs again, so nothing after placement has been
+seen on this RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
@@ -126,7 +135,7 @@ and `make signoff` give it again.
 | Throughput, one codeword offered per cycle | 28.8 GB/s at least | 28.80 GB/s on each of seeds 1 to 20 with no refused write (reads of random codewords and full writes by line, 3 to 1); full writes alone 28.80 GB/s with no refused cycle through all 512 resident lines in set order and in a scattered order, and 23.04 GB/s, the DFI bound, when each line evicts a dirty one (release 1.2's RTL: 20.95 GB/s scattered) | `make rates` on seeds 1 to 20 at 16 and 32 entries, 376bb74 |
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 376bb74 |
-| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 142,364 cells after synthesis of the revised RTL at 16 entries, 47,151 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 63, runs 20 and 1 |
+| Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 142,219 cells after synthesis of the revised RTL at 16 entries, 47,006 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 65, runs 20 and 1 |
 | Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
 | Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
@@ -137,12 +146,12 @@ and `make signoff` give it again.
 | Global routing and detailed routing | no overflow; router clean | no overflow; no detailed-routing violation after the `eco` stage's route, no antenna violation | runs 39, 42, 43 and 44 |
 | Static IR drop | under 3% per rail | 0.88% VDD, 0.64% VSS with the register-file grid and the dense M8 and M9 mesh (release 1.0: 5.54% and 4.82%); met | run 44, run 39 |
 | Sign-off | SIGNOFF PASS | PASS; 28 checks pass, slack, electrical, routing, LVS, DRC and IR drop among them; power 139.8 mW on the workload | run 44 |
-| Starting utilization of a 1.5:1 outline | 54% | 64.1% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 14,142 fanout buffers (66.0% in the floorplan's own report; 58.6% by the check before the reservation places by line, CI of a71c74d; 57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of 7556e28; run 63; run 55 |
+| Starting utilization of a 1.5:1 outline | 54% | 64.1% by the floorplan check with the revised and mended RTL in the outline fixed at 278.64 x 185.76 um (51,760 um2, goal at most 51,800), once the floorplan has removed ABC's 14,178 fanout buffers (66.0% in the floorplan's own report; 58.6% by the check before the reservation places by line, CI of a71c74d; 57.8% before the mends, run 55); not met, open in `signoff/pending` (release 1.2's RTL: 53.9%) | CI of 061e763; run 65; run 55 |
 
-The coverage check gives 99.49% of lines and 98.93% of branches, and the
+The coverage check gives 99.49% of lines and 98.82% of branches, and the
 mutant check catches 29 of 30 mutants and 19 of 20 in control logic, with
 the testbench and the revised write path's own testbench
-(`tests/cases/revision_tb.sv`) at commit 7556e28 (`doc/verification.rst`
+(`tests/cases/revision_tb.sv`) at commit 061e763 (`doc/verification.rst`
 lists the survivors). The testbench alone catches 26 of 30 and 11 of 20 there.
 CI runs both on every landing.
 
@@ -151,10 +160,10 @@ The RTL of release 1.2 was frozen at eb21088: 95,213 cells after synthesis
 which 11,892.7 um2 are standard cells and 13,487.3 um2 macros. The revision
 of the write path and the check-line cache (from 8149d30) doubles the pending
 table to 32 entries at `PENDING_ENTRIES` = 16, 16 of them open at most, and
-gives 142,364 cells after synthesis and 31,097.5 um2, of which 17,610.2 um2
-are standard cells (run 63, commit 97bae91, with the mends, the timing copies,
+gives 142,219 cells after synthesis and 31,109.7 um2, of which 17,622.4 um2
+are standard cells (run 65, commit 061e763, with the mends, the timing copies,
 a reservation place for each of the 512 lines and a row in each fill slot).
-That is 47,151 cells and 5,717.6 um2 more. The floorplan removes the 14,142
+That is 47,006 cells and 5,729.8 um2 more. The floorplan removes the 14,178
 fanout buffers that ABC inserts, since their trees are built without
 positions.
 
@@ -220,8 +229,8 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its nine tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
 | `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, and must fail it on the file's read latency of 12 cycles |
 | `make rates-bad-interleave` | runs the write-rate check on `tests/cases/rate_figures_bad_interleave.txt` without `signoff/pending`, and must fail it on each of the interleaved, strided and burst rates at both sizes |
-| `make open-runs` | builds `tests/cases/revision_tb.sv` into `build/open_runs` and runs the tests that fail on this RTL (now `read_stream`); each is OPEN while `signoff/pending` has its row, and the check fails when such a test fails without its row or passes with it |
-| `make tag-write-check` | builds `tests/cases/revision_tb.sv` with its tag-write check into `build/tag_write_check` and runs eight of its tests: in every cycle that writes a line-state row to the tag macro, the row chosen ahead of the cache controller's decision must be the one that the decision names (`scripts/tag_write_check.py`) |
+| `make open-runs` | builds `tests/cases/revision_tb.sv` into `build/open_runs` and runs the tests that fail on this RTL (now `read_stream` and `stream_grant`); each is OPEN while `signoff/pending` has its row, and the check fails when such a test fails without its row or passes with it |
+| `make tag-write-check` | builds `tests/cases/revision_tb.sv` with its tag-write check into `build/tag_write_check` and runs nine of its tests: in every cycle that writes a line-state row to the tag macro, the row chosen ahead of the cache controller's decision must be the one that the decision names (`scripts/tag_write_check.py`) |
 | `make tag-write-check-bad` | the same check on a copy of the RTL whose own write-backs take the other row, which must fail |
 | `make scan-shift` | the scan-shift simulation through all 16 chains of the final database |
 | `make clock-report`, `make cell-mix` | the clock tree's insertion delay, skew, offsets and slew at SS, TT and FF in both modes, and the SLVT share, hold-buffer area and utilization, on the final database |
@@ -246,7 +255,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 3,521 s on a clean clone of 7556e28 at 8 threads, with a flow run and a function sign-off run beside it.
+`make finish` and `make signoff` only. `.ci/run` took 4,130 s on a clean clone of 061e763 at 8 threads, with a flow run beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
