@@ -601,9 +601,9 @@ means that the stage did not produce the figure.
      - 142,488 cells after synthesis, 66.0% utilization
    * - 65
      - 061e763, base, ``make finish``; the placement again with 773eb1f
-     - placement repair, stopped by RSZ-0025
-     - -695.4 (start of the setup repair), -247.6 (its end)
-     - -272.6, -28.9
+     - placement repair, stopped by RSZ-0025; again, stopped in the repair
+     - -695.4 (start of the setup repair), -247.6 (its end); -191.9 after 360 passes with 773eb1f
+     - -272.6 (start), -9.6 (end); -99.8 after 360 passes
      - \-
      - 3.40% (global placement's estimate)
      - \-

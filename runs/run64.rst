@@ -96,3 +96,10 @@ The worst endpoints of the first attempt are control registers of the cache
 controller's operation slot (``op_slot``), read on the global placement in
 an STA session. That reading has no buffering of the high-fanout nets, so
 only the logic depth was taken from it.
+
+With the cap at 72%, the placement stage ran again from the same floorplan.
+Its electrical repair took 89 minutes and its setup repair started at the
+same -695.4 ps. After 360 passes it read -191.9 ps (TNS -99.8 ns over the
+endpoints, 2,566 endpoints still counted), where the first attempt read
+between -362.6 and -340.9 ps from pass 195 to pass 629. The run was stopped
+in that repair, so its database was not written.

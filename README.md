@@ -95,8 +95,9 @@ Run 65 is the RTL of 061e763, the RTL of this commit. Its setup repair at placem
 started at -695.4 ps on 2,566 endpoints, at control registers of the cache,
 and stopped at -247.6 ps with RSZ-0025, because the design had passed the
 repair's utilization cap of 64% before the repair began. With the cap at
-72% the placement stage runs again, so nothing after placement has been
-seen on this RTL.
+72% the placement stage ran again and read -191.9 ps after 360 passes of
+the setup repair, which had not ended when its run was stopped. Nothing
+after placement has been seen on this RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
