@@ -602,8 +602,8 @@ means that the stage did not produce the figure.
    * - 65
      - 061e763, base, ``make finish``; the placement again with 773eb1f
      - placement repair, stopped by RSZ-0025; again, stopped in the repair
-     - -695.4 (start of the setup repair), -247.6 (its end); -191.9 after 360 passes with 773eb1f
-     - -272.6 (start), -9.6 (end); -99.8 after 360 passes
+     - -695.4 (start of the setup repair), -247.6 (its end); -66.4 after 960 passes with 773eb1f
+     - -272.6 (start), -9.6 (end); -28.0 after 960 passes
      - \-
      - 3.40% (global placement's estimate)
      - \-

@@ -101,5 +101,8 @@ With the cap at 72%, the placement stage ran again from the same floorplan.
 Its electrical repair took 89 minutes and its setup repair started at the
 same -695.4 ps. After 360 passes it read -191.9 ps (TNS -99.8 ns over the
 endpoints, 2,566 endpoints still counted), where the first attempt read
-between -362.6 and -340.9 ps from pass 195 to pass 629. The run was stopped
-in that repair, so its database was not written.
+between -362.6 and -340.9 ps from pass 195 to pass 629. After 960 passes it
+read -66.4 ps (TNS -28.0 ns), at the write data of a check-line macro
+(``u_cache.g_row[4].row_ram.u_macro/wd_in[64]``), with area still +0.0% on
+the log's count. The run was stopped in that repair, so its database was not
+written.

@@ -95,7 +95,7 @@ Run 65 is the RTL of 061e763, the RTL of this commit. Its setup repair at placem
 started at -695.4 ps on 2,566 endpoints, at control registers of the cache,
 and stopped at -247.6 ps with RSZ-0025, because the design had passed the
 repair's utilization cap of 64% before the repair began. With the cap at
-72% the placement stage ran again and read -191.9 ps after 360 passes of
+72% the placement stage ran again and read -66.4 ps after 960 passes of
 the setup repair, which had not ended when its run was stopped. Nothing
 after placement has been seen on this RTL.
 
