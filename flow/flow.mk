@@ -58,7 +58,10 @@ $(eval $(call flow_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do
 $(eval $(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,synth,placement))
 $(eval $(call flow_stage,place,$(PLACE_INPUTS),do-place,floorplan,clock tree))
 $(eval $(call flow_stage,cts,$(CTS_INPUTS),do-cts,place,routing))
-$(eval $(call flow_stage,route,$(ROUTE_INPUTS),do-route,cts,eco))
+# Global and detailed routing are stages of their own, so that a saved global route is not
+# routed again when the detailed route starts in another session.
+$(eval $(call flow_stage,grt,$(ROUTE_INPUTS),do-5_1_grt,cts,eco))
+$(eval $(call flow_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,eco))
 $(eval $(call flow_stage,eco,$(ECO_INPUTS),run,route,finish))
 $(eval $(call flow_stage,finish,$(FINISH_INPUTS),do-finish do-gds,eco,))
 
