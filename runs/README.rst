@@ -608,6 +608,15 @@ means that the stage did not produce the figure.
      - 3.40% (global placement's estimate)
      - \-
      - 142,219 cells after synthesis, 66.0% utilization
+   * - 66
+     - 061e763 RTL, e1ba601 flow, base, ``make finish`` on run 65's floorplan
+     - detailed routing, stopped at the end of the session
+     - +0.01 (placement), -28.3 (after the tree), -5.9 (global route's repair, its own estimate, from -133.8)
+     - 0 (placement), -1.9 (after the tree)
+     - +10.0 (after the tree and after global routing)
+     - 0 edges, 1,595,968 um of wire
+     - \-
+     - 145,492 cells after global routing, 21,405.2 um2 of standard cells
 
 Records:
 
@@ -681,3 +690,5 @@ Records:
   miss's row, from synthesis: ``run62.rst``.
 - Runs 64 and 65, the fill slots' rows loaded from registers and the tag
   write data of ``C_LSB``, from synthesis: ``run64.rst``.
+- Run 66, run 65's floorplan placed, its tree built and routed globally:
+  ``run66.rst``.

@@ -96,8 +96,14 @@ started at -695.4 ps on 2,566 endpoints, at control registers of the cache,
 and stopped at -247.6 ps with RSZ-0025, because the design had passed the
 repair's utilization cap of 64% before the repair began. With the cap at
 72% the placement stage ran again and read -66.4 ps after 960 passes of
-the setup repair, which had not ended when its run was stopped. Nothing
-after placement has been seen on this RTL.
+the setup repair, which had not ended when its run was stopped. Run 66
+(`runs/run66.rst`) placed run 65's floorplan again with the same settings
+and closed its placement at +0.01 ps after 2,161 passes. It read -28.3 ps
+after the tree's repair, and its global route ended with no overflow,
+1,595,968 um of wire and -5.9 ps on the repair's own estimate (from -133.8 ps
+on 1,546 endpoints), at 145,492 cells. Its detailed route was started and
+stopped at the end of the session, so nothing after global routing has been
+seen on this RTL.
 
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
@@ -202,8 +208,8 @@ Open, each a row of `signoff/pending` with its figure and cause:
   line-state buffer under a HOST beat in every cycle, the `read_stream` and
   `stream_grant` runs (`tag_macro_progress`).
 
-Not yet done for the revised RTL: its layout from the clock tree to
-sign-off in both modes at both corners, the clock report, the cell mix, the
+Not yet done for the revised RTL: its layout from detailed routing to
+sign-off in both modes at both corners (run 66 ends at its global route), the clock report, the cell mix, the
 scan-shift simulation of its layout, the hand-off views, the integration
 notes and the skew schedule, which all still describe release 1.2. Runs 45
 to 55 took the RTL before the mends to the `eco` stage: routing capacity
@@ -225,7 +231,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the test command, described below |
 | `make place` | synthesis, floorplan and placement into `build/flow` (8 threads); a stage runs again only when the content of its inputs changes |
-| `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, routing, the `eco` stage and the GDS |
+| `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, global routing, detailed routing, the `eco` stage and the GDS, each stamped on its own |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its nine tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
 | `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, and must fail it on the file's read latency of 12 cycles |
@@ -256,7 +262,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 4,130 s on a clean clone of 061e763 at 8 threads, with a flow run beside it.
+`make finish` and `make signoff` only. `.ci/run` took 3,590 s on a clean clone of e1ba601 at 8 threads, with a flow run beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
