@@ -63,8 +63,10 @@ stage's database.
        M7; 145,492 cells, 21,405.2 um2 of standard cells, 70.1% of the core
        with the macros
    * - Detailed route (``5_2``)
-     - started; stopped at the end of the session
-     - see below
+     - pin access 18 min, then the first pass; stopped in that pass at the
+       end of the session
+     - 27,858 violations at 60% of the first pass, 34 min into it, at
+       35.9 GB of the machine's 47 GB (14.4 GB at 10%, 31.6 GB at 40%)
 
 Routing use by layer after global routing, from the router's final report:
 
