@@ -119,10 +119,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The first pass of detailed routing took about an hour at this size, and the fifth (number 4)
-# under two minutes with 28 violations left (run 23). The router stops at the pass numbered 16
-# or once none is left; what remains is counted at sign-off.
-export DETAILED_ROUTE_END_ITERATION = 16
+# The route of this stage gives the eco stage's repair its extracted parasitics and nothing
+# else: the eco stage removes every signal wire and routes again from the guides
+# (flow/eco_route.tcl). So it stops after its first pass (pass 0), which lays every net, and the
+# passes that only clear spacing violations, with the antenna repair, are left to the eco
+# stage's route. Run 59's first pass took 62 minutes, and run 55's whole route of six passes
+# 1 h 32 min.
+export DETAILED_ROUTE_END_ITERATION = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # eco
 # Hold repair with the shift-mode constraints, then slew, capacitance, setup and hold repair
@@ -149,5 +153,9 @@ export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_L
 # Links into macro clock pins are leaf nets, which the router keeps on the signal layers
 # (flow/eco_guides.tcl).
 export MACRO_CLOCK_LINK_LAYERS = M4-M5
+# The first pass of detailed routing took about an hour at this size, and the fifth (number 4)
+# under two minutes with 28 violations left (run 23). The eco stage's route stops at the pass
+# numbered 16 or once none is left; what remains is counted at sign-off.
+export ECO_ROUTE_END_ITERATION = 16
 
 # finish

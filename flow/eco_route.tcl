@@ -27,7 +27,7 @@ puts "eco: $rerouted nets lose their wires and are routed again from their guide
 
 # detailed routing
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
