@@ -19,16 +19,35 @@ orange, and the clock tree, dark red where a net drives clock buffers or
 macros and pink where it drives registers. The full layout of run 35 is
 `runs/routed.png`.
 
-## Revised write path, not yet closed
+## This RTL has no finished layout
 
 The write path and the check-line cache were revised after release 1.2 for
 the specification's partial-write and write-stream rates (design plan, Write
-path and Pending entries). The layout of the revised RTL is not yet closed,
-so the hand-off database is still release 1.2, which commit 70b8162 builds
-with the RTL of that commit. The layout figures below are release 1.2's.
-`git checkout 70b8162` and `make signoff` give release 1.2 again, while
-`make finish` on this commit builds the revised RTL. `signoff` has not been
-run on a layout of the revised RTL.
+path and Pending entries). The RTL of this commit, that of 061e763, has no
+finished layout. The furthest stage that a layout of it has reached is
+global routing: run 66 ended its global route with no overflow and -5.9 ps
+on the repair's own estimate, and was stopped in the first pass of its
+detailed route (`runs/run66.rst`). Run 67 lays it out again from synthesis
+(`runs/run67.rst`). No clean detailed route, `eco` stage, GDS, extraction,
+sign-off in either mode, clock report, cell mix, scan-shift simulation of a
+layout, views, skew schedule or integration notes exist for this RTL, and
+`signoff` has not been run on a layout of it.
+
+The last finished and signed-off layout is release 1.2, which commit 70b8162
+builds with the RTL of that commit. The hand-off database,
+`doc/integration.rst`, `doc/skew_schedule.rst` and the layout figures below
+are release 1.2's. `git checkout 70b8162` and `make signoff` give release 1.2
+again; `make finish` on this commit builds this RTL.
+
+Release 1.2's shift-mode sign-off, at both corners, and its shift-mode views
+time no register behind a clock gate, which is a miss. Its shift constraints
+hold `scan_en` at 1 by case analysis; `scan_en` is the test enable of every
+clock gate, and OpenSTA passes no clock through a gate whose test enable is
+held at 1, so no path into or out of the gated delay-line flops and macros
+is timed there. This commit's `constraints/shift.sdc` holds the scan flops'
+SE pins instead and leaves the gates clocked, the `eco` stage reads it
+unchanged, and the clock report fails on a register with no clock arrival.
+None of this has been run on a layout.
 
 The RTL also mends nine faults of the revision, each with a run of the
 revision testbench that failed before the mend (`doc/verification.rst`):
@@ -66,45 +85,6 @@ revision testbench that failed before the mend (`doc/verification.rst`):
   `stream_grant` fail on this RTL and stay a listed miss, `tag_macro_progress` in `signoff/pending`,
   run by `make open-runs`.
 
-Run 55 took the RTL before these mends through the `eco` stage, 76 ps short
-of setup on high-fanout selects buffered as chains (`runs/run55.rst`). Runs
-56 to 58 (`runs/run56.rst`) repeated that flow on a new machine, timed the
-placement's repair (1 h 41 min, about 50 of them in `repair_design`), and
-started this RTL from synthesis. Run 58's setup repair at placement started
-at -545.0 ps, on the write path's request mask, where the RTL before the
-mends started at -325.2 ps, so the mends add paths to close before routing.
-
-Runs 59 to 61 (`runs/run59.rst`) change the RTL for timing only, with the
-same cycles in every simulation: the write path's queues hold their head in
-a register, five select registers of wide multiplexers get copies, and the
-tag macro's write data is chosen ahead of the cache controller's decision
-(checked by `make tag-write-check`). Run 59 (51d9f62) closed its placement
-(+0.04 ps from -645.7) and read -26.9 ps after global routing, at the tag
-macro's write data that run 61 changes. Its detailed route left 49,544 violations after the first pass (run 55: 47,555) and was stopped in its second pass, so the extracted reading of run 59 was not taken. Run 61 (a71c74d) started its placement repair at -468.9 ps with the tag paths
-gone. It closed its placement at +0.08 ps, read -11.3 ps after the tree's repair, and ended global routing with no overflow, 1,448,047 um of wire and +13.1 ps on the repair's own estimate (from -102.4 ps on 599 endpoints). Run 61 was not routed in detail, and the mends above replaced its RTL.
-
-Runs 62 and 63 (`runs/run62.rst`) take the RTL with the reservation places
-by line and the fills from their miss's row from synthesis. The new places
-and rows raise the cells to 142,364 and the utilization at the floorplan to
-64.1% by the floorplan check (66.0% in the floorplan's own report), and the global placement's congestion estimate to 1.7 times run 61's.
-Run 63 (97bae91) started its placement's setup repair at -728.2 ps on 3,016
-endpoints, at the fill slots' copies of the tag macro's write data and the
-check rows' write data on an install. Runs 64 and 65 (`runs/run64.rst`)
-load those copies from registers, with the same cycles in every simulation.
-Run 65 is the RTL of 061e763, the RTL of this commit. Its setup repair at placement
-started at -695.4 ps on 2,566 endpoints, at control registers of the cache,
-and stopped at -247.6 ps with RSZ-0025, because the design had passed the
-repair's utilization cap of 64% before the repair began. With the cap at
-72% the placement stage ran again and read -66.4 ps after 960 passes of
-the setup repair, which had not ended when its run was stopped. Run 66
-(`runs/run66.rst`) placed run 65's floorplan again with the same settings
-and closed its placement at +0.01 ps after 2,161 passes. It read -28.3 ps
-after the tree's repair, and its global route ended with no overflow,
-1,595,968 um of wire and -5.9 ps on the repair's own estimate (from -133.8 ps
-on 1,546 endpoints), at 145,492 cells. Its detailed route was started and
-stopped at the end of the session, so nothing after global routing has been
-seen on this RTL.
-
 On the revised RTL, full writes alone run at 28.80 GB/s in set order and in a
 scattered order through all 512 resident lines with no refused cycle, and
 partial writes make one RD_OLD every 8.63 cycles at the hardened 16 entries
@@ -125,7 +105,8 @@ report and the cell mix passing beside it. Its hand-off views were built from
 that database by `make views` and read back, and `doc/integration.rst` and
 `doc/skew_schedule.rst` describe it. Two targets that the bench measures
 stayed open with its RTL: the partial-write interval and the rate of write
-streams alone.
+streams alone. Its shift-mode timing leaves out every register behind a
+clock gate, as above.
 
 Release 1.1 (commit 464e916, run 43) ended SIGNOFF OPEN on 4 slew pins of
 one net, with 2 clock tree pins over 60 ps in the clock report
@@ -143,9 +124,9 @@ and `make signoff` give it again.
 | Full writes through resident lines | one per cycle | one every 1.001 cycles | bench test=workload, 433f259 |
 | Partial writes against a 120-cycle round trip | one every 4 cycles (at 32 entries) | one RD_OLD every 4.29 cycles at 32 entries (derived 4.31; no design with the specified merge can do better than 4.06) and every 8.63 at the hardened 16, with slices resident; 16.48 with slices missing, set by the eight fill slots; not met at 32 (release 1.2's RTL: 10.24 at 16 entries, counted in writes taken) | `make rates`, 376bb74 |
 | Size | about 50,000 cells, `PENDING_ENTRIES` 16 to 48 | 142,219 cells after synthesis of the revised RTL at 16 entries, 47,006 more than release 1.2's 95,213 (one flop per RTL register); not met at the bound | run 65, runs 20 and 1 |
-| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps) | run 44, run 39 (ad82759) |
+| Setup at SS, 5% OCV, 33 ps uncertainty | 0 ps | +5.2 ps at sign-off, met in both modes at every corner (run 43: +6.2 ps; release 1.0 read -46.0 ps); shift mode timed no register behind a clock gate, a miss | run 44, run 39 (ad82759) |
 | Port budgets, both modes | 0 ps slack at SS and FF | met, `fe_wr_ready` included (-21 ps in run 36) | runs 39, 42, 43 and 44 |
-| Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
+| Hold, 8 ps uncertainty | 0 ps | met in both modes at every corner, shift mode without the registers behind clock gates (a miss), +0.31 ps at the worst (FF, into a store macro's write data; run 43: +1.66 ps there); the shift-mode misses of run 36 (-177 ps at the safety synchronizers, -105 ps at 50 outputs, -60 ps of removal) are repaired by the `eco` stage (-54.4 ps left to repair in runs 42 to 44, with the two trees balanced in scan mode) | runs 39 and 44 |
 | ck_mc insertion delay, skew, scheduled offsets | under 350, 80 and 120 ps | on the final SPEF at SS: 314.8 ps, 40.6 ps skew, offsets in `doc/skew_schedule.rst` (run 43: 336.6 and 62.0 ps; release 1.0: 352.7 ps); no tree pin over the 60 ps slew limit at SS, TT or FF, worst 59.9 ps at a register's clock pin at SS (run 43: 2, worst 67.1 ps; release 1.0: 33, worst 168.5 ps); met | run 44, run 39 |
 | Slew and capacitance | within the kit's limits | no slew or capacitance miss at any corner (run 43: 4 slew misses at SS on one net, worst 348.6 ps; release 1.0: 89 slew, 1 capacitance); met | run 44, run 39 |
 | Hold buffers | under 10% of cell area | 2.32% (4,553 buffers, 341.4 of 14,741.3 um2) | run 44 |
@@ -178,7 +159,7 @@ positions.
 
 Closed in run 44, release 1.2: sign-off (SIGNOFF PASS), with every check that
 it makes passing, among them routing, DRC, LVS, setup and hold in both modes
-at every corner, slew and capacitance at every corner, and the static IR drop
+at every corner (in shift mode without the registers behind clock gates), slew and capacitance at every corner, and the static IR drop
 (0.88% and 0.64%); and the project's own clock report (insertion 314.8 ps,
 skew 40.6 ps, no tree pin over 60 ps), cell mix and four-state and scan-shift
 simulations. The slew row and the clock report row of run 43 closed by the
@@ -190,6 +171,11 @@ routing ran off the trunk layers is timed and routed as a comb on M6 and M7
 Margins that are thin: hold at FF is +0.31 ps at sign-off, into the write
 data of a store macro; the worst clock tree pin reads 59.9 ps against the
 60 ps limit.
+
+Open in release 1.2, the hand-off: its shift-mode sign-off and views time no
+register behind a clock gate, because its shift constraints hold `scan_en`,
+the gates' test enable, at 1. This commit's constraints mend it, and have not
+been run on a layout.
 
 Open, each a row of `signoff/pending` with its figure and cause:
 
@@ -208,17 +194,8 @@ Open, each a row of `signoff/pending` with its figure and cause:
   line-state buffer under a HOST beat in every cycle, the `read_stream` and
   `stream_grant` runs (`tag_macro_progress`).
 
-Not yet done for the revised RTL: its layout from detailed routing to
-sign-off in both modes at both corners (run 66 ends at its global route), the clock report, the cell mix, the
-scan-shift simulation of its layout, the hand-off views, the integration
-notes and the skew schedule, which all still describe release 1.2. Runs 45
-to 55 took the RTL before the mends to the `eco` stage: routing capacity
-reductions by layer (`runs/run52.rst`) and ABC's fanout buffers removed in
-the floorplan step (`runs/run55.rst`) gave a global route without overflow
-and a clean detailed route, but setup stayed 76 ps short on extracted
-parasitics, on selects of several hundred loads that `repair_design`
-buffers as chains, and the global route's estimate read those paths 83 ps
-faster than extraction.
+Not yet done for this RTL: every stage after global routing, and what is
+built from the layout (first section).
 
 ## Building and testing
 
@@ -231,7 +208,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the test command, described below |
 | `make place` | synthesis, floorplan and placement into `build/flow` (8 threads); a stage runs again only when the content of its inputs changes |
-| `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, global routing, detailed routing, the `eco` stage and the GDS, each stamped on its own |
+| `make finish` | every stage to GDS: synthesis, floorplan, placement, clock tree, global routing, detailed routing, the `eco` stage and the GDS, each stamped on its own; detailed routing and the `eco` stage run at 12 threads, the others at 8 |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make rates` | the write-rate check: builds `tests/cases/write_rate_tb.sv` at 16 and 32 pending entries into `build/rates`, runs its nine tests on seeds 1 to 20 and judges each rate against the plan's figure or derived bound (`scripts/rate_check.py`) |
 | `make rates-bad` | runs the write-rate check on `tests/cases/rate_figures_bad.txt`, and must fail it on the file's read latency of 12 cycles |
@@ -291,9 +268,12 @@ routed again that read over 280 ps on the incremental global route's own
 estimate are split the same way and routed again. The chosen links, and links
 into macro clock pins that the router kept on the signal layers below M4, are
 then given their combs (M4 and M5 for the macro links). The third session
-routes every signal net
-again from its guides, since the router held more memory than the machine has
-when it kept the old wires (run 39, `runs/eco.rst`). The design is then
+routes every signal net again from its guides, to the router's pass 16 or
+until no violation is left, since the router held more memory than the
+machine has when it kept the old wires (run 39, `runs/eco.rst`). The route
+stage before the `eco` stage therefore runs the router's first pass alone,
+without antenna repair: its wires serve only the extraction that the `eco`
+stage's repairs read. The design is then
 extracted again, and the last sessions repair what that route took back
 without touching a wire: setup by threshold-voltage swaps and the drivers of
 slew misses by their SLVT view, LVT and SLVT cells having the same footprint
