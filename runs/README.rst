@@ -617,6 +617,15 @@ means that the stage did not produce the figure.
      - 0 edges, 1,595,968 um of wire
      - \-
      - 145,492 cells after global routing, 21,405.2 um2 of standard cells
+   * - 67
+     - 061e763 RTL, 3afd0d0 flow, base, ``make cts`` from synthesis
+     - clock tree
+     - +0.01 (placement), -28.3 (after the tree); as run 66
+     - 0 (placement)
+     - +10.0 (after the tree)
+     - \-
+     - \-
+     - 142,219 cells after synthesis, as run 65
 
 Records:
 
@@ -692,3 +701,5 @@ Records:
   write data of ``C_LSB``, from synthesis: ``run64.rst``.
 - Run 66, run 65's floorplan placed, its tree built and routed globally:
   ``run66.rst``.
+- Run 67, the same RTL again from synthesis to the clock tree, with the route
+  settings of 3afd0d0 waiting: ``run67.rst``.

@@ -27,8 +27,8 @@ path and Pending entries). The RTL of this commit, that of 061e763, has no
 finished layout. The furthest stage that a layout of it has reached is
 global routing: run 66 ended its global route with no overflow and -5.9 ps
 on the repair's own estimate, and was stopped in the first pass of its
-detailed route (`runs/run66.rst`). Run 67 lays it out again from synthesis
-(`runs/run67.rst`). No clean detailed route, `eco` stage, GDS, extraction,
+detailed route (`runs/run66.rst`). Run 67 repeated run 66 from synthesis through
+the clock tree and went no further (`runs/run67.rst`). No clean detailed route, `eco` stage, GDS, extraction,
 sign-off in either mode, clock report, cell mix, scan-shift simulation of a
 layout, views, skew schedule or integration notes exist for this RTL, and
 `signoff` has not been run on a layout of it.
@@ -239,7 +239,7 @@ platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
 Synthesis, the floorplan and global placement run beside the function checks
 (`make -j 2`). Timing repair, detailed placement and the later stages run in
-`make finish` and `make signoff` only. `.ci/run` took 3,590 s on a clean clone of e1ba601 at 8 threads, with a flow run beside it.
+`make finish` and `make signoff` only. `.ci/run` took 3,912 s on a clean clone of 3afd0d0 at 8 threads, with a flow run beside it.
 
 Global routing repairs on its own parasitics with 20 ps and 20% margins
 (`flow/pre_grt.tcl`). The router keeps clock nets to M6 and M7 only where the
