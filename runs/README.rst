@@ -626,6 +626,15 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - 142,219 cells after synthesis, as run 65
+   * - 68
+     - 061e763 RTL, 3afd0d0 flow, base, ``make finish`` from synthesis
+     - ``eco`` stage's route, stopped at the end of the session
+     - +0.01 (placement), -28.3 (after the tree), -5.9 (global route's repair), -28.3 (``eco`` repair, extracted first-pass route, from -152.6)
+     - 0 (placement), -0.7 (``eco`` repair)
+     - +10.0 (after the tree, global routing and the ``eco`` repair)
+     - 0 edges, 1,595,968 um of wire
+     - 68,073 after the route stage's only pass
+     - 145,492 cells after global routing
 
 Records:
 
@@ -703,3 +712,5 @@ Records:
   ``run66.rst``.
 - Run 67, the same RTL again from synthesis to the clock tree, with the route
   settings of 3afd0d0 waiting: ``run67.rst``.
+- Run 68, the same RTL from synthesis to the ``eco`` stage, and probes of the
+  placement repair's time: ``run68.rst``.

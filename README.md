@@ -25,10 +25,13 @@ The write path and the check-line cache were revised after release 1.2 for
 the specification's partial-write and write-stream rates (design plan, Write
 path and Pending entries). The RTL of this commit, that of 061e763, has no
 finished layout. The furthest stage that a layout of it has reached is
-global routing: run 66 ended its global route with no overflow and -5.9 ps
-on the repair's own estimate, and was stopped in the first pass of its
-detailed route (`runs/run66.rst`). Run 67 repeated run 66 from synthesis through
-the clock tree and went no further (`runs/run67.rst`). No clean detailed route, `eco` stage, GDS, extraction,
+the `eco` stage: run 68 ended its global route with no overflow and -5.9 ps
+on the repair's own estimate, as run 66 did (`runs/run66.rst`), ended the
+route stage's first pass, and was stopped in the `eco` stage's route of
+every signal net, after that stage's repairs had left -28.3 ps on the
+extracted first-pass route (`runs/run68.rst`). Run 67
+repeated run 66 from synthesis through the clock tree and went no further
+(`runs/run67.rst`). No clean detailed route, `eco` stage, GDS, extraction,
 sign-off in either mode, clock report, cell mix, scan-shift simulation of a
 layout, views, skew schedule or integration notes exist for this RTL, and
 `signoff` has not been run on a layout of it.
